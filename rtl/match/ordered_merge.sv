@@ -23,40 +23,33 @@ module ordered_merge
   output stream_t                  stream
 );
 
-  localparam int INPUTS = SOURCES + 1;
+  localparam int INPUTS   = SOURCES + 1;
+  localparam int PAIRS    = 10;
+  localparam int QUADS    = 4;
+  localparam int KEY_BITS = TS_BITS + 1;
 
+  // A key is the timestamp with a leading bit that is set when the leaf is
+  // empty, so every comparison also orders empty leaves last.
+  typedef logic [KEY_BITS-1:0] key_t;
+
+  // record fields that pass through the merge unchanged
   typedef struct packed {
-    logic               valid;
-    logic [4:0]         source;
-    logic [TS_BITS-1:0] time_;
-  } candidate_t;
+    logic [31:0] aux;
+    logic [31:0] field;
+    logic        ring_gap;
+    logic        lane_overflow;
+    logic        decode_error;
+    logic [3:0]  ptype;
+  } payload_t;
 
-  // earliest of four candidates given in rising source order, so equal times
-  // resolve to the lower source without comparing source numbers
-  function automatic candidate_t earliest(input candidate_t c0, input candidate_t c1,
-                                          input candidate_t c2, input candidate_t c3);
-    candidate_t       c [4];
-    logic [3:0][3:0]  precedes;
-    candidate_t       result;
-    c = '{c0, c1, c2, c3};
-    for (int i = 0; i < 4; i++) begin
-      precedes[i][i] = 1'b1;
-      for (int j = i + 1; j < 4; j++) begin
-        precedes[i][j] = c[i].valid && (!c[j].valid || c[i].time_ <= c[j].time_);
-        precedes[j][i] = !precedes[i][j];
-      end
-    end
-    result = '0;
-    for (int i = 0; i < 4; i++)
-      if (&precedes[i])
-        result = result | c[i];
-    return result;
+  // timestamp, source and lap of the emitted record are set by the merge
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic payload_t payload_of(input record_t rec);
+    return {rec.aux, rec.field,
+            rec.ring_gap, rec.lane_overflow, rec.decode_error,
+            rec.ptype};
   endfunction
-
-  function automatic logic key_below(input logic [TS_BITS-1:0] time_a, input logic [4:0] source_a,
-                                     input logic [TS_BITS-1:0] time_b, input logic [4:0] source_b);
-    return (time_a < time_b) || (time_a == time_b && source_a < source_b);
-  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // round phase
   logic [1:0] phase;
@@ -68,111 +61,239 @@ module ordered_merge
       phase <= phase + 1'b1;
 
   // live heads
-  candidate_t [INPUTS-1:0] head;
-  candidate_t [19:0]       head_padded;
+  logic [INPUTS-1:0][TS_BITS-1:0] head_time;
+  logic [INPUTS-1:0]              head_valid;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      head[s].valid  = !queue_empty[s];
-      head[s].source = 5'(s);
-      head[s].time_  = queue_head[s].timestamp;
+      head_time[s]  = queue_head[s].timestamp;
+      head_valid[s] = !queue_empty[s];
     end
-    head[SOURCES].valid  = swap_valid;
-    head[SOURCES].source = SRC_SWAP;
-    head[SOURCES].time_  = swap_head.timestamp;
-    head_padded = {candidate_t'('0), head};
+    head_time[SOURCES]  = swap_head.timestamp;
+    head_valid[SOURCES] = swap_valid;
   end
 
   // bound of the empty sources
   logic               any_lane_empty;
   logic [4:0]         first_empty;
+  logic [TS_BITS:0]   bound_difference;
   logic [TS_BITS-1:0] bound_time_next;
-  logic [4:0]         bound_source_next;
-  logic               bound_open_next;
+  logic               bound_valid_next;
 
   always_comb begin
     any_lane_empty = |queue_empty;
-    first_empty    = '0;
+    first_empty    = SRC_SWAP;
     for (int s = SOURCES - 1; s >= 0; s--)
       if (queue_empty[s])
         first_empty = 5'(s);
 
-    bound_open_next = 1'b0;
-    if (any_lane_empty) begin
-      if (ts_sync < TS_BITS'(MARGIN)) begin
-        bound_time_next   = '0;
-        bound_source_next = '0;
-      end else begin
-        bound_time_next   = ts_sync - TS_BITS'(MARGIN);
-        bound_source_next = first_empty;
-      end
-    end else begin
-      bound_time_next   = ts_sync;
-      bound_source_next = SRC_SWAP;
-      bound_open_next   = swap_valid;
-    end
+    // the borrow holds back every head while a lane is empty
+    bound_difference = {1'b0, ts_sync} - (any_lane_empty ? (TS_BITS + 1)'(MARGIN) : '0);
+    bound_time_next  = bound_difference[TS_BITS-1:0];
+    bound_valid_next = any_lane_empty || !swap_valid;
   end
 
-  // tree level 1, from the live heads
-  candidate_t [4:0]   group_best;
+  // The tree has 20 leaves, the 19 heads and the bound of the empty sources.
+  // Pairs 0 to 8 hold sources 2k and 2k + 1, and pair 9 holds the bound and
+  // source 18. Lower sources are kept on the left, so the right side wins
+  // only with a strictly smaller key, except where the bound meets a head.
+
+  // level 1, from the live heads
+  key_t [PAIRS-1:0] pair_left_key, pair_right_key;
+  logic [PAIRS-1:0] pair_right_wins_next, pair_valid_next;
+
+  always_comb begin
+    for (int k = 0; k < PAIRS - 1; k++) begin
+      pair_left_key[k]   = {!head_valid[2*k], head_time[2*k]};
+      pair_right_key[k]  = {!head_valid[2*k+1], head_time[2*k+1]};
+      pair_valid_next[k] = head_valid[2*k] || head_valid[2*k+1];
+    end
+    pair_left_key[PAIRS-1]   = {!bound_valid_next, bound_time_next};
+    pair_right_key[PAIRS-1]  = {!head_valid[SOURCES], head_time[SOURCES]};
+    pair_valid_next[PAIRS-1] = bound_valid_next || head_valid[SOURCES];
+
+    for (int k = 0; k < PAIRS; k++)
+      pair_right_wins_next[k] = pair_right_key[k] < pair_left_key[k];
+  end
+
+  logic [PAIRS-1:0]   pair_right_wins;
+  logic [PAIRS-1:0]   pair_valid;
   logic [TS_BITS-1:0] bound_time;
   logic [4:0]         bound_source;
-  logic               bound_open;
+  logic               blocked;
 
+  // The empty flags and the bound are taken in the same cycle. A head that
+  // shows up later in the round waits for the next round, and the margin
+  // keeps its key at or above this bound.
   always_ff @(posedge clk)
     if (phase == 2'd0) begin
-      for (int g = 0; g < 5; g++)
-        group_best[g] <= earliest(head_padded[4*g], head_padded[4*g+1],
-                                  head_padded[4*g+2], head_padded[4*g+3]);
-      bound_time   <= bound_time_next;
-      bound_source <= bound_source_next;
-      bound_open   <= bound_open_next;
+      pair_right_wins <= pair_right_wins_next;
+      pair_valid      <= pair_valid_next;
+      bound_time      <= bound_time_next;
+      bound_source    <= first_empty;
+      blocked         <= bound_difference[TS_BITS];
     end
 
-  // tree level 2
-  candidate_t [1:0] pair_best;
+  // level 2, from the held heads
+  key_t [PAIRS-1:0]      pair_key;
+  logic [QUADS-1:0]      quad_right_wins;
+  logic [QUADS-1:0][3:0] quad_source;
+  logic                  lanes_first;
+  logic                  lanes_win;
+  key_t [QUADS:0]        group_key_next;
+  logic                  group_bound_next;
+  logic [QUADS-1:0]      quad_first_next;
+  logic [PAIRS-1:0]      member_next;
+
+  // Heads are read again here and in phase 3. Only a head that was present
+  // in phase 0 can win, and such a head does not change before its pop.
+  always_comb begin
+    for (int k = 0; k < PAIRS - 1; k++)
+      pair_key[k] = {!pair_valid[k], pair_right_wins[k] ? head_time[2*k+1] : head_time[2*k]};
+    pair_key[PAIRS-1] = {!pair_valid[PAIRS-1],
+                         pair_right_wins[PAIRS-1] ? head_time[SOURCES] : bound_time};
+
+    for (int q = 0; q < QUADS; q++) begin
+      quad_right_wins[q] = pair_key[2*q+1] < pair_key[2*q];
+      group_key_next[q]  = quad_right_wins[q] ? pair_key[2*q+1] : pair_key[2*q];
+      quad_source[q]     = quad_right_wins[q] ? {2'(q), 1'b1, pair_right_wins[2*q+1]}
+                                              : {2'(q), 1'b0, pair_right_wins[2*q]};
+    end
+
+    // sources 16 and 17 meet the bound or source 18; on equal times the lane
+    // goes first unless the bound belongs to a lower source
+    lanes_first = pair_right_wins[PAIRS-1] || bound_source == SRC_SWAP ||
+                  (bound_source == SRC_TRIGGER && !pair_right_wins[PAIRS-2]);
+    lanes_win   = {pair_key[PAIRS-2], 1'b0} < {pair_key[PAIRS-1], lanes_first};
+    group_key_next[QUADS] = lanes_win ? pair_key[PAIRS-2] : pair_key[PAIRS-1];
+    group_bound_next      = !lanes_win && !pair_right_wins[PAIRS-1];
+
+    // a quad goes first on equal times unless the tail group holds the bound
+    // of a lower source
+    for (int q = 0; q < QUADS; q++)
+      quad_first_next[q] = !group_bound_next || {1'b0, quad_source[q]} < bound_source;
+
+    // the pair that wins each group; pair 9 only ever gives source 18
+    for (int k = 0; k < PAIRS - 2; k++)
+      member_next[k] = quad_right_wins[k/2] == k[0];
+    member_next[PAIRS-2] = lanes_win;
+    member_next[PAIRS-1] = !lanes_win && pair_right_wins[PAIRS-1];
+  end
+
+  key_t [QUADS:0]   group_key;
+  logic             group_bound;
+  logic [QUADS-1:0] quad_first;
+  logic [PAIRS-1:0] member;
+  logic             any_head;
 
   always_ff @(posedge clk)
     if (phase == 2'd1) begin
-      pair_best[0] <= earliest(group_best[0], group_best[1], group_best[2], candidate_t'('0));
-      pair_best[1] <= earliest(group_best[3], group_best[4], candidate_t'('0), candidate_t'('0));
+      group_key   <= group_key_next;
+      group_bound <= group_bound_next;
+      quad_first  <= quad_first_next;
+      member      <= member_next;
+      any_head    <= !blocked && |pair_valid;
     end
 
-  // tree level 3 and bound test
-  logic       ready;
-  logic [4:0] winner;
-  logic       pair_first;
-  logic [1:0] pair_below;
-
-  always_comb begin
-    pair_first = pair_best[0].valid &&
-                 (!pair_best[1].valid || pair_best[0].time_ <= pair_best[1].time_);
-    for (int k = 0; k < 2; k++)
-      pair_below[k] = bound_open ||
-                      key_below(pair_best[k].time_, pair_best[k].source, bound_time, bound_source);
-  end
+  // a round without a head, or before the margin has passed, emits nothing
+  logic round_open;
 
   always_ff @(posedge clk)
     if (domain_reset)
-      ready <= 1'b0;
-    else if (phase == 2'd2) begin
-      ready  <= pair_first ? pair_best[0].valid && pair_below[0]
-                           : pair_best[1].valid && pair_below[1];
-      winner <= pair_first ? pair_best[0].source : pair_best[1].source;
-    end
+      round_open <= 1'b0;
+    else
+      round_open <= phase == 2'd2 && any_head;
 
-  // emit and pop
-  logic    emit;
-  logic    held;
-  record_t chosen;
-
-  assign emit = (phase == 2'd3) && ready && credit && !domain_reset;
+  // level 3, then the low lanes, the high lanes and the tail group
+  logic low_right_wins, high_right_wins;
+  key_t low_key, high_key, tail_key;
+  logic low_first, high_first;
 
   always_comb begin
-    for (int s = 0; s < SOURCES; s++)
-      queue_pop[s] = emit && winner == 5'(s);
-    swap_pop = emit && winner == SRC_SWAP;
-    chosen   = (winner == SRC_SWAP) ? swap_head : queue_head[winner];
+    low_right_wins  = group_key[1] < group_key[0];
+    high_right_wins = group_key[3] < group_key[2];
+    low_key         = low_right_wins ? group_key[1] : group_key[0];
+    high_key        = high_right_wins ? group_key[3] : group_key[2];
+    low_first       = low_right_wins ? quad_first[1] : quad_first[0];
+    high_first      = high_right_wins ? quad_first[3] : quad_first[2];
+    tail_key        = group_key[QUADS];
+  end
+
+  // The raw comparisons are registered and combined in phase 3, so that no
+  // logic follows the second carry chain of this phase.
+  logic low_right, high_right;
+  logic high_before_low, low_before_tail, high_before_tail;
+
+  always_ff @(posedge clk)
+    if (phase == 2'd2) begin
+      low_right        <= low_right_wins;
+      high_right       <= high_right_wins;
+      high_before_low  <= high_key < low_key;
+      low_before_tail  <= {low_key, 1'b0} < {tail_key, low_first};
+      high_before_tail <= {high_key, 1'b0} < {tail_key, high_first};
+    end
+
+  logic [QUADS:0] group_wins;
+  logic           bound_wins;
+
+  always_comb begin
+    group_wins[0]     = !high_before_low && low_before_tail && !low_right;
+    group_wins[1]     = !high_before_low && low_before_tail && low_right;
+    group_wins[2]     = high_before_low && high_before_tail && !high_right;
+    group_wins[3]     = high_before_low && high_before_tail && high_right;
+    group_wins[QUADS] = high_before_low ? !high_before_tail : !low_before_tail;
+
+    // the bound leaf competes like a head, and nothing is emitted when it wins
+    bound_wins = group_bound && group_wins[QUADS];
+  end
+
+  // emit and pop
+  logic                emit;
+  logic [PAIRS-1:0]    pair_chosen;
+  logic [INPUTS-1:0]   winner;
+  logic [4:0]          winner_source;
+  logic [TS_BITS-1:0]  winner_time;
+  payload_t            chosen;
+
+  // Each pair term is kept as its own net so that it maps to one LUT per bit
+  // ahead of the OR tree, which synthesis does not find for a flat mux.
+  (* keep *) payload_t [PAIRS-2:0] pair_payload;
+
+  for (genvar k = 0; k < PAIRS - 1; k++) begin : g_pair_payload
+    assign pair_payload[k] = pair_chosen[k] ? payload_of(pair_right_wins[k] ? queue_head[2*k+1]
+                                                                             : queue_head[2*k])
+                                            : '0;
+  end
+
+  assign emit = round_open && !bound_wins && credit && !domain_reset;
+
+  always_comb
+    for (int k = 0; k < PAIRS; k++)
+      pair_chosen[k] = member[k] && group_wins[k < 8 ? k / 2 : QUADS];
+
+  always_comb begin
+    for (int k = 0; k < PAIRS - 1; k++) begin
+      winner[2*k]   = pair_chosen[k] && !pair_right_wins[k];
+      winner[2*k+1] = pair_chosen[k] && pair_right_wins[k];
+    end
+    winner[SOURCES] = pair_chosen[PAIRS-1];
+
+    winner_source = '0;
+    for (int s = 0; s < INPUTS; s++)
+      if (winner[s])
+        winner_source = winner_source | 5'(s);
+
+    // the level 3 choices still hold, so their keys are reused here
+    winner_time = ({TS_BITS{group_wins[0] || group_wins[1]}} & low_key[TS_BITS-1:0]) |
+                  ({TS_BITS{group_wins[2] || group_wins[3]}} & high_key[TS_BITS-1:0]) |
+                  ({TS_BITS{group_wins[QUADS]}} & tail_key[TS_BITS-1:0]);
+
+    chosen = pair_chosen[PAIRS-1] ? payload_of(swap_head) : '0;
+    for (int k = 0; k < PAIRS - 1; k++)
+      chosen = chosen | pair_payload[k];
+
+    queue_pop = emit ? winner[SOURCES-1:0] : '0;
+    swap_pop  = emit && winner[SOURCES];
   end
 
   logic [SEQ_BITS-1:0] seq;
@@ -191,18 +312,26 @@ module ordered_merge
 
   always_ff @(posedge clk)
     if (emit) begin
-      stream.seq        <= seq;
-      stream.rec        <= chosen;
-      stream.rec.source <= winner;
-      stream.rec.lap    <= seq[24:21];
+      stream.seq               <= seq;
+      stream.rec.aux           <= chosen.aux;
+      stream.rec.field         <= chosen.field;
+      stream.rec.lap           <= seq[24:21];
+      stream.rec.ring_gap      <= chosen.ring_gap;
+      stream.rec.lane_overflow <= chosen.lane_overflow;
+      stream.rec.decode_error  <= chosen.decode_error;
+      stream.rec.ptype         <= chosen.ptype;
+      stream.rec.source        <= winner_source;
+      stream.rec.timestamp     <= winner_time;
     end
 
   // stall accounting: a round that finds a head ready but no credit counts four cycles
+  logic held;
+
   always_ff @(posedge clk)
     if (domain_reset)
       held <= 1'b0;
     else if (phase == 2'd3)
-      held <= ready && !credit;
+      held <= round_open && !bound_wins && !credit;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
@@ -212,6 +341,11 @@ module ordered_merge
 
 `ifndef SYNTHESIS
   // order checks
+  function automatic logic key_below(input logic [TS_BITS-1:0] time_a, input logic [4:0] source_a,
+                                     input logic [TS_BITS-1:0] time_b, input logic [4:0] source_b);
+    return (time_a < time_b) || (time_a == time_b && source_a < source_b);
+  endfunction
+
   logic [TS_BITS-1:0] last_time;
   logic [4:0]         last_source;
   logic               emitted_any;
@@ -239,10 +373,10 @@ module ordered_merge
 
       // a head that shows up below what was already emitted broke the margin
       for (int s = 0; s < INPUTS; s++)
-        if (head[s].valid && !seen_valid[s] && (emitted_any || stream_valid) && !domain_reset)
-          assert (!key_below(head[s].time_, head[s].source, newest_time, newest_source))
+        if (head_valid[s] && !seen_valid[s] && (emitted_any || stream_valid) && !domain_reset)
+          assert (!key_below(head_time[s], 5'(s), newest_time, newest_source))
             else $error("merge bound: source %0d head %0d appeared after (%0d, %0d) was emitted",
-                        s, head[s].time_, newest_time, newest_source);
+                        s, head_time[s], newest_time, newest_source);
 
       seen_valid <= domain_reset ? '0 : {swap_valid && !swap_pop, ~queue_empty & ~queue_pop};
     end
