@@ -118,14 +118,19 @@ module serial_lane
   // trimmed away. Every packet is written well within 2^TICK_BITS ticks of its date.
   packet_t packet;
 
-  always_comb
+  // The idle decoders drive zeros, so their packets are merged by OR. Only the valid flag
+  // follows the mode at once, because a decoder clears its outputs a cycle into its reset.
+  always_comb begin
+    packet = spi_packet | uart_packet | i2c_packet
+           | (can_packet & {$bits(packet_t){active_mode == MODE_CANFD}});
     unique case (active_mode)
-      MODE_SPI:   packet = spi_packet;
-      MODE_UART:  packet = uart_packet;
-      MODE_I2C:   packet = i2c_packet;
-      MODE_CANFD: packet = can_packet;
-      default:    packet = '0;
+      MODE_SPI:   packet.valid = spi_packet.valid;
+      MODE_UART:  packet.valid = uart_packet.valid;
+      MODE_I2C:   packet.valid = i2c_packet.valid;
+      MODE_CANFD: packet.valid = can_packet.valid;
+      default:    packet.valid = 1'b0;
     endcase
+  end
 
   logic                 held_valid;
   logic [3:0]           held_type;

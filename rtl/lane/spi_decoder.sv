@@ -57,98 +57,123 @@ module spi_decoder
     run_reset   <= reset;
   end
 
-  // frame state
-  logic        in_frame;
-  logic [4:0]  bit_count;
-  logic [15:0] word_count;
-  logic        first_pending;
-  logic [31:0] mosi_shift;
-  logic [31:0] miso_shift;
-
   // frames and bits of both ticks
+  logic in_frame;
   logic end_even, end_odd;
   logic frame_even, frame_odd;
   logic bit_even, bit_odd, bit_seen;
   logic mosi_bit, miso_bit;
+  logic restart;
 
   assign frame_even = start_even || (in_frame && select_even);
   assign frame_odd  = start_odd || (frame_even && select_odd);
   assign end_even   = in_frame && !select_even;
   assign end_odd    = frame_even && !select_odd;
-
-  assign bit_even  = edge_even && frame_even;
-  assign bit_odd   = edge_odd && frame_odd;
-  assign bit_seen  = bit_even || bit_odd;
-  assign mosi_bit  = bit_even ? data_even[2] : data_odd[2];
-  assign miso_bit  = bit_even ? data_even[3] : data_odd[3];
-
-  // word assembly, one sampling edge per cycle at most
-  logic        restart;
-  logic [4:0]  base_bits;
-  logic [15:0] base_words;
-  logic        base_first;
-  logic [31:0] base_mosi, base_miso;
-  logic [31:0] next_mosi, next_miso;
-  logic        word_done;
-  logic [4:0]  after_bits;
-  logic [15:0] after_words;
-  logic [31:0] after_mosi;
-
   assign restart    = start_even || start_odd;
-  assign base_bits  = restart ? '0 : bit_count;
-  assign base_words = restart ? '0 : word_count;
-  assign base_first = restart || first_pending;
-  assign base_mosi  = restart ? '0 : mosi_shift;
-  assign base_miso  = restart ? '0 : miso_shift;
 
-  logic [31:0] insert_mask;
+  assign bit_even = edge_even && frame_even;
+  assign bit_odd  = edge_odd && frame_odd;
+  assign bit_seen = bit_even || bit_odd;
+  assign mosi_bit = bit_even ? data_even[2] : data_odd[2];
+  assign miso_bit = bit_even ? data_even[3] : data_odd[3];
 
-  assign insert_mask = 32'd1 << base_bits;
+  // bit and word counts, one sampling edge per cycle at most
+  logic [4:0]  bit_count;
+  logic [4:0]  base_bits;
+  logic        word_done;
+  logic [15:0] word_count;
+  logic        first_pending;
 
-  always_comb
-    if (lsb_first) begin
-      next_mosi = base_mosi | (insert_mask & {32{mosi_bit}});
-      next_miso = base_miso | (insert_mask & {32{miso_bit}});
-    end else begin
-      next_mosi = {base_mosi[30:0], mosi_bit};
-      next_miso = {base_miso[30:0], miso_bit};
-    end
-
-  assign word_done   = bit_seen && (base_bits == last_bit);
-  assign after_bits  = !bit_seen ? base_bits : word_done ? '0 : base_bits + 1'b1;
-  assign after_words = (word_done && base_words != 16'hFFFF) ? base_words + 1'b1 : base_words;
-  assign after_mosi  = !bit_seen ? base_mosi : word_done ? '0 : next_mosi;
+  assign base_bits = restart ? '0 : bit_count;
+  assign word_done = bit_seen && base_bits == last_bit;
 
   always_ff @(posedge clk)
     if (run_reset) begin
       in_frame      <= 1'b0;
       bit_count     <= '0;
-      word_count    <= '0;
       first_pending <= 1'b1;
-      mosi_shift    <= '0;
-      miso_shift    <= '0;
     end else begin
       in_frame      <= frame_odd;
-      bit_count     <= after_bits;
-      word_count    <= after_words;
-      first_pending <= base_first && !word_done;
-      mosi_shift    <= after_mosi;
-      miso_shift    <= !bit_seen ? base_miso : word_done ? '0 : next_miso;
+      bit_count     <= word_done ? '0 : bit_seen ? base_bits + 1'b1 : base_bits;
+      first_pending <= (restart || first_pending) && !word_done;
     end
 
-  // at most one word and one frame end per cycle
-  logic        new_word, new_end;
-  logic        end_first;
-  logic [15:0] end_words;
-  logic [4:0]  end_bits;
-  logic [31:0] end_partial;
+  // bit 0 apart, because a restart with a one-bit word in the same cycle starts the count at 1
+  always_ff @(posedge clk)
+    if (run_reset || restart)
+      word_count[15:1] <= '0;
+    else if (word_done && !(&word_count))
+      word_count[15:1] <= word_count[15:1] + 15'(word_count[0]);
 
-  assign new_word    = word_done;
-  assign new_end     = end_packets && (end_even || end_odd);
-  assign end_first   = end_even;
-  assign end_words   = end_even ? word_count : after_words;
-  assign end_bits    = end_even ? bit_count : after_bits;
-  assign end_partial = end_even ? mosi_shift : after_mosi;
+  always_ff @(posedge clk)
+    if (run_reset)
+      word_count[0] <= 1'b0;
+    else if (restart)
+      word_count[0] <= word_done;
+    else if (word_done && !(&word_count))
+      word_count[0] <= !word_count[0];
+
+  // shift registers
+  // A completed word stays in place for the slot to copy in the next cycle. The register is
+  // treated as zero from then on (fresh) and only cleared by the next bit, which saves a data
+  // multiplexer per bit. Lsb-first bits are written at their position instead of shifted.
+  logic        fresh;
+  logic        zero_base;
+  logic [31:0] mosi_shift, miso_shift;
+  logic [31:0] shift_load;
+
+  assign zero_base = restart || fresh;
+
+  always_comb
+    for (int i = 0; i < 32; i++)
+      shift_load[i] = bit_seen && (zero_base || !lsb_first || bit_count == 5'(i));
+
+  always_ff @(posedge clk)
+    if (run_reset)
+      fresh <= 1'b1;
+    else if (word_done)
+      fresh <= 1'b1;
+    else if (bit_seen)
+      fresh <= 1'b0;
+    else if (restart)
+      fresh <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (run_reset) begin
+      mosi_shift <= '0;
+      miso_shift <= '0;
+    end else begin
+      if (shift_load[0]) begin
+        mosi_shift[0] <= mosi_bit;
+        miso_shift[0] <= miso_bit;
+      end
+      for (int i = 1; i < 32; i++)
+        if (shift_load[i]) begin
+          mosi_shift[i] <= !zero_base && (lsb_first ? mosi_bit : mosi_shift[i-1]);
+          miso_shift[i] <= !zero_base && (lsb_first ? miso_bit : miso_shift[i-1]);
+        end
+    end
+
+  // events of the previous cycle
+  // A word is copied from the shift registers, and a frame end on an odd tick from the counts,
+  // one cycle after the event. A frame end on an even tick is copied at once, because a restart
+  // on the odd tick of the same cycle overwrites the counts.
+  logic        word_late, word_late_first, word_late_odd;
+  logic        end_late;
+  logic [47:0] late_time;
+
+  always_ff @(posedge clk) begin
+    if (run_reset) begin
+      word_late <= 1'b0;
+      end_late  <= 1'b0;
+    end else begin
+      word_late <= word_done;
+      end_late  <= end_odd && end_packets;
+    end
+    word_late_first <= restart || first_pending;
+    word_late_odd   <= bit_odd;
+    late_time       <= sample_time;
+  end
 
   // pending slots, oldest first
   // A packet that finds its slot still waiting is lost. That takes more than one packet per cycle
@@ -160,13 +185,16 @@ module spi_decoder
   logic [15:0] pending_words;
   logic [4:0]  pending_bits;
   logic [31:0] pending_partial;
+  logic        new_end;
   logic        emit_word, emit_end, load_word, load_end;
 
+  assign new_end   = (end_even && end_packets) || end_late;
   assign emit_word = word_pending && (!end_pending || !end_older);
   assign emit_end  = end_pending && !emit_word;
-  assign load_word = new_word && (!word_pending || emit_word);
+  assign load_word = word_late && (!word_pending || emit_word);
   assign load_end  = new_end && (!end_pending || emit_end);
 
+  // the copied word is always older than a frame end copied in the same cycle
   always_ff @(posedge clk)
     if (run_reset) begin
       word_pending <= 1'b0;
@@ -175,35 +203,68 @@ module spi_decoder
     end else begin
       word_pending <= load_word || (word_pending && !emit_word);
       end_pending  <= load_end || (end_pending && !emit_end);
-      if (load_word && load_end)
-        end_older <= end_first;
+      if (load_end)
+        end_older <= 1'b0;
       else if (load_word)
         end_older <= 1'b1;
-      else if (load_end)
-        end_older <= 1'b0;
     end
 
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      word_first_flag <= base_first;
-      word_mosi       <= next_mosi;
-      word_miso       <= next_miso;
-      word_tick       <= sample_time | 48'(bit_odd);
+  // Slots are cleared in reset and after they emit, so that an idle decoder drives zeros to the
+  // lane. A frame end that waits behind a word carries no bits and no partial word, and a word
+  // that waits behind a frame end has a single bit, so most of the output needs no multiplexer.
+  logic word_clear, end_clear;
+
+  assign word_clear = reset || (emit_word && !load_word);
+  assign end_clear  = reset || (emit_end && !load_end);
+
+  always_ff @(posedge clk)
+    if (word_clear) begin
+      word_first_flag <= 1'b0;
+      word_mosi       <= '0;
+      word_miso       <= '0;
+      word_tick       <= '0;
+    end else if (load_word) begin
+      word_first_flag <= word_late_first;
+      word_mosi       <= mosi_shift;
+      word_miso       <= miso_shift;
+      word_tick       <= late_time | 48'(word_late_odd);
     end
-    if (load_end) begin
-      pending_words   <= end_words;
-      pending_bits    <= end_bits;
-      pending_partial <= end_partial;
-      end_tick        <= sample_time | 48'(!end_even);
+
+  always_ff @(posedge clk)
+    if (end_clear) begin
+      pending_words <= '0;
+      pending_bits  <= '0;
+      end_tick      <= '0;
+    end else if (load_end) begin
+      pending_words <= word_count;
+      pending_bits  <= bit_count;
+      end_tick      <= end_late ? late_time | 48'd1 : sample_time;
     end
-  end
+
+  always_ff @(posedge clk)
+    if (end_clear || (load_end && fresh))
+      pending_partial <= '0;
+    else if (load_end)
+      pending_partial <= mosi_shift;
 
   // packet, straight from the slots
   assign packet_valid     = !run_reset && (emit_word || emit_end);
-  assign packet_type      = emit_word ? (word_first_flag ? SPI_FIRST : SPI_WORD) : SPI_END;
-  assign packet_error     = !emit_word && pending_bits != 0;
-  assign packet_field     = emit_word ? word_mosi : {11'b0, pending_bits, pending_words};
-  assign packet_aux       = emit_word ? word_miso : pending_partial;
+  assign packet_type      = emit_end ? SPI_END : emit_word && word_first_flag ? SPI_FIRST : SPI_WORD;
+  assign packet_error     = emit_end && pending_bits != 0;
+  assign packet_field     = {word_mosi[31:16] | {11'b0, pending_bits}, emit_word ? word_mosi[15:0] : pending_words};
+  assign packet_aux       = {word_miso[31:1] | pending_partial[31:1], emit_word ? word_miso[0] : pending_partial[0]};
   assign packet_timestamp = emit_word ? word_tick : end_tick;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!run_reset) begin
+      if (emit_word)
+        assert (pending_bits == 0 && pending_partial == 0)
+          else $error("frame end with data waits behind a word");
+      if (emit_end)
+        assert (word_mosi[31:16] == 0 && word_miso[31:1] == 0)
+          else $error("word of more than one bit waits behind a frame end");
+    end
+`endif
 
 endmodule

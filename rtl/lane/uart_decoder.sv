@@ -55,7 +55,7 @@ module uart_decoder
   always_ff @(posedge clk) begin
     line_even   <= role_even[0] ^ options[7];
     line_odd    <= role_odd[0] ^ options[7];
-    sample_time <= timestamp[47:1];
+    sample_time <= reset ? '0 : timestamp[47:1];
     run_reset   <= reset;
   end
 
@@ -143,6 +143,13 @@ module uart_decoder
       late <= 1'b0;
     if (run_reset)
       busy <= 1'b0;
+
+    // the packet outputs are cleared in reset, so that an idle decoder drives zeros to the lane
+    if (reset) begin
+      start_odd         <= 1'b0;
+      accumulator[28:9] <= '0;
+      data              <= '0;
+    end
   end
 
   always_ff @(posedge clk)
@@ -163,9 +170,9 @@ module uart_decoder
   assign parity_bad    = parity_on && (parity_sum ^ parity_odd);
 
   assign packet_valid     = hit && is_last && !run_reset;
-  assign packet_type      = all_low ? UART_BREAK : last_stop_low ? UART_FRAME_ERR
+  assign packet_type      = !packet_valid ? UART_DATA : all_low ? UART_BREAK : last_stop_low ? UART_FRAME_ERR
                           : parity_bad ? UART_PARITY_ERR : UART_DATA;
-  assign packet_error     = all_low || last_stop_low || parity_bad;
+  assign packet_error     = packet_valid && (all_low || last_stop_low || parity_bad);
   assign packet_field     = {23'd0, data};
   assign packet_aux       = {12'd0, accumulator[28:9]};
   assign packet_timestamp = {sample_time, hit_odd};
