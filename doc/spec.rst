@@ -623,9 +623,10 @@ A step k ≥ 1 is eligible for a packet with timestamp t when
 
 where t_prev is the timestamp of the packet that matched step k − 1 of the
 same slot. Both bounds are inclusive and the sums are taken without wrap. A
-slot latches the earliest and latest tick of its next step when it starts or
-advances. A window with its minimum above its maximum can never be met, so the
-slot waits until it expires.
+slot latches the latest tick of its next step and the width of that step's
+window when it starts or advances, and the earliest tick follows from the two.
+A window with its minimum above its maximum can never be met, so the slot
+waits until it expires.
 
 Packets with equal timestamps are taken in stream order. A later packet with
 the same timestamp can match the next step when the window minimum is 0. One

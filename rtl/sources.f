@@ -4,7 +4,6 @@ rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/word_handshake.sv
 rtl/common/async_fifo.sv
-rtl/common/ram_sdp.sv
 rtl/top/clock_reset.sv
 rtl/top/register_file.sv
 rtl/top/host_link.sv

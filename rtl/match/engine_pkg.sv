@@ -3,7 +3,7 @@ package engine_pkg;
   // table write bus selects
   localparam logic [2:0] TABLE_LOOKUP_LOW  = 3'd0;  // chunks 0 to 2, source
   localparam logic [2:0] TABLE_LOOKUP_HIGH = 3'd1;  // chunks 3 to 5, type
-  localparam logic [2:0] TABLE_WINDOW_MIN  = 3'd2;
+  localparam logic [2:0] TABLE_WINDOW_SPAN = 3'd2;  // address bit 7 set when empty
   localparam logic [2:0] TABLE_WINDOW_MAX  = 3'd3;
   localparam logic [2:0] TABLE_CONTROL     = 3'd4;
 

@@ -148,19 +148,18 @@ module hit_collector
   logic        read_pending;
   logic        read_upper;
 
-  ram_sdp #(
-    .WIDTH     (64),
-    .ADDR_BITS (ENTRY_BITS + 3)
-  ) buffer (
-    .wr_clk  (clk),
-    .wr_en   (word_write && !domain_reset),
-    .wr_addr ({hit_write_index[ENTRY_BITS-1:0], word_index}),
-    .wr_data (word_data),
-    .rd_clk  (clk),
-    .rd_en   (read_strobe),
-    .rd_addr (read_address[10:1]),
-    .rd_data (buffer_word)
-  );
+  // The host may read the hit being assembled, whose words are not yet
+  // published, so a read that meets a write needs no defined result.
+  // no_rw_check keeps Yosys from adding bypass logic for it.
+  (* ram_style = "block", no_rw_check *) logic [63:0] buffer [1 << (ENTRY_BITS + 3)];
+
+  always_ff @(posedge clk)
+    if (word_write && !domain_reset)
+      buffer[{hit_write_index[ENTRY_BITS-1:0], word_index}] <= word_data;
+
+  always_ff @(posedge clk)
+    if (read_strobe)
+      buffer_word <= buffer[read_address[10:1]];
 
   // window read, two cycles
   always_ff @(posedge clk)

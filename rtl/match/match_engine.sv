@@ -97,6 +97,19 @@ module match_engine
     return result;
   endfunction
 
+  // Pointer steps are written as gates, because a carry chain this short
+  // costs more cells once nextpnr has added its carry feed-in and feed-out.
+  function automatic logic [4:0] incremented(input logic [4:0] value);
+    logic [4:0] result;
+    logic       carry;
+    carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      result[i] = value[i] ^ carry;
+      carry     = carry & value[i];
+    end
+    return result;
+  endfunction
+
   function automatic logic [1:0] lowest_clear(input logic [3:0] bits);
     logic [1:0] found;
     found = 2'd0;
@@ -139,13 +152,19 @@ module match_engine
       bank <= !bank;
 
   // ring stage 0 holds pattern `phase`
+  // Stage 1 gets a registered copy of its pattern number, which keeps the
+  // control and window reads off the phase decode.
   logic [1:0] phase;
+  logic [1:0] decide_pattern;
 
   always_ff @(posedge clk or posedge device_reset)
-    if (device_reset)
-      phase <= 2'd0;
-    else
-      phase <= phase + 2'd1;
+    if (device_reset) begin
+      phase          <= 2'd0;
+      decide_pattern <= 2'd3;
+    end else begin
+      phase          <= phase + 2'd1;
+      decide_pattern <= phase;
+    end
 
   // input hold until the lookup start phase
   beat_t incoming;
@@ -288,52 +307,55 @@ module match_engine
       packet_seq       <= lookup_beat.seq;
     end
 
-  // The slot state ring holds one pattern per stage. Window ticks are kept
-  // modulo 2^34. Every packet visits every pattern, so a live slot's latest
-  // tick is never before the previous packet and at most 2^32 - 1 after it.
-  // Against a packet less than 2^33 ticks later both differences fit in 34
-  // signed bits, and a longer gap expires every slot.
+  // The slot state ring holds one pattern per stage. A slot keeps its latest
+  // tick modulo 2^34 and the span from its earliest to its latest tick. Every
+  // packet visits every pattern, so a live slot's latest tick is never before
+  // the previous packet and at most 2^32 - 1 after it. Against a packet less
+  // than 2^33 ticks later the difference fits in 34 signed bits, and a longer
+  // gap expires every slot. A packet that has not passed the latest tick is
+  // less than 2^32 ticks before it, so it has reached the earliest tick when
+  // that distance is at most the span.
   logic [3:0]       ring_busy     [4];
   logic [3:0][2:0]  ring_step     [4];
   logic [3:0][4:0]  ring_row      [4];
   logic [5:0]       ring_older    [4];
 
-  // Window ticks are written in stage 2 and read in stage 0. Slots 0 and 1
+  // Windows are written in stage 2 and read in stage 0. Slots 0 and 1
   // keep them in LUT RAM and slots 2 and 3 in the ring, which balances LUTs
   // against flip-flops. Stage 2 works on the pattern that stage 0 reads two
   // cycles later, so the asynchronous RAM read returns the new value in time.
   localparam int RAM_SLOTS = 2;
 
-  logic [33:0]      new_earliest;
   logic [33:0]      new_latest;
+  logic [32:0]      new_span;
   logic             window_write;
   logic [3:0]       window_slot;
   logic [1:0]       window_pattern;
-  logic [3:0][33:0] slot_earliest;
   logic [3:0][33:0] slot_latest;
+  logic [3:0][32:0] slot_span;
 
   assign window_pattern = phase + 2'd2;
 
   for (genvar i = 0; i < 4; i++) begin : slot_windows
     if (i < RAM_SLOTS) begin : lut_ram
-      (* ram_style = "distributed" *) logic [67:0] ticks [4];
+      (* ram_style = "distributed" *) logic [66:0] ticks [4];
 
       always_ff @(posedge clk)
         if (window_write && window_slot[i])
-          ticks[window_pattern] <= {new_latest, new_earliest};
+          ticks[window_pattern] <= {new_latest, new_span};
 
-      assign {slot_latest[i], slot_earliest[i]} = ticks[phase];
+      assign {slot_latest[i], slot_span[i]} = ticks[phase];
     end else begin : ring
-      logic [67:0] ticks [4];
+      logic [66:0] ticks [4];
 
       always_ff @(posedge clk) begin
         ticks[1] <= ticks[0];
         ticks[2] <= ticks[1];
-        ticks[3] <= window_write && window_slot[i] ? {new_latest, new_earliest} : ticks[2];
+        ticks[3] <= window_write && window_slot[i] ? {new_latest, new_span} : ticks[2];
         ticks[0] <= ticks[3];
       end
 
-      assign {slot_latest[i], slot_earliest[i]} = ticks[0];
+      assign {slot_latest[i], slot_span[i]} = ticks[0];
     end
   end
 
@@ -341,8 +363,9 @@ module match_engine
   logic [7:0]       step_bits;
   logic [3:0]       fits;
   logic [3:0]       expired;
+  logic [3:0]       early;
   logic [3:0][33:0] until_latest;
-  logic [3:0][33:0] since_earliest;
+  logic [3:0][32:0] span_left;
 
   // The finished vector stays in match_partial during phase 0 and is copied
   // to packet_vector for phases 1 to 3, which saves a gate per bit.
@@ -359,11 +382,12 @@ module match_engine
     endcase
 
   for (genvar i = 0; i < 4; i++) begin : compares
-    assign until_latest[i]   = slot_latest[i] - packet_timestamp[33:0];
-    assign since_earliest[i] = packet_timestamp[33:0] - slot_earliest[i];
+    assign until_latest[i] = slot_latest[i] - packet_timestamp[33:0];
+    assign span_left[i]    = {1'b0, slot_span[i][31:0]} - {1'b0, until_latest[i][31:0]};
+    assign early[i]   = slot_span[i][32] || until_latest[i][32] || span_left[i][32];
     assign expired[i] = ring_busy[0][i] && (packet_gap || until_latest[i][33]);
     assign fits[i]    = ring_busy[0][i] && !packet_gap && !until_latest[i][33]
-                        && !since_earliest[i][33] && step_bits[ring_step[0][i]];
+                        && !early[i] && step_bits[ring_step[0][i]];
   end
 
   logic        first_active;
@@ -388,9 +412,13 @@ module match_engine
   end
 
   // stage 1 decision
-  pattern_control_t control_table [2][4];
+  // Only the enable bits are reset. The other fields are written together
+  // with them and are not used while a pattern is disabled, so they can live
+  // in LUT RAM.
+  (* ram_style = "distributed" *) logic [4:0] control_fields [8];
+  logic [7:0]       control_enable;
+  logic [4:0]       control_read;
   pattern_control_t control;
-  logic [1:0] decide_pattern;
   logic       active;
   logic [3:0] live;
   logic       advance;
@@ -410,8 +438,8 @@ module match_engine
   logic [3:0] decide_busy;
   logic [3:0][2:0] decide_step;
 
-  assign decide_pattern = phase - 2'd1;
-  assign control        = control_table[first_bank][decide_pattern];
+  assign control_read   = control_fields[{first_bank, decide_pattern}];
+  assign control        = {control_read[4:3], control_enable[{first_bank, decide_pattern}], control_read[2:0]};
   assign active         = first_active && !domain_reset;
   assign live           = active ? ring_busy[1] & ~first_expired : ring_busy[1];
   assign advance        = active && |first_fits;
@@ -445,13 +473,15 @@ module match_engine
       decide_step[slot] = next_step;
   end
 
+  always_ff @(posedge clk)
+    if (write_valid && write_select == TABLE_CONTROL)
+      control_fields[{!bank, write_address[1:0]}] <= {write_data[5:4], write_data[2:0]};
+
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
-      for (int b = 0; b < 2; b++)
-        for (int p = 0; p < 4; p++)
-          control_table[b][p] <= '0;
+      control_enable <= '0;
     else if (write_valid && write_select == TABLE_CONTROL)
-      control_table[!bank][write_address[1:0]] <= write_data[5:0];
+      control_enable[{!bank, write_address[1:0]}] <= write_data[3];
 
   // overflow counters travel with their pattern so one incrementer serves all
   // four, and each output is refreshed as its pattern leaves stage 2
@@ -480,15 +510,17 @@ module match_engine
       trigger_valid <= hit && control.trigger_enable;
 
   // windows, read for the slot that starts or advances
-  (* ram_style = "block", no_rw_check *) logic [31:0] window_min [64];
+  // The span word is maximum less minimum, with bit 32 set when the minimum
+  // is above the maximum.
+  (* ram_style = "block", no_rw_check *) logic [32:0] window_span [64];
   (* ram_style = "block", no_rw_check *) logic [31:0] window_max [64];
-  logic [31:0] window_min_read;
+  logic [32:0] window_span_read;
   logic [31:0] window_max_read;
 
   always_ff @(posedge clk) begin
-    if (write_valid && write_select == TABLE_WINDOW_MIN)
-      window_min[{!bank, write_address[4:0]}] <= write_data;
-    window_min_read <= window_min[{first_bank, decide_pattern, next_step}];
+    if (write_valid && write_select == TABLE_WINDOW_SPAN)
+      window_span[{!bank, write_address[4:0]}] <= {write_address[7], write_data};
+    window_span_read <= window_span[{first_bank, decide_pattern, next_step}];
   end
 
   always_ff @(posedge clk) begin
@@ -545,7 +577,6 @@ module match_engine
   // stage 2 hit push and step timestamp write
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
-  logic [4:0]  hit_count;
   logic        fifo_full;
   logic        fifo_empty;
   logic        push;
@@ -557,9 +588,9 @@ module match_engine
   logic [41:0] hit_entries [16];
   (* ram_style = "block", no_rw_check *) logic [47:0] step_times [256];
 
-  assign hit_count    = write_pointer - read_pointer;
-  assign fifo_full    = hit_count[4];
-  assign fifo_empty   = hit_count == 5'd0;
+  // at most 16 entries are held, so the pointers differ only in bit 4 when full
+  assign fifo_full    = (write_pointer ^ read_pointer) == 5'b10000;
+  assign fifo_empty   = write_pointer == read_pointer;
   assign push         = second_hit && !fifo_full && !domain_reset;
   assign push_pattern = settled_pattern;
 
@@ -589,7 +620,7 @@ module match_engine
       if (fifo_full)
         hit_drops <= hit_drops + 32'd1;
       else
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= incremented(write_pointer);
     end
 
   always_ff @(posedge clk)
@@ -599,8 +630,8 @@ module match_engine
   // window latch
   assign window_write = second_latch;
   assign window_slot  = 4'b0001 << second_slot;
-  assign new_earliest = second_timestamp[33:0] + {2'd0, window_min_read};
   assign new_latest   = second_timestamp[33:0] + {2'd0, window_max_read};
+  assign new_span     = window_span_read;
 
   // ring registers
   always_ff @(posedge clk or posedge device_reset)
@@ -675,7 +706,7 @@ module match_engine
       sending <= 1'b1;
     else if (sending && chain_in_beat == 4'd8) begin
       sending      <= 1'b0;
-      read_pointer <= read_pointer + 5'd1;
+      read_pointer <= incremented(read_pointer);
     end
 
   // an idle beat number is sent during the domain reset, so that no stage

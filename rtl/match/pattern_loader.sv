@@ -92,11 +92,14 @@ module pattern_loader
 
   // descriptor RAM with one row per step. STEP_MATCH and PATTERN_CONTROL
   // share the first RAM in separate 9-bit byte lanes.
-  (* ram_style = "block" *) logic [35:0] step_match [512];
-  (* ram_style = "block" *) logic [31:0] step_value [512];
-  (* ram_style = "block" *) logic [31:0] step_mask  [512];
-  (* ram_style = "block" *) logic [31:0] step_min   [512];
-  (* ram_style = "block" *) logic [31:0] step_max   [512];
+  // A read meets a write to the same row only while the RAM is cleared or
+  // the host writes, and neither uses the read latches, so no_rw_check keeps
+  // Yosys from adding bypass logic for the collision.
+  (* ram_style = "block", no_rw_check *) logic [35:0] step_match [512];
+  (* ram_style = "block", no_rw_check *) logic [31:0] step_value [512];
+  (* ram_style = "block", no_rw_check *) logic [31:0] step_mask  [512];
+  (* ram_style = "block", no_rw_check *) logic [31:0] step_min   [512];
+  (* ram_style = "block", no_rw_check *) logic [31:0] step_max   [512];
 
   logic [8:0]  write_row;
   logic [5:0]  write_word;
@@ -300,6 +303,8 @@ module pattern_loader
   logic [2:0]        entry_select;
   logic [7:0]        entry_address;
   logic [31:0]       window_max;
+  logic              window_empty;
+  logic [31:0]       window_span;
   logic              first_min_zero;
   logic [4:0]        pattern_bits;
   logic [5:0]        source_base;
@@ -308,6 +313,10 @@ module pattern_loader
   assign build_read = !host_read
                       && ((build_state == BUILD_FILL && !issue_step[5])
                           || build_state == BUILD_WINDOW_READ);
+
+  // engines take a window as its span, with a borrow when the minimum is
+  // above the maximum
+  assign {window_empty, window_span} = {1'b0, max_read} - {1'b0, min_read};
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
@@ -448,9 +457,9 @@ module pattern_loader
         BUILD_WINDOW_WAIT:
           if (build_return) begin
             table_write_valid   <= 1'b1;
-            table_write_select  <= TABLE_WINDOW_MIN;
-            table_write_address <= {3'd0, issue_step[4:0]};
-            table_write_data    <= min_read;
+            table_write_select  <= TABLE_WINDOW_SPAN;
+            table_write_address <= {window_empty, 2'd0, issue_step[4:0]};
+            table_write_data    <= window_span;
             window_max          <= max_read;
             if (issue_step[2:0] == 3'd0)
               pattern_bits <= match_read[31:27];

@@ -29,43 +29,39 @@ module trigger_unit
   output logic [SEQ_BITS-1:0]              ring_trigger_seq
 );
 
-  localparam int GROUPS    = 4;
-  localparam int PER_GROUP = ENGINES / GROUPS;
+  localparam int PAYLOAD = SEQ_BITS + TS_BITS;
 
-  typedef struct packed {
-    logic                valid;
-    logic [SEQ_BITS-1:0] seq;
-    logic [TS_BITS-1:0]  timestamp;
-  } trigger_t;
-
-  // lowest valid input wins, all inputs of one cycle belong to one packet
-  function automatic trigger_t first_of(input trigger_t [PER_GROUP-1:0] inputs);
-    trigger_t result;
-    result = '0;
-    for (int i = PER_GROUP - 1; i >= 0; i--)
-      if (inputs[i].valid)
-        result = inputs[i];
-    return result;
-  endfunction
+  typedef logic [PAYLOAD-1:0] payload_t;
 
   // OR tree
-  trigger_t [ENGINES-1:0] engine_trigger;
-  trigger_t [GROUPS-1:0]  group_trigger;
-  trigger_t               tree_trigger;
-
-  always_comb
-    for (int e = 0; e < ENGINES; e++)
-      engine_trigger[e] = '{engine_trigger_valid[e], engine_trigger_seq[e], engine_trigger_timestamp[e]};
+  // All valid inputs of one cycle belong to one packet and carry the same
+  // payload, so a plain AND-OR gathers it.
+  logic                gathered_valid;
+  payload_t            gathered_payload;
+  logic                tree_valid;
+  payload_t            tree_payload;
+  logic [SEQ_BITS-1:0] tree_seq;
+  logic [TS_BITS-1:0]  tree_timestamp;
 
   always_ff @(posedge clk)
     if (domain_reset) begin
-      group_trigger <= '0;
-      tree_trigger  <= '0;
+      gathered_valid <= 1'b0;
+      tree_valid     <= 1'b0;
     end else begin
-      for (int g = 0; g < GROUPS; g++)
-        group_trigger[g] <= first_of(engine_trigger[g*PER_GROUP +: PER_GROUP]);
-      tree_trigger <= first_of(group_trigger);
+      gathered_valid <= |engine_trigger_valid;
+      tree_valid     <= gathered_valid;
     end
+
+  always_ff @(posedge clk) begin
+    payload_t gathered;
+    gathered = '0;
+    for (int e = 0; e < ENGINES; e++)
+      gathered |= {PAYLOAD{engine_trigger_valid[e]}} & {engine_trigger_seq[e], engine_trigger_timestamp[e]};
+    gathered_payload <= gathered;
+    tree_payload     <= gathered_payload;
+  end
+
+  assign {tree_seq, tree_timestamp} = tree_payload;
 
   // accept
   // Patterns that complete on the same packet make one trigger, so a packet
@@ -77,7 +73,7 @@ module trigger_unit
 
   assign arm        = control[4];
   assign active_low = control[5];
-  assign fire       = tree_trigger.valid && arm && !(last_known && tree_trigger.seq == trig_last_seq);
+  assign fire       = tree_valid && arm && !(last_known && tree_seq == trig_last_seq);
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -86,7 +82,7 @@ module trigger_unit
       last_known    <= 1'b0;
     end else if (fire && !domain_reset) begin
       trig_count    <= trig_count + 1'b1;
-      trig_last_seq <= tree_trigger.seq;
+      trig_last_seq <= tree_seq;
       last_known    <= 1'b1;
     end
 
@@ -119,7 +115,7 @@ module trigger_unit
 
   always_ff @(posedge clk)
     if (fire)
-      ring_trigger_seq <= tree_trigger.seq;
+      ring_trigger_seq <= tree_seq;
 
   // latency
   logic                latency_due;
@@ -137,7 +133,7 @@ module trigger_unit
   always_ff @(posedge clk)
     if (fire) begin
       edge_time   <= ts_sync + TS_BITS'(SYNC_LAG);
-      packet_time <= tree_trigger.timestamp;
+      packet_time <= tree_timestamp;
     end
 
   assign latency_full = {1'b0, edge_time} - {1'b0, packet_time};

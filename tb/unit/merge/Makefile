@@ -2,7 +2,7 @@ ROOT      := ../../..
 BUILD     := $(ROOT)/build/merge
 RTL       := $(ROOT)/rtl
 COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv \
-             $(RTL)/common/async_fifo.sv $(RTL)/common/ram_sdp.sv
+             $(RTL)/common/async_fifo.sv
 MATCH     := $(RTL)/match/ordered_merge.sv $(RTL)/match/stream_broadcast.sv \
              $(RTL)/match/record_path.sv $(RTL)/match/hit_collector.sv $(RTL)/match/trigger_unit.sv
 VERILATOR := verilator --cc --exe --build -j 2 --assert -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT \
