@@ -27,21 +27,27 @@ module record_path
   localparam int HOLD_BITS = 4;
 
   // pipeline across the die
-  logic    [STAGES:0] stage_valid;
-  stream_t [STAGES:0] stage_beat;
+  wire          [STAGES:0] stage_valid;
+  wire stream_t [STAGES:0] stage_beat;
 
   assign stage_valid[0] = in_valid;
   assign stage_beat[0]  = in_beat;
 
   for (genvar k = 1; k <= STAGES; k++) begin : g_stage
+    logic    valid_q;
+    stream_t beat_q;
+
     always_ff @(posedge clk or posedge device_reset)
       if (device_reset)
-        stage_valid[k] <= 1'b0;
+        valid_q <= 1'b0;
       else
-        stage_valid[k] <= stage_valid[k-1];
+        valid_q <= stage_valid[k-1];
 
     always_ff @(posedge clk)
-      stage_beat[k] <= stage_beat[k-1];
+      beat_q <= stage_beat[k-1];
+
+    assign stage_valid[k] = valid_q;
+    assign stage_beat[k]  = beat_q;
   end
 
   // hold queue

@@ -22,26 +22,33 @@ module stream_broadcast
   localparam int TRUNK      = (STAGES > 2) ? STAGES - 2 : 0;
 
   // shared trunk; with matching disabled the engines still see swap markers
-  logic    [TRUNK:0] trunk_valid;
-  logic    [TRUNK:0] trunk_match;
-  stream_t [TRUNK:0] trunk_beat;
+  wire          [TRUNK:0] trunk_valid;
+  wire          [TRUNK:0] trunk_match;
+  wire stream_t [TRUNK:0] trunk_beat;
 
   assign trunk_valid[0] = in_valid;
   assign trunk_match[0] = in_valid && (match_enable || in_beat.rec.source == SRC_SWAP);
   assign trunk_beat[0]  = in_beat;
 
   for (genvar t = 1; t <= TRUNK; t++) begin : g_trunk
+    logic    valid_q, match_q;
+    stream_t beat_q;
+
     always_ff @(posedge clk or posedge device_reset)
       if (device_reset) begin
-        trunk_valid[t] <= 1'b0;
-        trunk_match[t] <= 1'b0;
+        valid_q <= 1'b0;
+        match_q <= 1'b0;
       end else begin
-        trunk_valid[t] <= trunk_valid[t-1];
-        trunk_match[t] <= trunk_match[t-1];
+        valid_q <= trunk_valid[t-1];
+        match_q <= trunk_match[t-1];
       end
 
     always_ff @(posedge clk)
-      trunk_beat[t] <= trunk_beat[t-1];
+      beat_q <= trunk_beat[t-1];
+
+    assign trunk_valid[t] = valid_q;
+    assign trunk_match[t] = match_q;
+    assign trunk_beat[t]  = beat_q;
   end
 
   // group copies, one per quarter of the engines and one for the record path

@@ -306,7 +306,7 @@ module ring_crossing (
     if (sdram_device_reset)
       status_tag <= STATUS_NEXT;
     else if (status_ready)
-      status_tag <= (status_tag == STATUS_FLAGS) ? STATUS_NEXT : status_tag_t'(status_tag + 1'b1);
+      status_tag <= status_tag_t'((status_tag == STATUS_FLAGS) ? STATUS_NEXT : status_tag + 1'b1);
 
   logic        status_arrived;
   logic [34:0] status_word;

@@ -150,7 +150,10 @@ module usb_fifo_port
       end else if (bulk_high_pop) begin
         bulk_bytes <= {response_entry[7:0], bulk_low, 2'b00} << 2;
         word_byte  <= '0;
-        source     <= ({response_entry[7:0], bulk_low} == 16'd0) ? SOURCE_CRC_HIGH : SOURCE_BULK;
+        if ({response_entry[7:0], bulk_low} == 16'd0)
+          source <= SOURCE_CRC_HIGH;
+        else
+          source <= SOURCE_BULK;
       end
 
       unique case (phase)

@@ -55,19 +55,36 @@ module EHXPLLL #(
     #(vco_ps * 64) LOCK = 1;
   end
 
-  task automatic run_output(ref logic out, input int divider, input int cphase, input int reference);
-    #(vco_ps * (cphase - reference + divider));
+  // one loop per output, because Icarus has no ref ports for a shared task
+  initial begin
+    #(vco_ps * CLKOP_DIV);
     forever begin
-      out = 1;
-      #(vco_ps * divider / 2.0);
-      out = 0;
-      #(vco_ps * divider / 2.0);
+      CLKOP = 1;
+      #(vco_ps * CLKOP_DIV / 2.0);
+      CLKOP = 0;
+      #(vco_ps * CLKOP_DIV / 2.0);
     end
-  endtask
+  end
 
-  initial run_output(CLKOP, CLKOP_DIV, CLKOP_CPHASE, CLKOP_CPHASE);
-  initial if (CLKOS_ENABLE == "ENABLED") run_output(CLKOS, CLKOS_DIV, CLKOS_CPHASE, CLKOP_CPHASE);
-  initial if (CLKOS2_ENABLE == "ENABLED") run_output(CLKOS2, CLKOS2_DIV, CLKOS2_CPHASE, CLKOP_CPHASE);
+  initial if (CLKOS_ENABLE == "ENABLED") begin
+    #(vco_ps * (CLKOS_CPHASE - CLKOP_CPHASE + CLKOS_DIV));
+    forever begin
+      CLKOS = 1;
+      #(vco_ps * CLKOS_DIV / 2.0);
+      CLKOS = 0;
+      #(vco_ps * CLKOS_DIV / 2.0);
+    end
+  end
+
+  initial if (CLKOS2_ENABLE == "ENABLED") begin
+    #(vco_ps * (CLKOS2_CPHASE - CLKOP_CPHASE + CLKOS2_DIV));
+    forever begin
+      CLKOS2 = 1;
+      #(vco_ps * CLKOS2_DIV / 2.0);
+      CLKOS2 = 0;
+      #(vco_ps * CLKOS2_DIV / 2.0);
+    end
+  end
 
 endmodule
 
