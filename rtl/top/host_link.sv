@@ -149,11 +149,24 @@ module host_link
   logic             frame_found;
   logic [15:0]      window_crc;
 
-  always_comb begin
-    window_crc = 16'hFFFF;
-    for (int i = 0; i < 10; i++)
-      window_crc = crc16_step(window_crc, window[i]);
-  end
+  // rolling crc of window[0:9]
+  // Each shift adds window[10] and removes window[0]. The removed byte's share is its own CRC from a
+  // zero start, carried through ten zero bytes, and the constant cancels the extra step that the
+  // shift gives the 0xFFFF start.
+  function automatic logic [15:0] crc16_zero_bytes(input logic [15:0] value, input int count);
+    logic [15:0] next;
+    next = value;
+    for (int i = 0; i < count; i++)
+      next = crc16_step(next, 8'h00);
+    return next;
+  endfunction
+
+  localparam logic [15:0] CRC_EMPTY_WINDOW = crc16_zero_bytes(16'hFFFF, 10);
+  localparam logic [15:0] CRC_ROLL_CONSTANT = crc16_zero_bytes(16'hFFFF, 10) ^ crc16_zero_bytes(16'hFFFF, 11);
+
+  logic [15:0] window_crc_rolled;
+  assign window_crc_rolled = crc16_step(window_crc, window[10])
+                             ^ crc16_zero_bytes(crc16_step(16'h0000, window[0]), 10) ^ CRC_ROLL_CONSTANT;
 
   assign frame_found = window_check && window_count == 4'd12 && window[0] == 8'hA5 && window[3] == 8'h00
                        && window_crc == {window[10], window[11]};
@@ -211,6 +224,7 @@ module host_link
     if (device_reset) begin
       state              <= FRAME;
       window             <= '0;
+      window_crc         <= CRC_EMPTY_WINDOW;
       window_count       <= '0;
       window_check       <= 1'b0;
       command_read       <= 1'b0;
@@ -259,6 +273,7 @@ module host_link
           end else if (!command_empty && !command_read && !window_check) begin
             command_read <= 1'b1;
             window       <= {command_byte, window[11:1]};
+            window_crc   <= window_crc_rolled;
             window_count <= (window_count == 4'd12) ? 4'd12 : window_count + 4'd1;
             window_check <= 1'b1;
           end

@@ -115,6 +115,9 @@ module register_file
 
   assign request_ready = (state == IDLE) && !hold_requests;
 
+  logic request_taken;
+  assign request_taken = request_valid && request_ready;
+
   // address classes
   logic in_lane, in_source_block, in_engine_drops, in_overflow, in_hits, in_descriptors;
   logic [3:0] lane;
@@ -129,84 +132,196 @@ module register_file
   assign lane            = address[6:3];
   assign offset          = address[2:0];
 
-  // read mux, one register stage after the request is taken
-  logic [31:0] read_value;
-  logic        read_mapped;
-  logic        write_mapped;
-  logic [4:0]  source;
+  logic       read_mapped;
+  logic       write_mapped;
+  logic       shadowed;
+  logic [4:0] source;
 
   always_comb begin
     source       = in_lane ? {1'b0, lane} : (address[3] ? 5'd17 : 5'd16);
-    read_value   = '0;
     read_mapped  = 1'b1;
     write_mapped = 1'b0;
 
-    if (in_lane || in_source_block) begin
+    if (in_lane || in_source_block)
       unique case (offset)
-        3'd0: begin
-          read_value   = in_lane ? lane_config[lane] : (address[3] ? trigin_config : par_config);
-          write_mapped = 1'b1;
-        end
-        3'd1: begin
-          read_value   = in_lane ? lane_timing0[lane] : par_address;
+        3'd0: write_mapped = 1'b1;
+        3'd1, 3'd2, 3'd3: begin
           read_mapped  = !(in_source_block && address[3]);
           write_mapped = read_mapped;
         end
-        3'd2: begin
-          read_value   = in_lane ? lane_timing1[lane] : par_data;
-          read_mapped  = !(in_source_block && address[3]);
-          write_mapped = read_mapped;
-        end
-        3'd3: begin
-          read_value   = in_lane ? lane_options[lane] : par_filter;
-          read_mapped  = !(in_source_block && address[3]);
-          write_mapped = read_mapped;
-        end
-        3'd4: read_value = source_packets[source];
-        3'd5: read_value = source_overflows[source];
-        3'd6: read_value = source_errors[source];
+        3'd4, 3'd5, 3'd6: ;
         default: read_mapped = 1'b0;
       endcase
-    end else if (in_engine_drops)
-      read_value = engine_hit_drops[address[3:0]];
-    else if (in_overflow)
-      read_value = pattern_overflow[address[5:0]];
-    else
+    else if (!in_engine_drops && !in_overflow)
       unique case (address)
-        16'h0000: read_value = ID_VALUE;
-        16'h0001: read_value = VERSION_VALUE;
-        16'h0002: begin read_value = control; write_mapped = 1'b1; end
-        16'h0003: read_value = {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
-                                ring_stopped, ring_triggered, swap_pending, build_busy};
-        16'h0004: begin read_value = '0; read_mapped = 1'b0; write_mapped = 1'b1; end
-        16'h0005: read_value = sync_timestamp[31:0];
-        16'h0006: read_value = {16'd0, time_high};
-        16'h0007: read_value = swap_time[31:0];
-        16'h0008: read_value = {16'd0, swap_time[47:32]};
-        16'h0009: read_value = swap_count;
-        16'h000A: read_value = merge_stalls;
-        16'h000B: read_value = link_status;
-        16'h0010: begin read_value = {11'd0, ring_pretrigger}; write_mapped = 1'b1; end
-        16'h0011: read_value = ring_next_seq;
-        16'h0012: read_value = ring_trigger_seq;
-        16'h0013: read_value = ring_stop_seq;
-        16'h0014: read_value = ring_drops;
-        16'h0015: read_value = ring_overwrites;
-        16'h0016: begin read_value = ring_host_read; write_mapped = 1'b1; end
-        16'h0018: read_value = trig_latency_last;
-        16'h0019: read_value = trig_latency_max;
-        16'h001A: read_value = trig_count;
-        16'h001B: read_value = trig_last_seq;
-        16'h0020: read_value = hit_write_index;
-        16'h0021: begin read_value = hit_read_index; write_mapped = 1'b1; end
-        16'h0022: read_value = hit_buffer_drops;
+        16'h0000, 16'h0001, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0008, 16'h0009, 16'h000A, 16'h000B,
+        16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0018, 16'h0019, 16'h001A, 16'h001B,
+        16'h0020, 16'h0022: ;
+        16'h0002, 16'h0010, 16'h0016, 16'h0021: write_mapped = 1'b1;
+        16'h0004: begin read_mapped = 1'b0; write_mapped = 1'b1; end
         default: read_mapped = 1'b0;
       endcase
   end
 
+  // read-write words read back from a block RAM copy
+  // Only words stored as written are copied. The copy is cleared while the device reset is asserted,
+  // which lasts 255 oscillator cycles after both PLLs lock, several times the 128 match cycles needed.
+  // wdata is held at 0 by the same reset.
+  assign shadowed = ((in_lane || in_source_block) && !offset[2] && write_mapped)
+                    || address == 16'h0002 || address == 16'h0016;
+
+  logic [6:0] write_slot, request_slot;
+  assign write_slot   = {address[7], address[8] ? {3'b100, address[3]} : address[6:3], address[1:0]};
+  assign request_slot = {request_address[7], request_address[8] ? {3'b100, request_address[3]} : request_address[6:3],
+                         request_address[1:0]};
+
+  // power-up value, so that a four-state simulation clears the copy too
+  /* verilator lint_off PROCASSINIT */
+  logic [6:0] clear_slot = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       write_done;
+
+  always_ff @(posedge clk)
+    if (device_reset)
+      clear_slot <= clear_slot + 7'd1;
+
+  logic [31:0] shadow_word;
+
+  ram_sdp #(.WIDTH(32), .ADDR_BITS(7)) shadow (
+    .wr_clk  (clk),
+    .wr_en   (device_reset || (write_done && shadowed)),
+    .wr_addr (device_reset ? clear_slot : write_slot),
+    .wr_data (wdata),
+    .rd_clk  (clk),
+    .rd_en   (request_taken && !device_reset),
+    .rd_addr (request_slot),
+    .rd_data (shadow_word)
+  );
+
+  // read-only words by a dense index
+  //   0x00 pattern overflow, 0x40 engine drops, 0x50 lane packets, 0x60 lane overflows, 0x70 lane errors,
+  //   0x80 full-width status words, 0x90 port counters, 0xa0 narrow words
+  logic [7:0] request_index, read_index;
+  logic [3:0] status_slot;
+
+  // slots of the full-width status words, taken from address bits where they do not collide
+  always_comb
+    unique case (request_address[5:4])
+      2'd0:    status_slot = request_address[3] ? {2'b11, request_address[1:0]} : {3'b011, request_address[1]};
+      2'd1:    status_slot = request_address[3:0];
+      default: status_slot = {request_address[1], request_address[1], 2'b00};
+    endcase
+
+  always_comb
+    if (request_address[15:6] == 10'h001)
+      request_index = {2'b00, request_address[5:0]};
+    else if (request_address[15:4] == 12'h003)
+      request_index = {4'h4, request_address[3:0]};
+    else if (request_address[15:7] == 9'h001)
+      unique case (request_address[1:0])
+        2'd0:    request_index = {4'h5, request_address[6:3]};
+        2'd1:    request_index = {4'h6, request_address[6:3]};
+        default: request_index = {4'h7, request_address[6:3]};
+      endcase
+    else if (request_address[15:4] == 12'h010)
+      request_index = {5'b10010, request_address[1:0], request_address[3]};
+    else if (request_address[5:0] == 6'h10)
+      request_index = 8'h97;
+    else if (request_address[5:0] == 6'h21)
+      request_index = 8'h96;
+    else if (request_address[5:0] == 6'h00 || request_address[5:0] == 6'h01 || request_address[5:0] == 6'h03
+             || request_address[5:0] == 6'h06 || request_address[5:0] == 6'h08)
+      request_index = {4'hA, request_address[3:0]};
+    else
+      request_index = {4'h8, status_slot};
+
+  logic [15:0][31:0] status_words;
+  logic [7:0][31:0]  port_words;
+  logic [10:0][31:0] group_value;
+
+  assign status_words = {link_status, merge_stalls, swap_count, hit_buffer_drops,
+                         trig_last_seq, trig_count, trig_latency_max, trig_latency_last,
+                         swap_time[31:0], sync_timestamp[31:0], ring_overwrites, ring_drops,
+                         ring_stop_seq, ring_trigger_seq, ring_next_seq, hit_write_index};
+
+  assign port_words = {{11'd0, ring_pretrigger}, hit_read_index,
+                       source_errors[SRC_TRIGGER], source_errors[SRC_PARALLEL],
+                       source_overflows[SRC_TRIGGER], source_overflows[SRC_PARALLEL],
+                       source_packets[SRC_TRIGGER], source_packets[SRC_PARALLEL]};
+
+  for (genvar g = 0; g < 4; g++) begin : overflow_groups
+    register_select16 overflow_select (.select(read_index[3:0]), .words(pattern_overflow[16*g +: 16]),
+                                       .value(group_value[g]));
+  end
+
+  register_select16 drops_group     (.select(read_index[3:0]), .words(engine_hit_drops), .value(group_value[4]));
+  register_select16 packets_group   (.select(read_index[3:0]), .words(source_packets[LANES-1:0]),
+                                     .value(group_value[5]));
+  register_select16 overflows_group (.select(read_index[3:0]), .words(source_overflows[LANES-1:0]),
+                                     .value(group_value[6]));
+  register_select16 errors_group    (.select(read_index[3:0]), .words(source_errors[LANES-1:0]),
+                                     .value(group_value[7]));
+  register_select16 status_group    (.select(read_index[3:0]), .words(status_words), .value(group_value[8]));
+  register_select8  port_group      (.select(read_index[2:0]), .words(port_words), .value(group_value[9]));
+
+  always_comb
+    unique case (read_index[3:0])
+      4'h0:    group_value[10] = ID_VALUE;
+      4'h1:    group_value[10] = VERSION_VALUE;
+      4'h3:    group_value[10] = {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
+                                  ring_stopped, ring_triggered, swap_pending, build_busy};
+      4'h6:    group_value[10] = {16'd0, time_high};
+      default: group_value[10] = {16'd0, swap_time[47:32]};
+    endcase
+
+  logic [31:0] low_groups;
+
+  register_select8 low_select (.select(read_index[6:4]), .words(group_value[7:0]), .value(low_groups));
+
+  // response word
+  logic [2:0]  response_source;
+  logic [31:0] response_word;
+
+  always_comb
+    unique case (state)
+      HIT_WAIT:  response_source = 3'd5;
+      DESC_WAIT: response_source = 3'd6;
+      default:
+        if (write || !read_mapped)
+          response_source = 3'd7;
+        else if (shadowed)
+          response_source = 3'd4;
+        else if (!read_index[7])
+          response_source = 3'd0;
+        else if (read_index[5])
+          response_source = 3'd3;
+        else
+          response_source = read_index[4] ? 3'd2 : 3'd1;
+    endcase
+
+  register_select8 response_select (
+    .select (response_source),
+    .words  ({32'd0, desc_response_rdata, hit_read_data, shadow_word,
+              group_value[10], group_value[9], group_value[8], low_groups}),
+    .value  (response_word)
+  );
+
   // hit read index, kept only while it stays within 128 of the write index
   logic [31:0] pending_after_write;
+  logic        hit_index_in_range;
   assign pending_after_write = hit_write_index - wdata;
+  assign hit_index_in_range  = pending_after_write[31:8] == 24'd0
+                               && (!pending_after_write[7] || pending_after_write[6:0] == 7'd0);
+
+  assign hit_read_address     = address[10:0];
+  assign desc_request_write   = write;
+  assign desc_request_address = address[11:0];
+  assign desc_request_wdata   = wdata;
+
+  logic config_stall;
+  assign config_stall = write && write_mapped && (in_lane || in_source_block) && offset < 3'd4
+                        && source_config_busy[source];
+  assign write_done = (state == DECODE) && !config_stall && !in_hits && !in_descriptors && write && write_mapped;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -214,6 +329,7 @@ module register_file
       write                <= 1'b0;
       address              <= '0;
       wdata                <= '0;
+      read_index           <= '0;
       time_high            <= '0;
       response_valid       <= 1'b0;
       response_rdata       <= '0;
@@ -241,11 +357,7 @@ module register_file
       request_match_reset  <= 1'b0;
       request_sdram_reset  <= 1'b0;
       hit_read_strobe      <= 1'b0;
-      hit_read_address     <= '0;
       desc_request_valid   <= 1'b0;
-      desc_request_write   <= 1'b0;
-      desc_request_address <= '0;
-      desc_request_wdata   <= '0;
     end else begin
       response_valid      <= 1'b0;
       latency_clear       <= 1'b0;
@@ -259,35 +371,31 @@ module register_file
       unique case (state)
         IDLE:
           if (request_valid && !hold_requests) begin
-            write   <= request_write;
-            address <= request_address;
-            wdata   <= request_wdata;
-            state   <= DECODE;
+            write      <= request_write;
+            address    <= request_address;
+            wdata      <= request_wdata;
+            read_index <= request_index;
+            state      <= DECODE;
           end
 
         DECODE:
-          if (write && write_mapped && (in_lane || in_source_block) && offset < 3'd4
-              && source_config_busy[source]) begin
+          if (config_stall) begin
             // the crossing still carries this source's previous words
           end else if (in_hits) begin
             if (write) begin
-              response_rdata       <= '0;
+              response_rdata       <= response_word;
               response_bad_address <= 1'b1;
               response_valid       <= 1'b1;
               state                <= IDLE;
             end else begin
-              hit_read_strobe  <= 1'b1;
-              hit_read_address <= address[10:0];
-              state            <= HIT_WAIT;
+              hit_read_strobe <= 1'b1;
+              state           <= HIT_WAIT;
             end
           end else if (in_descriptors) begin
-            desc_request_valid   <= 1'b1;
-            desc_request_write   <= write;
-            desc_request_address <= address[11:0];
-            desc_request_wdata   <= wdata;
-            state                <= DESC_ISSUE;
+            desc_request_valid <= 1'b1;
+            state              <= DESC_ISSUE;
           end else if (write) begin
-            response_rdata       <= '0;
+            response_rdata       <= response_word;
             response_bad_address <= !write_mapped;
             if (write_mapped) begin
               if ((in_lane || in_source_block) && offset < 3'd4)
@@ -315,7 +423,7 @@ module register_file
                   16'h0002: control         <= wdata;
                   16'h0010: ring_pretrigger <= wdata[20:0];
                   16'h0016: ring_host_read  <= wdata;
-                  16'h0021: hit_read_index  <= (pending_after_write <= 32'd128) ? wdata : hit_write_index;
+                  16'h0021: hit_read_index  <= hit_index_in_range ? wdata : hit_write_index;
                   default: ;
                 endcase
             end
@@ -341,7 +449,7 @@ module register_file
           end else begin
             if (address == 16'h0005)
               time_high <= sync_timestamp[47:32];
-            response_rdata       <= read_mapped ? read_value : '0;
+            response_rdata       <= response_word;
             response_bad_address <= !read_mapped;
             response_valid       <= 1'b1;
             state                <= IDLE;
@@ -358,7 +466,7 @@ module register_file
 
         HIT_WAIT:
           if (hit_read_valid) begin
-            response_rdata       <= hit_read_data;
+            response_rdata       <= response_word;
             response_bad_address <= 1'b0;
             response_valid       <= 1'b1;
             state                <= IDLE;
@@ -372,7 +480,7 @@ module register_file
 
         DESC_WAIT:
           if (desc_response_valid) begin
-            response_rdata       <= desc_response_rdata;
+            response_rdata       <= response_word;
             response_bad_address <= 1'b0;
             response_valid       <= 1'b1;
             state                <= IDLE;
@@ -381,5 +489,58 @@ module register_file
         default: state <= IDLE;
       endcase
     end
+
+endmodule
+
+// Each LUT4 picks one of two words and the slice muxes (PFUMX, L6MUX21) do the rest, so a 16:1 select
+// of one bit fits in eight LUT4. synth_ecp5 runs with -nowidelut and does not build these itself.
+module register_select16 (
+  input  logic [3:0]        select,
+  input  logic [15:0][31:0] words,
+  output logic [31:0]       value
+);
+
+  for (genvar b = 0; b < 32; b++) begin : bits
+    logic [7:0] pair;
+    logic [3:0] quad;
+    logic [1:0] octet;
+
+    for (genvar i = 0; i < 8; i++) begin : pairs
+      assign pair[i] = select[0] ? words[2*i+1][b] : words[2*i][b];
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : quads
+      PFUMX quad_mux (.ALUT(pair[2*i+1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(quad[i]));
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : octets
+      L6MUX21 octet_mux (.D0(quad[2*i]), .D1(quad[2*i+1]), .SD(select[2]), .Z(octet[i]));
+    end
+
+    L6MUX21 word_mux (.D0(octet[0]), .D1(octet[1]), .SD(select[3]), .Z(value[b]));
+  end
+
+endmodule
+
+module register_select8 (
+  input  logic [2:0]       select,
+  input  logic [7:0][31:0] words,
+  output logic [31:0]      value
+);
+
+  for (genvar b = 0; b < 32; b++) begin : bits
+    logic [3:0] pair;
+    logic [1:0] quad;
+
+    for (genvar i = 0; i < 4; i++) begin : pairs
+      assign pair[i] = select[0] ? words[2*i+1][b] : words[2*i][b];
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : quads
+      PFUMX quad_mux (.ALUT(pair[2*i+1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(quad[i]));
+    end
+
+    L6MUX21 octet_mux (.D0(quad[0]), .D1(quad[1]), .SD(select[2]), .Z(value[b]));
+  end
 
 endmodule
