@@ -36,12 +36,13 @@ $(BUILD)/%.sha: FORCE
 	cat $(INPUTS_$*) | sha256sum > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-INPUTS_synth/inputs = rtl/sources.f $(SOURCES)
+INPUTS_synth/inputs = rtl/sources.f $(SOURCES) scripts/trim_carry_out.py
 INPUTS_pnr/constraints = constraints/saltation_pa.lpf
 
 $(BUILD)/synth/saltation_top.json: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --empty-blackboxes -v $(ECP5_CELLS) -f rtl/sources.f --top saltation_top; hierarchy -top saltation_top; synth_ecp5 -nowidelut -top saltation_top -json $@; tee -o $(BUILD)/synth/utilization.txt stat"
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --empty-blackboxes -v $(ECP5_CELLS) -f rtl/sources.f --top saltation_top; hierarchy -top saltation_top; synth_ecp5 -nowidelut -top saltation_top -json $(BUILD)/synth/mapped.json; tee -o $(BUILD)/synth/utilization.txt stat"
+	python3 scripts/trim_carry_out.py $(BUILD)/synth/mapped.json $@
 
 synth: $(BUILD)/synth/saltation_top.json
 
@@ -58,7 +59,7 @@ SEEDS ?= 1 2 3 4
 
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	nextpnr-ecp5 $(NEXTPNR_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --textcfg $(dir $@)saltation_top.config --write $(dir $@)routed.json \
 	  --report $@ --detailed-timing-report --log $(dir $@)nextpnr.log
 	ecppack --compress $(dir $@)saltation_top.config $(dir $@)saltation_top.bit

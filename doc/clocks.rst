@@ -126,8 +126,12 @@ bounds are:
 - Two-flop bits: the maximum delay must stay below one period of the
   receiving clock.
 
+Place and route times every path inside a domain and none between domains
+(``--ignore-rel-clk``). Match and sdram share the VCO of PLL B, but no
+crossing relies on their phase, so their paths are bounded like the others.
 The routed figures are filled in from the routed crossing report of the
-release place and route.
+release place and route (``scripts/crossing_report.py``), which fails on any
+bus above its bound.
 
 .. list-table::
    :header-rows: 1
