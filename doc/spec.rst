@@ -1382,12 +1382,11 @@ and the pipeline model finds no stale answer from it.
      - A repeat with a bad argument is answered ``BAD_ARGUMENT``.
      - ``tests/cases/link_repeat_bad_argument.txt``
 
-The last three rules are not yet in the RTL. ``link_pipeline.m`` models the
-RTL as it stands, with one constant per rule set to false, and it fails until
-they are in. ``make model`` also runs the pipeline model with all three rules,
-which must pass. It must fail with each of them taken out again in turn, with
-the readout flush left out and with ``RING_ISSUE`` not waiting for the records
-of the previous ``RING_READ``. The message model must pass, and must fail
+The RTL follows every rule in the table, and ``link_pipeline.m`` models it
+with one constant per rule, all set. ``make model`` runs the pipeline model,
+which must pass. It must fail with each of the last three rules taken out in
+turn, with the readout flush left out and with ``RING_ISSUE`` not waiting for
+the records of the previous ``RING_READ``. The message model must pass, and must fail
 with the readout flush left out. The runs below used two threads, so the
 number of states searched before the first error varies from run to run.
 
@@ -1406,13 +1405,9 @@ number of states searched before the first error varies from run to run.
      - 13,956
      - 0 s
      - stale readout record, as required
-   * - pipeline model of the RTL as it stands
-     - 377,709
-     - 2 s
-     - fails, in this run on a refused write answered as done
-   * - pipeline model with the three rules
+   * - pipeline model of the RTL, every rule set
      - 5,664,396
-     - 150 s
+     - 147 s
      - no error
    * - the same without the readout flush
      - 462,838

@@ -9,8 +9,7 @@ RUMURFLAGS = --threads 2 --deadlock-detection off
 PROPOSALS = REQUEST_DROPPED_ON_LOSS STATUS_KEPT_AT_ACCESS REPEAT_KEEPS_BAD_ARGUMENT
 ALL_PROPOSED = $(foreach p,$(PROPOSALS),-e 's/^  $(p): .*;/  $(p): true;/')
 
-# link_pipeline models the rtl as it stands and is kept last, because it
-# fails until the proposals are in the rtl
+# link_pipeline models the rtl as it stands, with every proposal in
 .PHONY: all clean
 all: $(BUILD)/link_messages.pass $(BUILD)/link_messages_noflush.fail \
      $(BUILD)/link_pipeline_proposed.pass $(BUILD)/link_pipeline_noflush.fail \
