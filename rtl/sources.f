@@ -5,7 +5,7 @@ rtl/common/reset_sync.sv
 rtl/common/word_handshake.sv
 rtl/common/async_fifo.sv
 rtl/common/ram_sdp.sv
-rtl/common/slice_mux_cells.sv
+rtl/common/ecp5_cells.sv
 rtl/top/clock_reset.sv
 rtl/top/register_file.sv
 rtl/top/host_link.sv

@@ -195,7 +195,8 @@ module can_bit_timing (
   // edges and bus integration
   // quiet is the recessive run before the next even tick plus one, so the
   // odd tick compares it with the integration length and the even tick needs
-  // it to be larger.
+  // it to be larger. It stops at 0xC000, which is above any integration length
+  // (11 x 4095 ticks), so a short saturation test is enough.
   logic edge_even, edge_odd, in_frame;
   logic quiet_odd, quiet_even;
 
@@ -234,32 +235,18 @@ module can_bit_timing (
   assign resync_even = in_frame && edge_even && !synced_even && last_bit;
   assign resync_odd  = in_frame && edge_odd && (!synced_even || at_last) && (at_point || last_bit);
 
-  logic        sample_even, sample_odd;
-  logic [11:0] count_step;
+  logic sample_even, sample_odd;
 
   always_comb begin
     if (resync_even) begin
       sample_even = 1'b0;
       sample_odd  = at_point && active.width_one;
-      if (below_point || at_point)
-        count_step = below_width ? 12'd2 : lengthened[11:0];
-      else if (wrap_two)
-        count_step = 12'd2;
-      else
-        count_step = wrap_any ? shorten_wrapped[11:0] : shortened;
     end else if (resync_odd) begin
       sample_even = at_point;
       sample_odd  = 1'b0;
-      if (below_point || at_last)
-        count_step = (below_width || at_last) ? 12'd1 : lengthened[11:0];
-      else if (wrap_two)
-        count_step = 12'd1;
-      else
-        count_step = wrap_any ? shorten_wrapped[11:0] : shortened;
     end else begin
       sample_even = at_point;
       sample_odd  = before_point;
-      count_step  = near_last ? wrapped[11:0] : plus_two;
     end
     sample_even = sample_even && in_frame;
     sample_odd  = sample_odd && in_frame;
@@ -300,6 +287,49 @@ module can_bit_timing (
       $fatal(1, "can_bit_timing: shortened SOF swap differs from the full condition");
 `endif
 
+  // next count, one choice of the sums and constants
+  // A jump that wraps keeps at most bit 0 of shorten_wrapped, because a larger value is a
+  // jump to the bit end and restarts the count. SOF and the rate switch are applied last to
+  // keep their wide conditions off the sum selects.
+  logic resync, lengthen, lengthen_short, jump_constant;
+  logic take_lengthened, take_shortened, take_wrapped, take_plus_two;
+  logic [1:0]  low_constant;
+  logic [11:0] count_step, count_next;
+
+  assign resync         = resync_even || resync_odd;
+  assign lengthen       = below_point || (resync_even ? at_point : at_last);
+  assign lengthen_short = below_width || (!resync_even && at_last);
+  assign jump_constant  = lengthen ? lengthen_short : wrap_two;
+
+  assign take_lengthened = resync && lengthen && !lengthen_short;
+  assign take_shortened  = resync && !lengthen && !wrap_any;
+  assign take_wrapped    = !resync && near_last;
+  assign take_plus_two   = !resync && !near_last;
+
+  always_comb begin
+    low_constant = 2'd0;
+    if (resync && jump_constant)
+      low_constant = resync_even ? 2'd2 : 2'd1;
+    else if (resync && !lengthen && wrap_any)
+      low_constant = {1'b0, shorten_wrapped[0]};
+  end
+
+  assign count_step = ({12{take_lengthened}} & lengthened[11:0])
+                    | ({12{take_shortened}}  & shortened)
+                    | ({12{take_wrapped}}    & wrapped[11:0])
+                    | ({12{take_plus_two}}   & plus_two)
+                    | {10'd0, low_constant};
+
+  always_comb
+    if (sof_even || sof_odd)
+      count_next = sof_even ? 12'd2 : 12'd1;
+    else if (switch_at_even)
+      count_next = edge_odd ? switch_edge : switch_even;
+    else if (switch_at_odd)
+      count_next = switch_odd;
+    else
+      count_next = count_step;
+
   always_ff @(posedge clk) begin
     line_last <= line_odd;
 
@@ -307,14 +337,10 @@ module can_bit_timing (
       quiet <= 16'd1;
     else if (!line_even)
       quiet <= 16'd2;
-    else if (quiet[15:1] != 15'h7FFF)
+    else if (!(quiet[15] && quiet[14]))
       quiet <= quiet + 16'd2;
 
-    count <= count_step;
-    if (switch_at_even)
-      count <= edge_odd ? switch_edge : switch_even;
-    else if (switch_at_odd)
-      count <= switch_odd;
+    count <= count_next;
 
     if (sample_odd)
       last_bit <= line_odd;
@@ -344,7 +370,6 @@ module can_bit_timing (
 
     if (sof_even || sof_odd) begin
       bus           <= BUS_FRAME;
-      count         <= sof_even ? 12'd2 : 12'd1;
       synced        <= 1'b1;
       last_bit      <= 1'b0;
       first_pending <= 1'b1;

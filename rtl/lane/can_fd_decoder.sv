@@ -177,6 +177,18 @@ module can_fd_decoder
     else if ((ordinary && crc_region) || stuffed)
       crc21 <= crc21_step(crc21, bit_value);
 
+  // A received CRC bit that differs from the top of the register leaves a nonzero remainder,
+  // so the check is a sticky flag instead of a test of the whole register.
+  logic crc_top;
+
+  assign crc_top = fdf ? (crc_long ? crc21[20] : crc17[16]) : crc15[14];
+
+  always_ff @(posedge clk)
+    if (start)
+      crc_bad <= 1'b0;
+    else if (ordinary && field == F_CRC && bit_value != crc_top)
+      crc_bad <= 1'b1;
+
   always_ff @(posedge clk)
     if (start)
       identifier <= '0;
@@ -339,7 +351,6 @@ module can_fd_decoder
         F_CRC_DELIM: begin
           field        <= F_ACK;
           stuff_active <= 1'b0;
-          crc_bad      <= fdf ? (crc_long ? |crc21 : |crc17) : |crc15;
         end
         F_ACK:
           field <= F_ACK_DELIM;

@@ -112,14 +112,24 @@ module parallel_decoder
   end
 
   // address and data fields
+  // A staged shift from the largest step down maps to fewer LUTs than one variable shift.
   function automatic logic [15:0] extract(logic [PAR_BITS-1:0] sample, logic [9:0] place);
-    logic [4:0]  width;
-    logic [15:0] mask;
-    logic [15:0] shifted;
-    width   = place[9:5] > 5'd16 ? 5'd16 : place[9:5];
-    mask    = 16'((17'd1 << width) - 1'b1);
-    shifted = 16'({16'b0, sample} >> place[4:0]);
-    return shifted & mask;
+    logic [PAR_BITS+15:0] shifted;
+    logic [15:0]          mask;
+    shifted = {16'b0, sample};
+    if (place[4])
+      shifted = shifted >> 16;
+    if (place[3])
+      shifted = shifted >> 8;
+    if (place[2])
+      shifted = shifted >> 4;
+    if (place[1])
+      shifted = shifted >> 2;
+    if (place[0])
+      shifted = shifted >> 1;
+    for (int i = 0; i < 16; i++)
+      mask[i] = place[9:5] > 5'(i);
+    return shifted[15:0] & mask;
   endfunction
 
   always_ff @(posedge clk)

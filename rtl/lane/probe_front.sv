@@ -93,18 +93,37 @@ module probe_select
   output logic              picked
 );
 
-  logic [15:0] first;
-  logic [3:0]  second;
+`ifdef SYNTHESIS
+  // Each quarter of the pins is a 16:1 select in one PFU. Eight LUT4s pick within pairs, and
+  // the slice muxes (PFUMX and two levels of L6MUX21) take the next three select bits.
+  logic [3:0] quarter;
 
-  for (genvar i = 0; i < 16; i++) begin : first_gen
-    select_four pick (.data(pins[4*i +: 4]), .select(select[1:0]), .picked(first[i]));
+  for (genvar q = 0; q < 4; q++) begin : quarter_gen
+    logic [7:0] pair;
+    logic [3:0] four;
+    logic [1:0] eight;
+
+    for (genvar i = 0; i < 8; i++) begin : pair_gen
+      LUT4 #(.INIT(16'hCACA)) pick (
+        .A(pins[16*q + 2*i]), .B(pins[16*q + 2*i + 1]), .C(select[0]), .D(1'b0), .Z(pair[i])
+      );
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : four_gen
+      PFUMX pick (.ALUT(pair[2*i + 1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(four[i]));
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : eight_gen
+      L6MUX21 pick (.D0(four[2*i]), .D1(four[2*i + 1]), .SD(select[2]), .Z(eight[i]));
+    end
+
+    L6MUX21 pick (.D0(eight[0]), .D1(eight[1]), .SD(select[3]), .Z(quarter[q]));
   end
 
-  for (genvar i = 0; i < 4; i++) begin : second_gen
-    select_four pick (.data(first[4*i +: 4]), .select(select[3:2]), .picked(second[i]));
-  end
-
-  select_four last (.data(second), .select(select[5:4]), .picked(picked));
+  select_four last (.data(quarter), .select(select[5:4]), .picked(picked));
+`else
+  assign picked = pins[select];
+`endif
 
 endmodule
 
@@ -127,17 +146,3 @@ module select_four (
 `endif
 
 endmodule
-
-`ifdef SYNTHESIS
-(* blackbox *)
-module LUT4 #(
-  parameter logic [15:0] INIT = 16'h0000
-) (
-  input  logic A,
-  input  logic B,
-  input  logic C,
-  input  logic D,
-  output logic Z
-);
-endmodule
-`endif

@@ -35,18 +35,26 @@ module timestamp_sync
     end
 
   // gray to binary in two stages, upper half first
-  logic [UPPER_BITS-1:0] upper_binary;
+  logic [UPPER_BITS-1:0] upper_gray, upper_chain, upper_binary;
   logic [LOWER_BITS-1:0] lower_gray;
   logic [COUNT_BITS-1:0] count_binary;
+
+  assign upper_gray = gray_sync[COUNT_BITS-1:LOWER_BITS];
+
+  // a running XOR from the top bit, so the stages share their terms
+  assign upper_chain[UPPER_BITS-1] = upper_gray[UPPER_BITS-1];
+
+  for (genvar i = 0; i < UPPER_BITS - 1; i++) begin : upper_gen
+    assign upper_chain[i] = upper_chain[i+1] ^ upper_gray[i];
+  end
 
   always_ff @(posedge match_clk or posedge match_device_reset)
     if (match_device_reset) begin
       upper_binary <= '0;
       lower_gray   <= '0;
     end else begin
-      for (int i = UPPER_BITS - 1; i >= 0; i--)
-        upper_binary[i] <= ^(gray_sync[COUNT_BITS-1:LOWER_BITS] >> i);
-      lower_gray <= gray_sync[LOWER_BITS-1:0];
+      upper_binary <= upper_chain;
+      lower_gray   <= gray_sync[LOWER_BITS-1:0];
     end
 
   assign count_binary[COUNT_BITS-1:LOWER_BITS] = upper_binary;

@@ -88,13 +88,13 @@ module trigger_input
       last_change <= '0;
     end else if (change) begin
       seen_change <= 1'b1;
-      last_change <= second_change ? change_tick + 1'b1 : change_tick;
+      last_change <= change_tick + TS_BITS'(second_change);
     end
 
   // a second change in one cycle (filter 0 only) is one tick after the first and waits a cycle
   logic               held;
   logic               held_level;
-  logic [TS_BITS-1:0] held_tick;
+  logic [TS_BITS-1:0] held_change;
   logic               change_enabled, second_enabled;
 
   assign change_enabled = change_level ? rise_enabled : fall_enabled;
@@ -120,26 +120,31 @@ module trigger_input
         write <= 1'b0;
     end
 
+  // record tick, one adder behind a select, because a second change is one tick after the first
+  logic [TS_BITS-1:0] first_tick;
+  logic               second_tick;
+
+  assign first_tick  = held ? held_change : change_tick;
+  assign second_tick = held || !change_enabled;
+
   always_ff @(posedge clk) begin
-    held_level <= !change_level;
-    held_tick  <= change_tick + 1'b1;
-    write_record        <= '0;
-    write_record.source <= SRC_TRIGGER;
+    held_level  <= !change_level;
+    held_change <= change_tick;
+    write_record           <= '0;
+    write_record.source    <= SRC_TRIGGER;
+    write_record.timestamp <= first_tick + TS_BITS'(second_tick);
     if (held) begin
-      write_record.timestamp <= held_tick;
-      write_record.ptype     <= held_level ? TRIG_RISE : TRIG_FALL;
-      write_record.field     <= 32'(held_level);
-      write_record.aux       <= 32'd1;
+      write_record.ptype <= held_level ? TRIG_RISE : TRIG_FALL;
+      write_record.field <= 32'(held_level);
+      write_record.aux   <= 32'd1;
     end else if (change_enabled) begin
-      write_record.timestamp <= change_tick;
-      write_record.ptype     <= change_level ? TRIG_RISE : TRIG_FALL;
-      write_record.field     <= 32'(change_level);
-      write_record.aux       <= interval_saturated;
+      write_record.ptype <= change_level ? TRIG_RISE : TRIG_FALL;
+      write_record.field <= 32'(change_level);
+      write_record.aux   <= interval_saturated;
     end else begin
-      write_record.timestamp <= change_tick + 1'b1;
-      write_record.ptype     <= change_level ? TRIG_FALL : TRIG_RISE;
-      write_record.field     <= 32'(!change_level);
-      write_record.aux       <= 32'd1;
+      write_record.ptype <= change_level ? TRIG_FALL : TRIG_RISE;
+      write_record.field <= 32'(!change_level);
+      write_record.aux   <= 32'd1;
     end
   end
 
