@@ -48,6 +48,200 @@ module tb_spi;
     return edge_tick;
   endfunction
 
+  // reference decoder over the samples that run_case plays
+  // Tick 0 follows the sample held in reset, so a select already active there starts no frame.
+  function automatic void reference_packets(ref expect_t result[$]);
+    logic [3:0]  previous, sample;
+    logic [31:0] mosi, miso;
+    bit          in_frame, first, active;
+    int          bits, words, ticks;
+    expect_t     e;
+
+    result.delete();
+    in_frame = 0;
+    first    = 0;
+    bits     = 0;
+    words    = 0;
+    mosi     = '0;
+    miso     = '0;
+    previous = wave[0];
+    ticks    = 2 * ((wave.size() + 1) / 2 + 24);
+    for (int k = 0; k < ticks; k++) begin
+      sample = k < wave.size() ? wave[k] : level;
+      active = sample[1] == select_high;
+
+      // frame end
+      if (in_frame && !active) begin
+        in_frame = 0;
+        if (end_packets) begin
+          e.ptype = SPI_END;
+          e.error = bits != 0;
+          e.field = {11'b0, 5'(bits), 16'(words)};
+          e.aux   = mosi;
+          e.tick  = 48'(k);
+          result.push_back(e);
+        end
+      end
+
+      // frame start
+      if (active && previous[1] != select_high) begin
+        in_frame = 1;
+        first    = 1;
+        bits     = 0;
+        words    = 0;
+        mosi     = '0;
+        miso     = '0;
+      end
+
+      // sampling edge
+      if (in_frame && sample[0] != previous[0] && sample[0] == sample_level()) begin
+        if (lsb_first) begin
+          mosi[bits] = sample[2];
+          miso[bits] = sample[3];
+        end else begin
+          mosi = {mosi[30:0], sample[2]};
+          miso = {miso[30:0], sample[3]};
+        end
+        bits++;
+        if (bits == length) begin
+          e.ptype = first ? SPI_FIRST : SPI_WORD;
+          e.error = 1'b0;
+          e.field = mosi;
+          e.aux   = miso;
+          e.tick  = 48'(k);
+          result.push_back(e);
+          first = 0;
+          bits  = 0;
+          mosi  = '0;
+          miso  = '0;
+          if (words < 65535) words++;
+        end
+      end
+
+      previous = sample;
+    end
+  endfunction
+
+  function automatic bit same_packet(expect_t a, expect_t b);
+    return a.ptype === b.ptype && a.error === b.error && a.field === b.field &&
+           a.aux === b.aux && a.tick === b.tick;
+  endfunction
+
+  // directed cases build their own expectations, which the reference must reproduce
+  task automatic run_directed(string name);
+    expect_t reference[$];
+    reference_packets(reference);
+    if (reference.size() != expected.size()) begin
+      $display("FAIL %s: testbench expects %0d packets, reference decoder %0d", name,
+               expected.size(), reference.size());
+      failures++;
+    end else
+      foreach (reference[i])
+        if (!same_packet(reference[i], expected[i])) begin
+          $display("FAIL %s: testbench and reference decoder differ at packet %0d (tick %0d, %0d)",
+                   name, i, expected[i].tick, reference[i].tick);
+          failures++;
+          break;
+        end
+    run_case(name);
+  endtask
+
+  task automatic run_reference(string name);
+    reference_packets(expected);
+    run_case(name);
+  endtask
+
+  function automatic logic [31:0] random_word();
+    logic [31:0] word = $urandom;
+    return length < 32 ? word & ((32'd1 << length) - 1) : word;
+  endfunction
+
+  // a sampling edge after `setup` ticks away from the sampling level; returns its tick
+  function automatic int clock_bit(bit mosi, bit miso, int setup, int hold_ticks);
+    int edge_tick;
+    if (setup == 0 && level[0] == sample_level())
+      setup = 1;
+    level[2] = mosi;
+    level[3] = miso;
+    level[0] = !sample_level();
+    hold(setup);
+    level[0] = sample_level();
+    edge_tick = wave.size();
+    hold(hold_ticks);
+    return edge_tick;
+  endfunction
+
+  // chip select inactive, sclk idle, then one tick before the next select at the level that
+  // precedes a sampling edge, so that a lead of 0 puts the first edge on the select tick
+  function automatic void select_gap(int ticks);
+    set_select(1'b0);
+    level[0] = options[0];
+    hold(ticks - 1);
+    level[0] = !sample_level();
+    hold(1);
+  endfunction
+
+  // whole words and a partial word, the first edge `lead` ticks after select, the release
+  // `tail` ticks after the last edge, bits of `low` + `high` ticks, then a gap
+  function automatic void timed_frame(int words, int partial, int lead, int low, int high,
+                                      int tail, int gap);
+    logic [31:0] mosi, miso, partial_mosi;
+    int          tick, count, last;
+
+    set_select(1'b1);
+    count = 0;
+    last  = words * length + partial - 1;
+    for (int w = 0; w < words; w++) begin
+      mosi = random_word();
+      miso = random_word();
+      for (int i = 0; i < length; i++) begin
+        int position = lsb_first ? i : length - 1 - i;
+        tick = clock_bit(mosi[position], miso[position], count == 0 ? lead : low,
+                         count == last ? tail : high);
+        count++;
+      end
+      expect_packet(w == 0 ? SPI_FIRST : SPI_WORD, 1'b0, mosi, miso, tick);
+    end
+
+    partial_mosi = '0;
+    for (int i = 0; i < partial; i++) begin
+      bit b = 1'($urandom);
+      void'(clock_bit(b, 1'($urandom), count == 0 ? lead : low, count == last ? tail : high));
+      count++;
+      if (lsb_first)
+        partial_mosi[i] = b;
+      else
+        partial_mosi = {partial_mosi[30:0], b};
+    end
+
+    set_select(1'b0);
+    if (end_packets)
+      expect_packet(SPI_END, partial != 0,
+                    {11'b0, 5'(partial), words > 65535 ? 16'hffff : 16'(words)},
+                    partial_mosi, wave.size());
+    select_gap(gap);
+  endfunction
+
+  // random bit phases, then sclk and data toggling for at least one bit time without select
+  function automatic void random_frame(int phase_min, int phase_max, int gap_extra);
+    int bits = $urandom_range(0, 3) * length + $urandom_range(0, length - 1);
+    int low  = $urandom_range(phase_min, phase_max);
+    int high = $urandom_range(phase_min, phase_max);
+    set_select(1'b1);
+    for (int i = 0; i < bits; i++)
+      void'(clock_bit(1'($urandom), 1'($urandom), $urandom_range(i == 0 ? 0 : phase_min, low),
+                      i == bits - 1 ? $urandom_range(1, high) : $urandom_range(phase_min, high)));
+    if (bits == 0)
+      hold($urandom_range(1, high));
+    set_select(1'b0);
+    repeat (low + high + $urandom_range(0, gap_extra)) begin
+      level[0] = 1'($urandom);
+      level[2] = 1'($urandom);
+      level[3] = 1'($urandom);
+      hold(1);
+    end
+  endfunction
+
   // a frame of whole words and an optional trailing partial word
   function automatic void frame(int words, int partial, int half);
     logic [31:0] mosi, miso;
@@ -183,6 +377,125 @@ module tb_spi;
     expect_packet(SPI_END, 0, 32'h1, 32'h0, wave.size());
     hold(4);
     run_case("frame end and word in one cycle");
+
+    // partial word, then whole words in a new frame soon after
+    for (int c = 0; c < 16; c++) begin
+      spi_mode = c % 4; lsb_first = c[2]; length = c[3] ? 32 : 8;
+      select_high = c[0] ^ c[3]; end_packets = 1;
+      set_options();
+      level = '0;
+      select_gap(6);
+      for (int g = 1; g <= 9; g++) begin
+        timed_frame(g % 3, $urandom_range(1, length - 1), g % 3, 1, 1, 1 + g % 2, g);
+        timed_frame(2, 0, (g + 1) % 3, 1, 1, 1 + (g / 2) % 2, 1 + g % 4);
+        timed_frame(1, length - 1, 0, 1 + g % 2, 1, 1, 1 + g % 2);
+        timed_frame(1, 1, 1, 1, 2, 2, g);
+      end
+      timed_frame(3, 0, 4, 4, 4, 4, 8);
+      run_directed($sformatf("partial word then new frame, mode %0d, %0d-bit %s", spi_mode, length,
+                             lsb_first ? "lsb first" : "msb first"));
+      end_packets = 0;
+      set_options();
+      level = '0;
+      select_gap(6);
+      for (int g = 1; g <= 5; g++) begin
+        timed_frame(1, $urandom_range(1, length - 1), g % 2, 1, 1, 1, g);
+        timed_frame(2, 0, 0, 1, 1, 1 + g % 2, 1);
+      end
+      run_directed($sformatf("partial word then new frame without frame ends, mode %0d, %0d-bit %s",
+                             spi_mode, length, lsb_first ? "lsb first" : "msb first"));
+    end
+
+    // 20 Mb/s at 160 MS/s, one bit time between frames
+    for (int c = 0; c < 24; c++) begin
+      spi_mode = c % 4; lsb_first = c[2]; select_high = c[0] ^ c[1] ^ c[2];
+      length = c / 8 == 0 ? 1 : c / 8 == 1 ? 8 : 32;
+      end_packets = c % 3 != 2;
+      set_options();
+      level = '0;
+      select_gap(8);
+      for (int f = 0; f < 8; f++)
+        timed_frame(1 + f % 3, f % 2 ? $urandom_range(0, length - 1) : 0, f % 2 ? 0 : 4, 4, 4,
+                    4 - f % 4, 8);
+      run_directed($sformatf("back-to-back frames at 20 Mb/s, mode %0d, %0d-bit, %s, cs active %s",
+                             spi_mode, length, end_packets ? "frame ends" : "no frame ends",
+                             select_high ? "high" : "low"));
+    end
+
+    // last word one to four ticks before the release, on both tick parities
+    for (int c = 0; c < 12; c++) begin
+      spi_mode = c % 4; lsb_first = c[0]; select_high = c[1];
+      length = c / 4 == 0 ? 1 : c / 4 == 1 ? 8 : 32;
+      end_packets = 1;
+      set_options();
+      level = '0;
+      select_gap(5);
+      for (int tail = 1; tail <= 4; tail++)
+        for (int lead = 0; lead <= 1; lead++) begin
+          timed_frame(2, 0, lead, 1, 1, tail, 2 + lead);
+          timed_frame(1, 0, lead, 1, 1, tail, 2);
+        end
+      run_directed($sformatf("word at and before the release, mode %0d, %0d-bit", spi_mode, length));
+    end
+
+    // every partial length, each followed by a frame of whole words
+    for (int c = 0; c < 8; c++) begin
+      length = c[0] ? 32 : 8; lsb_first = c[1]; end_packets = !c[2];
+      spi_mode = c % 4; select_high = c[1] ^ c[2];
+      set_options();
+      level = '0;
+      select_gap(6);
+      for (int n = 1; n < length; n++)
+        if (n % 2) begin
+          timed_frame(1, n, 0, 1, 1, 1, 1);
+          timed_frame(1, 0, 0, 1, 1, 1, 2);
+        end else begin
+          timed_frame(1, n, 4, 4, 4, 4, 8);
+          timed_frame(2, 0, 4, 4, 4, 4, 8);
+        end
+      for (int n = 1; n < length; n++)
+        timed_frame(0, n, n % 2, 1, 1, 1 + n % 3, 1 + n % 2);
+      timed_frame(1, 0, 0, 1, 1, 1, 4);
+      run_directed($sformatf("partial words 1 to %0d, %s, %s", length - 1,
+                             lsb_first ? "lsb first" : "msb first",
+                             end_packets ? "frame ends" : "no frame ends"));
+    end
+
+    // random settings, bit phases and gaps against the reference decoder
+    // One-bit words are kept to the rated 20 Mb/s, because faster ones exceed one packet per
+    // probe cycle, which the rate table excludes.
+    for (int c = 0; c < 48; c++) begin
+      bit rated;
+      rated = c < 24;
+      spi_mode = $urandom_range(0, 3); lsb_first = 1'($urandom); select_high = 1'($urandom);
+      end_packets = c % 4 != 3;
+      case (c % 4)
+        0: length = 32;
+        1: length = 8;
+        2: length = rated ? 1 : 2;
+        default: length = $urandom_range(2, 31);
+      endcase
+      set_options();
+      level = '0;
+      select_gap(6);
+      for (int f = 0; f < 40; f++)
+        if (rated)
+          random_frame(4, 6, 8);
+        else
+          random_frame(1, 3, 4);
+      select_gap(4);
+      run_reference($sformatf("random frames %0d, %s, mode %0d, %0d-bit", c,
+                              rated ? "20 Mb/s" : "fast clock", spi_mode, length));
+    end
+
+    // word count saturates at 65535
+    spi_mode = 0; length = 2; lsb_first = 0; select_high = 0; end_packets = 1;
+    set_options();
+    level = '0;
+    select_gap(4);
+    timed_frame(65537, 1, 1, 1, 1, 1, 4);
+    timed_frame(1, 0, 1, 1, 1, 1, 4);
+    run_directed("word count saturation");
 
     report_and_finish();
   end
