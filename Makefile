@@ -69,7 +69,8 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/c
 pnr: $(BUILD)/pnr/seed$(SEED)/report.json
 
 release:
-	$(MAKE) -k -j 4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
+	-$(MAKE) -k -j 4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
+	python3 scripts/pnr_summary.py $(BUILD)/pnr
 
 model:
 	@command -v rumur >/dev/null || { echo "make model: rumur not found" >&2; exit 1; }

@@ -69,13 +69,15 @@ GATE_JSON ?= $(ROOT)/build/synth/saltation_top.json
 ECP5_SIM  := $(shell yosys-config --datdir)/ecp5
 GATE      := $(BUILD)/gate
 
-# the behavioural cells of tb/sim declare no GSR or PLL trim and lock parameters, and Verilator stops on them
+# the behavioural cells of tb/sim declare no GSR or PLL trim and lock parameters, and Verilator stops on them;
+# a carry-out that synthesis left unconnected is written as a constant, which Verilator takes for a short
 $(GATE)/saltation_top.v: $(GATE_JSON)
 	@mkdir -p $(GATE)
 	yosys -q -p "read_json $<; setparam -unset GSR t:IDDRX1F t:ODDRX1F; \
 	  setparam -unset CLKOP_TRIM_DELAY -unset CLKOP_TRIM_POL -unset CLKOS_TRIM_DELAY -unset CLKOS_TRIM_POL \
 	  -unset INT_LOCK_STICKY -unset PLL_LOCK_DELAY -unset PLL_LOCK_MODE -unset REFIN_RESET -unset SYNC_ENABLE t:EHXPLLL; \
 	  write_verilog -noattr $@"
+	sed -i "s/\.COUT(1'hx)/.COUT()/" $@
 
 # the library declares DP16KD without a body, and gate_cells.sv replaces it
 $(GATE)/cells_sim.v: $(ECP5_SIM)/cells_sim.v
@@ -91,10 +93,14 @@ $(GATE)/public.vlt: signals.cpp
 	  grep -o '"TOP\.tb_top\.memory\.[^"]*"' signals.cpp | tr -d '"' | sed 's/.*\.//' | sort -u | \
 	  sed 's/.*/public_flat_rw -module "sdram_model" -var "&"/'; } > $@
 
+# The netlist model is split into many files that are compiled in parallel at -O1. Without
+# VM_PARALLEL_BUILDS Verilator includes them all into one file, which gcc takes hours over.
+GATE_SPLIT := --output-split 20000 --output-split-cfuncs 20000 -MAKEFLAGS VM_PARALLEL_BUILDS=1 -CFLAGS -O1
+
 gate: $(GATE)/saltation_top.v $(GATE)/cells_sim.v $(GATE)/public.vlt
 	$(MAKE) SUFFIX=_gate PUBLIC=$(GATE)/public.vlt \
 	  DUT_SOURCES="$(GATE)/cells_sim.v $(CURDIR)/gate_cells.sv $(GATE)/saltation_top.v" \
-	  EXTRA_FLAGS="-I$(ECP5_SIM) -Wno-MULTIDRIVEN -CFLAGS -DTB_GATE" $(BUILD)/obj_gate/Vtb_top
+	  EXTRA_FLAGS="-I$(ECP5_SIM) -Wno-MULTIDRIVEN -CFLAGS -DTB_GATE $(GATE_SPLIT)" $(BUILD)/obj_gate/Vtb_top
 	python3 run.py --set top_basic --binary $(BUILD)/obj_gate/Vtb_top --out $(GATE)/runs
 
 clean:

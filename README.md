@@ -38,7 +38,7 @@ nextpnr-ecp5 and ecppack with the Trellis database, Verilator 5, Icarus
 Verilog, g++ and Python 3; pytest is installed by `.ci/run`. The test command,
 which `.ci/run` calls, is
 
-    make ci
+    make -j4 --output-sync=target ci
 
 | Target | What it does |
 |---|---|
