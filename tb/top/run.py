@@ -12,7 +12,7 @@ CASES = ROOT / "tests" / "cases"
 
 # scenarios of the long set are the ones whose name carries _long
 def scenarios(selection, folder):
-    everything = sorted(folder.glob("top_*.txt"))
+    everything = sorted(folder.glob("top_*.txt")) + sorted(folder.glob("link_*.txt"))
     if selection == "long":
         return [path for path in everything if "_long" in path.name]
     if selection == "ci":

@@ -10,6 +10,7 @@
 #include <sstream>
 
 #include "host.h"
+#include "link_case.h"
 #include "testbench.h"
 
 using saltation::SOURCES;
@@ -1493,8 +1494,12 @@ bool run_scenario(const Scenario& scenario, int argc, char** argv, const std::st
             bench.usb = DriftClock(60e6, line.number_of("usb_ppm", 0), line.number_of("usb_swing", 0),
                                    line.number_of("swing_period_us", 0), 1234);
         }
-    Runner runner(scenario, bench);
-    runner.execute();
+    if (is_link_case(scenario))
+        run_link_case(scenario, bench);
+    else {
+        Runner runner(scenario, bench);
+        runner.execute();
+    }
     bench.write_coverage();
     std::printf("%s %s at %s, %zu failures\n", bench.failures.empty() ? "PASS" : "FAIL", scenario.name.c_str(),
                 hex_time(bench.now()).c_str(), bench.failures.size());

@@ -35,10 +35,29 @@ const Entry table[] = {
     {Tap::ring_hold_head,     "TOP.tb_top.dut.records.hold_head",                 true},
     {Tap::sdram_errors,       "TOP.tb_top.memory.errors",                         false},
     {Tap::sdram_memory,       "TOP.tb_top.memory.memory",                         true},
+    {Tap::sdram_ready,        "TOP.tb_top.dut.sdram_ready",                       true},
+    {Tap::link_down,          "TOP.tb_top.dut.link.link_down",                    true},
+    {Tap::usb_alive_count,    "TOP.tb_top.dut.clocks.alive_count",                true},
+    {Tap::readout_level,      "TOP.tb_top.dut.ring.core.fifo_level",              true},
+    {Tap::readout_full,       "TOP.tb_top.dut.ring.core.fifo_full",               true},
+    {Tap::align_register_valid,     "TOP.tb_top.dut.link.register_valid",         true},
+    {Tap::align_read_request_valid, "TOP.tb_top.dut.link.read_request_valid",     true},
 };
 
 static_assert(sizeof(table) / sizeof(table[0]) == size_t(Tap::count), "one entry per tap");
 
+}
+
+// signals that a cable sweep may align its loss detection to
+bool align_tap(const std::string& name, Tap& tap)
+{
+    if (name == "register_valid")
+        tap = Tap::align_register_valid;
+    else if (name == "read_request_valid")
+        tap = Tap::align_read_request_valid;
+    else
+        return false;
+    return true;
 }
 
 // probe clock edges from a pin to the role outputs: IDDR, its output register and three front stages

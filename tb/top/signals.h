@@ -30,10 +30,19 @@ enum class Tap {
     ring_hold_head,
     sdram_errors,
     sdram_memory,
+    sdram_ready,
+    link_down,
+    usb_alive_count,
+    readout_level,
+    readout_full,
+    align_register_valid,
+    align_read_request_valid,
     count
 };
 
 extern const int capture_edges;
+
+bool align_tap(const std::string& name, Tap& tap);
 
 class TapSet {
 public:

@@ -81,7 +81,7 @@ void Bridge::update(bool oe_n)
         return;
     }
     rxf_n = to_device.empty();
-    txe_n = buffer_level >= buffer_capacity;
+    txe_n = buffer_level >= buffer_capacity || tx_hold;
     drive = !oe_n;
     data = to_device.empty() ? 0 : to_device.front();
 }
@@ -227,6 +227,44 @@ void Testbench::fill_sdram(uint32_t slots, uint16_t value)
     }
 }
 
+// each 16-bit word tells its slot and position, so that a record read from the wrong slot shows
+std::vector<uint8_t> tagged_record(uint32_t slot)
+{
+    std::vector<uint8_t> bytes;
+    for (uint32_t k = 0; k < 8; k++) {
+        uint16_t word = k == 0 ? uint16_t(slot) : k == 1 ? uint16_t(0xC000 | slot >> 16) : uint16_t((slot * 0x9E37u + k * 0x1111u) & 0xFFFF);
+        bytes.push_back(uint8_t(word));
+        bytes.push_back(uint8_t(word >> 8));
+    }
+    return bytes;
+}
+
+void Testbench::fill_sdram_slots(uint32_t first, uint32_t count)
+{
+    vpiHandle memory = vpi_handle_by_name(const_cast<PLI_BYTE8*>(TapSet::path(Tap::sdram_memory)), nullptr);
+    if (!memory) {
+        fail(std::string("cannot reach the SDRAM model's array ") + TapSet::path(Tap::sdram_memory));
+        return;
+    }
+    for (uint32_t n = 0; n < count; n++) {
+        uint32_t slot = (first + n) & ((1u << 21) - 1);
+        std::vector<uint8_t> bytes = tagged_record(slot);
+        uint32_t byte = slot * 16;
+        uint32_t column = (byte >> 1) & 511, bank = (byte >> 10) & 3, row = byte >> 12;
+        for (uint32_t k = 0; k < 8; k++) {
+            s_vpi_value word;
+            word.format = vpiIntVal;
+            word.value.integer = bytes[2 * k] | bytes[2 * k + 1] << 8;
+            vpiHandle element = vpi_handle_by_index(memory, PLI_INT32(bank << 22 | row << 9 | (column + k)));
+            if (!element) {
+                fail("SDRAM model array element out of reach");
+                return;
+            }
+            vpi_put_value(element, &word, nullptr, vpiNoDelay);
+        }
+    }
+}
+
 unsigned Testbench::sdram_errors() const
 {
     return unsigned(taps.read(Tap::sdram_errors));
@@ -280,8 +318,28 @@ void Testbench::step()
     }
     if (osc.next_edge() == time)
         top->osc_25m = osc.advance();
+    // the last toggle before a planned stop is moved to its target by a longer low phase
+    constexpr uint64_t usb_period = 16666;
+    if (usb.next_edge() == time && !usb.level && toggle_target != UINT64_MAX &&
+        taps.read(Tap::usb_alive_count) == 3 && time + 4 * usb_period > toggle_target) {
+        if (time < toggle_target)
+            usb.postpone(toggle_target);
+        else {
+            toggle_target = UINT64_MAX;
+            usb_stop_at_fall = true;
+            usb_last_toggle = time;
+        }
+    }
+    if (usb.next_edge() == time && usb.level && usb_stop_at_fall) {
+        usb_stop_at_fall = false;
+        stop_usb_clock();
+        if (on_usb_stop)
+            on_usb_stop();
+    }
     if (usb.next_edge() == time) {
         if (!usb.level) {
+            if (taps.present(Tap::usb_alive_count) && taps.read(Tap::usb_alive_count) == 3)
+                usb_last_toggle = time;
             size_t before = bridge.from_device.size();
             bridge.on_rising_edge(top->usb_rd_n, top->usb_wr_n, top->usb_oe_n, top->usb_bus);
             bridge_update_at = time + 3000;
@@ -302,6 +360,12 @@ void Testbench::step()
 void Testbench::defer(uint64_t time_ps, std::function<void()> action)
 {
     deferred.insert({time_ps, std::move(action)});
+}
+
+void Testbench::stop_usb_clock_after_toggle(uint64_t toggle_ps, std::function<void()> on_stop)
+{
+    toggle_target = toggle_ps;
+    on_usb_stop = std::move(on_stop);
 }
 
 void Testbench::stop_usb_clock()
@@ -425,6 +489,9 @@ void Testbench::monitor()
 
     bool match_clock = taps.read(Tap::match_clock);
     if (match_clock && !match_clock_last) {
+        if (match_edge_last)
+            match_period = now() - match_edge_last;
+        match_edge_last = now();
         if (taps.read(Tap::stream_valid)) {
             uint32_t words[5];
             taps.read_words(Tap::stream, words, 5);

@@ -30,6 +30,7 @@ public:
     bool advance();  // returns the new level
     void stop() { running = false; }
     void start(uint64_t time_ps);
+    void postpone(uint64_t time_ps) { edge = time_ps; }
     bool level = false;
     bool running = true;
 
@@ -52,6 +53,7 @@ public:
     unsigned buffer_level = 0;
     double drain_per_cycle = 0.6;     // bytes the host takes per usb cycle on average
     bool host_stalled = false;
+    bool tx_hold = false;             // the bridge takes no byte from the device
 
     bool rxf_n = true, txe_n = true, drive = false;
     uint8_t data = 0;
@@ -140,6 +142,14 @@ public:
     void defer(uint64_t time_ps, std::function<void()> action);
     void write_coverage();
     void stop_usb_clock();
+    // the last alive toggle of the usb domain is placed at this time and the clock stops after it
+    void stop_usb_clock_after_toggle(uint64_t toggle_ps, std::function<void()> on_stop);
+    bool usb_stopping() const { return toggle_target != UINT64_MAX; }
+    uint64_t tap(Tap which) const { return taps.read(which); }
+    bool has_tap(Tap which) const { return taps.present(which); }
+    void fill_sdram_slots(uint32_t first, uint32_t count);
+    uint64_t match_edge_last = 0, match_period = 0;
+    uint64_t usb_last_toggle = 0;
 
     // clock-loss and probe-reset hooks
     std::function<void(uint64_t)> on_probe_reset_end;
@@ -192,7 +202,13 @@ private:
     uint32_t last_par = ~0u;
     int last_trig = -1;
     ResetEvent* open_reset[3] = {};
+    uint64_t toggle_target = UINT64_MAX;
+    bool usb_stop_at_fall = false;
+    std::function<void()> on_usb_stop;
 };
+
+// the 16-byte record that fill_sdram_slots leaves in a ring slot, as the link sends it
+std::vector<uint8_t> tagged_record(uint32_t slot);
 
 // a deliberate testbench fault named by +tb_fault=, to show that each check can fail
 extern std::string planted_fault;

@@ -38,7 +38,7 @@ are meant to overrun the chain or the hit buffer and be counted.
 | Command | Result |
 |---|---|
 | `make -C tb/top` | builds `build/tb/obj/Vtb_top` from `rtl/sources.f` |
-| `make -C tb/top ci` | runs every `tests/cases/top_*.txt` without `_long` in its name |
+| `make -C tb/top ci` | runs every `tests/cases/top_*.txt` without `_long` in its name and every `tests/cases/link_*.txt` |
 | `make -C tb/top long` | runs the `_long` scenarios, the full-rate runs of a release |
 | `make -C tb/top coverage` | builds with `--coverage-line`, runs every scenario and reports the line coverage of each file of `rtl/sources.f` and in total against 90% |
 | `make -C tb/top icarus` | four-state Icarus run that watches the control outputs after the device reset |
@@ -115,3 +115,41 @@ run in order.
 | `expect ADDR min= max=` | a register read against bounds |
 | `poll ADDR [min=] [within_us=] [every_us=]` | reads a register until it reaches `min` (default 1), and fails if it does not within the time |
 | `check [quiet_us=] [ring_full=] [latency_us=] [hits_min=] [min_rate_mpps=] [max_ends_2us=]` | every check above |
+
+## Link cases
+
+The `tests/cases/link_*.txt` cases drive the register link frame by frame. A
+case is run this way when it has a `host`, `bridge` or `cable` line, and a line
+that is not in the table below fails the run. The testbench waits until the
+SDRAM is ready and the link is up (`sdram_ready`, `link_down` of `host_link`)
+without sending a command, so the first frame of the case is the first after
+the device reset. Every ring slot that a `RING_READ` of the case names is
+filled beforehand with a record whose words tell its slot, and `slot=` compares
+each record of a response with the contents of its own slot.
+
+| Line | Testbench action |
+|---|---|
+| `host send seq= op= [addr=] [data=] [slot=] [count=] [nonce=]` | one command frame into the bridge; `RING_READ` puts `count` in the address and `slot` in the data, `RESYNC` puts `nonce` in the data |
+| `host hold_rx on\|off` | received bytes stay in the host buffer unread; `expect` fails while it is on |
+| `host discard until_nonce=N` | drops every byte received before the `RESYNC` response that echoes N (200 us at most) and keeps that response |
+| `expect response op= status= [seq=] [nonce=] [expected=] [last=] [data=] [records=] [slot=]` | the next response, which must start at the first byte the host holds and whose CRC must match (400 us at most); every field given is compared, and the payload length must match the opcode and status |
+| `bridge tx_hold on\|off` | the bridge takes no byte from the device (`usb_txe_n` high) |
+| `wait idle` | every command byte taken, the bridge buffer empty and no byte sent for 5 us |
+| `wait readout records=N`, `wait readout fifo_full=1` | the readout FIFO holds 4N words, or is full |
+| `cable unplug us=T` | the bridge clock stops, the bridge loses its buffered bytes and the host keeps what it had received |
+| `cable plug` | T after the unplug the clock starts again, and the host waits until `link_down` clears (200 us at most) |
+| `cable unplug us=T sweep_ns=A..B step_ns=S align=SIGNAL` | the rest of the case runs once per offset, as below |
+
+A sweep forks the simulation where it stands, so the bring-up runs once. One
+child runs on without a loss and finds the first rising edge of `SIGNAL`
+(`register_valid` or `read_request_valid` of `host_link`) and the match period.
+Each offset then runs in a child of its own, in which the loss is detected
+(`link_down` set) that many ns after that edge, rounded to match cycles. The
+detector sets `link_down` 35 match cycles after the synchronized alive toggle
+last changed, so the bridge clock's last rising edge that toggles it is
+delayed by less than four bridge cycles to the middle of the match cycle 35
+before the wanted one, and the clock stops after it. An offset fails when any
+line after it fails, and also when the loss comes before `SIGNAL` rises,
+because the case then never reaches the state that the offset was meant to
+hit. The sweep fails when any offset fails.
+
