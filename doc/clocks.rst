@@ -101,7 +101,7 @@ Domains and resets
 Every domain has a device reset, asserted asynchronously and released on its
 own clock. It clears the FIFO pointers, the timestamp, sequence numbers, hit
 and ring indices, every counter, the register file and the link's sequence
-state. It is held until both PLLs lock and for 256 oscillator cycles after,
+state. It is held until both PLLs lock and for 255 oscillator cycles after,
 and is asserted again when either PLL loses lock. A domain reset is asserted
 and released on its own clock for exactly 16 cycles. A request from the match
 domain crosses as a toggle and is stretched to 16 cycles in the target domain.

@@ -451,7 +451,10 @@ stated bit rate and the settings that give the shortest packets.
 With frame-end packets enabled, an SPI frame adds one ``SPI_END``. Chip select
 is assumed inactive for at least one bit time between frames, so a frame of one
 1-bit word and its ``SPI_END`` still gives at most 20 million packets per
-second. On a malformed I2C bus or CAN bus, and on a trigger input with pulses
+second. The SPI decoder holds one word and one frame end waiting for the lane.
+Above the rated bit rate, frames of one or two short words with chip select
+toggling within a few ticks can end packets faster than that, and a word or a
+frame end is then lost without a count. On a malformed I2C bus or CAN bus, and on a trigger input with pulses
 shorter than rated, error packets and edges can come faster than the table.
 Such traffic is above full load (Trigger). It fills the lane queue and is
 counted as overflow if the queue cannot hold it. With a trigger-input filter of
@@ -1020,6 +1023,13 @@ and released synchronously. A domain reset is asserted and released
 synchronously, lasts exactly 16 cycles of its own domain and is requested by
 ``COMMAND`` bits 8 (probe), 9 (match) and 10 (sdram). The usb domain has no domain reset of its own. It is
 held in reset by the clock-loss detector (Register link).
+
+The register file reads its read-write words back from a copy in block RAM,
+which the device reset does not clear. The copy is therefore written with
+zeros, one of its 128 words per match cycle, while the device reset is
+asserted. The device reset lasts 255 oscillator cycles (about 765 match
+cycles) after both PLLs lock,
+so the copy is clear before the first register access.
 
 .. list-table::
    :header-rows: 1
