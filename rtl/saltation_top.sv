@@ -225,7 +225,8 @@ module saltation_top
   // match reset waits for the stream to drain and the register bus to go idle
   // It also waits for 255 cycles without a beat on the hit chain. That is more than a round of 16 chain
   // slots, so every engine hit FIFO is empty too and no hit is cut short by the reset.
-  logic       match_reset_waiting;
+  // kept by name, because the gate-level testbench reads it
+  (* keep *) logic match_reset_waiting;
   logic [7:0] match_drain_count;
   logic [5:0] match_reset_hold;
   logic       request_match_reset_command;

@@ -1,6 +1,6 @@
 `ifdef SYNTHESIS
-// Yosys's ECP5 black-box library leaves out the LUT and the slice muxes, which read_slang needs
-// to see declared where the design places them by hand.
+// Yosys's ECP5 black-box library leaves out the LUT, which read_slang needs to see declared where
+// the design places LUTs by hand.
 (* blackbox *)
 module LUT4 #(
   parameter logic [15:0] INIT = 16'h0000
@@ -9,24 +9,6 @@ module LUT4 #(
   input  logic B,
   input  logic C,
   input  logic D,
-  output logic Z
-);
-endmodule
-
-(* blackbox *)
-module PFUMX (
-  input  logic ALUT,
-  input  logic BLUT,
-  input  logic C0,
-  output logic Z
-);
-endmodule
-
-(* blackbox *)
-module L6MUX21 (
-  input  logic D0,
-  input  logic D1,
-  input  logic SD,
   output logic Z
 );
 endmodule

@@ -51,7 +51,8 @@ module capture_sources
   sync_bit enable_sync (.clk(clk_probe), .d(capture_enable), .q(enable_probe));
 
   // per-source configuration and counters
-  logic [SOURCES-1:0]       config_changed;
+  // kept by name, because the gate-level testbench reads it
+  (* keep *) logic [SOURCES-1:0] config_changed;
   logic [SOURCES-1:0][31:0] packets, overflows, errors;
   logic [SOURCES-1:0]       write;
   record_t [SOURCES-1:0]    write_record;

@@ -93,37 +93,21 @@ module probe_select
   output logic              picked
 );
 
-`ifdef SYNTHESIS
-  // Each quarter of the pins is a 16:1 select in one PFU. Eight LUT4s pick within pairs, and
-  // the slice muxes (PFUMX and two levels of L6MUX21) take the next three select bits.
-  logic [3:0] quarter;
+  // two levels of 4:1 selects in LUT pairs, then a last one
+  // Slice muxes (PFUMX, L6MUX21) would save eight LUT4 per select, but each select would then be a
+  // cluster that fills whole PFUs, which the placer has to find free in a nearly full device.
+  logic [15:0] first;
+  logic [3:0]  second;
 
-  for (genvar q = 0; q < 4; q++) begin : quarter_gen
-    logic [7:0] pair;
-    logic [3:0] four;
-    logic [1:0] eight;
-
-    for (genvar i = 0; i < 8; i++) begin : pair_gen
-      LUT4 #(.INIT(16'hCACA)) pick (
-        .A(pins[16*q + 2*i]), .B(pins[16*q + 2*i + 1]), .C(select[0]), .D(1'b0), .Z(pair[i])
-      );
-    end
-
-    for (genvar i = 0; i < 4; i++) begin : four_gen
-      PFUMX pick (.ALUT(pair[2*i + 1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(four[i]));
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : eight_gen
-      L6MUX21 pick (.D0(four[2*i]), .D1(four[2*i + 1]), .SD(select[2]), .Z(eight[i]));
-    end
-
-    L6MUX21 pick (.D0(eight[0]), .D1(eight[1]), .SD(select[3]), .Z(quarter[q]));
+  for (genvar i = 0; i < 16; i++) begin : first_gen
+    select_four pick (.data(pins[4*i +: 4]), .select(select[1:0]), .picked(first[i]));
   end
 
-  select_four last (.data(quarter), .select(select[5:4]), .picked(picked));
-`else
-  assign picked = pins[select];
-`endif
+  for (genvar i = 0; i < 4; i++) begin : second_gen
+    select_four pick (.data(first[4*i +: 4]), .select(select[3:2]), .picked(second[i]));
+  end
+
+  select_four last (.data(second), .select(select[5:4]), .picked(picked));
 
 endmodule
 

@@ -492,33 +492,15 @@ module register_file
 
 endmodule
 
-// Each LUT4 picks one of two words and the slice muxes (PFUMX, L6MUX21) do the rest, so a 16:1 select
-// of one bit fits in eight LUT4. synth_ecp5 runs with -nowidelut and does not build these itself.
+// The read selects are left to synthesis. Slice muxes (PFUMX, L6MUX21) would save about a third of
+// their LUTs, but as clusters that fill whole PFUs, which the placer has to find free in a full device.
 module register_select16 (
   input  logic [3:0]        select,
   input  logic [15:0][31:0] words,
   output logic [31:0]       value
 );
 
-  for (genvar b = 0; b < 32; b++) begin : bits
-    logic [7:0] pair;
-    logic [3:0] quad;
-    logic [1:0] octet;
-
-    for (genvar i = 0; i < 8; i++) begin : pairs
-      assign pair[i] = select[0] ? words[2*i+1][b] : words[2*i][b];
-    end
-
-    for (genvar i = 0; i < 4; i++) begin : quads
-      PFUMX quad_mux (.ALUT(pair[2*i+1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(quad[i]));
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : octets
-      L6MUX21 octet_mux (.D0(quad[2*i]), .D1(quad[2*i+1]), .SD(select[2]), .Z(octet[i]));
-    end
-
-    L6MUX21 word_mux (.D0(octet[0]), .D1(octet[1]), .SD(select[3]), .Z(value[b]));
-  end
+  assign value = words[select];
 
 endmodule
 
@@ -528,19 +510,6 @@ module register_select8 (
   output logic [31:0]      value
 );
 
-  for (genvar b = 0; b < 32; b++) begin : bits
-    logic [3:0] pair;
-    logic [1:0] quad;
-
-    for (genvar i = 0; i < 4; i++) begin : pairs
-      assign pair[i] = select[0] ? words[2*i+1][b] : words[2*i][b];
-    end
-
-    for (genvar i = 0; i < 2; i++) begin : quads
-      PFUMX quad_mux (.ALUT(pair[2*i+1]), .BLUT(pair[2*i]), .C0(select[1]), .Z(quad[i]));
-    end
-
-    L6MUX21 octet_mux (.D0(quad[0]), .D1(quad[1]), .SD(select[2]), .Z(value[b]));
-  end
+  assign value = words[select];
 
 endmodule

@@ -120,21 +120,3 @@ module ODDRX1F (
   assign Q = SCLK ? first : second;
 
 endmodule
-
-module PFUMX (
-  input  logic ALUT, BLUT, C0,
-  output logic Z
-);
-
-  assign Z = C0 ? ALUT : BLUT;
-
-endmodule
-
-module L6MUX21 (
-  input  logic D0, D1, SD,
-  output logic Z
-);
-
-  assign Z = SD ? D1 : D0;
-
-endmodule
