@@ -62,9 +62,10 @@ when the content of its inputs changes.
 
 ## Status
 
-The figures below come from commit bf213cc and the runs recorded in runs/.
-The design is complete at full size and verified in simulation, but it does
-not yet fit the device, so nothing is met on the real pins.
+The figures below come from the RTL of commit ee0cba8 and the runs recorded in
+runs/. The design is complete at full size, verified in simulation and packs
+into the device at 83% of its LUT cells, but nextpnr does not yet legalize its
+placement, so no clock is met on the real pins.
 
 ### Met
 
@@ -72,50 +73,65 @@ not yet fit the device, so nothing is met on the real pins.
 |---|---|
 | Pin and bank plan, every port with a site and LVCMOS33 in its planned bank | `make pins`; a pin moved to another bank fails it |
 | Reference model against its 113 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv | `make model`, 7.3 M and 5.7 M states; the planted variants fail |
-| Unit testbenches of every unit | `make unit`, one listed miss |
-| Top-level CI set against the reference model: 19 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks | `make tb`, one listed miss |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, every rule of the link in the RTL | `make model`, 7.3 M and 5.7 M states; the planted variants fail |
+| Unit testbenches of every unit, the SPI bench with a decoder model of its own | `make unit`, 11 passed and one listed miss |
+| Top-level CI set against the reference model: 20 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks, and 8 link protocol cases | `make tb`, 24 passed and 4 listed misses |
 | No single-domain reset reaches an asynchronous flip-flop reset | `make resets` |
-| Whole-design synthesis and packing on the real pins | `make synth`, `make pack` |
+| Whole-design synthesis and packing on the real pins: 70,228 of 83,640 LUT cells (83%), 60,632 flip-flops (72%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-20-area |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| Units alone at a third above their clocks, except two | runs/2026-12-20-units |
-| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 1.54 µs | `make -C tb/top long`, top_r1_full_load_long, at commit bf213cc |
-| RTL line coverage of the CI and long sets, 91.3% (1,673 of 1,832 lines) | `make -C tb/top coverage`, at commit bf213cc |
+| CI from a fresh clone in 9 min 42 s | `.ci/run` at commit ee0cba8 |
+| Units alone at a third above their clocks, host_link and register_file included | runs/2026-12-20-units, runs/2026-12-20-area |
+| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 246 ticks (1.54 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run at commit ee0cba8 |
+| RTL line coverage of the CI and long sets, 92.8% (1,700 of 1,832 lines) | `make -C tb/top coverage`, at commit ee0cba8 |
+| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset (7,401 samples) | `make -C tb/top icarus`, at commit ee0cba8 |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Fit in the LFE5U-85F | 85,148 of 83,640 LUT cells (101%) and 62,317 flip-flops (74%); placement stops in legalization (runs/2026-12-20-pnr1) |
-| Every clock met on the real pins, hold, routed crossings, bitstream | not reached, because placement fails |
-| host_link and register_file alone at 100 MHz | 79 to 81 MHz and 96 to 102 MHz; both meet the 75 MHz match clock alone |
-| Gate-level smoke test | the Verilator model of the netlist did not finish compiling in 54 minutes |
-| Four-state Icarus run of the top level | Icarus 13 stops on variable indices into two-dimensional packed arrays in ordered_merge.sv and on a `ref` task port in the PLL model |
-| Release from a clean checkout | not possible until the design fits |
+| Placement of the whole design | nextpnr's static placer does not finish strict legalization, HeAP and the annealing placer stall as well (runs/2026-12-20-pnr2) |
+| Every clock met on the real pins, hold, routed crossings, bitstream | not reached, because placement does not finish |
+| Gate-level smoke test | the netlist model now compiles (about 15 minutes), but top_basic stops at once because the testbench hands the model a configuration write at a tick it has already processed |
+| Release from a clean checkout | not possible until the design places and routes |
 
 ### Known issues
 
-- The design does not fit. The serial lanes take about 1,940 LUT cells each
-  against an estimate of 1,100, the engines 1,396 against 1,200, the merge
-  6,300 against 2,800 and the register file 6,500. A lane with one datapath
-  shared by its four decoders and a register file that does not read back
-  through one 230-word multiplexer are the planned fixes.
-- host_link misses 100 MHz alone because it recomputes the CRC of the whole
-  ten-byte window after every byte; register_file misses it on two of three
-  seeds because of its read multiplexer.
-- capture_sources meets 107 MHz alone by only 2 to 5 MHz.
+- Placement does not finish. The flip-flops need at least 31,056 slices once
+  each slice holds only flip-flops of one clock, reset and enable, against
+  26,704 when the counter logic is left out, and with the counters left out
+  the static placer legalizes the design (runs/2026-12-20-pnr2). The engines'
+  overflow counters are held twice (a ring and a stable copy) and every
+  source counter three times (probe counter, snapshot, match copy); keeping
+  them once is the planned fix.
+- The lanes, engines, trigger unit and register file are above the sizes
+  aimed at in runs/2026-12-20-area, though the design now fits.
+- Slice-mux selects (PFUMX, L6MUX21) would save about 3,000 LUT cells, but
+  with them the placer did not legalize either.
+- capture_sources meets 107 MHz alone by 2 to 7 MHz, the merge 100 MHz by 7
+  to 10 MHz.
 - top_r3_sdram_reset_gap fails and is a listed miss: a 16-cycle sdram reset
   cannot drop a record at the top level. The drop, ring_gap and lap path is
   covered by the merge and ring unit benches with longer resets.
 - lanes/tb_trigger fails and is a listed miss: four trigger-input level
   changes in two probe cycles, above the input's rated edge rate, lose two
-  packets, which are counted as overflows.
+  packets, which are counted as overflows. The bench never has the first of
+  two changes in one cycle disabled and the second enabled; a wrong version
+  of that path passed it.
+- link_readout_after_cable_loss fails and is a listed miss: it expects the
+  second command to be untaken at the resync, but the rule that the sequence
+  state changes at DECIDE takes it. link_readout_after_cable_loss_taken runs
+  the same sequence with the answers of that rule and passes.
+- link_repeat_after_lost_answer and link_ring_issue_at_loss fail and are
+  listed misses: the loss is detected 35 match cycles after the last bridge
+  clock edge, so the windows they aim at (DECIDE to the end of the access,
+  the cycle of the readout request) cannot be reached from the pins. The
+  Murphi pipeline model covers both rules; no top-level test does.
+- Above the rated bit rate the SPI decoder can lose a word or a frame end
+  without a count (specification, SPI).
 - The I2C and trigger-input filters allow up to 255 ticks, but a filter above
   about 24 ticks delays the packet beyond the decoder bound D of 16 probe
   cycles, and the latency assertion fires. The specification does not yet cap
   the filters.
-- SPI and I2C decoders hold two pending packets; a lane that ends packets
-  faster than one per probe cycle for several cycles loses one uncounted.
 - A second cable loss within the 31 cycles in which the link returns is not
   detected or counted. The Murphi model shows no stale answer from it.
 - A register access still waiting for the bus when the cable is lost can send
@@ -137,17 +153,16 @@ not yet fit the device, so nothing is met on the real pins.
 - The host reads the hit buffer at about 16 MB/s, because READ_BLOCK reads
   every word twice (once for the header status) and host_link emits one byte
   every two match cycles. Ring readout does not pass through this path.
-- Coverage is lowest in ring_crossing.sv (67%), trigger_input.sv (69%) and
-  i2c_decoder.sv (75%), because no top-level scenario uses the ring's
-  streaming mode or pre-trigger depth, double trigger-input edges, or I2C bus
-  errors, Hs codes and 10-bit addresses; the unit benches cover those.
+- Coverage is lowest in ring_crossing.sv (73%), trigger_input.sv (71%),
+  parallel_decoder.sv (77%) and i2c_decoder.sv (78%), because no top-level
+  scenario uses the ring's streaming mode or pre-trigger depth, double
+  trigger-input edges, or I2C bus errors, Hs codes and 10-bit addresses; the
+  unit benches cover those.
+- The register file's read-back copy in block RAM is cleared while the device
+  reset is asserted, which relies on that reset lasting at least 128 match
+  cycles (it lasts about 765).
 - The pin plan assumes a quad SPI configuration flash, which leaves bank 8
   pins R1, T1, U1, V1, T2, U2, R3 and T3 free for the parallel port. The SDRAM
   timing figures are assumed for a -7 grade part.
-- CI takes about 33 minutes from a fresh clone, above the 20 it aims at;
-  synthesis alone takes about 9.
-- Until the last commit the CAN and UART unit benches passed their result
-  through `tee`, which hid a failing exit status, so `make unit` could not fail
-  on them. Planted fault 6 showed it; both now keep the testbench's status and
-  fault 6 is caught. Their earlier passing results were read from their
-  output, where they did pass.
+- The gate-level smoke test builds against the carry-trimmed netlist; the
+  dangling carry-outs are written unconnected for Verilator.
