@@ -1294,7 +1294,7 @@ words and 10 of ``PATTERN_CONTROL``) for 512 steps, packed 180 bits wide in 5
 EBRs. The LUT figures are estimates. The partial-match slots hold about
 26,000 flip-flops, so flip-flops are watched as closely as LUTs.
 
-The synthesized design uses 70,228 LUT cells (84%), 60,632 flip-flops (72%)
+The synthesized design uses 70,228 LUT cells (83%), 60,632 flip-flops (72%)
 and 184 EBRs, one of them for the register file's read-back copy
 (runs/2026-12-20-area). Its flip-flops need 31,056 slices once each slice
 holds only flip-flops of one clock, reset and enable, and nextpnr has not yet
