@@ -115,8 +115,10 @@ the time of writing. S1 to S4 come from a second review of the plan.
      - The cable-loss handshake cancels the readout and flushes the readout
        FIFO on both sides before the link runs again.
      - Murphi models link_messages and link_pipeline (the variant without the
-       flush fails), tests/cases/link_readout_after_cable_loss.txt, top-level
-       case top_s1_cable_loss_ring_read, pass
+       flush fails), top-level cases link_readout_after_cable_loss_taken and
+       top_s1_cable_loss_ring_read, pass. The case
+       link_readout_after_cable_loss expects the second command untaken at
+       the resync and is a listed miss.
    * - S2
      - A swap right after a commit activated a half-built table, and a commit
        during a long-pending swap overwrote the bank the marker was to
