@@ -1398,6 +1398,15 @@ and the pipeline model finds no stale answer from it.
      - A repeat with a bad argument is answered ``BAD_ARGUMENT``.
      - ``tests/cases/link_repeat_bad_argument.txt``
 
+The seven cases run on the top-level testbench. Three of them are listed
+misses in ``tests/known_misses.tsv``. ``link_readout_after_cable_loss``
+expects its second command untaken at the resync, although the command is
+taken at ``DECIDE``, and ``link_readout_after_cable_loss_taken`` runs the same
+sequence with the answers of that rule. In ``link_repeat_after_lost_answer``
+and ``link_ring_issue_at_loss`` the loss cannot be detected inside the window
+they aim at, because detection follows the last bridge clock edge by 35 match
+cycles.
+
 The RTL follows every rule in the table, and ``link_pipeline.m`` models it
 with one constant per rule, all set. ``make model`` runs the pipeline model,
 which must pass. It must fail with each of the last three rules taken out in
