@@ -167,8 +167,8 @@ bus above its bound.
    * - lane counters
      - probe
      - match
-     - ``word_handshake`` with the counter number, snapshot read as
-       quasi-static
+     - ``word_handshake`` with the counter number, snapshot sampled by the
+       register file on arrival
      - 2 counter number, 32 snapshot
      - word delay 26.7 ns
      - from the routed crossing report
@@ -298,13 +298,17 @@ Two crossings copy a word that the handshake does not hold itself. The probe
 side of a source's configuration copies the register file's words when the
 request arrives. The register file holds a further write to that source while
 ``source_config_busy`` is set, from the write strobe (``source_written``) until
-one match cycle after the acknowledge has passed its synchronizer. The match
-side of the lane counters copies a snapshot register that is loaded with the
-request and stays unchanged until two probe cycles after the acknowledge has
-passed its synchronizer. Each copy is therefore taken at least 27 ns before its
-word can change again, and the word delay bound above keeps the routed delay
-inside that. The lane testbench asserts that the configuration copied is the
-one that stood when the request left.
+one match cycle after the acknowledge has passed its synchronizer. The lane
+counters have no copy in the match domain. A register read of a counter waits
+for the transfer that carries it and samples the source's snapshot register
+through an 18-way select in the register file, in the same cycle in which the
+handshake would have delivered a word of its own. The snapshot is loaded with
+the request and stays unchanged until two probe cycles after the acknowledge
+has passed its synchronizer. Each word is therefore taken at least 27 ns before
+it can change again, and the word delay bound above keeps the routed delay,
+select included, inside that. The lane testbench asserts that the
+configuration copied is the one that stood when the request left, and that no
+snapshot is reloaded before the transfer that carries it has arrived.
 
 The usb sides of the command, response and readout FIFOs are cleared by the
 usb reset itself. Their match and sdram sides are cleared by the flush under

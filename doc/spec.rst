@@ -522,11 +522,17 @@ between. ``LANE_PACKETS`` counts accepted packets and ``LANE_ERRORS`` counts
 accepted packets with ``decode_error`` set. A dropped packet is never counted
 in ``LANE_ERRORS``.
 
-The three counters are kept in the probe domain. They reach the register file
-as snapshots through a handshake, each counter in turn. A read returns a value
-that the counter held no more than 10 µs earlier, and once the source has
-produced nothing for 10 µs a read returns the final value. The testbench
-compares counters with the model only after such a quiet period.
+The three counters are kept in the probe domain and nowhere else. A handshake
+carries a snapshot of each counter in turn, and a register read of a counter
+waits for the next arrival of that counter's snapshot and returns it. One
+transfer takes at most 3 match cycles for the request and 5 probe cycles for
+the acknowledge and the gap that follows it, about 103 ns, so a round of three
+takes about 310 ns. Such a read is answered up to 25 match cycles later than
+a read of a plain register, and a probe domain reset in that time adds its 16
+probe cycles. A read returns a value that the counter held no more than 10 µs
+earlier, and once the source has produced nothing for 10 µs a read returns the
+final value. The testbench compares counters with the model only after such a
+quiet period.
 
 Configuration changes
 ---------------------
@@ -660,6 +666,12 @@ pattern, the engine applies these rules in order:
 Every lost partial match is therefore counted once, whether it was replaced or
 never started. A disabled pattern (``PATTERN_CONTROL`` bit 8 clear) starts,
 advances and completes nothing, and counts no overflow.
+
+The four ``PATTERN_OVERFLOW`` counters of an engine travel in its slot state
+ring, one pattern per match cycle, and share one incrementer. The counters are
+held only there. A register read of ``PATTERN_OVERFLOW`` waits until the
+pattern reaches the ring stage that the register file samples, so it is
+answered 1 to 4 match cycles later than a read of a plain register.
 
 The replacement still costs a completion, so it is counted. Take a two-step
 pattern with step 0 matched by A, step 1 by B and a window of 0 to 100 µs, and

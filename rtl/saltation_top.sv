@@ -75,7 +75,9 @@ module saltation_top
   logic                    command_latency_clear, command_ring_rearm;
 
   // sources and queues
-  logic [SOURCES-1:0][31:0] source_packets, source_overflows, source_errors;
+  logic [SOURCES-1:0][31:0] counter_snapshot;
+  logic [SOURCES-1:0]       counter_arrived;
+  logic [SOURCES-1:0][1:0]  counter_arrived_tag;
   logic [TS_BITS-1:0]       sync_timestamp;
   record_t [SOURCES-1:0]    queue_head;
   logic [SOURCES-1:0]       queue_empty, queue_pop;
@@ -90,7 +92,7 @@ module saltation_top
     .par_config, .par_address, .par_data, .par_filter, .trigin_config,
     .capture_enable(control[0]),
     .source_written, .source_config_busy,
-    .source_packets, .source_overflows, .source_errors, .sync_timestamp,
+    .counter_snapshot, .counter_arrived, .counter_arrived_tag, .sync_timestamp,
     .queue_head, .queue_empty, .queue_pop
   );
 
@@ -156,7 +158,8 @@ module saltation_top
   logic [ENGINES-1:0][SEQ_BITS-1:0]  engine_trigger_seq;
   logic [ENGINES-1:0][TS_BITS-1:0]   engine_trigger_timestamp;
   logic [ENGINES-1:0][31:0]          engine_hit_drops;
-  logic [PATTERNS-1:0][31:0]         pattern_overflow;
+  logic [ENGINES-1:0][31:0]          overflow_tap;
+  logic [ENGINES-1:0][1:0]           overflow_tap_pattern;
 
   for (genvar e = 0; e < ENGINES; e++) begin : engines
     match_engine #(.ENGINE(e)) engine (
@@ -170,7 +173,7 @@ module saltation_top
       .trigger_valid(engine_trigger_valid[e]), .trigger_seq(engine_trigger_seq[e]),
       .trigger_timestamp(engine_trigger_timestamp[e]),
       .hit_drops(engine_hit_drops[e]),
-      .pattern_overflow(pattern_overflow[4*e +: 4])
+      .overflow_tap(overflow_tap[e]), .overflow_tap_pattern(overflow_tap_pattern[e])
     );
   end
 
@@ -317,8 +320,8 @@ module saltation_top
     .sync_timestamp, .swap_time, .swap_count, .merge_stalls, .link_status,
     .ring_next_seq, .ring_trigger_seq, .ring_stop_seq, .ring_drops, .ring_overwrites,
     .trig_latency_last, .trig_latency_max, .trig_count, .trig_last_seq,
-    .hit_write_index, .hit_buffer_drops, .engine_hit_drops, .pattern_overflow,
-    .source_packets, .source_overflows, .source_errors,
+    .hit_write_index, .hit_buffer_drops, .engine_hit_drops, .overflow_tap, .overflow_tap_pattern,
+    .counter_snapshot, .counter_arrived, .counter_arrived_tag,
     .hit_read_strobe, .hit_read_address, .hit_read_data, .hit_read_valid,
     .desc_request_valid, .desc_request_ready, .desc_request_write, .desc_request_address,
     .desc_request_wdata, .desc_response_valid, .desc_response_rdata

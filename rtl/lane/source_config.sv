@@ -7,9 +7,9 @@ module source_config #(
   input  logic                   match_written,
   input  logic [CONFIG_BITS-1:0] match_config,
   output logic                   match_busy,
-  output logic [31:0]            match_packets,
-  output logic [31:0]            match_overflows,
-  output logic [31:0]            match_errors,
+  output logic [31:0]            match_snapshot,
+  output logic                   match_counter_arrived,
+  output logic [1:0]             match_counter_tag,
 
   input  logic                   probe_clk,
   input  logic                   probe_device_reset,
@@ -66,16 +66,15 @@ module source_config #(
     end
 
   // counter snapshots, probe to match, one counter per transfer
-  // Only the counter number crosses. The match side copies the snapshot register directly,
-  // which stands still from the request until two cycles after the acknowledge returns.
+  // Only the counter number crosses. A reader samples the snapshot register in the cycle in
+  // which the transfer arrives. The register stands still from the request until two cycles
+  // after the acknowledge returns.
   logic [1:0]  counter_tag;
   logic [31:0] counter_value;
   logic [31:0] snapshot;
   logic [1:0]  gap;
   logic        counter_ready;
   logic        counter_send;
-  logic        counter_arrived;
-  logic [1:0]  arrived_tag;
 
   always_comb
     unique case (counter_tag)
@@ -110,21 +109,11 @@ module source_config #(
     .src_ready (counter_ready),
     .dst_clk   (match_clk),
     .dst_reset (match_domain_reset),
-    .dst_valid (counter_arrived),
-    .dst_data  (arrived_tag)
+    .dst_valid (match_counter_arrived),
+    .dst_data  (match_counter_tag)
   );
 
-  always_ff @(posedge match_clk or posedge match_device_reset)
-    if (match_device_reset) begin
-      match_packets   <= '0;
-      match_overflows <= '0;
-      match_errors    <= '0;
-    end else if (counter_arrived)
-      unique case (arrived_tag)
-        2'd0:    match_packets   <= snapshot;
-        2'd1:    match_overflows <= snapshot;
-        default: match_errors    <= snapshot;
-      endcase
+  assign match_snapshot = snapshot;
 
 `ifndef SYNTHESIS
   // the copied word must be the one that stood when the request left
@@ -138,6 +127,26 @@ module source_config #(
     if (arrived && !probe_device_reset)
       assert (match_config == requested)
         else $error("source configuration changed between request and capture");
+
+  // no newer snapshot may be loaded before the transfer that carries it arrives
+  int unsigned counters_sent;
+  int unsigned counters_arrived;
+
+  initial begin
+    counters_sent    = 0;
+    counters_arrived = 0;
+  end
+
+  always @(posedge probe_clk)
+    if (counter_ready && counter_send)
+      counters_sent <= counters_sent + 1;
+
+  always @(posedge match_clk)
+    if (match_counter_arrived) begin
+      counters_arrived <= counters_arrived + 1;
+      assert (counters_sent == counters_arrived + 1)
+        else $error("counter snapshot reloaded before its transfer arrived");
+    end
 `endif
 
 endmodule

@@ -31,7 +31,8 @@ module match_engine
   output logic [47:0]      trigger_timestamp,
 
   output logic [31:0]      hit_drops,
-  output logic [3:0][31:0] pattern_overflow
+  output logic [31:0]      overflow_tap,
+  output logic [1:0]       overflow_tap_pattern
 );
 
   localparam logic [3:0]  ENGINE_ID = 4'(ENGINE);
@@ -484,24 +485,25 @@ module match_engine
       control_enable[{!bank, write_address[1:0]}] <= write_data[3];
 
   // overflow counters travel with their pattern so one incrementer serves all
-  // four, and each output is refreshed as its pattern leaves stage 2
+  // four, and a reader takes a count while its pattern is in stage 2
   logic [31:0] ring_overflow [4];
   logic [1:0]  settled_pattern;
 
   assign settled_pattern = phase - 2'd2;
 
   always_ff @(posedge clk or posedge device_reset)
-    if (device_reset) begin
+    if (device_reset)
       for (int s = 0; s < 4; s++)
         ring_overflow[s] <= '0;
-      pattern_overflow <= '0;
-    end else begin
+    else begin
       ring_overflow[1] <= ring_overflow[0];
       ring_overflow[2] <= ring_overflow[1] + {31'd0, overflow};
       ring_overflow[3] <= ring_overflow[2];
       ring_overflow[0] <= ring_overflow[3];
-      pattern_overflow[settled_pattern] <= ring_overflow[2];
     end
+
+  assign overflow_tap         = ring_overflow[2];
+  assign overflow_tap_pattern = settled_pattern;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)

@@ -72,10 +72,11 @@ module register_file
   input  logic [31:0]                 hit_write_index,
   input  logic [31:0]                 hit_buffer_drops,
   input  logic [ENGINES-1:0][31:0]    engine_hit_drops,
-  input  logic [PATTERNS-1:0][31:0]   pattern_overflow,
-  input  logic [SOURCES-1:0][31:0]    source_packets,
-  input  logic [SOURCES-1:0][31:0]    source_overflows,
-  input  logic [SOURCES-1:0][31:0]    source_errors,
+  input  logic [ENGINES-1:0][31:0]    overflow_tap,
+  input  logic [ENGINES-1:0][1:0]     overflow_tap_pattern,
+  input  logic [SOURCES-1:0][31:0]    counter_snapshot,
+  input  logic [SOURCES-1:0]          counter_arrived,
+  input  logic [SOURCES-1:0][1:0]     counter_arrived_tag,
 
   // hit buffer window
   output logic                        hit_read_strobe,
@@ -102,7 +103,9 @@ module register_file
     COMMAND_WAIT,
     HIT_WAIT,
     DESC_ISSUE,
-    DESC_WAIT
+    DESC_WAIT,
+    OVERFLOW_WAIT,
+    COUNTER_WAIT
   } state_t;
 
   state_t      state;
@@ -199,9 +202,8 @@ module register_file
   );
 
   // read-only words by a dense index
-  //   0x00 pattern overflow, 0x40 engine drops, 0x50 lane packets, 0x60 lane overflows, 0x70 lane errors,
-  //   0x80 full-width status words, 0x90 port counters, 0xa0 narrow words
-  logic [7:0] request_index, read_index;
+  //   0x00 engine drops, 0x40 full-width status words, 0x56 port words, 0x60 narrow words
+  logic [6:0] request_index, read_index;
   logic [3:0] status_slot;
 
   // slots of the full-width status words, taken from address bits where they do not collide
@@ -213,70 +215,61 @@ module register_file
     endcase
 
   always_comb
-    if (request_address[15:6] == 10'h001)
-      request_index = {2'b00, request_address[5:0]};
-    else if (request_address[15:4] == 12'h003)
-      request_index = {4'h4, request_address[3:0]};
-    else if (request_address[15:7] == 9'h001)
-      unique case (request_address[1:0])
-        2'd0:    request_index = {4'h5, request_address[6:3]};
-        2'd1:    request_index = {4'h6, request_address[6:3]};
-        default: request_index = {4'h7, request_address[6:3]};
-      endcase
-    else if (request_address[15:4] == 12'h010)
-      request_index = {5'b10010, request_address[1:0], request_address[3]};
+    if (request_address[15:4] == 12'h003)
+      request_index = {3'b000, request_address[3:0]};
     else if (request_address[5:0] == 6'h10)
-      request_index = 8'h97;
+      request_index = 7'h57;
     else if (request_address[5:0] == 6'h21)
-      request_index = 8'h96;
+      request_index = 7'h56;
     else if (request_address[5:0] == 6'h00 || request_address[5:0] == 6'h01 || request_address[5:0] == 6'h03
              || request_address[5:0] == 6'h06 || request_address[5:0] == 6'h08)
-      request_index = {4'hA, request_address[3:0]};
+      request_index = {3'b110, request_address[3:0]};
     else
-      request_index = {4'h8, status_slot};
+      request_index = {3'b100, status_slot};
 
   logic [15:0][31:0] status_words;
-  logic [7:0][31:0]  port_words;
-  logic [10:0][31:0] group_value;
+  logic [3:0][31:0]  group_value;
 
   assign status_words = {link_status, merge_stalls, swap_count, hit_buffer_drops,
                          trig_last_seq, trig_count, trig_latency_max, trig_latency_last,
                          swap_time[31:0], sync_timestamp[31:0], ring_overwrites, ring_drops,
                          ring_stop_seq, ring_trigger_seq, ring_next_seq, hit_write_index};
 
-  assign port_words = {{11'd0, ring_pretrigger}, hit_read_index,
-                       source_errors[SRC_TRIGGER], source_errors[SRC_PARALLEL],
-                       source_overflows[SRC_TRIGGER], source_overflows[SRC_PARALLEL],
-                       source_packets[SRC_TRIGGER], source_packets[SRC_PARALLEL]};
+  register_select16 drops_group  (.select(read_index[3:0]), .words(engine_hit_drops), .value(group_value[0]));
+  register_select16 status_group (.select(read_index[3:0]), .words(status_words), .value(group_value[1]));
 
-  for (genvar g = 0; g < 4; g++) begin : overflow_groups
-    register_select16 overflow_select (.select(read_index[3:0]), .words(pattern_overflow[16*g +: 16]),
-                                       .value(group_value[g]));
-  end
-
-  register_select16 drops_group     (.select(read_index[3:0]), .words(engine_hit_drops), .value(group_value[4]));
-  register_select16 packets_group   (.select(read_index[3:0]), .words(source_packets[LANES-1:0]),
-                                     .value(group_value[5]));
-  register_select16 overflows_group (.select(read_index[3:0]), .words(source_overflows[LANES-1:0]),
-                                     .value(group_value[6]));
-  register_select16 errors_group    (.select(read_index[3:0]), .words(source_errors[LANES-1:0]),
-                                     .value(group_value[7]));
-  register_select16 status_group    (.select(read_index[3:0]), .words(status_words), .value(group_value[8]));
-  register_select8  port_group      (.select(read_index[2:0]), .words(port_words), .value(group_value[9]));
+  assign group_value[2] = read_index[0] ? {11'd0, ring_pretrigger} : hit_read_index;
 
   always_comb
     unique case (read_index[3:0])
-      4'h0:    group_value[10] = ID_VALUE;
-      4'h1:    group_value[10] = VERSION_VALUE;
-      4'h3:    group_value[10] = {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
-                                  ring_stopped, ring_triggered, swap_pending, build_busy};
-      4'h6:    group_value[10] = {16'd0, time_high};
-      default: group_value[10] = {16'd0, swap_time[47:32]};
+      4'h0:    group_value[3] = ID_VALUE;
+      4'h1:    group_value[3] = VERSION_VALUE;
+      4'h3:    group_value[3] = {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
+                                 ring_stopped, ring_triggered, swap_pending, build_busy};
+      4'h6:    group_value[3] = {16'd0, time_high};
+      default: group_value[3] = {16'd0, swap_time[47:32]};
     endcase
 
-  logic [31:0] low_groups;
+  // pattern overflow at the engine's ring tap
+  logic [3:0]  tap_engine;
+  logic [31:0] tap_word;
+  logic        tap_ready;
 
-  register_select8 low_select (.select(read_index[6:4]), .words(group_value[7:0]), .value(low_groups));
+  assign tap_engine = address[$clog2(PATTERNS)-1:2];
+
+  always_ff @(posedge clk) begin
+    tap_word  <= overflow_tap[tap_engine];
+    tap_ready <= overflow_tap_pattern[tap_engine] == address[1:0];
+  end
+
+  // source counters
+  // The snapshot is a probe-domain register. It is sampled only in the cycle in which the handshake
+  // delivers the wanted counter, the edge at which a handshake word of its own would be taken.
+  logic in_counters;
+  logic counter_ready;
+
+  assign in_counters   = (in_lane || in_source_block) && offset[2] && offset[1:0] != 2'd3;
+  assign counter_ready = counter_arrived[source] && counter_arrived_tag[source] == offset[1:0];
 
   // response word
   logic [2:0]  response_source;
@@ -291,7 +284,7 @@ module register_file
           response_source = 3'd7;
         else if (shadowed)
           response_source = 3'd4;
-        else if (!read_index[7])
+        else if (!read_index[6])
           response_source = 3'd0;
         else if (read_index[5])
           response_source = 3'd3;
@@ -301,8 +294,7 @@ module register_file
 
   register_select8 response_select (
     .select (response_source),
-    .words  ({32'd0, desc_response_rdata, hit_read_data, shadow_word,
-              group_value[10], group_value[9], group_value[8], low_groups}),
+    .words  ({32'd0, desc_response_rdata, hit_read_data, shadow_word, group_value[3:0]}),
     .value  (response_word)
   );
 
@@ -446,7 +438,11 @@ module register_file
               response_valid <= 1'b1;
               state          <= IDLE;
             end
-          end else begin
+          end else if (in_overflow)
+            state <= OVERFLOW_WAIT;
+          else if (in_counters)
+            state <= COUNTER_WAIT;
+          else begin
             if (address == 16'h0005)
               time_high <= sync_timestamp[47:32];
             response_rdata       <= response_word;
@@ -481,6 +477,22 @@ module register_file
         DESC_WAIT:
           if (desc_response_valid) begin
             response_rdata       <= response_word;
+            response_bad_address <= 1'b0;
+            response_valid       <= 1'b1;
+            state                <= IDLE;
+          end
+
+        OVERFLOW_WAIT:
+          if (tap_ready) begin
+            response_rdata       <= tap_word;
+            response_bad_address <= 1'b0;
+            response_valid       <= 1'b1;
+            state                <= IDLE;
+          end
+
+        COUNTER_WAIT:
+          if (counter_ready) begin
+            response_rdata       <= counter_snapshot[source];
             response_bad_address <= 1'b0;
             response_valid       <= 1'b1;
             state                <= IDLE;

@@ -62,6 +62,8 @@ module engine_tb;
   logic [31:0]       trigger_seq [16];
   logic [47:0]       trigger_timestamp [16];
   logic [31:0]       hit_drops [16];
+  logic [31:0]       overflow_tap [16];
+  logic [1:0]        overflow_tap_pattern [16];
   logic [3:0][31:0]  pattern_overflow [16];
 
   for (genvar e = 0; e < 16; e++) begin : engines
@@ -81,9 +83,17 @@ module engine_tb;
       .trigger_valid     (trigger_valid[e]),
       .trigger_seq       (trigger_seq[e]),
       .trigger_timestamp (trigger_timestamp[e]),
-      .hit_drops         (hit_drops[e]),
-      .pattern_overflow  (pattern_overflow[e])
+      .hit_drops            (hit_drops[e]),
+      .overflow_tap         (overflow_tap[e]),
+      .overflow_tap_pattern (overflow_tap_pattern[e])
     );
+
+    // per-pattern counts, taken from the tap as each pattern passes
+    always @(posedge clk or posedge device_reset)
+      if (device_reset)
+        pattern_overflow[e] <= '0;
+      else
+        pattern_overflow[e][overflow_tap_pattern[e]] <= overflow_tap[e];
   end
 
   // chain head: empty 9-beat slots with rotating owners
