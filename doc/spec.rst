@@ -1306,11 +1306,13 @@ words and 10 of ``PATTERN_CONTROL``) for 512 steps, packed 180 bits wide in 5
 EBRs. The LUT figures are estimates. The partial-match slots hold about
 26,000 flip-flops, so flip-flops are watched as closely as LUTs.
 
-The synthesized design uses 70,228 LUT cells (83%), 60,632 flip-flops (72%)
+The synthesized design uses 67,616 LUT cells (80%), 56,890 flip-flops (68%)
 and 184 EBRs, one of them for the register file's read-back copy
-(runs/2026-12-20-area). Its flip-flops need 31,056 slices once each slice
-holds only flip-flops of one clock, reset and enable, and nextpnr has not yet
-legalized a placement of it (runs/2026-12-20-pnr2).
+(runs/2026-12-20-area, runs/2026-12-21-counters). Because the two flip-flops
+of a slice share clock, reset and enable, the flip-flops need 29,184 slices
+(70%). Every counter is held once, since with the source counters held three
+times and the pattern overflow counters twice they needed 31,056 slices and
+nextpnr did not legalize the placement (runs/2026-12-20-pnr2).
 
 Link protocol findings
 ^^^^^^^^^^^^^^^^^^^^^^

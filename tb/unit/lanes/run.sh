@@ -59,7 +59,7 @@ if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_capture; then
 fi
 # short four-state run in icarus
 if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_four_state; then
-  if iverilog -g2012 -o "$out/tb_four_state.vvp" -s tb_four_state $rtl tb/unit/lanes/tb_four_state.sv \
+  if iverilog -g2012 -Itb/unit/lanes -o "$out/tb_four_state.vvp" -s tb_four_state $rtl tb/unit/lanes/tb_four_state.sv \
        > "$out/tb_four_state.build.log" 2>&1; then
     vvp -n "$out/tb_four_state.vvp" > "$out/tb_four_state.log" 2>&1 || { echo "TEST FAIL tb_four_state"; status=1; }
     grep -E "^(pass|FAIL|RESULT)" "$out/tb_four_state.log"

@@ -45,6 +45,7 @@ about 3,000 cells, but with them the placer did not legalize the design
 | before | b7a22fb | 85,148 (101%) | 62,317 | 183 |
 | units reworked, slice-mux selects | 83dd702 | 67,227 (80%) | 60,632 | 184 |
 | selects in LUT4 only | ee0cba8 | 70,228 (83%) | 60,632 | 184 |
+| counters held once (runs/2026-12-21-counters) | f1e0d81 | 67,616 (80%) | 56,890 | 184 |
 
 Not met: the lane targets of 750 cells for SPI, UART and I2C (804 to 826
 reached) and 500 for CAN FD (668), the engine's 1,150 (1,322), the trigger's

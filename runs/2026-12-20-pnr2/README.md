@@ -36,8 +36,9 @@ The counter logic costs about 8,700 flip-flops and 8,100 LUT cells: each source
 counter is held three times (the probe-side counter, its snapshot and the match
 copy the register file reads), and each pattern's overflow counter twice (the
 engine's ring and a stable copy). Holding each counter once, for example as
-words in a block RAM that the register file reads, is the fix to try next. It
-was not made in this session.
+words in a block RAM that the register file reads, is the fix to try next.
+runs/2026-12-21-counters records that fix: with every counter held once the
+flip-flops need 29,184 slices and the static placer legalizes the design.
 
 No placement finished, so there are no routed timing figures, hold figures,
 crossing report, placement picture or bitstream from this design.
