@@ -62,10 +62,11 @@ when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit ee0cba8 and the runs recorded in
-runs/. The design is complete at full size, verified in simulation and packs
-into the device at 83% of its LUT cells, but nextpnr does not yet legalize its
-placement, so no clock is met on the real pins.
+The figures below come from the RTL of commit f1e0d81 and the runs recorded in
+runs/, unless a row names another commit. The design is complete at full size,
+verified in simulation, packs into the device at 80% of its LUT cells and 68%
+of its flip-flops, and now legalizes in placement. No routed run has finished
+yet, so no clock is met on the real pins.
 
 ### Met
 
@@ -75,38 +76,43 @@ placement, so no clock is met on the real pins.
 | Reference model against its 113 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, every rule of the link in the RTL | `make model`, 7.3 M and 5.7 M states; the planted variants fail |
 | Unit testbenches of every unit, the SPI bench with a decoder model of its own | `make unit`, 11 passed and one listed miss |
-| Top-level CI set against the reference model: 20 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks, and 8 link protocol cases | `make tb`, 24 passed and 4 listed misses |
+| Top-level CI set against the reference model: 20 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 24 passed and 4 listed misses |
 | No single-domain reset reaches an asynchronous flip-flop reset | `make resets` |
-| Whole-design synthesis and packing on the real pins: 70,228 of 83,640 LUT cells (83%), 60,632 flip-flops (72%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-20-area |
+| Whole-design synthesis and packing on the real pins: 67,616 of 83,640 LUT cells (80%), 56,890 flip-flops (68%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-20-area, runs/2026-12-21-counters |
+| Strict legalization of the placement, which stalled while the counters were held more than once | `make release`, runs/2026-12-21-counters |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
 | CI from a fresh clone in 9 min 42 s | `.ci/run` at commit ee0cba8 |
 | Units alone at a third above their clocks, host_link and register_file included | runs/2026-12-20-units, runs/2026-12-20-area |
-| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 246 ticks (1.54 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run at commit ee0cba8 |
-| RTL line coverage of the CI and long sets, 92.8% (1,700 of 1,832 lines) | `make -C tb/top coverage`, at commit ee0cba8 |
-| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset (7,401 samples) | `make -C tb/top icarus`, at commit ee0cba8 |
+| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 246 ticks (1.54 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
+| RTL line coverage of the CI and long sets, 92.8% (1,705 of 1,837 lines) | `make -C tb/top coverage` |
+| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset (7,401 samples) | `make -C tb/top icarus` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Placement of the whole design | nextpnr's static placer does not finish strict legalization, HeAP and the annealing placer stall as well (runs/2026-12-20-pnr2) |
-| Every clock met on the real pins, hold, routed crossings, bitstream | not reached, because placement does not finish |
+| Place and route of the whole design, every clock met on the real pins, hold, routed crossings, bitstream | the release run of four seeds on commit f1e0d81 legalized and was in annealing refinement when this status was written; no routed figure yet |
 | Gate-level smoke test | the netlist model now compiles (about 15 minutes), but top_basic stops at once because the testbench hands the model a configuration write at a tick it has already processed |
 | Release from a clean checkout | not possible until the design places and routes |
 
 ### Known issues
 
-- Placement does not finish. The flip-flops need at least 31,056 slices once
-  each slice holds only flip-flops of one clock, reset and enable, against
-  26,704 when the counter logic is left out, and with the counters left out
-  the static placer legalizes the design (runs/2026-12-20-pnr2). The engines'
-  overflow counters are held twice (a ring and a stable copy) and every
-  source counter three times (probe counter, snapshot, match copy); keeping
-  them once is the planned fix.
+- No routed run of the whole design exists yet. Placement stalled in
+  legalization while the flip-flops needed 31,056 slices (runs/2026-12-20-pnr2);
+  with every counter held once they need 29,184 and it legalizes
+  (runs/2026-12-21-counters). The post-placement estimates of a variant
+  without counters were far below the clocks (probe 60.7, match 46.7, sdram
+  106.5 MHz against 80, 75 and 125), so timing closure on the real pins is
+  still ahead.
+- A read of a source counter now waits for that counter's next snapshot
+  transfer, up to about 25 match cycles, and a read of PATTERN_OVERFLOW up to
+  4. The routed delay of the 18:1 snapshot select into the register file has
+  not been checked against its one-period bound.
 - The lanes, engines, trigger unit and register file are above the sizes
   aimed at in runs/2026-12-20-area, though the design now fits.
-- Slice-mux selects (PFUMX, L6MUX21) would save about 3,000 LUT cells, but
-  with them the placer did not legalize either.
+- Slice-mux selects (PFUMX, L6MUX21) would save about 3,000 LUT cells. With
+  them, and the counters still held more than once, the placer did not
+  legalize either; they have not been tried since the counters were cut.
 - capture_sources meets 107 MHz alone by 2 to 7 MHz, the merge 100 MHz by 7
   to 10 MHz.
 - top_r3_sdram_reset_gap fails and is a listed miss: a 16-cycle sdram reset
