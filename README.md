@@ -81,7 +81,7 @@ yet, so no clock is met on the real pins.
 | Whole-design synthesis and packing on the real pins: 67,616 of 83,640 LUT cells (80%), 56,890 flip-flops (68%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-20-area, runs/2026-12-21-counters |
 | Strict legalization of the placement, which stalled while the counters were held more than once | `make release`, runs/2026-12-21-counters |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| CI from a fresh clone in 9 min 42 s | `.ci/run` at commit ee0cba8 |
+| CI from a fresh clone in 9 min 37 s | `.ci/run` at commit 2255647 |
 | Units alone at a third above their clocks, host_link and register_file included | runs/2026-12-20-units, runs/2026-12-20-area |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 246 ticks (1.54 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
 | RTL line coverage of the CI and long sets, 92.8% (1,705 of 1,837 lines) | `make -C tb/top coverage` |

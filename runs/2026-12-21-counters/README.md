@@ -43,3 +43,10 @@ cells...` finished within 10 minutes with `HPWL after legalise: 1236091`,
 where the old netlist made no progress in 25 minutes or more. The run was
 stopped in simulated annealing refinement, so routing, timing and the routed
 crossing report were not reached. Hold out of context was not checked.
+
+The release run (`make release`, seeds 1 to 4 side by side, commit f1e0d81)
+was then started on the same netlist. Strict legalization finished on all four
+seeds, seed 1 last after about 20 minutes, and all four were in simulated
+annealing refinement 25 minutes after the start, when this record was
+written. No seed had reached routing, so there are still no routed Fmax,
+hold, crossing or utilization figures from the real pins.
