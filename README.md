@@ -100,10 +100,10 @@ yet, so no clock is met on the real pins.
 - No routed run of the whole design exists yet. Placement stalled in
   legalization while the flip-flops needed 31,056 slices (runs/2026-12-20-pnr2);
   with every counter held once they need 29,184 and it legalizes
-  (runs/2026-12-21-counters). The post-placement estimates of a variant
-  without counters were far below the clocks (probe 60.7, match 46.7, sdram
-  106.5 MHz against 80, 75 and 125), so timing closure on the real pins is
-  still ahead.
+  (runs/2026-12-21-counters). nextpnr's estimates after placement were far
+  below the clocks on all four seeds (probe 44 to 53, match 40 to 48, sdram
+  98 to 124, usb 52 to 68 MHz against 80, 75, 125 and 60), so timing closure
+  on the real pins is still ahead.
 - A read of a source counter now waits for that counter's next snapshot
   transfer, up to about 25 match cycles, and a read of PATTERN_OVERFLOW up to
   4. The routed delay of the 18:1 snapshot select into the register file has

@@ -50,3 +50,14 @@ seeds, seed 1 last after about 20 minutes, and all four were in simulated
 annealing refinement 25 minutes after the start, when this record was
 written. No seed had reached routing, so there are still no routed Fmax,
 hold, crossing or utilization figures from the real pins.
+
+nextpnr's estimates after placement, before routing, were far below the
+clocks on every seed, so the routed run will not meet timing without further
+work. The worst paths are not known until routing ends.
+
+| Seed | probe (80 MHz) | match (75 MHz) | sdram (125 MHz) | usb (60 MHz) |
+|---|---|---|---|---|
+| 1 | 49.2 | 47.5 | 123.5 | 61.3 |
+| 2 | 43.9 | 45.5 | 98.0 | 57.7 |
+| 3 | 47.8 | 46.5 | 109.8 | 68.0 |
+| 4 | 52.8 | 39.6 | 111.5 | 52.0 |
