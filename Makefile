@@ -1,6 +1,7 @@
 BUILD ?= build
 SEED ?= 1
 NEXTPNR_FLAGS = --85k --package CABGA381 --speed 8 --placer static
+ROUTE_FLAGS = --parallel-refine --router router2 --threads 3
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
@@ -59,14 +60,18 @@ SEEDS ?= 1 2 3 4
 
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(NEXTPNR_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	rm -f $(dir $@)nextpnr.status
+	nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --textcfg $(dir $@)saltation_top.config --write $(dir $@)routed.json \
-	  --report $@ --detailed-timing-report --log $(dir $@)nextpnr.log
+	  --report $(dir $@)report.new --detailed-timing-report --log $(dir $@)nextpnr.log; \
+	  echo $$? > $(dir $@)nextpnr.status
 	ecppack --compress $(dir $@)saltation_top.config $(dir $@)saltation_top.bit
-	python3 scripts/crossing_report.py $@ $(dir $@)crossings.tsv
+	python3 scripts/crossing_report.py $(dir $@)report.new $(dir $@)crossings.tsv || true
 	python3 scripts/placement_png.py $(dir $@)routed.json $(dir $@)placement.png $(dir $@)placement.txt
+	mv $(dir $@)report.new $@
 
 pnr: $(BUILD)/pnr/seed$(SEED)/report.json
+	python3 scripts/pnr_summary.py $(BUILD)/pnr --seed $(SEED)
 
 release:
 	-$(MAKE) -k -j 4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)

@@ -84,6 +84,25 @@ module saltation_top
 
   logic [SOURCES-1:0]       source_written, source_config_busy;
 
+  // match-domain reset, one registered copy per unit
+  logic merge_reset, loader_reset, collector_reset, trigger_reset, records_reset, ring_reset, link_reset;
+  logic command_fifo_reset, response_fifo_reset;
+  logic [ENGINES-1:0] engine_reset;
+
+  reset_copy merge_reset_copy     (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(merge_reset));
+  reset_copy loader_reset_copy    (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(loader_reset));
+  reset_copy collector_reset_copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(collector_reset));
+  reset_copy trigger_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(trigger_reset));
+  reset_copy records_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(records_reset));
+  reset_copy ring_reset_copy      (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(ring_reset));
+  reset_copy link_reset_copy      (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(link_reset));
+  reset_copy command_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(command_fifo_reset));
+  reset_copy response_reset_copy  (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(response_fifo_reset));
+
+  for (genvar e = 0; e < ENGINES; e++) begin : engine_resets
+    reset_copy copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(engine_reset[e]));
+  end
+
   capture_sources sources (
     .clk_probe, .probe_device_reset, .probe_domain_reset,
     .clk_match, .match_device_reset, .match_domain_reset,
@@ -105,7 +124,7 @@ module saltation_top
   stream_t     stream;
 
   ordered_merge merge (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(merge_reset),
     .queue_head, .queue_empty, .queue_pop,
     .swap_valid(marker_valid), .swap_head(marker_record), .swap_pop(marker_pop),
     .ts_sync(sync_timestamp), .credit(merge_credit), .merge_stalls,
@@ -141,7 +160,7 @@ module saltation_top
   logic [31:0] table_write_data;
 
   pattern_loader loader (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(loader_reset),
     .desc_request_valid, .desc_request_ready, .desc_request_write, .desc_request_address,
     .desc_request_wdata, .desc_response_valid, .desc_response_rdata,
     .command_valid, .command_commit, .command_swap, .command_ready, .build_busy, .swap_pending,
@@ -163,7 +182,7 @@ module saltation_top
 
   for (genvar e = 0; e < ENGINES; e++) begin : engines
     match_engine #(.ENGINE(e)) engine (
-      .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+      .clk(clk_match), .device_reset(match_device_reset), .domain_reset(engine_reset[e]),
       .stream_valid(engine_valid[e]), .stream(engine_beat[e]),
       .table_write_valid, .table_write_engine, .table_write_select, .table_write_address, .table_write_data,
       .chain_in_valid(chain_valid[e]), .chain_in_beat(chain_beat[e]), .chain_in_owner(chain_owner[e]),
@@ -184,7 +203,7 @@ module saltation_top
   logic [31:0] hit_read_data;
 
   hit_collector collector (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(collector_reset),
     .chain_head_valid(chain_valid[0]), .chain_head_beat(chain_beat[0]), .chain_head_owner(chain_owner[0]),
     .chain_head_data(chain_data[0]),
     .chain_tail_valid(chain_valid[ENGINES]), .chain_tail_beat(chain_beat[ENGINES]),
@@ -201,7 +220,7 @@ module saltation_top
   logic [31:0] ring_trigger_request_seq;
 
   trigger_unit trigger (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(trigger_reset),
     .engine_trigger_valid, .engine_trigger_seq, .engine_trigger_timestamp,
     .ts_sync(sync_timestamp), .control, .latency_clear(command_latency_clear),
     .trig_out(trigger_pin), .trig_active,
@@ -217,7 +236,7 @@ module saltation_top
   logic [31:0] ring_drops;
 
   record_path records (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(records_reset),
     .merge_emit(stream_valid), .credit(record_credit),
     .in_valid(record_valid), .in_beat(record_beat),
     .ring_drops,
@@ -274,7 +293,7 @@ module saltation_top
   logic        sdram_dq_oe;
 
   sdram_ring ring (
-    .clk_match, .match_device_reset, .match_domain_reset,
+    .clk_match, .match_device_reset, .match_domain_reset(ring_reset),
     .ring_enable(control[2]), .ring_streaming(control[3]), .ring_pretrigger, .ring_host_read,
     .ring_rearm(command_ring_rearm),
     .trigger_valid(ring_trigger_valid), .trigger_seq(ring_trigger_request_seq),
@@ -335,7 +354,7 @@ module saltation_top
   logic       usb_bulk_done_toggle;
 
   host_link link (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(match_domain_reset),
+    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(link_reset),
     .command_empty, .command_byte, .command_read, .command_clear,
     .response_full, .response_write, .response_entry, .response_clear,
     .register_valid(register_request_valid), .register_ready(register_request_ready),
@@ -359,12 +378,12 @@ module saltation_top
   async_fifo #(.WIDTH(8), .ADDR_BITS(9)) command_fifo (
     .wr_clk(usb_clk), .wr_device_reset(usb_device_reset), .wr_reset(usb_domain_reset), .wr_clear(1'b0),
     .wr_en(usb_command_write), .wr_data(usb_command_byte), .wr_full(usb_command_full), .wr_level(usb_command_level),
-    .rd_clk(clk_match), .rd_device_reset(match_device_reset), .rd_reset(match_domain_reset), .rd_clear(command_clear),
+    .rd_clk(clk_match), .rd_device_reset(match_device_reset), .rd_reset(command_fifo_reset), .rd_clear(command_clear),
     .rd_en(command_read), .rd_data(command_byte), .rd_empty(command_empty)
   );
 
   async_fifo #(.WIDTH(10), .ADDR_BITS(10)) response_fifo (
-    .wr_clk(clk_match), .wr_device_reset(match_device_reset), .wr_reset(match_domain_reset), .wr_clear(response_clear),
+    .wr_clk(clk_match), .wr_device_reset(match_device_reset), .wr_reset(response_fifo_reset), .wr_clear(response_clear),
     .wr_en(response_write), .wr_data(response_entry), .wr_full(response_full), .wr_level(response_level),
     .rd_clk(usb_clk), .rd_device_reset(usb_device_reset), .rd_reset(usb_domain_reset), .rd_clear(1'b0),
     .rd_en(usb_response_read), .rd_data(usb_response_entry), .rd_empty(usb_response_empty)

@@ -36,14 +36,24 @@ def main(routed, png, legend_path):
     counts = {}
     for _, _, unit in cells:
         counts[unit] = counts.get(unit, 0) + 1
-    units = sorted(counts, key=lambda u: -counts[u])
-    palette = {u: COLOURS[i] if i < len(COLOURS) else (128, 128, 128) for i, u in enumerate(units)}
+
+    # units too small to see share one colour
+    units = [u for u in sorted(counts, key=lambda u: -counts[u]) if counts[u] >= 100][:len(COLOURS)]
+    palette = {u: COLOURS[i] for i, u in enumerate(units)}
+    other = (128, 128, 128)
+
+    # a tile takes the colour of the unit with most cells in it
+    tiles = {}
+    for x, y, unit in cells:
+        tally = tiles.setdefault((x, y), {})
+        tally[unit] = tally.get(unit, 0) + 1
     scale = 4
     image = [[(255, 255, 255)] * (width * scale) for _ in range(height * scale)]
-    for x, y, unit in cells:
+    for (x, y), tally in tiles.items():
+        colour = palette.get(max(tally, key=tally.get), other)
         for dy in range(scale):
             for dx in range(scale):
-                image[y * scale + dy][x * scale + dx] = palette[unit]
+                image[y * scale + dy][x * scale + dx] = colour
     raw = b"".join(b"\x00" + bytes(v for pixel in row for v in pixel) for row in image)
     chunk = lambda kind, data: struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
     header = struct.pack(">IIBBBBB", width * scale, height * scale, 8, 2, 0, 0, 0)
@@ -52,7 +62,8 @@ def main(routed, png, legend_path):
     with open(legend_path, "w") as legend:
         for unit in units:
             legend.write(f"{unit}\trgb{palette[unit]}\t{counts[unit]} cells\n")
-
+        rest = sum(n for u, n in counts.items() if u not in palette)
+        legend.write(f"other\trgb{other}\t{rest} cells\n")
 
 if __name__ == "__main__":
     if len(sys.argv) != 4:

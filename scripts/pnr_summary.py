@@ -18,20 +18,14 @@ def clock_name(net):
 
 def seed_result(folder):
     report_path, log_path, crossings_path = folder / "report.json", folder / "nextpnr.log", folder / "crossings.tsv"
-    if not log_path.exists():
-        return None, f"{log_path} is missing"
+    status_path = folder / "nextpnr.status"
+    for path in (log_path, report_path, status_path):
+        if not path.exists():
+            return None, f"{path} is missing"
     log = log_path.read_text()
-    if not report_path.exists():
-        # nextpnr stops before its report when timing fails, so the figures come from the log
-        routed = log.rsplit("Info: Routing complete", 1)
-        if len(routed) != 2:
-            return None, f"{report_path} is missing and the log shows no completed routing"
-        found = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", routed[1])
-        clocks = {clock_name(net): {"achieved": float(a), "constraint": float(c)} for net, a, c in found}
-        missing = [name for name in CLOCKS if name not in clocks]
-        return None, "no report; routed Fmax " + ", ".join(
-            f"{n} {f['achieved']:.1f}/{f['constraint']:g}" for n, f in clocks.items()) + (
-            f"; no figure for {', '.join(missing)}" if missing else "")
+    status = status_path.read_text().strip()
+    if not status.isdigit():
+        return None, f"{status_path} holds no exit status"
     if not crossings_path.exists():
         return None, f"{crossings_path} is missing"
     report = json.loads(report_path.read_text())
@@ -53,30 +47,36 @@ def seed_result(folder):
 
     used = {name: report["utilization"][name]["used"] for name in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")}
     setup_met = all(f["achieved"] >= f["constraint"] for f in clocks.values())
-    met = setup_met and hold_count == 0 and int(crossing.group(2)) == 0
-    return {"clocks": clocks, "hold": hold_count, "crossing": closing, "used": used, "met": met}, None
+    met = setup_met and hold_count == 0 and int(crossing.group(2)) == 0 and status == "0"
+    return {"status": int(status), "clocks": clocks, "hold": hold_count, "crossing": closing, "used": used, "met": met}, None
 
 
-def main(build):
+def main(build, only=None):
     folders = sorted(Path(build).glob("seed*"), key=lambda p: int(p.name[4:]))
+    if only is not None:
+        folders = [f for f in folders if f.name == f"seed{only}"]
     if not folders:
         sys.exit(f"pnr_summary: no seed folders under {build}")
-    header = "| seed | " + " | ".join(f"{c} MHz" for c in CLOCKS) + " | hold violations | crossings | LUT cells | FF | EBR | met |"
-    lines = [header, "|" + "---|" * (len(CLOCKS) + 7)]
+    header = "| seed | " + " | ".join(f"{c} MHz" for c in CLOCKS) + " | hold violations | crossings | nextpnr exit | LUT cells | FF | EBR | met |"
+    lines = [header, "|" + "---|" * (len(CLOCKS) + 8)]
     results = {}
     for folder in folders:
         seed = int(folder.name[4:])
         result, problem = seed_result(folder)
         if problem:
-            lines.append(f"| {seed} | " + " | ".join("-" for _ in CLOCKS) + f" | - | - | - | - | - | no: {problem} |")
+            lines.append(f"| {seed} | " + " | ".join("-" for _ in CLOCKS) + f" | - | - | - | - | - | - | no: {problem} |")
             results[seed] = False
             continue
         figures = " | ".join(f"{result['clocks'][c]['achieved']:.1f} / {result['clocks'][c]['constraint']:g}" for c in CLOCKS)
         used = result["used"]
-        lines.append(f"| {seed} | {figures} | {result['hold']} | {result['crossing']} | {used['TRELLIS_COMB']:,} | "
+        lines.append(f"| {seed} | {figures} | {result['hold']} | {result['crossing']} | {result['status']} | {used['TRELLIS_COMB']:,} | "
                      f"{used['TRELLIS_FF']:,} | {used['DP16KD']} | {'yes' if result['met'] else 'no'} |")
         results[seed] = result["met"]
     print("\n".join(lines))
+    if only is not None:
+        met = results.get(only, False)
+        print(f"seed {only} {'met' if met else 'NOT met'}")
+        return 0 if met else 1
 
     others = [seed for seed in results if seed != COMMITTED_SEED]
     released = results.get(COMMITTED_SEED, False) and any(results[s] for s in others)
@@ -87,6 +87,8 @@ def main(build):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: pnr_summary.py PNR_BUILD_FOLDER")
-    sys.exit(main(sys.argv[1]))
+    if len(sys.argv) == 2:
+        sys.exit(main(sys.argv[1]))
+    if len(sys.argv) == 4 and sys.argv[2] == "--seed":
+        sys.exit(main(sys.argv[1], int(sys.argv[3])))
+    sys.exit("usage: pnr_summary.py PNR_BUILD_FOLDER [--seed N]")

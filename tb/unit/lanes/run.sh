@@ -7,7 +7,7 @@ mkdir -p "$out"
 cd "$root"
 # LANE_STUBS=dir builds against stand-in uart and can decoders instead of the ones in rtl/lane
 stubs=${LANE_STUBS:-}
-rtl="rtl/saltation_pkg.sv rtl/common/sync_bit.sv rtl/common/word_handshake.sv rtl/common/async_fifo.sv
+rtl="rtl/saltation_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_copy.sv rtl/common/word_handshake.sv rtl/common/async_fifo.sv
      rtl/lane/spi_decoder.sv rtl/lane/i2c_decoder.sv rtl/lane/parallel_decoder.sv rtl/lane/trigger_input.sv
      rtl/lane/source_queue.sv rtl/lane/source_config.sv rtl/lane/probe_front.sv rtl/lane/timestamp_sync.sv
      rtl/lane/serial_lane.sv rtl/lane/capture_sources.sv"

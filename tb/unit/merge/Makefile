@@ -1,7 +1,7 @@
 ROOT      := ../../..
 BUILD     := $(ROOT)/build/merge
 RTL       := $(ROOT)/rtl
-COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv \
+COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/common/reset_copy.sv \
              $(RTL)/common/async_fifo.sv
 MATCH     := $(RTL)/match/ordered_merge.sv $(RTL)/match/stream_broadcast.sv \
              $(RTL)/match/record_path.sv $(RTL)/match/hit_collector.sv $(RTL)/match/trigger_unit.sv

@@ -1,7 +1,7 @@
 ROOT      := ../../..
 BUILD     := $(ROOT)/build/sdram
 RTL       := $(ROOT)/rtl
-COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv \
+COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/common/reset_copy.sv \
              $(RTL)/common/word_handshake.sv $(RTL)/common/async_fifo.sv
 RING      := $(RTL)/ring/ring_crossing.sv $(RTL)/ring/ring_writer.sv $(RTL)/ring/ring_readout.sv \
              $(RTL)/ring/sdram_controller.sv $(RTL)/ring/sdram_phy.sv $(RTL)/ring/sdram_ring_core.sv \
