@@ -5,9 +5,9 @@ ROUTE_FLAGS = --parallel-refine --router router2 --threads 3
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: FORCE ci lint refmodel model-test pins unit tb faults synth resets pack pnr release model clean
+.PHONY: FORCE ci lint refmodel model-test script-test pins unit tb faults synth resets pack pnr release model clean
 
-ci: lint refmodel model-test pins unit tb synth resets pack faults
+ci: lint refmodel model-test script-test pins unit tb synth resets pack faults
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module saltation_top \
@@ -18,6 +18,9 @@ refmodel:
 
 model-test: refmodel
 	python3 -m pytest -q model/tests
+
+script-test:
+	python3 -m pytest -q scripts/tests
 
 pins:
 	python3 scripts/check_pins.py

@@ -52,8 +52,14 @@ def main(report_path, out_path):
         if "gray" in bus:
             # a faster source can change a second bit within one destination period
             bound, measured = shorter, skew
+            if "timestamp" in bus:
+                # the latency monitor counts on the timestamp arriving within the same bound
+                measured = max(skew, worst)
+        elif bus.endswith("dst_data"):
+            # a handshake word is taken two receiving periods after its request toggle at the earliest
+            bound, measured = 2 * period[sink], worst
         else:
-            # handshake words and single bits settle before the two-flop synchronizer passes them on
+            # two-flop bits and sampled snapshots settle within one receiving period
             bound, measured = period[sink], worst
         result = "pass" if measured < bound else "FAIL"
         failures += result != "pass"

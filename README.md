@@ -46,6 +46,7 @@ which `.ci/run` calls, is
 | `make lint` | Verilator lint of the whole RTL |
 | `make refmodel` | builds the reference model into build/model |
 | `make model-test` | the model's unit tests (pytest) |
+| `make script-test` | the place-and-route checks (crossing bounds, release summary) against good and bad reports |
 | `make pins` | checks every top-level port against the pin and bank plan |
 | `make unit` | the unit testbenches (scripts/run_units.py) |
 | `make tb` | the CI set of top-level scenarios |
