@@ -65,37 +65,17 @@ module match_engine
     return earlier;
   endfunction
 
-  function automatic logic [1:0] oldest_slot(input logic [3:0] candidates, input logic [5:0] older);
-    logic [15:0]     earlier;
-    logic [1:0]      found;
-    logic            leads;
+  function automatic logic [3:0] oldest_onehot(input logic [3:0] candidates, input logic [5:0] older);
+    logic [15:0] earlier;
+    logic [3:0]  leads;
     earlier = age_matrix(older);
-    found  = 2'd0;
     for (int a = 0; a < 4; a++) begin
-      leads = candidates[a];
+      leads[a] = candidates[a];
       for (int b = 0; b < 4; b++)
         if (b != a && candidates[b] && !earlier[4 * a + b])
-          leads = 1'b0;
-      if (leads)
-        found = 2'(a);
+          leads[a] = 1'b0;
     end
-    return found;
-  endfunction
-
-  function automatic logic [5:0] make_newest(input logic [5:0] older, input logic [1:0] slot);
-    logic [5:0] result;
-    int         pair;
-    result = older;
-    pair   = 0;
-    for (int a = 0; a < 4; a++)
-      for (int b = a + 1; b < 4; b++) begin
-        if (b == int'(slot))
-          result[pair] = 1'b1;
-        else if (a == int'(slot))
-          result[pair] = 1'b0;
-        pair++;
-      end
-    return result;
+    return leads;
   endfunction
 
   // Pointer steps are written as gates, because a carry chain this short
@@ -109,15 +89,6 @@ module match_engine
       carry     = carry & value[i];
     end
     return result;
-  endfunction
-
-  function automatic logic [1:0] lowest_clear(input logic [3:0] bits);
-    logic [1:0] found;
-    found = 2'd0;
-    for (int i = 3; i >= 0; i--)
-      if (!bits[i])
-        found = 2'(i);
-    return found;
   endfunction
 
   // table write bus
@@ -154,17 +125,21 @@ module match_engine
 
   // ring stage 0 holds pattern `phase`
   // Stage 1 gets a registered copy of its pattern number, which keeps the
-  // control and window reads off the phase decode.
+  // control and window reads off the phase decode. The slot windows are read a
+  // cycle ahead of stage 0, at read_pattern.
   logic [1:0] phase;
   logic [1:0] decide_pattern;
+  logic [1:0] read_pattern;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       phase          <= 2'd0;
       decide_pattern <= 2'd3;
+      read_pattern   <= 2'd1;
     end else begin
       phase          <= phase + 2'd1;
       decide_pattern <= phase;
+      read_pattern   <= read_pattern + 2'd1;
     end
 
   // input hold until the lookup start phase
@@ -183,7 +158,7 @@ module match_engine
   assign start_phase = phase == 2'd3;
 
   always_ff @(posedge clk)
-    if (beat_in)
+    if (stream_valid)
       held <= incoming;
 
   always_ff @(posedge clk or posedge device_reset)
@@ -279,7 +254,7 @@ module match_engine
   logic        packet_bank;
   logic [47:0] packet_timestamp;
   logic [31:0] packet_seq;
-  logic [31:8] packet_vector;
+  logic [31:16] packet_vector;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
@@ -321,10 +296,9 @@ module match_engine
   logic [3:0][4:0]  ring_row      [4];
   logic [5:0]       ring_older    [4];
 
-  // Windows are written in stage 2 and read in stage 0. Slots 0 and 1
+  // Windows are written in stage 2 and compared in stage 0. Slots 0 and 1
   // keep them in LUT RAM and slots 2 and 3 in the ring, which balances LUTs
-  // against flip-flops. Stage 2 works on the pattern that stage 0 reads two
-  // cycles later, so the asynchronous RAM read returns the new value in time.
+  // against flip-flops.
   localparam int RAM_SLOTS = 2;
 
   logic [33:0]      new_latest;
@@ -340,12 +314,20 @@ module match_engine
   for (genvar i = 0; i < 4; i++) begin : slot_windows
     if (i < RAM_SLOTS) begin : lut_ram
       (* ram_style = "distributed" *) logic [66:0] ticks [4];
+      logic [66:0] ticks_read;
 
       always_ff @(posedge clk)
         if (window_write && window_slot[i])
           ticks[window_pattern] <= {new_latest, new_span};
 
-      assign {slot_latest[i], slot_span[i]} = ticks[phase];
+      // The read register takes the pattern one cycle before stage 0 does.
+      // That pattern was last written in the cycle before the read, and the
+      // write in the read cycle goes to the pattern after it, so the register
+      // never holds a stale entry.
+      always_ff @(posedge clk)
+        ticks_read <= ticks[read_pattern];
+
+      assign {slot_latest[i], slot_span[i]} = ticks_read;
     end else begin : ring
       logic [66:0] ticks [4];
 
@@ -360,119 +342,81 @@ module match_engine
     end
   end
 
+  // step bits of the pattern in stage 0, selected a cycle ahead
+  logic [7:0] step_bits;
+
+  // The finished vector is in match_vector during phase 3 and in
+  // match_partial during phase 0. Its upper half is kept in packet_vector for
+  // the selects in phases 1 and 2.
+  always_ff @(posedge clk)
+    if (phase == 2'd0)
+      packet_vector <= match_partial[31:16];
+
+  always_ff @(posedge clk)
+    case (phase)
+      2'd3:    step_bits <= match_vector[7:0];
+      2'd0:    step_bits <= match_partial[15:8];
+      2'd1:    step_bits <= packet_vector[23:16];
+      default: step_bits <= packet_vector[31:24];
+    endcase
+
   // stage 0 window compares
-  logic [7:0]       step_bits;
+  logic             packet_active;
   logic [3:0]       fits;
   logic [3:0]       expired;
   logic [3:0]       early;
   logic [3:0][33:0] until_latest;
   logic [3:0][32:0] span_left;
 
-  // The finished vector stays in match_partial during phase 0 and is copied
-  // to packet_vector for phases 1 to 3, which saves a gate per bit.
-  always_ff @(posedge clk)
-    if (phase == 2'd0)
-      packet_vector <= match_partial[31:8];
-
-  always_comb
-    case (phase)
-      2'd0:    step_bits = match_partial[7:0];
-      2'd1:    step_bits = packet_vector[15:8];
-      2'd2:    step_bits = packet_vector[23:16];
-      default: step_bits = packet_vector[31:24];
-    endcase
+  assign packet_active = packet_valid && !packet_marker;
 
   for (genvar i = 0; i < 4; i++) begin : compares
     assign until_latest[i] = slot_latest[i] - packet_timestamp[33:0];
     assign span_left[i]    = {1'b0, slot_span[i][31:0]} - {1'b0, until_latest[i][31:0]};
     assign early[i]   = slot_span[i][32] || until_latest[i][32] || span_left[i][32];
-    assign expired[i] = ring_busy[0][i] && (packet_gap || until_latest[i][33]);
-    assign fits[i]    = ring_busy[0][i] && !packet_gap && !until_latest[i][33]
+    assign expired[i] = packet_active && ring_busy[0][i] && (packet_gap || until_latest[i][33]);
+    assign fits[i]    = packet_active && ring_busy[0][i] && !packet_gap && !until_latest[i][33]
                         && !early[i] && step_bits[ring_step[0][i]];
   end
 
-  logic        first_active;
+  // Fits, expiries and the step 0 match already carry the packet's valid bit.
+  // They are cleared during the domain reset, and the stage 1 results that
+  // outlast the reset are cleared where they are registered, so the reset
+  // stays out of the decision logic.
   logic [3:0]  first_fits;
   logic [3:0]  first_expired;
   logic        first_step0;
   logic        first_bank;
+  logic [3:0]  first_slot;
 
   always_ff @(posedge clk or posedge device_reset)
-    if (device_reset)
-      first_active <= 1'b0;
-    else if (domain_reset)
-      first_active <= 1'b0;
-    else
-      first_active <= packet_valid && !packet_marker;
+    if (device_reset) begin
+      first_fits    <= '0;
+      first_expired <= '0;
+      first_step0   <= 1'b0;
+    end else if (domain_reset) begin
+      first_fits    <= '0;
+      first_expired <= '0;
+      first_step0   <= 1'b0;
+    end else begin
+      first_fits    <= fits;
+      first_expired <= expired;
+      first_step0   <= packet_active && step_bits[0];
+    end
 
   always_ff @(posedge clk) begin
-    first_fits      <= fits;
-    first_expired   <= expired;
-    first_step0     <= step_bits[0];
-    first_bank      <= packet_bank;
+    first_bank <= packet_bank;
+    for (int i = 0; i < 4; i++)
+      first_slot[i] <= ring_step[0][i] == 3'd1;
   end
 
-  // stage 1 decision
+  // pattern control, read in stage 0 for stage 1
   // Only the enable bits are reset. The other fields are written together
   // with them and are not used while a pattern is disabled, so they can live
   // in LUT RAM.
   (* ram_style = "distributed" *) logic [4:0] control_fields [8];
   logic [7:0]       control_enable;
-  logic [4:0]       control_read;
   pattern_control_t control;
-  logic       active;
-  logic [3:0] live;
-  logic       advance;
-  logic [1:0] advance_slot;
-  logic [2:0] done_step;
-  logic       completes;
-  logic       start;
-  logic       single;
-  logic [3:0] waiting_first;
-  logic       has_free;
-  logic       start_slot_ok;
-  logic [1:0] slot;
-  logic [2:0] next_step;
-  logic       latch;
-  logic       hit;
-  logic       overflow;
-  logic [3:0] decide_busy;
-  logic [3:0][2:0] decide_step;
-
-  assign control_read   = control_fields[{first_bank, decide_pattern}];
-  assign control        = {control_read[4:3], control_enable[{first_bank, decide_pattern}], control_read[2:0]};
-  assign active         = first_active && !domain_reset;
-  assign live           = active ? ring_busy[1] & ~first_expired : ring_busy[1];
-  assign advance        = active && |first_fits;
-  assign advance_slot   = oldest_slot(first_fits, ring_older[1]);
-  assign done_step      = ring_step[1][advance_slot];
-  assign completes      = done_step == control.last_step;
-  assign start          = active && !(|first_fits) && first_step0 && control.enable;
-  assign single         = control.last_step == 3'd0;
-
-  always_comb
-    for (int i = 0; i < 4; i++)
-      waiting_first[i] = live[i] && ring_step[1][i] == 3'd1;
-
-  assign has_free      = !(&live);
-  assign start_slot_ok = start && !single && (has_free || (control.first_min_zero && |waiting_first));
-  assign overflow      = start && !single && !has_free;
-  assign slot          = advance ? advance_slot
-                       : has_free ? lowest_clear(live) : oldest_slot(waiting_first, ring_older[1]);
-  assign next_step     = advance ? done_step + 3'd1 : 3'd1;
-  assign latch         = (advance && !completes) || start_slot_ok;
-  assign hit           = (advance && completes) || (start && single);
-
-  always_comb begin
-    decide_busy = live;
-    decide_step = ring_step[1];
-    if (advance && completes)
-      decide_busy[slot] = 1'b0;
-    if (start_slot_ok)
-      decide_busy[slot] = 1'b1;
-    if (latch)
-      decide_step[slot] = next_step;
-  end
 
   always_ff @(posedge clk)
     if (write_valid && write_select == TABLE_CONTROL)
@@ -484,12 +428,112 @@ module match_engine
     else if (write_valid && write_select == TABLE_CONTROL)
       control_enable[{!bank, write_address[1:0]}] <= write_data[3];
 
-  // overflow counters travel with their pattern so one incrementer serves all
-  // four, and a reader takes a count while its pattern is in stage 2
-  logic [31:0] ring_overflow [4];
-  logic [1:0]  settled_pattern;
+  always_ff @(posedge clk) begin
+    {control.first_min_zero, control.trigger_enable, control.last_step} <= control_fields[{packet_bank, phase}];
+    control.enable <= control_enable[{packet_bank, phase}];
+  end
 
-  assign settled_pattern = phase - 2'd2;
+  // stage 1 decision
+  // Slots are selected one-hot. The age order is consistent among live slots,
+  // so at most one candidate leads.
+  logic [3:0] live;
+  logic       advance;
+  logic [3:0] advance_slot;
+  logic [3:0] last_slot;
+  logic [3:0] free_slot;
+  logic [3:0] replace_slot;
+  logic [3:0] new_slot;
+  logic [3:0] slot;
+  logic [2:0] done_step;
+  logic [2:0] next_step;
+  logic [3:0][2:0] step_after;
+  logic       completes;
+  logic       start;
+  logic       single;
+  logic       has_free;
+  logic       start_slot_ok;
+  logic       latch;
+  logic       hit;
+  logic       overflow;
+  logic [3:0] decide_busy;
+  logic [3:0][2:0] decide_step;
+  logic [5:0] decide_older;
+
+  assign live         = ring_busy[1] & ~first_expired;
+  assign advance      = |first_fits;
+  assign advance_slot = oldest_onehot(first_fits, ring_older[1]);
+  assign single       = control.last_step == 3'd0;
+  assign start        = !advance && first_step0 && control.enable;
+  assign has_free     = !(&live);
+
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      last_slot[i]  = ring_step[1][i] == control.last_step;
+      free_slot[i]  = !live[i];
+      for (int j = 0; j < i; j++)
+        if (!live[j])
+          free_slot[i] = 1'b0;
+      step_after[i] = ring_step[1][i] + 3'd1;
+    end
+
+  // a replacement only happens with every slot live, so the busy bits can be
+  // taken as they are
+  assign replace_slot  = oldest_onehot(first_slot, ring_older[1]);
+  assign new_slot      = has_free ? free_slot : replace_slot;
+  assign slot          = advance ? advance_slot : new_slot;
+  assign completes     = |(advance_slot & last_slot);
+  assign start_slot_ok = start && !single && (has_free || (control.first_min_zero && |first_slot));
+  assign overflow      = start && !single && !has_free;
+  assign latch         = (advance && !completes) || start_slot_ok;
+  assign hit           = (advance && completes) || (start && single);
+
+  always_comb begin
+    done_step = '0;
+    next_step = advance ? 3'd0 : 3'd1;
+    for (int i = 0; i < 4; i++)
+      if (advance_slot[i]) begin
+        done_step = done_step | ring_step[1][i];
+        next_step = next_step | step_after[i];
+      end
+  end
+
+  // the step of a slot that completes is left as don't care, because the
+  // slot is freed
+  always_comb
+    for (int i = 0; i < 4; i++) begin
+      decide_busy[i] = advance_slot[i] ? !completes : live[i] || (start_slot_ok && new_slot[i]);
+      decide_step[i] = advance_slot[i] ? step_after[i]
+                     : start_slot_ok && new_slot[i] ? 3'd1 : ring_step[1][i];
+    end
+
+  always_comb begin
+    int pair;
+    decide_older = ring_older[1];
+    pair = 0;
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++) begin
+        if (start_slot_ok && new_slot[b])
+          decide_older[pair] = 1'b1;
+        else if (start_slot_ok && new_slot[a])
+          decide_older[pair] = 1'b0;
+        pair++;
+      end
+  end
+
+  // overflow counters travel with their pattern so one incrementer serves all
+  // four, and a reader takes a count while its pattern is in stage 3
+  // The overflow flag is registered before the incrementer to keep the
+  // decision logic off its carry chain.
+  logic [31:0] ring_overflow [4];
+  logic        overflow_add;
+
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset)
+      overflow_add <= 1'b0;
+    else if (domain_reset)
+      overflow_add <= 1'b0;
+    else
+      overflow_add <= overflow;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
@@ -497,16 +541,18 @@ module match_engine
         ring_overflow[s] <= '0;
     else begin
       ring_overflow[1] <= ring_overflow[0];
-      ring_overflow[2] <= ring_overflow[1] + {31'd0, overflow};
-      ring_overflow[3] <= ring_overflow[2];
+      ring_overflow[2] <= ring_overflow[1];
+      ring_overflow[3] <= ring_overflow[2] + {31'd0, overflow_add};
       ring_overflow[0] <= ring_overflow[3];
     end
 
-  assign overflow_tap         = ring_overflow[2];
-  assign overflow_tap_pattern = settled_pattern;
+  assign overflow_tap         = ring_overflow[3];
+  assign overflow_tap_pattern = phase + 2'd1;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset)
+      trigger_valid <= 1'b0;
+    else if (domain_reset)
       trigger_valid <= 1'b0;
     else
       trigger_valid <= hit && control.trigger_enable;
@@ -535,7 +581,7 @@ module match_engine
   logic        second_hit;
   logic        second_single;
   logic        second_time_write;
-  logic [1:0]  second_slot;
+  logic [3:0]  second_slot;
   logic [2:0]  second_step;
   logic [2:0]  second_last_step;
   logic [4:0]  second_row;
@@ -560,9 +606,16 @@ module match_engine
   always_ff @(posedge clk) begin
     second_single    <= single;
     second_slot      <= slot;
-    second_step      <= advance ? done_step : 3'd0;
+    second_step      <= done_step;
     second_last_step <= control.last_step;
-    second_row       <= ring_row[1][slot];
+  end
+
+  // stage 2 still sees the rows of stage 1 in ring_row[2]
+  always_comb begin
+    second_row = '0;
+    for (int i = 0; i < 4; i++)
+      if (second_slot[i])
+        second_row = second_row | ring_row[2][i];
   end
 
   // The packet registers hold from phase 0 to 3, so stage 2 takes its copy at
@@ -594,7 +647,7 @@ module match_engine
   assign fifo_full    = (write_pointer ^ read_pointer) == 5'b10000;
   assign fifo_empty   = write_pointer == read_pointer;
   assign push         = second_hit && !fifo_full && !domain_reset;
-  assign push_pattern = settled_pattern;
+  assign push_pattern = phase - 2'd2;
 
   // Entry e starts with row 16 + e. The entry rows are LUT RAM without a
   // reset, so on the first lap after the device reset the free row is taken
@@ -631,7 +684,7 @@ module match_engine
 
   // window latch
   assign window_write = second_latch;
-  assign window_slot  = 4'b0001 << second_slot;
+  assign window_slot  = second_slot;
   assign new_latest   = second_timestamp[33:0] + {2'd0, window_max_read};
   assign new_span     = window_span_read;
 
@@ -657,9 +710,27 @@ module match_engine
     ring_step[0]  <= ring_step[3];
 
     ring_older[1] <= ring_older[0];
-    ring_older[2] <= start_slot_ok ? make_newest(ring_older[1], slot) : ring_older[1];
+    ring_older[2] <= decide_older;
     ring_older[3] <= ring_older[2];
     ring_older[0] <= ring_older[3];
+  end
+
+  // A slot that completes takes the free row one stage later, on the way
+  // from ring stage 3 to 0, to keep the FIFO full flag off the row registers.
+  // No stage reads the row in between.
+  logic       row_swap;
+  logic [3:0] row_slot;
+  logic [4:0] row_free;
+
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset)
+      row_swap <= 1'b0;
+    else
+      row_swap <= push && !second_single;
+
+  always_ff @(posedge clk) begin
+    row_slot <= second_slot;
+    row_free <= free_row;
   end
 
   // rows are a permutation of the 32 timestamp rows, so only the device reset
@@ -673,9 +744,8 @@ module match_engine
       ring_row[1] <= ring_row[0];
       ring_row[2] <= ring_row[1];
       ring_row[3] <= ring_row[2];
-      ring_row[0] <= ring_row[3];
-      if (push && !second_single)
-        ring_row[3][second_slot] <= free_row;
+      for (int i = 0; i < 4; i++)
+        ring_row[0][i] <= row_swap && row_slot[i] ? row_free : ring_row[3][i];
     end
 
   // hit chain stage
@@ -683,14 +753,16 @@ module match_engine
   logic [4:0]  head_row;
   logic [47:0] step_time_read;
   logic        sending;
+  logic        offer;
   logic        claim;
   logic [3:0]  head_steps;
 
   assign head       = hit_entries[read_pointer[3:0]];
   assign head_row   = head[41:37];
   assign head_steps = {1'b0, head[34:32]} + 4'd1;
-  assign claim      = !sending && !fifo_empty && !chain_in_valid && chain_in_beat == 4'd0
-                      && UPSTREAM[chain_in_owner] && !domain_reset;
+  assign offer      = !sending && !fifo_empty && !chain_in_valid && chain_in_beat == 4'd0
+                      && UPSTREAM[chain_in_owner];
+  assign claim      = offer && !domain_reset;
 
   always_ff @(posedge clk)
     if (chain_in_beat > {1'b0, head[34:32]})
@@ -727,7 +799,7 @@ module match_engine
 
   always_ff @(posedge clk) begin
     chain_out_owner <= chain_in_owner;
-    if (claim)
+    if (offer)
       chain_out_data <= hit_header(head[31:0], ENGINE_ID, head_steps, {ENGINE_ID, head[36:35]});
     else if (sending)
       chain_out_data <= {16'd0, step_time_read};
