@@ -85,13 +85,10 @@ $(GATE)/cells_sim.v: $(ECP5_SIM)/cells_sim.v
 	awk '/^\(\* blackbox \*\)/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' $< > $@
 
 # netlist names below the top level are escaped identifiers that keep the dots
-$(GATE)/public.vlt: signals.cpp
+# a required tap that the netlist names but does not drive would read as zero, and it stops the build
+$(GATE)/public.vlt: signals.cpp gate_taps.py $(GATE_JSON)
 	@mkdir -p $(GATE)
-	{ echo '`verilator_config'; \
-	  grep -o '"TOP\.tb_top\.dut\.[^"]*"' signals.cpp | tr -d '"' | sed 's/^TOP\.tb_top\.dut\.//' | sort -u | \
-	  sed 's/.*/public_flat_rw -module "saltation_top" -var "&"/'; \
-	  grep -o '"TOP\.tb_top\.memory\.[^"]*"' signals.cpp | tr -d '"' | sed 's/.*\.//' | sort -u | \
-	  sed 's/.*/public_flat_rw -module "sdram_model" -var "&"/'; } > $@
+	python3 gate_taps.py $(GATE_JSON) signals.cpp $@
 
 # The netlist model is split into many files that are compiled in parallel at -O1. Without
 # VM_PARALLEL_BUILDS Verilator includes them all into one file, which gcc takes hours over.

@@ -413,10 +413,26 @@ void Testbench::monitor()
         if (recent_edges.size() > size_t(capture_edges) + 1)
             recent_edges.erase(recent_edges.begin());
 
-        // the role outputs carry the samples of the tick in timestamp
-        uint64_t timestamp = taps.read(Tap::probe_timestamp);
+        // synthesis keeps the name of the front's timestamp on only a few of its bits, so the tick is
+        // taken from the gray count of the timestamp crossing, which holds the previous edge's cycle
+        bool device_reset = taps.read(Tap::probe_device_reset);
+        uint64_t timestamp = 0;
+        // zero in the device reset and at the edge that releases it
+        if (!device_reset && !probe_device_reset_last) {
+            uint64_t cycle = taps.read(Tap::timestamp_gray);
+            for (int shift = 1; shift < 64; shift *= 2)
+                cycle ^= cycle >> shift;
+            timestamp = 2 * cycle + 2;
+        }
+        probe_device_reset_last = device_reset;
+
+        // after a step no more samples are fed, to avoid a model error in place of this failure
+        if (!timestamp_broken && timestamp != 0 && timestamp_last != 0 && timestamp != timestamp_last + 2) {
+            fail("probe timestamp stepped from " + std::to_string(timestamp_last) + " to " + std::to_string(timestamp));
+            timestamp_broken = true;
+        }
         probe_tick = timestamp;
-        bool advanced = timestamp != timestamp_last;
+        bool advanced = timestamp != timestamp_last && !timestamp_broken;
         timestamp_last = timestamp;
 
         if (advanced && recent_edges.size() == size_t(capture_edges) + 1) {

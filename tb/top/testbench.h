@@ -175,6 +175,8 @@ private:
     // previous values of the taps
     bool probe_clock_last = false, match_clock_last = false;
     uint64_t timestamp_last = 0;
+    bool probe_device_reset_last = true;
+    bool timestamp_broken = false;
     unsigned role_pin[16][4] = {};
     uint64_t model_pins[2] = {};
     uint64_t config_changed_last = 0;

@@ -63,6 +63,12 @@ testbench looks them up through VPI at start. A required name that is missing
 fails the run. `capture_edges` in the same file is the number of probe clock edges
 between a pin and the role outputs, which only the trigger latency at the pin uses.
 
+The tick of the role outputs is taken from the registered Gray count of the
+timestamp crossing (`count_gray` in `timestamp_sync`), which holds the probe cycle
+of the previous edge. The tick is zero during the device reset and at the edge
+that releases it, and otherwise twice that count plus two. A tick that does not
+advance by exactly two at each probe edge fails the run.
+
 ## Gate level
 
 `make gate` runs `top_basic` with all its checks on the netlist of `make synth`.
@@ -75,6 +81,21 @@ without output registers) and stops the run if an instance has initial
 contents. Names below the top level are single escaped identifiers in the
 flattened netlist (`\sources.front.role_even`), and the testbench looks the
 taps up in that form when it is built with `TB_GATE`.
+
+A name in the netlist need not stay on the register it named. Synthesis leaves
+`sources.front.timestamp` on bits 1 to 7 and 47 of the counter only. Its other
+bits are registers with generated names, while the named wires of those bits are
+undriven and read as zero. This is why the tick comes from the crossing's Gray
+count, which keeps its name on every bit. The build checks each tap against the
+netlist with `gate_taps.py` before Verilator runs. A required tap that is
+missing or has an undriven bit stops the build, and an optional tap with either
+fault is left out, so the testbench treats it as absent. With the current
+netlist that leaves out `records.hold_head` (bit 59 undriven) and the six
+optional taps whose names are gone, so the link cases and the record of ring
+drops cannot run at gate level.
+
+The model takes about 17 minutes to build with `JOBS=6`, and `top_basic` about
+3.5 minutes to run on it.
 
 ## Checks
 
