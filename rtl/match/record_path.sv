@@ -66,12 +66,15 @@ module record_path
     if (stage_valid[STAGES])
       hold[hold_write[HOLD_BITS-1:0]] <= stage_beat[STAGES];
 
-  // sdram reset seen from this side
+  // sdram reset, a copy of its own for the read side, seen from this side through a synchronizer
+  logic fifo_read_reset;
   logic sdram_in_reset;
+
+  reset_copy fifo_read_reset_copy (.clk(sdram_clk), .reset_in(sdram_domain_reset), .reset_out(fifo_read_reset));
 
   sync_bit #(.INIT(1'b1)) sdram_reset_sync (
     .clk (clk),
-    .d   (sdram_domain_reset),
+    .d   (fifo_read_reset),
     .q   (sdram_in_reset)
   );
 
@@ -124,7 +127,7 @@ module record_path
 
     .rd_clk          (sdram_clk),
     .rd_device_reset (sdram_device_reset),
-    .rd_reset        (sdram_domain_reset),
+    .rd_reset        (fifo_read_reset),
     .rd_clear        (1'b0),
     .rd_en           (rd_en),
     .rd_data         (rd_data),

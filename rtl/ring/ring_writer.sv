@@ -55,7 +55,6 @@ module ring_writer
   logic [2:0]  closed_count   [2];
   logic [7:0]  closed_offsets [2];
 
-  assign write_group_valid   = pending[drain] && !domain_reset;
   assign write_group_base    = closed_base[drain];
   assign write_group_count   = closed_count[drain];
   assign write_group_offsets = closed_offsets[drain];
@@ -111,6 +110,13 @@ module ring_writer
   assign copy_done   = step == COPY && word == 3'd7;
   assign record_read = (deciding && discard) || copy_done;
 
+  // the head is copied while the writer looks at it, so the word select stays local
+  logic [127:0] held;
+
+  always_ff @(posedge clk)
+    if (step == LOOK)
+      held <= record_data.rec;
+
   // the buffer write is registered to keep the decision out of the RAM write enable
   logic        store;
   logic [5:0]  store_address;
@@ -119,7 +125,7 @@ module ring_writer
   always_ff @(posedge clk) begin
     store         <= copy_word;
     store_address <= {fill, fill_count[1:0], word};
-    store_word    <= record_data.rec[16*word +: 16];
+    store_word    <= held[16*word +: 16];
     if (store)
       group_words[store_address] <= store_word;
   end
@@ -151,6 +157,14 @@ module ring_writer
           step <= LOOK;
       end
     end
+
+  // The group valid is registered and looks at the buffer after a done. A group closed in the
+  // same cycle shows one cycle later, which never offers a buffer that is not pending.
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset)
+      write_group_valid <= 1'b0;
+    else
+      write_group_valid <= pending[drain ^ write_group_done] && !domain_reset;
 
   // retained state: buffers, counters, trigger and stop
   always_ff @(posedge clk or posedge device_reset)

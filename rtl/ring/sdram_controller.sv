@@ -114,10 +114,22 @@ module sdram_controller #(
   assign burst_offset = group_offsets[2*burst_number +: 2];
   assign last_burst   = ({1'b0, burst_number} == group_count - 3'd1);
 
+  // command steps, each taken when the wait is over
+  logic wait_done;
+  logic at_precharge_all, at_mode, at_refresh, at_group, at_burst, at_close;
+
+  assign at_precharge_all = wait_done && state == PRECHARGE_ALL;
+  assign at_mode          = wait_done && state == LOAD_MODE;
+  assign at_refresh       = wait_done && state == IDLE && refresh_due;
+  assign at_group         = wait_done && state == IDLE && !refresh_due && (write_group_valid || read_group_valid);
+  assign at_burst         = wait_done && state == BURSTS;
+  assign at_close         = wait_done && state == CLOSE;
+
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       state             <= POWER_WAIT;
       wait_count        <= '0;
+      wait_done         <= 1'b1;
       refreshes_left    <= '0;
       refresh_timer     <= '0;
       refresh_due       <= 1'b0;
@@ -136,6 +148,7 @@ module sdram_controller #(
       // the precharge after it waits out tWR and tRAS whatever the reset length
       state             <= POWER_WAIT;
       wait_count        <= 4'd12;
+      wait_done         <= 1'b0;
       refresh_timer     <= '0;
       refresh_due       <= 1'b0;
       command           <= CMD_NOP;
@@ -159,13 +172,18 @@ module sdram_controller #(
         refresh_timer <= refresh_timer + 1'b1;
 
       // write data index runs for the eight words of each write burst
-      if (write_words_left != 0) begin
-        write_index      <= write_index + 1'b1;
+      if (write_words_left != 0)
         write_words_left <= write_words_left - 1'b1;
-      end else
+      else
         write_active <= 1'b0;
 
-      if (wait_count != 0)
+      // every wait loaded below is at least one cycle
+      if (!wait_done)
+        wait_done <= wait_count == 4'd1;
+      else
+        wait_done <= !(state inside {PRECHARGE_ALL, INIT_REFRESH, LOAD_MODE, BURSTS, CLOSE} || at_refresh || at_group);
+
+      if (!wait_done)
         wait_count <= wait_count - 1'b1;
       else
         case (state)
@@ -176,7 +194,6 @@ module sdram_controller #(
           // entered after the power-up wait and after every domain reset
           PRECHARGE_ALL: begin
             command            <= CMD_PRECHARGE;
-            command_address    <= 13'h0400;
             wait_count         <= 4'(TRP - 1);
             refreshes_left     <= initialized ? 4'd1 : 4'(INIT_REFRESHES);
             state              <= INIT_REFRESH;
@@ -193,8 +210,6 @@ module sdram_controller #(
 
           LOAD_MODE: begin
             command         <= CMD_MODE;
-            command_bank    <= 2'd0;
-            command_address <= MODE_WORD;
             wait_count      <= 4'(TMRD - 1);
             mode_loaded     <= 1'b1;
             ready           <= 1'b1;
@@ -209,29 +224,18 @@ module sdram_controller #(
               refresh_due   <= 1'b0;
               refresh_timer <= '0;
             end else if (write_group_valid || read_group_valid) begin
-              group_write     <= write_group_valid;
-              group_bank      <= write_group_valid ? write_group_base[5:4]  : read_group_base[5:4];
-              group_column    <= write_group_valid ? write_group_base[3:0]  : read_group_base[3:0];
-              group_count     <= write_group_valid ? write_group_count      : read_group_count;
-              group_offsets   <= write_group_valid ? write_group_offsets
-                                                   : {read_group_first + 2'd3, read_group_first + 2'd2,
-                                                      read_group_first + 2'd1, read_group_first};
+              group_write       <= write_group_valid;
               read_group_accept <= !write_group_valid;
-              burst_number    <= '0;
-              command         <= CMD_ACTIVE;
-              command_bank    <= write_group_valid ? write_group_base[5:4]  : read_group_base[5:4];
-              command_address <= write_group_valid ? write_group_base[18:6] : read_group_base[18:6];
-              wait_count      <= 4'(TRCD - 1);
-              state           <= BURSTS;
+              burst_number      <= '0;
+              command           <= CMD_ACTIVE;
+              wait_count        <= 4'(TRCD - 1);
+              state             <= BURSTS;
             end
 
           BURSTS: begin
             command         <= group_write ? CMD_WRITE : CMD_READ;
-            command_bank    <= group_bank;
-            command_address <= {4'b0000, group_column, burst_offset, 3'b000};
             if (group_write) begin
               write_active     <= 1'b1;
-              write_index      <= {burst_number, 3'd0};
               write_words_left <= 3'd7;
             end else
               read_issue <= 1'b1;
@@ -245,8 +249,6 @@ module sdram_controller #(
 
           CLOSE: begin
             command          <= CMD_PRECHARGE;
-            command_bank     <= group_bank;
-            command_address  <= 13'h0000;
             write_group_done <= group_write;
             wait_count       <= 4'(TRP - 1);
             state            <= IDLE;
@@ -256,6 +258,43 @@ module sdram_controller #(
             state <= POWER_WAIT;
         endcase
     end
+
+  // command fields and group, free of the reset because the steps above reload them before use
+  always_ff @(posedge clk) begin
+    if (write_words_left != 0)
+      write_index <= write_index + 1'b1;
+
+    if (at_precharge_all)
+      command_address <= 13'h0400;
+
+    if (at_mode) begin
+      command_bank    <= 2'd0;
+      command_address <= MODE_WORD;
+    end
+
+    if (at_group) begin
+      group_bank      <= write_group_valid ? write_group_base[5:4]  : read_group_base[5:4];
+      group_column    <= write_group_valid ? write_group_base[3:0]  : read_group_base[3:0];
+      group_count     <= write_group_valid ? write_group_count      : read_group_count;
+      group_offsets   <= write_group_valid ? write_group_offsets
+                                           : {read_group_first + 2'd3, read_group_first + 2'd2,
+                                              read_group_first + 2'd1, read_group_first};
+      command_bank    <= write_group_valid ? write_group_base[5:4]  : read_group_base[5:4];
+      command_address <= write_group_valid ? write_group_base[18:6] : read_group_base[18:6];
+    end
+
+    if (at_burst) begin
+      command_bank    <= group_bank;
+      command_address <= {4'b0000, group_column, burst_offset, 3'b000};
+      if (group_write)
+        write_index <= {burst_number, 3'd0};
+    end
+
+    if (at_close) begin
+      command_bank    <= group_bank;
+      command_address <= 13'h0000;
+    end
+  end
 
   // second stage lines commands up with the write data read from the group buffer
   always_ff @(posedge clk or posedge device_reset)

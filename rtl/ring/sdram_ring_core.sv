@@ -55,6 +55,15 @@ module sdram_ring_core
   input  logic [15:0] dq_read
 );
 
+  // sdram domain reset, one registered copy per unit
+  logic crossing_reset, writer_reset, readout_reset, fifo_reset, controller_reset;
+
+  reset_copy crossing_reset_copy   (.clk(clk_sdram), .reset_in(sdram_domain_reset), .reset_out(crossing_reset));
+  reset_copy writer_reset_copy     (.clk(clk_sdram), .reset_in(sdram_domain_reset), .reset_out(writer_reset));
+  reset_copy readout_reset_copy    (.clk(clk_sdram), .reset_in(sdram_domain_reset), .reset_out(readout_reset));
+  reset_copy fifo_reset_copy       (.clk(clk_sdram), .reset_in(sdram_domain_reset), .reset_out(fifo_reset));
+  reset_copy controller_reset_copy (.clk(clk_sdram), .reset_in(sdram_domain_reset), .reset_out(controller_reset));
+
   // crossings
   logic        enable, streaming, rearm, trigger, request, flush, flush_done;
   logic [20:0] pretrigger, request_slot;
@@ -71,7 +80,7 @@ module sdram_ring_core
     .readout_flush_request, .readout_flush_done,
     .ring_next_seq, .ring_trigger_seq, .ring_stop_seq, .ring_overwrites,
     .ring_triggered, .ring_stopped, .sdram_ready,
-    .clk_sdram, .sdram_device_reset, .sdram_domain_reset,
+    .clk_sdram, .sdram_device_reset, .sdram_domain_reset (crossing_reset),
     .enable, .streaming, .pretrigger, .host_read, .rearm, .trigger,
     .trigger_seq_out (trigger_seq_sdram),
     .request, .request_slot, .request_count, .flush, .flush_done,
@@ -87,7 +96,7 @@ module sdram_ring_core
   logic [4:0]  write_index;
 
   ring_writer writer (
-    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (sdram_domain_reset),
+    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (writer_reset),
     .record_data (record_rd_data), .record_empty (record_rd_empty), .record_read (record_rd_en),
     .ring_enable (enable), .streaming, .pretrigger, .host_read, .rearm, .trigger,
     .trigger_seq_in (trigger_seq_sdram),
@@ -109,7 +118,7 @@ module sdram_ring_core
   logic [9:0]  fifo_level;
 
   ring_readout readout (
-    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (sdram_domain_reset),
+    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (readout_reset),
     .request, .request_slot, .request_count, .flush, .flush_done,
     .read_group_valid, .read_group_base, .read_group_first, .read_group_count,
     .read_group_accept, .read_busy, .read_word_valid, .read_word_index, .read_word,
@@ -117,7 +126,7 @@ module sdram_ring_core
   );
 
   async_fifo #(.WIDTH(32), .ADDR_BITS(9)) readout_fifo (
-    .wr_clk (clk_sdram), .wr_device_reset (sdram_device_reset), .wr_reset (sdram_domain_reset),
+    .wr_clk (clk_sdram), .wr_device_reset (sdram_device_reset), .wr_reset (fifo_reset),
     .wr_clear (fifo_clear), .wr_en (fifo_write), .wr_data (fifo_data),
     .wr_full (fifo_full), .wr_level (fifo_level),
     .rd_clk (clk_usb), .rd_device_reset (usb_device_reset), .rd_reset (usb_domain_reset),
@@ -129,7 +138,7 @@ module sdram_ring_core
     .POWER_UP_CYCLES (POWER_UP_CYCLES),
     .READ_LATENCY    (READ_LATENCY)
   ) controller (
-    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (sdram_domain_reset),
+    .clk (clk_sdram), .device_reset (sdram_device_reset), .domain_reset (controller_reset),
     .ready,
     .write_group_valid, .write_group_base, .write_group_count, .write_group_offsets,
     .write_group_done, .write_index,

@@ -43,54 +43,126 @@ module usb_fifo_port
     rxf_sampled  <= rxf_n;
   end
 
-  // transmit byte source: response bytes, bulk records, crc
-  typedef enum logic [2:0] {
+  // transmit queue
+  // Two entries sit between the fifos and the pins, so that the fifo pops depend on registers
+  // only and never on txe_n. An entry is a byte or a mark that sends the crc in two bytes.
+  typedef struct packed {
+    logic       crc_mark;
+    logic       bulk_end;
+    logic [7:0] data;
+  } entry_t;
+
+  entry_t     queue_head, queue_next, produced;
+  logic [1:0] queue_count;
+  logic       queue_space;
+  logic       push, pop;
+  logic       crc_low;
+  logic [15:0] crc;
+
+  assign queue_space = !queue_count[1];
+
+  // queue fill from the response entries and the ring records
+  typedef enum logic [1:0] {
     SOURCE_RESPONSE,
     SOURCE_BULK_COUNT,
     SOURCE_BULK,
-    SOURCE_CRC_HIGH,
-    SOURCE_CRC_LOW
+    SOURCE_CRC
   } source_t;
 
   source_t     source;
-  logic [15:0] crc;
   logic [7:0]  bulk_low;
   logic [17:0] bulk_bytes;
+  logic        bulk_last;
   logic [1:0]  word_byte;
-  logic        byte_ready;
-  logic [7:0]  next_byte;
-  logic        take_byte;
   logic        bulk_low_pop, bulk_high_pop;
+  logic        response_byte, bulk_byte;
+
+  assign bulk_low_pop  = source == SOURCE_RESPONSE && !response_empty && response_entry[9:8] == ENTRY_BULK;
+  assign bulk_high_pop = source == SOURCE_BULK_COUNT && !response_empty;
+  assign response_byte = source == SOURCE_RESPONSE && !response_empty && response_entry[9:8] != ENTRY_BULK && queue_space;
+  assign bulk_byte     = source == SOURCE_BULK && !readout_empty && queue_space;
+  assign push          = response_byte || bulk_byte || (source == SOURCE_CRC && queue_space);
+  assign response_read = bulk_low_pop || bulk_high_pop || response_byte;
+  assign readout_read  = bulk_byte && word_byte == 2'd3;
 
   always_comb begin
-    byte_ready = 1'b0;
-    next_byte  = '0;
+    produced = '0;
     unique case (source)
-      SOURCE_RESPONSE: begin
-        byte_ready = !response_empty && response_entry[9:8] != ENTRY_BULK;
-        next_byte  = response_entry[7:0];
-      end
       SOURCE_BULK: begin
-        byte_ready = !readout_empty;
-        next_byte  = readout_word[8*word_byte +: 8];
+        produced.data     = readout_word[8*word_byte +: 8];
+        produced.bulk_end = bulk_last;
       end
-      SOURCE_CRC_HIGH: begin
-        byte_ready = 1'b1;
-        next_byte  = crc[15:8];
-      end
-      SOURCE_CRC_LOW: begin
-        byte_ready = 1'b1;
-        next_byte  = crc[7:0];
-      end
-      default: ;
+      SOURCE_CRC: produced.crc_mark = 1'b1;
+      default:    produced.data = response_entry[7:0];
     endcase
   end
 
-  // the fifos are popped in the cycle in which their head is used
-  assign bulk_low_pop  = (source == SOURCE_RESPONSE) && !response_empty && response_entry[9:8] == ENTRY_BULK;
-  assign bulk_high_pop = (source == SOURCE_BULK_COUNT) && !response_empty;
-  assign response_read = bulk_low_pop || bulk_high_pop || (take_byte && source == SOURCE_RESPONSE);
-  assign readout_read  = take_byte && source == SOURCE_BULK && word_byte == 2'd3;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      source     <= SOURCE_RESPONSE;
+      bulk_low   <= '0;
+      bulk_bytes <= '0;
+      bulk_last  <= 1'b0;
+      word_byte  <= '0;
+    end else
+      unique case (source)
+        SOURCE_RESPONSE:
+          if (bulk_low_pop) begin
+            bulk_low <= response_entry[7:0];
+            source   <= SOURCE_BULK_COUNT;
+          end else if (response_byte && response_entry[9:8] == ENTRY_LAST)
+            source <= SOURCE_CRC;
+
+        SOURCE_BULK_COUNT:
+          if (bulk_high_pop) begin
+            bulk_bytes <= {response_entry[7:0], bulk_low, 2'b00} << 2;
+            bulk_last  <= 1'b0;
+            word_byte  <= '0;
+            if ({response_entry[7:0], bulk_low} == 16'd0)
+              source <= SOURCE_CRC;
+            else
+              source <= SOURCE_BULK;
+          end
+
+        SOURCE_BULK:
+          if (bulk_byte) begin
+            word_byte  <= word_byte + 2'd1;
+            bulk_bytes <= bulk_bytes - 18'd1;
+            bulk_last  <= bulk_bytes == 18'd2;
+            if (bulk_last)
+              source <= SOURCE_CRC;
+          end
+
+        default:
+          if (queue_space)
+            source <= SOURCE_RESPONSE;
+      endcase
+
+  // queue entries, the head is sent first
+  logic       byte_ready;
+  logic [7:0] next_byte;
+  logic       take_byte;
+
+  assign byte_ready = queue_count != 2'd0;
+  assign next_byte  = !queue_head.crc_mark ? queue_head.data : crc_low ? crc[7:0] : crc[15:8];
+  assign pop        = take_byte && (!queue_head.crc_mark || crc_low);
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      queue_count <= '0;
+    else
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      queue_head <= queue_next;
+    if (push) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop))
+        queue_head <= produced;
+      else
+        queue_next <= produced;
+    end
+  end
 
   // bus phases
   typedef enum logic [2:0] {
@@ -107,7 +179,13 @@ module usb_fifo_port
   logic   read_wanted;
   logic   byte_waiting;
 
-  assign room        = (command_level < 10'd500);
+  // the command level is compared a cycle late, which the 12 spare entries cover
+  always_ff @(posedge clk or posedge reset)
+    if (reset)
+      room <= 1'b0;
+    else
+      room <= command_level < 10'd500;
+
   assign read_wanted = !rxf_sampled && room;
 
   // A byte on the bus moves at the edge where wr_n and txe_n are both low. The decision to hold or
@@ -127,11 +205,8 @@ module usb_fifo_port
       rd_pending    <= 1'b0;
       command_write <= 1'b0;
       command_byte  <= '0;
-      source        <= SOURCE_RESPONSE;
       crc           <= 16'hFFFF;
-      bulk_low      <= '0;
-      bulk_bytes    <= '0;
-      word_byte     <= '0;
+      crc_low       <= 1'b0;
       bulk_done_toggle <= 1'b0;
     end else begin
       command_write <= 1'b0;
@@ -141,19 +216,6 @@ module usb_fifo_port
       if (rd_pending && !rxf_sampled) begin
         command_write <= 1'b1;
         command_byte  <= data_sampled;
-      end
-
-      // bulk count entries
-      if (bulk_low_pop) begin
-        bulk_low <= response_entry[7:0];
-        source   <= SOURCE_BULK_COUNT;
-      end else if (bulk_high_pop) begin
-        bulk_bytes <= {response_entry[7:0], bulk_low, 2'b00} << 2;
-        word_byte  <= '0;
-        if ({response_entry[7:0], bulk_low} == 16'd0)
-          source <= SOURCE_CRC_HIGH;
-        else
-          source <= SOURCE_BULK;
       end
 
       unique case (phase)
@@ -203,31 +265,18 @@ module usb_fifo_port
         default: phase <= PHASE_IDLE;
       endcase
 
-      // advance the byte source
-      if (take_byte && source == SOURCE_BULK && bulk_bytes == 18'd1)
-        bulk_done_toggle <= ~bulk_done_toggle;
+      // crc over the bytes sent, then its two bytes
       if (take_byte) begin
-        unique case (source)
-          SOURCE_RESPONSE: begin
-            crc <= crc16_step(crc, next_byte);
-            if (response_entry[9:8] == ENTRY_LAST)
-              source <= SOURCE_CRC_HIGH;
-          end
-          SOURCE_BULK: begin
-            crc        <= crc16_step(crc, next_byte);
-            word_byte  <= word_byte + 2'd1;
-            bulk_bytes <= bulk_bytes - 18'd1;
-            if (bulk_bytes == 18'd1)
-              source <= SOURCE_CRC_HIGH;
-          end
-          SOURCE_CRC_HIGH:
-            source <= SOURCE_CRC_LOW;
-          SOURCE_CRC_LOW: begin
-            source <= SOURCE_RESPONSE;
-            crc    <= 16'hFFFF;
-          end
-          default: ;
-        endcase
+        if (!queue_head.crc_mark) begin
+          crc <= crc16_step(crc, queue_head.data);
+          if (queue_head.bulk_end)
+            bulk_done_toggle <= ~bulk_done_toggle;
+        end else if (!crc_low)
+          crc_low <= 1'b1;
+        else begin
+          crc_low <= 1'b0;
+          crc     <= 16'hFFFF;
+        end
       end
     end
 

@@ -167,7 +167,13 @@ module ring_tb
       $display("FAIL %s at %0t ps: %s", test_name, $realtime, message);
   endfunction
 
-  assign record_empty = source_empty || sdram_domain_reset;
+  // the record FIFO and every unit of the ring see the sdram reset through a registered copy
+  logic sdram_unit_reset = 1'b1;
+
+  always @(posedge clk_sdram)
+    sdram_unit_reset <= sdram_domain_reset;
+
+  assign record_empty = source_empty || sdram_unit_reset;
 
   // source: records offered at a rate, or as fast as the writer takes them
   real     source_rate = 0.0;
@@ -205,7 +211,7 @@ module ring_tb
           gap_pending = 1'b0;
           source_pushed++;
           source_next++;
-        end else if (sdram_domain_reset) begin
+        end else if (sdram_unit_reset) begin
           dropped[source_next] = 1'b1;
           source_drops++;
           gap_pending = 1'b1;
@@ -845,8 +851,8 @@ module ring_tb
     sdram_reset_request <= 1'b1;
     sdram_cycles(16);
     sdram_reset_request <= 1'b0;
-    wait (sdram_domain_reset);
-    wait (!sdram_domain_reset);
+    wait (sdram_unit_reset);
+    wait (!sdram_unit_reset);
     @(posedge clk_sdram);
     if (dut.core.writer.step != 0 || record_empty)
       fail("record FIFO head not offered in the first cycle after the reset");

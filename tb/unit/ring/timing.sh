@@ -9,7 +9,7 @@ mkdir -p "$out"
 cd "$out"
 
 yosys -q -l yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
-  read_slang $root/rtl/saltation_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv \
+  read_slang $root/rtl/saltation_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/reset_copy.sv \
     $root/rtl/common/word_handshake.sv $root/rtl/common/async_fifo.sv $root/rtl/ring/ring_crossing.sv \
     $root/rtl/ring/ring_writer.sv $root/rtl/ring/ring_readout.sv $root/rtl/ring/sdram_controller.sv \
     $root/rtl/ring/sdram_ring_core.sv --top sdram_ring_core; \
