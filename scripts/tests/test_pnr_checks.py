@@ -120,3 +120,9 @@ def test_critical_paths_without_section_fails(tmp_path):
     path = tmp_path / "report.json"
     path.write_text(json.dumps({"fmax": {}}))
     assert run("critical_paths.py", path).returncode != 0
+
+
+def test_placed_paths_without_placement_fails(tmp_path):
+    path = tmp_path / "placed.json"
+    path.write_text(json.dumps({"modules": {"top": {"attributes": {"top": 1}, "cells": {}, "netnames": {}}}}))
+    assert run("placed_paths.py", path).returncode != 0
