@@ -1,11 +1,12 @@
 BUILD ?= build
 SEED ?= 1
 NEXTPNR_FLAGS = --85k --package CABGA381 --speed 8 --placer static
-ROUTE_FLAGS = --parallel-refine --router router2 --threads 3
+ROUTE_FLAGS = --router router2 --threads 3
+PNR_TIMEOUT ?= 4h
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: FORCE ci lint refmodel model-test script-test pins unit tb faults synth resets pack pnr release model clean
+.PHONY: FORCE ci lint refmodel model-test script-test pins unit tb faults synth resets pack place pnr release model clean
 
 ci: lint refmodel model-test script-test pins unit tb synth resets pack faults
 
@@ -58,13 +59,24 @@ pack: $(BUILD)/synth/saltation_top.json
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $< --lpf constraints/saltation_pa.lpf --pack-only \
 	  --log $(BUILD)/pack/nextpnr.log
 
+# placement alone, with nextpnr's estimates and the rough path listing, in about 35 minutes
+$(BUILD)/place/seed%/placed.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
+	mkdir -p $(dir $@)
+	nextpnr-ecp5 $(NEXTPNR_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	  --no-route --write $(dir $@)placed.new --log $(dir $@)nextpnr.log
+	python3 scripts/placement_png.py $(dir $@)placed.new $(dir $@)placement.png $(dir $@)placement.txt
+	python3 scripts/placed_paths.py $(dir $@)placed.new 10 > $(dir $@)paths.txt
+	mv $(dir $@)placed.new $@
+
+place: $(BUILD)/place/seed$(SEED)/placed.json
+
 # one seed with make pnr SEED=n; the release runs four seeds side by side
 SEEDS ?= 1 2 3 4
 
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)nextpnr.status
-	nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --router2-heatmap $(dir $@)congestion --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --textcfg $(dir $@)saltation_top.config --write $(dir $@)routed.json \
 	  --report $(dir $@)report.new --detailed-timing-report --log $(dir $@)nextpnr.log; \
 	  echo $$? > $(dir $@)nextpnr.status
@@ -85,4 +97,4 @@ model:
 	$(MAKE) -C formal/murphi BUILD=$(abspath $(BUILD))/murphi
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/place $(BUILD)/pnr

@@ -54,6 +54,7 @@ which `.ci/run` calls, is
 | `make pack` | nextpnr-ecp5 packing of the synthesized design on the real pins |
 | `make faults` | plants each fault of faults/table.tsv in a copy of the tree and checks that its test catches it |
 | `make model` | the Murphi models of the register link (needs the rumur package), outside CI |
+| `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
 | `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report and a placement picture, outside CI |
 | `make release` | place and route with seeds 1 to 4 side by side, outside CI |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
