@@ -97,9 +97,11 @@ module register_file
   localparam logic [31:0] ID_VALUE      = 32'h53415041;
   localparam logic [31:0] VERSION_VALUE = 32'h00010000;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     DECODE,
+    DISPATCH,
+    APPLY,
     COMMAND_WAIT,
     HIT_WAIT,
     DESC_ISSUE,
@@ -109,69 +111,186 @@ module register_file
   } state_t;
 
   state_t      state;
-
-  assign register_idle = (state == IDLE);
   logic        write;
-  logic [15:0] address;
+  logic [11:0] address;
   logic [31:0] wdata;
   logic [15:0] time_high;
 
+  assign register_idle = (state == IDLE);
   assign request_ready = (state == IDLE) && !hold_requests;
 
   logic request_taken;
   assign request_taken = request_valid && request_ready;
 
-  // address classes
-  logic in_lane, in_source_block, in_engine_drops, in_overflow, in_hits, in_descriptors;
-  logic [3:0] lane;
-  logic [2:0] offset;
+  // request decode, first half
+  // Only zone compares and the table of the low words are taken from the request port. The rest is
+  // decoded from these registers in DECODE, so that each half stays within about three LUTs.
+  logic               request_in_lane, request_in_source_block;
+  logic               request_low_read, request_low_write, request_low_narrow, request_low_port;
+  logic               in_lane, in_source_block, in_engine_drops, in_overflow, in_hits, in_descriptors, in_low;
+  logic               low_read_mapped, low_write_mapped, low_shadowed, low_narrow, low_port, time_low_read;
+  logic               command_write;
+  logic [SOURCES-1:0] source_select;
+  logic [SOURCES-1:0][1:0] counter_wanted;
+  logic [ENGINES-1:0] engine_select;
 
-  assign in_lane         = (address[15:7] == 9'h001);
-  assign in_source_block = (address[15:4] == 12'h010);
-  assign in_engine_drops = (address[15:4] == 12'h003);
-  assign in_overflow     = (address[15:6] == 10'h001);
-  assign in_hits         = (address[15:11] == 5'b00001);
-  assign in_descriptors  = (address[15:12] == 4'h1);
-  assign lane            = address[6:3];
-  assign offset          = address[2:0];
+  assign request_in_lane         = (request_address[15:7] == 9'h001);
+  assign request_in_source_block = (request_address[15:4] == 12'h010);
 
-  logic       read_mapped;
-  logic       write_mapped;
-  logic       shadowed;
-  logic [4:0] source;
-
+  // words below 0x40 other than the engine drops
   always_comb begin
-    source       = in_lane ? {1'b0, lane} : (address[3] ? 5'd17 : 5'd16);
-    read_mapped  = 1'b1;
-    write_mapped = 1'b0;
-
-    if (in_lane || in_source_block)
-      unique case (offset)
-        3'd0: write_mapped = 1'b1;
-        3'd1, 3'd2, 3'd3: begin
-          read_mapped  = !(in_source_block && address[3]);
-          write_mapped = read_mapped;
-        end
-        3'd4, 3'd5, 3'd6: ;
-        default: read_mapped = 1'b0;
-      endcase
-    else if (!in_engine_drops && !in_overflow)
-      unique case (address)
-        16'h0000, 16'h0001, 16'h0003, 16'h0005, 16'h0006, 16'h0007, 16'h0008, 16'h0009, 16'h000A, 16'h000B,
-        16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0018, 16'h0019, 16'h001A, 16'h001B,
-        16'h0020, 16'h0022: ;
-        16'h0002, 16'h0010, 16'h0016, 16'h0021: write_mapped = 1'b1;
-        16'h0004: begin read_mapped = 1'b0; write_mapped = 1'b1; end
-        default: read_mapped = 1'b0;
-      endcase
+    request_low_read   = 1'b0;
+    request_low_write  = 1'b0;
+    request_low_narrow = 1'b0;
+    request_low_port   = 1'b0;
+    unique case (request_address[5:0])
+      6'h00, 6'h01, 6'h03, 6'h06, 6'h08: begin request_low_read = 1'b1; request_low_narrow = 1'b1; end
+      6'h05, 6'h07, 6'h09, 6'h0A, 6'h0B, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h18, 6'h19, 6'h1A, 6'h1B,
+      6'h20, 6'h22: request_low_read = 1'b1;
+      6'h02, 6'h16: begin request_low_read = 1'b1; request_low_write = 1'b1; end
+      6'h10, 6'h21: begin request_low_read = 1'b1; request_low_write = 1'b1; request_low_port = 1'b1; end
+      6'h04: request_low_write = 1'b1;
+      default: ;
+    endcase
   end
+
+  // slots of the full-width status words, taken from address bits where they do not collide
+  logic [3:0] status_slot;
+
+  always_comb
+    unique case (request_address[5:4])
+      2'd0:    status_slot = request_address[3] ? {2'b11, request_address[1:0]} : {3'b011, request_address[1]};
+      2'd1:    status_slot = request_address[3:0];
+      default: status_slot = {request_address[1], request_address[1], 2'b00};
+    endcase
+
+  logic [15:0] drops_select, status_select;
+  logic [4:0]  narrow_select;
+
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset) begin
+      in_lane          <= 1'b0;
+      in_source_block  <= 1'b0;
+      in_engine_drops  <= 1'b0;
+      in_overflow      <= 1'b0;
+      in_hits          <= 1'b0;
+      in_descriptors   <= 1'b0;
+      in_low           <= 1'b0;
+      low_read_mapped  <= 1'b0;
+      low_write_mapped <= 1'b0;
+      low_shadowed     <= 1'b0;
+      low_narrow       <= 1'b0;
+      low_port         <= 1'b0;
+      time_low_read    <= 1'b0;
+      command_write    <= 1'b0;
+      drops_select     <= '0;
+      status_select    <= '0;
+      narrow_select    <= '0;
+      source_select    <= '0;
+      counter_wanted   <= '1;
+      engine_select    <= '0;
+    end else if (request_taken) begin
+      in_lane          <= request_in_lane;
+      in_source_block  <= request_in_source_block;
+      in_engine_drops  <= (request_address[15:4] == 12'h003);
+      in_overflow      <= (request_address[15:6] == 10'h001);
+      in_hits          <= (request_address[15:11] == 5'b00001);
+      in_descriptors   <= (request_address[15:12] == 4'h1);
+      in_low           <= (request_address[15:6] == 10'h000);
+      low_read_mapped  <= request_low_read;
+      low_write_mapped <= request_low_write;
+      low_shadowed     <= request_address[5:0] == 6'h02 || request_address[5:0] == 6'h16;
+      low_narrow       <= request_low_narrow;
+      low_port         <= request_low_port;
+      time_low_read    <= !request_write && request_address == 16'h0005;
+      command_write    <= request_write && request_address == 16'h0004;
+      for (int l = 0; l < LANES; l++)
+        source_select[l] <= request_in_lane && request_address[6:3] == 4'(l);
+      source_select[SRC_PARALLEL] <= request_in_source_block && !request_address[3];
+      source_select[SRC_TRIGGER]  <= request_in_source_block && request_address[3];
+      for (int l = 0; l < LANES; l++)
+        counter_wanted[l] <= (request_in_lane && request_address[6:3] == 4'(l)) ? request_address[1:0] : 2'd3;
+      counter_wanted[SRC_PARALLEL] <= (request_in_source_block && !request_address[3]) ? request_address[1:0] : 2'd3;
+      counter_wanted[SRC_TRIGGER]  <= (request_in_source_block && request_address[3]) ? request_address[1:0] : 2'd3;
+      for (int e = 0; e < ENGINES; e++)
+        engine_select[e] <= request_address[$clog2(PATTERNS)-1:2] == 4'(e);
+      for (int k = 0; k < 16; k++) begin
+        drops_select[k]  <= request_address[3:0] == 4'(k);
+        status_select[k] <= status_slot == 4'(k);
+      end
+      narrow_select[0] <= request_address[3:0] == 4'h0;
+      narrow_select[1] <= request_address[3:0] == 4'h1;
+      narrow_select[2] <= request_address[3:0] == 4'h3;
+      narrow_select[3] <= request_address[3:0] == 4'h6;
+      narrow_select[4] <= request_address[3:0] == 4'h8;
+    end
+
+  // request decode, second half
+  logic [2:0] offset;
+  logic       lane_or_source, trigin_unmapped;
+  logic       read_mapped_next, write_mapped_next, shadowed_next, counters_next;
+
+  assign offset          = address[2:0];
+  assign lane_or_source  = in_lane || in_source_block;
+  assign trigin_unmapped = in_source_block && address[3] && offset != 3'd0 && !offset[2];
+
+  always_comb
+    if (lane_or_source) begin
+      read_mapped_next  = offset != 3'd7 && !trigin_unmapped;
+      write_mapped_next = !offset[2] && !trigin_unmapped;
+    end else begin
+      read_mapped_next  = in_engine_drops || in_overflow || (in_low && low_read_mapped);
+      write_mapped_next = in_low && low_write_mapped;
+    end
 
   // read-write words read back from a block RAM copy
   // Only words stored as written are copied. The copy is cleared while the device reset is asserted,
   // which lasts 255 oscillator cycles after both PLLs lock, several times the 128 match cycles needed.
   // wdata is held at 0 by the same reset.
-  assign shadowed = ((in_lane || in_source_block) && !offset[2] && write_mapped)
-                    || address == 16'h0002 || address == 16'h0016;
+  assign shadowed_next = (lane_or_source && !offset[2] && write_mapped_next) || (in_low && low_shadowed);
+  assign counters_next = lane_or_source && offset[2] && offset[1:0] != 2'd3;
+
+  // Every write enable and every read select below is a one-hot register, so that no address
+  // compare lies between this file and the registers beside the lanes.
+  logic                  in_counters, read_mapped, write_mapped, shadowed, config_write;
+  logic [LANES-1:0][3:0] lane_select;
+  logic [3:0]            par_select;
+  logic                  trigin_select, control_select, pretrigger_select, host_read_select;
+  logic                  hit_index_select;
+  logic [3:0]            pick_group;
+  logic                  pick_shadow, pick_hit, pick_desc, pick_tap, pick_counter;
+  logic                  low_word_read;
+
+  assign low_word_read = !write && in_low && low_read_mapped && !low_shadowed;
+
+  always_ff @(posedge clk) begin
+    in_counters  <= counters_next;
+    read_mapped  <= read_mapped_next;
+    write_mapped <= write_mapped_next;
+    shadowed     <= shadowed_next;
+    config_write <= write && lane_or_source && !offset[2] && !trigin_unmapped;
+
+    for (int l = 0; l < LANES; l++)
+      for (int w = 0; w < 4; w++)
+        lane_select[l][w] <= write && in_lane && address[6:0] == 7'(l * 8 + w);
+    for (int w = 0; w < 4; w++)
+      par_select[w] <= write && in_source_block && address[3:0] == 4'(w);
+    trigin_select     <= write && in_source_block && address[3:0] == 4'h8;
+    control_select    <= write && in_low && address[5:0] == 6'h02;
+    pretrigger_select <= write && in_low && address[5:0] == 6'h10;
+    host_read_select  <= write && in_low && address[5:0] == 6'h16;
+    hit_index_select  <= write && in_low && address[5:0] == 6'h21;
+
+    pick_group[0] <= !write && in_engine_drops;
+    pick_group[1] <= low_word_read && !low_port && !low_narrow;
+    pick_group[2] <= low_word_read && low_port;
+    pick_group[3] <= low_word_read && low_narrow;
+    pick_shadow   <= !write && shadowed_next;
+    pick_hit      <= !write && in_hits;
+    pick_desc     <= in_descriptors;
+    pick_tap      <= !write && in_overflow;
+    pick_counter  <= !write && counters_next;
+  end
 
   logic [6:0] write_slot, request_slot;
   assign write_slot   = {address[7], address[8] ? {3'b100, address[3]} : address[6:3], address[1:0]};
@@ -182,17 +301,17 @@ module register_file
   /* verilator lint_off PROCASSINIT */
   logic [6:0] clear_slot = '0;
   /* verilator lint_on PROCASSINIT */
-  logic       write_done;
+  logic       shadow_enable;
 
   always_ff @(posedge clk)
     if (device_reset)
       clear_slot <= clear_slot + 7'd1;
 
-  logic [31:0] shadow_word;
+  logic [31:0] shadow_word, shadow_held;
 
   ram_sdp #(.WIDTH(32), .ADDR_BITS(7)) shadow (
     .wr_clk  (clk),
-    .wr_en   (device_reset || (write_done && shadowed)),
+    .wr_en   (device_reset || shadow_enable),
     .wr_addr (device_reset ? clear_slot : write_slot),
     .wr_data (wdata),
     .rd_clk  (clk),
@@ -201,119 +320,140 @@ module register_file
     .rd_data (shadow_word)
   );
 
-  // read-only words by a dense index
-  //   0x00 engine drops, 0x40 full-width status words, 0x56 port words, 0x60 narrow words
-  logic [6:0] request_index, read_index;
-  logic [3:0] status_slot;
+  // the block RAM has no output register of its own
+  always_ff @(posedge clk)
+    shadow_held <= shadow_word;
 
-  // slots of the full-width status words, taken from address bits where they do not collide
-  always_comb
-    unique case (request_address[5:4])
-      2'd0:    status_slot = request_address[3] ? {2'b11, request_address[1:0]} : {3'b011, request_address[1]};
-      2'd1:    status_slot = request_address[3:0];
-      default: status_slot = {request_address[1], request_address[1], 2'b00};
-    endcase
-
-  always_comb
-    if (request_address[15:4] == 12'h003)
-      request_index = {3'b000, request_address[3:0]};
-    else if (request_address[5:0] == 6'h10)
-      request_index = 7'h57;
-    else if (request_address[5:0] == 6'h21)
-      request_index = 7'h56;
-    else if (request_address[5:0] == 6'h00 || request_address[5:0] == 6'h01 || request_address[5:0] == 6'h03
-             || request_address[5:0] == 6'h06 || request_address[5:0] == 6'h08)
-      request_index = {3'b110, request_address[3:0]};
-    else
-      request_index = {3'b100, status_slot};
-
+  // read-only groups, registered on every edge
   logic [15:0][31:0] status_words;
-  logic [3:0][31:0]  group_value;
+  logic [3:0][31:0]  group_value, group_word;
 
   assign status_words = {link_status, merge_stalls, swap_count, hit_buffer_drops,
                          trig_last_seq, trig_count, trig_latency_max, trig_latency_last,
                          swap_time[31:0], sync_timestamp[31:0], ring_overwrites, ring_drops,
                          ring_stop_seq, ring_trigger_seq, ring_next_seq, hit_write_index};
 
-  register_select16 drops_group  (.select(read_index[3:0]), .words(engine_hit_drops), .value(group_value[0]));
-  register_select16 status_group (.select(read_index[3:0]), .words(status_words), .value(group_value[1]));
+  register_pick #(.WORDS(16), .WIDTH(32)) drops_group (
+    .select(drops_select), .words(engine_hit_drops), .value(group_value[0]));
+  register_pick #(.WORDS(16), .WIDTH(32)) status_group (
+    .select(status_select), .words(status_words), .value(group_value[1]));
 
-  assign group_value[2] = read_index[0] ? {11'd0, ring_pretrigger} : hit_read_index;
+  assign group_value[2] = address[4] ? {11'd0, ring_pretrigger} : hit_read_index;
 
-  always_comb
-    unique case (read_index[3:0])
-      4'h0:    group_value[3] = ID_VALUE;
-      4'h1:    group_value[3] = VERSION_VALUE;
-      4'h3:    group_value[3] = {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
-                                 ring_stopped, ring_triggered, swap_pending, build_busy};
-      4'h6:    group_value[3] = {16'd0, time_high};
-      default: group_value[3] = {16'd0, swap_time[47:32]};
-    endcase
+  register_pick #(.WORDS(5), .WIDTH(32)) narrow_group (
+    .select (narrow_select),
+    .words  ({{16'd0, swap_time[47:32]}, {16'd0, time_high},
+              {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
+               ring_stopped, ring_triggered, swap_pending, build_busy},
+              VERSION_VALUE, ID_VALUE}),
+    .value  (group_value[3])
+  );
+
+  always_ff @(posedge clk)
+    group_word <= group_value;
 
   // pattern overflow at the engine's ring tap
-  logic [3:0]  tap_engine;
-  logic [31:0] tap_word;
-  logic        tap_ready;
+  logic [31:0] tap_value, tap_word;
+  logic        tap_match, tap_ready;
 
-  assign tap_engine = address[$clog2(PATTERNS)-1:2];
+  register_pick #(.WORDS(ENGINES), .WIDTH(32)) tap_select (
+    .select(engine_select), .words(overflow_tap), .value(tap_value));
+
+  logic [ENGINES-1:0] tap_hits;
+
+  always_comb
+    for (int e = 0; e < ENGINES; e++)
+      tap_hits[e] = engine_select[e] && overflow_tap_pattern[e] == address[1:0];
+
+  assign tap_match = |tap_hits;
 
   always_ff @(posedge clk) begin
-    tap_word  <= overflow_tap[tap_engine];
-    tap_ready <= overflow_tap_pattern[tap_engine] == address[1:0];
+    tap_word  <= tap_value;
+    tap_ready <= tap_match;
   end
 
   // source counters
-  // The snapshot is a probe-domain register. It is sampled only in the cycle in which the handshake
-  // delivers the wanted counter, the edge at which a handshake word of its own would be taken.
-  logic in_counters;
-  logic counter_ready;
+  // The snapshot is a probe-domain register. counter_word takes it on every edge, but only the word
+  // taken at the edge at which the handshake delivers the wanted counter is answered, the edge at which
+  // a handshake word of its own would be taken.
+  // A counter tag never reaches 3, so 3 marks the sources that are not read.
+  logic [31:0] counter_value, counter_word;
+  logic [5:0]  counter_groups;
+  logic        counter_ready;
 
-  assign in_counters   = (in_lane || in_source_block) && offset[2] && offset[1:0] != 2'd3;
-  assign counter_ready = counter_arrived[source] && counter_arrived_tag[source] == offset[1:0];
+  register_pick #(.WORDS(SOURCES), .WIDTH(32)) counter_select (
+    .select(source_select), .words(counter_snapshot), .value(counter_value));
 
-  // response word
-  logic [2:0]  response_source;
-  logic [31:0] response_word;
+  logic [SOURCES-1:0] counter_hits;
 
   always_comb
-    unique case (state)
-      HIT_WAIT:  response_source = 3'd5;
-      DESC_WAIT: response_source = 3'd6;
-      default:
-        if (write || !read_mapped)
-          response_source = 3'd7;
-        else if (shadowed)
-          response_source = 3'd4;
-        else if (!read_index[6])
-          response_source = 3'd0;
-        else if (read_index[5])
-          response_source = 3'd3;
-        else
-          response_source = read_index[4] ? 3'd2 : 3'd1;
-    endcase
+    for (int s = 0; s < SOURCES; s++)
+      counter_hits[s] = counter_arrived[s] && counter_arrived_tag[s] == counter_wanted[s];
 
-  register_select8 response_select (
-    .select (response_source),
-    .words  ({32'd0, desc_response_rdata, hit_read_data, shadow_word, group_value[3:0]}),
+  // the arrivals are registered in groups of three, because they come from every lane
+  always_ff @(posedge clk) begin
+    counter_word <= counter_value;
+    for (int g = 0; g < 6; g++)
+      counter_groups[g] <= |counter_hits[3 * g +: 3];
+  end
+
+  assign counter_ready = |counter_groups;
+
+  // response word
+  logic [31:0] response_word;
+
+  register_pick #(.WORDS(9), .WIDTH(32)) response_select (
+    .select ({pick_counter, pick_tap, pick_desc, pick_hit, pick_shadow, pick_group}),
+    .words  ({counter_word, tap_word, desc_response_rdata, hit_read_data, shadow_held, group_word}),
     .value  (response_word)
   );
 
   // hit read index, kept only while it stays within 128 of the write index
-  logic [31:0] pending_after_write;
+  // The subtract takes two cycles, a half in each, so that its carry chain stays short. A clamp writes
+  // the write index taken with the low half.
+  logic [16:0] pending_low;
+  // bit 0 only carries the borrow of the low half into the subtract
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] pending_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] pending_after_write, write_index_taken, write_index_checked;
   logic        hit_index_in_range;
-  assign pending_after_write = hit_write_index - wdata;
-  assign hit_index_in_range  = pending_after_write[31:8] == 24'd0
-                               && (!pending_after_write[7] || pending_after_write[6:0] == 7'd0);
+
+  assign pending_high = {write_index_taken[31:16], 1'b0} - {wdata[31:16], pending_low[16]};
+
+  always_ff @(posedge clk) begin
+    pending_low         <= {1'b0, hit_write_index[15:0]} - {1'b0, wdata[15:0]};
+    write_index_taken   <= hit_write_index;
+    pending_after_write <= {pending_high[16:1], pending_low[15:0]};
+    write_index_checked <= write_index_taken;
+  end
+
+  assign hit_index_in_range = pending_after_write[31:8] == 24'd0
+                              && (!pending_after_write[7] || pending_after_write[6:0] == 7'd0);
 
   assign hit_read_address     = address[10:0];
   assign desc_request_write   = write;
   assign desc_request_address = address[11:0];
   assign desc_request_wdata   = wdata;
 
-  logic config_stall;
-  assign config_stall = write && write_mapped && (in_lane || in_source_block) && offset < 3'd4
-                        && source_config_busy[source];
-  assign write_done = (state == DECODE) && !config_stall && !in_hits && !in_descriptors && write && write_mapped;
+  // configuration busy flags
+  // The flags come from beside every lane, so they are registered before the select, and a write sees
+  // them two cycles late. That is safe because a flag rises with source_written from this file and stays
+  // up until the crossing is free, and even the request taken right after a write samples it after the rise.
+  logic [SOURCES-1:0] config_busy;
+  logic               config_stall;
+
+  always_ff @(posedge clk) begin
+    config_busy  <= source_config_busy;
+    config_stall <= |(source_select & config_busy);
+  end
+
+  // write enables, one cycle ahead of the registers
+  logic [LANES-1:0][3:0] lane_enable;
+  logic [3:0]            par_enable;
+  logic                  trigin_enable, control_enable, pretrigger_enable, host_read_enable;
+  logic                  hit_index_enable;
+  logic [SOURCES-1:0]    source_strobe;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -321,25 +461,19 @@ module register_file
       write                <= 1'b0;
       address              <= '0;
       wdata                <= '0;
-      read_index           <= '0;
       time_high            <= '0;
       response_valid       <= 1'b0;
       response_rdata       <= '0;
       response_bad_address <= 1'b0;
-      control              <= '0;
-      lane_config          <= '0;
-      lane_timing0         <= '0;
-      lane_timing1         <= '0;
-      lane_options         <= '0;
-      par_config           <= '0;
-      par_address          <= '0;
-      par_data             <= '0;
-      par_filter           <= '0;
-      trigin_config        <= '0;
-      ring_pretrigger      <= '0;
-      ring_host_read       <= '0;
-      hit_read_index       <= '0;
-      source_written       <= '0;
+      lane_enable          <= '0;
+      par_enable           <= '0;
+      trigin_enable        <= 1'b0;
+      control_enable       <= 1'b0;
+      pretrigger_enable    <= 1'b0;
+      host_read_enable     <= 1'b0;
+      hit_index_enable     <= 1'b0;
+      source_strobe        <= '0;
+      shadow_enable        <= 1'b0;
       command_valid        <= 1'b0;
       command_commit       <= 1'b0;
       command_swap         <= 1'b0;
@@ -358,98 +492,94 @@ module register_file
       request_match_reset <= 1'b0;
       request_sdram_reset <= 1'b0;
       hit_read_strobe     <= 1'b0;
-      source_written      <= '0;
+      lane_enable         <= '0;
+      par_enable          <= '0;
+      trigin_enable       <= 1'b0;
+      control_enable      <= 1'b0;
+      pretrigger_enable   <= 1'b0;
+      host_read_enable    <= 1'b0;
+      hit_index_enable    <= 1'b0;
+      source_strobe       <= '0;
+      shadow_enable       <= 1'b0;
 
       unique case (state)
         IDLE:
           if (request_valid && !hold_requests) begin
             write      <= request_write;
-            address    <= request_address;
+            address    <= request_address[11:0];
             wdata      <= request_wdata;
-            read_index <= request_index;
             state      <= DECODE;
           end
 
+        // the read groups, the busy select and the hit index check take their registers here
+        // COMMAND needs neither the busy check nor the copy, so it is acted on here, a cycle after the request.
         DECODE:
-          if (config_stall) begin
-            // the crossing still carries this source's previous words
-          end else if (in_hits) begin
-            if (write) begin
+          if (command_write) begin
+            response_rdata       <= '0;
+            response_bad_address <= 1'b0;
+            latency_clear        <= wdata[2];
+            ring_rearm           <= wdata[3];
+            request_probe_reset  <= wdata[8];
+            request_sdram_reset  <= wdata[10];
+            if (wdata[0] || wdata[1]) begin
+              command_valid  <= 1'b1;
+              command_commit <= wdata[0];
+              command_swap   <= wdata[1];
+              state          <= COMMAND_WAIT;
+            end else begin
+              request_match_reset <= wdata[9];
+              response_valid      <= 1'b1;
+              state               <= IDLE;
+            end
+          end else begin
+            if (time_low_read)
+              time_high <= sync_timestamp[47:32];
+            state <= DISPATCH;
+          end
+
+        DISPATCH:
+          if (in_descriptors) begin
+            desc_request_valid <= 1'b1;
+            state              <= DESC_ISSUE;
+          end else if (write) begin
+            if (!write_mapped) begin
               response_rdata       <= response_word;
               response_bad_address <= 1'b1;
               response_valid       <= 1'b1;
               state                <= IDLE;
-            end else begin
-              hit_read_strobe <= 1'b1;
-              state           <= HIT_WAIT;
+            end else if (!(config_write && config_stall)) begin
+              lane_enable       <= lane_select;
+              par_enable        <= par_select;
+              trigin_enable     <= trigin_select;
+              control_enable    <= control_select;
+              pretrigger_enable <= pretrigger_select;
+              host_read_enable  <= host_read_select;
+              hit_index_enable  <= hit_index_select;
+              source_strobe     <= source_select & {SOURCES{config_write}};
+              shadow_enable     <= shadowed;
+              state             <= APPLY;
             end
-          end else if (in_descriptors) begin
-            desc_request_valid <= 1'b1;
-            state              <= DESC_ISSUE;
-          end else if (write) begin
-            response_rdata       <= response_word;
-            response_bad_address <= !write_mapped;
-            if (write_mapped) begin
-              if ((in_lane || in_source_block) && offset < 3'd4)
-                source_written[source] <= 1'b1;
-              if (in_lane)
-                unique case (offset)
-                  3'd0: lane_config[lane]  <= wdata;
-                  3'd1: lane_timing0[lane] <= wdata;
-                  3'd2: lane_timing1[lane] <= wdata;
-                  3'd3: lane_options[lane] <= wdata;
-                  default: ;
-                endcase
-              else if (in_source_block && !address[3])
-                unique case (offset)
-                  3'd0: par_config  <= wdata;
-                  3'd1: par_address <= wdata;
-                  3'd2: par_data    <= wdata;
-                  3'd3: par_filter  <= wdata;
-                  default: ;
-                endcase
-              else if (in_source_block)
-                trigin_config <= wdata;
-              else
-                unique case (address)
-                  16'h0002: control         <= wdata;
-                  16'h0010: ring_pretrigger <= wdata[20:0];
-                  16'h0016: ring_host_read  <= wdata;
-                  16'h0021: hit_read_index  <= hit_index_in_range ? wdata : hit_write_index;
-                  default: ;
-                endcase
-            end
-            if (write_mapped && address == 16'h0004) begin
-              latency_clear       <= wdata[2];
-              ring_rearm          <= wdata[3];
-              request_probe_reset <= wdata[8];
-              request_sdram_reset <= wdata[10];
-              if (wdata[0] || wdata[1]) begin
-                command_valid  <= 1'b1;
-                command_commit <= wdata[0];
-                command_swap   <= wdata[1];
-                state          <= COMMAND_WAIT;
-              end else begin
-                request_match_reset <= wdata[9];
-                response_valid      <= 1'b1;
-                state               <= IDLE;
-              end
-            end else begin
-              response_valid <= 1'b1;
-              state          <= IDLE;
-            end
+            // while stalled the crossing still carries this source's previous words
+          end else if (in_hits) begin
+            hit_read_strobe <= 1'b1;
+            state           <= HIT_WAIT;
           end else if (in_overflow)
             state <= OVERFLOW_WAIT;
           else if (in_counters)
             state <= COUNTER_WAIT;
           else begin
-            if (address == 16'h0005)
-              time_high <= sync_timestamp[47:32];
             response_rdata       <= response_word;
             response_bad_address <= !read_mapped;
             response_valid       <= 1'b1;
             state                <= IDLE;
           end
+
+        APPLY: begin
+          response_rdata       <= response_word;
+          response_bad_address <= 1'b0;
+          response_valid       <= 1'b1;
+          state                <= IDLE;
+        end
 
         // a commit or swap that cannot be queued yet holds the bus
         COMMAND_WAIT:
@@ -484,7 +614,7 @@ module register_file
 
         OVERFLOW_WAIT:
           if (tap_ready) begin
-            response_rdata       <= tap_word;
+            response_rdata       <= response_word;
             response_bad_address <= 1'b0;
             response_valid       <= 1'b1;
             state                <= IDLE;
@@ -492,7 +622,7 @@ module register_file
 
         COUNTER_WAIT:
           if (counter_ready) begin
-            response_rdata       <= counter_snapshot[source];
+            response_rdata       <= response_word;
             response_bad_address <= 1'b0;
             response_valid       <= 1'b1;
             state                <= IDLE;
@@ -502,26 +632,64 @@ module register_file
       endcase
     end
 
+  // read-write registers, written from registered enables and data
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset) begin
+      control         <= '0;
+      lane_config     <= '0;
+      lane_timing0    <= '0;
+      lane_timing1    <= '0;
+      lane_options    <= '0;
+      par_config      <= '0;
+      par_address     <= '0;
+      par_data        <= '0;
+      par_filter      <= '0;
+      trigin_config   <= '0;
+      ring_pretrigger <= '0;
+      ring_host_read  <= '0;
+      hit_read_index  <= '0;
+      source_written  <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_enable[l][0]) lane_config[l]  <= wdata;
+        if (lane_enable[l][1]) lane_timing0[l] <= wdata;
+        if (lane_enable[l][2]) lane_timing1[l] <= wdata;
+        if (lane_enable[l][3]) lane_options[l] <= wdata;
+      end
+      if (par_enable[0])     par_config      <= wdata;
+      if (par_enable[1])     par_address     <= wdata;
+      if (par_enable[2])     par_data        <= wdata;
+      if (par_enable[3])     par_filter      <= wdata;
+      if (trigin_enable)     trigin_config   <= wdata;
+      if (control_enable)    control         <= wdata;
+      if (pretrigger_enable) ring_pretrigger <= wdata[20:0];
+      if (host_read_enable)  ring_host_read  <= wdata;
+      if (hit_index_enable)  hit_read_index  <= hit_index_in_range ? wdata : write_index_checked;
+      source_written <= source_strobe;
+    end
+
 endmodule
 
-// The read selects are left to synthesis. Slice muxes (PFUMX, L6MUX21) would save about a third of
-// their LUTs, but as clusters that fill whole PFUs, which the placer has to find free in a full device.
-module register_select16 (
-  input  logic [3:0]        select,
-  input  logic [15:0][31:0] words,
-  output logic [31:0]       value
+// one-hot select as an AND-OR tree
+// Slice muxes (PFUMX, L6MUX21) are left out, because as clusters they fill whole PFUs, which the placer
+// has to find free in a full device.
+module register_pick #(
+  parameter int WORDS = 16,
+  parameter int WIDTH = 32
+) (
+  input  logic [WORDS-1:0]            select,
+  input  logic [WORDS-1:0][WIDTH-1:0] words,
+  output logic [WIDTH-1:0]            value
 );
 
-  assign value = words[select];
+  for (genvar b = 0; b < WIDTH; b++) begin : bits
+    logic [WORDS-1:0] column;
 
-endmodule
+    for (genvar k = 0; k < WORDS; k++) begin : terms
+      assign column[k] = words[k][b] && select[k];
+    end
 
-module register_select8 (
-  input  logic [2:0]       select,
-  input  logic [7:0][31:0] words,
-  output logic [31:0]      value
-);
-
-  assign value = words[select];
+    assign value[b] = |column;
+  end
 
 endmodule
