@@ -474,7 +474,9 @@ cycles (200 ns). The testbench asserts this on every queue write, with c taken
 as floor(timestamp / 2) of the written record. A decoder module emits the
 packet (``packet_valid``) in a cycle e with e − c ≤ 12, which leaves 4 cycles
 for the lane wrapper and the queue write. The decoder testbenches assert the
-12-cycle bound at the module ports.
+12-cycle bound at the module ports. The parallel-port decoder writes its queue
+directly and reaches the bound with a strobe filter of 15 and a bus cycle
+dated to an odd tick.
 
 Queue visibility
 ^^^^^^^^^^^^^^^^
@@ -1089,8 +1091,10 @@ first after it. While the hit buffer is full the chain keeps draining into
 counted drops, so the wait is bounded, at about 35 us in the worst case seen.
 
 For a probe domain reset the testbench accepts either outcome for packets
-whose completing sample lies within D of the first reset cycle or in the
-reset, and compares all others exactly.
+whose completing sample lies within D of the first reset cycle, in the reset
+or in the two cycles after it, and compares all others exactly. The decoders
+take the reset through a local copy and a register of their own, so they
+leave it two probe cycles after the domain reset ends.
 
 No port accepts a transfer while the logic behind it is in reset. The side of
 a crossing FIFO in domain reset shows full or empty, and the other side

@@ -50,6 +50,20 @@ module capture_sources
 
   sync_bit enable_sync (.clk(clk_probe), .d(capture_enable), .q(enable_probe));
 
+  // local reset copies
+  // every user of a domain reset in this block takes it through a copy, so all see the same
+  // one-cycle delay
+  logic [SOURCES-1:0] decoder_reset, queue_write_reset, queue_read_reset;
+  logic [SOURCES-1:0] config_probe_reset, config_match_reset;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : reset_gen
+    reset_copy decoder_copy      (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(decoder_reset[source]));
+    reset_copy queue_write_copy  (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(queue_write_reset[source]));
+    reset_copy config_probe_copy (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(config_probe_reset[source]));
+    reset_copy queue_read_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(queue_read_reset[source]));
+    reset_copy config_match_copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(config_match_reset[source]));
+  end
+
   // per-source configuration and counters
   // kept by name, because the gate-level testbench reads it
   (* keep *) logic [SOURCES-1:0] config_changed;
@@ -66,7 +80,7 @@ module capture_sources
     source_config #(.CONFIG_BITS(LANE_CONFIG_BITS)) crossing (
       .match_clk            (clk_match),
       .match_device_reset   (match_device_reset),
-      .match_domain_reset   (match_domain_reset),
+      .match_domain_reset   (config_match_reset[lane]),
       .match_written        (source_written[lane]),
       .match_busy           (source_config_busy[lane]),
       .match_config         ({lane_config[lane][31:8], lane_config[lane][2:0],
@@ -76,7 +90,7 @@ module capture_sources
       .match_counter_tag     (counter_arrived_tag[lane]),
       .probe_clk            (clk_probe),
       .probe_device_reset   (probe_device_reset),
-      .probe_domain_reset   (probe_domain_reset),
+      .probe_domain_reset   (config_probe_reset[lane]),
       .probe_config         (lane_settings[lane]),
       .probe_config_changed (config_changed[lane]),
       .probe_packets        (packets[lane]),
@@ -88,7 +102,7 @@ module capture_sources
   source_config #(.CONFIG_BITS(PAR_CONFIG_BITS)) par_crossing (
     .match_clk            (clk_match),
     .match_device_reset   (match_device_reset),
-    .match_domain_reset   (match_domain_reset),
+    .match_domain_reset   (config_match_reset[SRC_PARALLEL]),
     .match_written        (source_written[SRC_PARALLEL]),
     .match_busy           (source_config_busy[SRC_PARALLEL]),
     .match_config         ({par_config[13:0], par_address[9:0], par_data[9:0], par_filter[3:0]}),
@@ -97,7 +111,7 @@ module capture_sources
     .match_counter_tag     (counter_arrived_tag[SRC_PARALLEL]),
     .probe_clk            (clk_probe),
     .probe_device_reset   (probe_device_reset),
-    .probe_domain_reset   (probe_domain_reset),
+    .probe_domain_reset   (config_probe_reset[SRC_PARALLEL]),
     .probe_config         (par_settings),
     .probe_config_changed (config_changed[SRC_PARALLEL]),
     .probe_packets        (packets[SRC_PARALLEL]),
@@ -108,7 +122,7 @@ module capture_sources
   source_config #(.CONFIG_BITS(TRIG_CONFIG_BITS)) trig_crossing (
     .match_clk            (clk_match),
     .match_device_reset   (match_device_reset),
-    .match_domain_reset   (match_domain_reset),
+    .match_domain_reset   (config_match_reset[SRC_TRIGGER]),
     .match_written        (source_written[SRC_TRIGGER]),
     .match_busy           (source_config_busy[SRC_TRIGGER]),
     .match_config         ({trigin_config[11:4], trigin_config[1:0]}),
@@ -117,7 +131,7 @@ module capture_sources
     .match_counter_tag     (counter_arrived_tag[SRC_TRIGGER]),
     .probe_clk            (clk_probe),
     .probe_device_reset   (probe_device_reset),
-    .probe_domain_reset   (probe_domain_reset),
+    .probe_domain_reset   (config_probe_reset[SRC_TRIGGER]),
     .probe_config         (trig_settings),
     .probe_config_changed (config_changed[SRC_TRIGGER]),
     .probe_packets        (packets[SRC_TRIGGER]),
@@ -130,41 +144,63 @@ module capture_sources
   logic [LANES-1:0][3:0]      role_even, role_odd;
   logic [PAR_BITS-1:0]        par_even_q, par_odd_q;
   logic                       trig_even_q, trig_odd_q;
-  logic [TS_BITS-1:0]         timestamp;
+  logic [TS_BITS-1:0]         timestamp, timestamp_next;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : select_gen
     assign role_select[lane] = lane_settings[lane][LANE_CONFIG_BITS-1 -: 24];
   end
 
   probe_front front (
-    .clk           (clk_probe),
-    .device_reset  (probe_device_reset),
-    .probe_even    (probe_even),
-    .probe_odd     (probe_odd),
-    .par_even      (par_even),
-    .par_odd       (par_odd),
-    .trig_even     (trig_even),
-    .trig_odd      (trig_odd),
-    .role_select   (role_select),
-    .role_even     (role_even),
-    .role_odd      (role_odd),
-    .par_even_out  (par_even_q),
-    .par_odd_out   (par_odd_q),
-    .trig_even_out (trig_even_q),
-    .trig_odd_out  (trig_odd_q),
-    .timestamp     (timestamp)
+    .clk            (clk_probe),
+    .device_reset   (probe_device_reset),
+    .probe_even     (probe_even),
+    .probe_odd      (probe_odd),
+    .par_even       (par_even),
+    .par_odd        (par_odd),
+    .trig_even      (trig_even),
+    .trig_odd       (trig_odd),
+    .role_select    (role_select),
+    .role_even      (role_even),
+    .role_odd       (role_odd),
+    .par_even_out   (par_even_q),
+    .par_odd_out    (par_odd_q),
+    .trig_even_out  (trig_even_q),
+    .trig_odd_out   (trig_odd_q),
+    .timestamp      (timestamp),
+    .timestamp_next (timestamp_next)
   );
 
-  // high timestamp bits one block back, for the lanes' short packet ticks
+  // high timestamp bits one block back, for the lanes' short packet ticks, one cycle ahead
   localparam int TICK_BITS = 7;
 
-  logic [TS_BITS-1:TICK_BITS] timestamp_block_before;
+  logic [TS_BITS-1:TICK_BITS] block_before_next;
 
   always_ff @(posedge clk_probe or posedge probe_device_reset)
     if (probe_device_reset)
-      timestamp_block_before <= '1;
-    else if (&timestamp[TICK_BITS-1:1])
-      timestamp_block_before <= timestamp_block_before + 1'b1;
+      block_before_next <= '1;
+    else if (&timestamp_next[TICK_BITS-1:1])
+      block_before_next <= block_before_next + 1'b1;
+
+  // timestamp copies, one per four lanes and one for the parallel port and trigger input
+  // a copy loads the value that the main timestamp takes at the same edge, so it reads the
+  // main timestamp in every cycle, and keep stops synthesis from merging the copies
+  localparam int GROUP_LANES = 4;
+  localparam int GROUPS      = LANES / GROUP_LANES + 1;
+  localparam int PORT_GROUP  = GROUPS - 1;
+
+  logic [GROUPS-1:0][TS_BITS-1:0]         group_timestamp;
+  logic [GROUPS-1:0][TS_BITS-1:TICK_BITS] group_block_before;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : time_gen
+    (* keep *) always_ff @(posedge clk_probe or posedge probe_device_reset)
+      if (probe_device_reset) begin
+        group_timestamp[group]    <= '0;
+        group_block_before[group] <= '1;
+      end else begin
+        group_timestamp[group]    <= timestamp_next;
+        group_block_before[group] <= block_before_next;
+      end
+  end
 
   timestamp_sync time_crossing (
     .probe_clk          (clk_probe),
@@ -179,11 +215,11 @@ module capture_sources
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
     serial_lane #(.LANE(lane), .TICK_BITS(TICK_BITS)) serial (
       .clk                    (clk_probe),
-      .reset                  (probe_domain_reset),
+      .reset                  (decoder_reset[lane]),
       .enable                 (enable_probe),
       .config_changed         (config_changed[lane]),
-      .timestamp              (timestamp),
-      .timestamp_block_before (timestamp_block_before),
+      .timestamp              (group_timestamp[lane / GROUP_LANES]),
+      .timestamp_block_before (group_block_before[lane / GROUP_LANES]),
       .role_even      (role_even[lane]),
       .role_odd       (role_odd[lane]),
       .mode           (lane_settings[lane][98:96]),
@@ -201,17 +237,15 @@ module capture_sources
   logic par_reset, trig_reset;
 
   always_ff @(posedge clk_probe) begin
-    par_reset  <= probe_domain_reset || config_changed[SRC_PARALLEL]
-                  || !enable_probe;
-    trig_reset <= probe_domain_reset || config_changed[SRC_TRIGGER]
-                  || !enable_probe;
+    par_reset  <= decoder_reset[SRC_PARALLEL] || config_changed[SRC_PARALLEL] || !enable_probe;
+    trig_reset <= decoder_reset[SRC_TRIGGER] || config_changed[SRC_TRIGGER] || !enable_probe;
   end
 
   parallel_decoder #(.TICK_BITS(TICK_BITS)) par (
     .clk                    (clk_probe),
     .reset                  (par_reset),
-    .timestamp              (timestamp),
-    .timestamp_block_before (timestamp_block_before),
+    .timestamp              (group_timestamp[PORT_GROUP]),
+    .timestamp_block_before (group_block_before[PORT_GROUP]),
     .par_even       (par_even_q),
     .par_odd        (par_odd_q),
     .port_config    (par_settings[37:24]),
@@ -227,7 +261,7 @@ module capture_sources
   trigger_input trig (
     .clk            (clk_probe),
     .reset          (trig_reset),
-    .timestamp      (timestamp),
+    .timestamp      (group_timestamp[PORT_GROUP]),
     .trig_even      (trig_even_q),
     .trig_odd       (trig_odd_q),
     .rise_enabled   (trig_settings[0]),
@@ -240,11 +274,13 @@ module capture_sources
 
   // source queues
   for (genvar source = 0; source < SOURCES; source++) begin : queue_gen
+    localparam int GROUP = source < LANES ? source / GROUP_LANES : PORT_GROUP;
+
     source_queue queue (
       .wr_clk          (clk_probe),
       .wr_device_reset (probe_device_reset),
-      .wr_reset        (probe_domain_reset),
-      .timestamp       (timestamp),
+      .wr_reset        (queue_write_reset[source]),
+      .timestamp       (group_timestamp[GROUP]),
       .write           (write[source]),
       .write_record    (write_record[source]),
       .lost            (lost[source]),
@@ -253,11 +289,30 @@ module capture_sources
       .errors          (errors[source]),
       .rd_clk          (clk_match),
       .rd_device_reset (match_device_reset),
-      .rd_reset        (match_domain_reset),
+      .rd_reset        (queue_read_reset[source]),
       .pop             (queue_pop[source]),
       .head            (queue_head[source]),
       .empty           (queue_empty[source])
     );
   end
+
+`ifndef SYNTHESIS
+  // every copy must read the main timestamp once the device reset has set them
+  logic timestamp_set;
+
+  initial
+    timestamp_set = 1'b0;
+
+  always @(posedge clk_probe or posedge probe_device_reset)
+    if (probe_device_reset)
+      timestamp_set <= 1'b1;
+
+  always @(posedge clk_probe)
+    if (timestamp_set && !probe_device_reset)
+      for (int group = 0; group < GROUPS; group++)
+        assert (group_timestamp[group] == timestamp
+                && group_block_before[group] == timestamp[TS_BITS-1:TICK_BITS] - 1'b1)
+          else $error("timestamp copy %0d differs from the main timestamp", group);
+`endif
 
 endmodule

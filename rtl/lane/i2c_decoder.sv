@@ -183,12 +183,8 @@ module i2c_decoder
         repeated <= transfer_middle;
       else if (start_even)
         repeated <= in_transfer;
-      if (condition_odd || fall_odd)
-        bit_this_phase <= 1'b0;
-      else if (bit_shifted)
-        bit_this_phase <= 1'b1;
-      else if (condition_even || fall_even)
-        bit_this_phase <= 1'b0;
+      bit_this_phase <= !(condition_odd || fall_odd)
+                        && (bit_shifted || (bit_this_phase && !(condition_even || fall_even)));
       if (condition_even || condition_odd || byte_done)
         bit_count <= '0;
       else if (bit_shifted)
@@ -196,10 +192,8 @@ module i2c_decoder
       if (bit_shifted)
         shift <= {shift[6:0], bit_level};
       bytes_done <= start_odd ? 16'd0 : bytes_middle;
-      if (condition_even || condition_odd)
-        address10_wait <= 1'b0;
-      else if (byte_done)
-        address10_wait <= bytes_done == 0 && address10_first;
+      address10_wait <= !(condition_even || condition_odd)
+                        && (byte_done ? bytes_done == 0 && address10_first : address10_wait);
       if (byte_done && bytes_done == 0)
         address10_high <= shift[2:1];
       if (byte_done && bytes_done != 0 && address10_wait)
@@ -274,10 +268,7 @@ module i2c_decoder
     end else begin
       main_valid <= load_main || (main_valid && !emit_main);
       late_valid <= load_late || (late_valid && !emit_late);
-      if (load_late)
-        late_older <= 1'b0;
-      else if (load_main)
-        late_older <= 1'b1;
+      late_older <= !load_late && (load_main || late_older);
     end
 
   // Slots are cleared in reset, so that an idle decoder drives zeros to the lane. The fields are

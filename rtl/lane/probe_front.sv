@@ -19,7 +19,8 @@ module probe_front
   output logic [PAR_BITS-1:0]           par_odd_out,
   output logic                          trig_even_out,
   output logic                          trig_odd_out,
-  output logic [TS_BITS-1:0]            timestamp
+  output logic [TS_BITS-1:0]            timestamp,
+  output logic [TS_BITS-1:0]            timestamp_next
 );
 
   // capture registers
@@ -77,11 +78,16 @@ module probe_front
   // timestamp
   // It is aligned with the pair leaving this unit. The pair entering in the cycle in which it reads
   // T is dated T + 6, because three register stages lie between.
+  // the counter runs one cycle ahead, so that copies elsewhere load a register and read the
+  // same value as timestamp
   always_ff @(posedge clk or posedge device_reset)
-    if (device_reset)
-      timestamp <= '0;
-    else
-      timestamp <= timestamp + TS_BITS'(2);
+    if (device_reset) begin
+      timestamp_next <= TS_BITS'(2);
+      timestamp      <= '0;
+    end else begin
+      timestamp_next <= timestamp_next + TS_BITS'(2);
+      timestamp      <= timestamp_next;
+    end
 
 endmodule
 

@@ -59,24 +59,38 @@ module source_queue
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // drop flag and counters
+  // drop flag
+  always_ff @(posedge wr_clk or posedge wr_device_reset)
+    if (wr_device_reset)
+      dropped <= 1'b0;
+    else if (drop || lost != 0)
+      dropped <= 1'b1;
+    else if (accept)
+      dropped <= 1'b0;
+
+  // counters
+  // the steps are registered beside the lane, because the placer puts the counters next to
+  // the register file, which reads them through the snapshot
+  logic       packet_step, error_step;
+  logic [2:0] overflow_step;
+
   always_ff @(posedge wr_clk or posedge wr_device_reset)
     if (wr_device_reset) begin
-      dropped   <= 1'b0;
-      packets   <= '0;
-      overflows <= '0;
-      errors    <= '0;
+      packet_step   <= 1'b0;
+      error_step    <= 1'b0;
+      overflow_step <= '0;
+      packets       <= '0;
+      overflows     <= '0;
+      errors        <= '0;
     end else begin
-      if (drop || lost != 0)
-        dropped <= 1'b1;
-      else if (accept)
-        dropped <= 1'b0;
-      overflows <= overflows + 32'(drop) + 32'(lost);
-      if (accept) begin
+      packet_step   <= accept;
+      error_step    <= accept && write_record.decode_error;
+      overflow_step <= 3'(drop) + 3'(lost);
+      overflows     <= overflows + 32'(overflow_step);
+      if (packet_step)
         packets <= packets + 1'b1;
-        if (write_record.decode_error)
-          errors <= errors + 1'b1;
-      end
+      if (error_step)
+        errors <= errors + 1'b1;
     end
 
 `ifndef SYNTHESIS

@@ -195,6 +195,8 @@ module spi_decoder
   assign load_end  = new_end && (!end_pending || emit_end);
 
   // the copied word is always older than a frame end copied in the same cycle
+  // end_older takes its clear as logic, not as a reset net of its own, which had left the
+  // flip-flop alone in a slice across the die
   always_ff @(posedge clk)
     if (run_reset) begin
       word_pending <= 1'b0;
@@ -203,10 +205,7 @@ module spi_decoder
     end else begin
       word_pending <= load_word || (word_pending && !emit_word);
       end_pending  <= load_end || (end_pending && !emit_end);
-      if (load_end)
-        end_older <= 1'b0;
-      else if (load_word)
-        end_older <= 1'b1;
+      end_older    <= !load_end && (load_word || end_older);
     end
 
   // Slots are cleared in reset and after they emit, so that an idle decoder drives zeros to the

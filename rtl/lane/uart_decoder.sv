@@ -120,7 +120,6 @@ module uart_decoder
       stop_low    <= 1'b0;
     end else begin
       cycles <= cycles_next;
-      late   <= match && early;
       if (hit) begin
         bit_index   <= bit_index + 4'd1;
         accumulator <= accumulator_next;
@@ -139,8 +138,7 @@ module uart_decoder
       end
     end
 
-    if (start_even || start_odd_tick || run_reset)
-      late <= 1'b0;
+    late <= match && early && !(start_even || start_odd_tick || run_reset);
     if (run_reset)
       busy <= 1'b0;
 
