@@ -296,11 +296,9 @@ module match_engine
   logic [3:0][4:0]  ring_row      [4];
   logic [5:0]       ring_older    [4];
 
-  // Windows are written in stage 2 and compared in stage 0. Slots 0 and 1
-  // keep them in LUT RAM and slots 2 and 3 in the ring, which balances LUTs
-  // against flip-flops.
-  localparam int RAM_SLOTS = 2;
-
+  // Windows are written in stage 2 and compared in stage 0. They are kept in
+  // LUT RAM rather than flip-flops, because slices for flip-flops are scarcer
+  // than LUTs in this device.
   logic [33:0]      new_latest;
   logic [32:0]      new_span;
   logic             window_write;
@@ -312,34 +310,21 @@ module match_engine
   assign window_pattern = phase + 2'd2;
 
   for (genvar i = 0; i < 4; i++) begin : slot_windows
-    if (i < RAM_SLOTS) begin : lut_ram
-      (* ram_style = "distributed" *) logic [66:0] ticks [4];
-      logic [66:0] ticks_read;
+    (* ram_style = "distributed" *) logic [66:0] ticks [4];
+    logic [66:0] ticks_read;
 
-      always_ff @(posedge clk)
-        if (window_write && window_slot[i])
-          ticks[window_pattern] <= {new_latest, new_span};
+    always_ff @(posedge clk)
+      if (window_write && window_slot[i])
+        ticks[window_pattern] <= {new_latest, new_span};
 
-      // The read register takes the pattern one cycle before stage 0 does.
-      // That pattern was last written in the cycle before the read, and the
-      // write in the read cycle goes to the pattern after it, so the register
-      // never holds a stale entry.
-      always_ff @(posedge clk)
-        ticks_read <= ticks[read_pattern];
+    // The read register takes the pattern one cycle before stage 0 does.
+    // That pattern was last written in the cycle before the read, and the
+    // write in the read cycle goes to the pattern after it, so the register
+    // never holds a stale entry.
+    always_ff @(posedge clk)
+      ticks_read <= ticks[read_pattern];
 
-      assign {slot_latest[i], slot_span[i]} = ticks_read;
-    end else begin : ring
-      logic [66:0] ticks [4];
-
-      always_ff @(posedge clk) begin
-        ticks[1] <= ticks[0];
-        ticks[2] <= ticks[1];
-        ticks[3] <= window_write && window_slot[i] ? {new_latest, new_span} : ticks[2];
-        ticks[0] <= ticks[3];
-      end
-
-      assign {slot_latest[i], slot_span[i]} = ticks[0];
-    end
+    assign {slot_latest[i], slot_span[i]} = ticks_read;
   end
 
   // step bits of the pattern in stage 0, selected a cycle ahead
