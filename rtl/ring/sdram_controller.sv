@@ -181,7 +181,8 @@ module sdram_controller #(
       if (!wait_done)
         wait_done <= wait_count == 4'd1;
       else
-        wait_done <= !(state inside {PRECHARGE_ALL, INIT_REFRESH, LOAD_MODE, BURSTS, CLOSE} || at_refresh || at_group);
+        wait_done <= !(state == PRECHARGE_ALL || state == INIT_REFRESH || state == LOAD_MODE || state == BURSTS
+                       || state == CLOSE || at_refresh || at_group);
 
       if (!wait_done)
         wait_count <= wait_count - 1'b1;

@@ -263,6 +263,11 @@ module register_file
 
   assign low_word_read = !write && in_low && low_read_mapped && !low_shadowed;
 
+  for (genvar l = 0; l < LANES; l++) begin : lane_decode
+    always_ff @(posedge clk)
+      lane_select[l] <= {4{write && in_lane && address[6:3] == 4'(l)}} & (4'b0001 << address[1:0]) & {4{!address[2]}};
+  end
+
   always_ff @(posedge clk) begin
     in_counters  <= counters_next;
     read_mapped  <= read_mapped_next;
@@ -270,9 +275,6 @@ module register_file
     shadowed     <= shadowed_next;
     config_write <= write && lane_or_source && !offset[2] && !trigin_unmapped;
 
-    for (int l = 0; l < LANES; l++)
-      for (int w = 0; w < 4; w++)
-        lane_select[l][w] <= write && in_lane && address[6:0] == 7'(l * 8 + w);
     for (int w = 0; w < 4; w++)
       par_select[w] <= write && in_source_block && address[3:0] == 4'(w);
     trigin_select     <= write && in_source_block && address[3:0] == 4'h8;
@@ -633,13 +635,24 @@ module register_file
     end
 
   // read-write registers, written from registered enables and data
+  for (genvar l = 0; l < LANES; l++) begin : lane_words
+    always_ff @(posedge clk or posedge device_reset)
+      if (device_reset) begin
+        lane_config[l]  <= '0;
+        lane_timing0[l] <= '0;
+        lane_timing1[l] <= '0;
+        lane_options[l] <= '0;
+      end else begin
+        if (lane_enable[l][0]) lane_config[l]  <= wdata;
+        if (lane_enable[l][1]) lane_timing0[l] <= wdata;
+        if (lane_enable[l][2]) lane_timing1[l] <= wdata;
+        if (lane_enable[l][3]) lane_options[l] <= wdata;
+      end
+  end
+
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       control         <= '0;
-      lane_config     <= '0;
-      lane_timing0    <= '0;
-      lane_timing1    <= '0;
-      lane_options    <= '0;
       par_config      <= '0;
       par_address     <= '0;
       par_data        <= '0;
@@ -650,12 +663,6 @@ module register_file
       hit_read_index  <= '0;
       source_written  <= '0;
     end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (lane_enable[l][0]) lane_config[l]  <= wdata;
-        if (lane_enable[l][1]) lane_timing0[l] <= wdata;
-        if (lane_enable[l][2]) lane_timing1[l] <= wdata;
-        if (lane_enable[l][3]) lane_options[l] <= wdata;
-      end
       if (par_enable[0])     par_config      <= wdata;
       if (par_enable[1])     par_address     <= wdata;
       if (par_enable[2])     par_data        <= wdata;
