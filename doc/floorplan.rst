@@ -36,11 +36,14 @@ The LFE5U-85F has a grid of 126 columns by 95 rows of tiles.
      - PLL sites chosen by the placer
      - the oscillator enters on a primary clock pin in bank 0
 
-No region constraints are applied yet. nextpnr's static placer places the
-design from the pin locations alone, and the pipeline stages of the broadcast
-(three) and of the record path (four) are set from the out-of-context timing
-of the units. The first whole-design placement did not complete, because the
-design needs 101% of the LUT cells (runs/2026-12-20-pnr1), so no placement
-picture exists yet. Once the design fits, each run of ``make pnr`` writes a
-placement picture beside its report, one colour per top-level unit, and the
-regions above are checked against it before any constraint is added.
+No region constraints are applied. nextpnr's static placer places the design
+from the pin locations alone, and its placement does not follow the regions
+above (runs/2026-12-21-route, runs/2026-12-21-timing). The lanes fill the
+left half and the top rows, the engines the lower right quarter, and the
+merge, broadcast, register file and loader share the centre, where router2's
+congestion is highest. Region constraints have not been tried. HeAP, the
+other analytic placer, stopped in legalization on this design.
+The pipeline stages of the broadcast (three) and of the record path (four)
+are set from the out-of-context timing of the units. Each run of ``make place``
+and ``make pnr`` writes a placement picture beside its report, one colour per
+top-level unit.

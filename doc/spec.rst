@@ -1310,13 +1310,14 @@ words and 10 of ``PATTERN_CONTROL``) for 512 steps, packed 180 bits wide in 5
 EBRs. The LUT figures are estimates. The partial-match slots hold about
 26,000 flip-flops, so flip-flops are watched as closely as LUTs.
 
-The synthesized design uses 67,616 LUT cells (80%), 56,890 flip-flops (68%)
-and 184 EBRs, one of them for the register file's read-back copy
-(runs/2026-12-20-area, runs/2026-12-21-counters). Because the two flip-flops
-of a slice share clock, reset and enable, the flip-flops need 29,184 slices
-(70%). Every counter is held once, since with the source counters held three
-times and the pattern overflow counters twice they needed 31,056 slices and
-nextpnr did not legalize the placement (runs/2026-12-20-pnr2).
+The synthesized design of commit 886ab7a uses 68,799 LUT cells (82%), 54,613
+flip-flops (65%), 1,391 of the LUT RAM write ports and 184 EBRs, one of them
+for the register file's read-back copy (runs/2026-12-21-timing). Because the
+two flip-flops of a slice share clock, reset and enable, the flip-flops need
+28,017 slices (67%). Every counter is held once, and the engines keep all four
+slot windows in LUT RAM rather than in flip-flops, because the placement did
+not legalize with the flip-flops needing 31,056 slices (runs/2026-12-20-pnr2)
+and again with about 30,500 (runs/2026-12-21-timing).
 
 Link protocol findings
 ^^^^^^^^^^^^^^^^^^^^^^

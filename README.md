@@ -64,11 +64,12 @@ when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit f1e0d81 and the runs recorded in
+The figures below come from the RTL of commit 886ab7a and the runs recorded in
 runs/, unless a row names another commit. The design is complete at full size,
-verified in simulation, packs into the device at 80% of its LUT cells and 68%
-of its flip-flops, and now legalizes in placement. No routed run has finished
-yet, so no clock is met on the real pins.
+verified in simulation and on the synthesized netlist, packs into the device at
+82% of its LUT cells and 65% of its flip-flops, and places. No routing run has
+finished: on this density router2 stops converging after a few iterations, so
+no clock is met on the real pins yet.
 
 ### Met
 
@@ -76,47 +77,69 @@ yet, so no clock is met on the real pins.
 |---|---|
 | Pin and bank plan, every port with a site and LVCMOS33 in its planned bank | `make pins`; a pin moved to another bank fails it |
 | Reference model against its 113 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, every rule of the link in the RTL | `make model`, 7.3 M and 5.7 M states; the planted variants fail |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, every rule of the link in the RTL | `make model`, 7.3 M and 5.7 M states; the planted variants fail; last run before commit f1e0d81, and neither host_link.sv nor the models have changed since |
 | Unit testbenches of every unit, the SPI bench with a decoder model of its own | `make unit`, 11 passed and one listed miss |
 | Top-level CI set against the reference model: 20 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 24 passed and 4 listed misses |
+| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate JOBS=5` on the netlist of 886ab7a: 239 records and 53 of 53 hits compared, 30 model triggers, PASS (runs/2026-12-21-gate) |
 | No single-domain reset reaches an asynchronous flip-flop reset | `make resets` |
-| Whole-design synthesis and packing on the real pins: 67,616 of 83,640 LUT cells (80%), 56,890 flip-flops (68%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-20-area, runs/2026-12-21-counters |
-| Strict legalization of the placement, which stalled while the counters were held more than once | `make release`, runs/2026-12-21-counters |
+| Whole-design synthesis and packing on the real pins: 68,799 of 83,640 LUT cells (82%), 54,613 flip-flops (65%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-21-timing |
+| Placement legalizes on the real pins | `make place`, runs/2026-12-21-timing |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| CI from a fresh clone in 9 min 37 s | `.ci/run` at commit 2255647 |
-| Units alone at a third above their clocks, host_link and register_file included | runs/2026-12-20-units, runs/2026-12-20-area |
-| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.567 µs, TRIG_LATENCY_MAX 246 ticks (1.54 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
-| RTL line coverage of the CI and long sets, 92.8% (1,705 of 1,837 lines) | `make -C tb/top coverage` |
-| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset (7,401 samples) | `make -C tb/top icarus` |
+| The crossing and release checks fail on bad reports | `make script-test`, 14 cases |
+| CI from a fresh clone in CI_TIME | `.ci/run` at CI_COMMIT |
+| Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing) |
+| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
+| RTL line coverage of the CI and long sets, 93.5% (1,741 of 1,863 lines) | `make -C tb/top coverage` |
+| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Place and route of the whole design, every clock met on the real pins, hold, routed crossings, bitstream | the release run of four seeds on commit f1e0d81 legalized and was in annealing refinement when this status was written; no routed figure yet |
-| Gate-level smoke test | the netlist model now compiles (about 15 minutes), but top_basic stops at once because the testbench hands the model a configuration write at a tick it has already processed |
-| Release from a clean checkout | not possible until the design places and routes |
+| Routing of the whole design, every clock met on the real pins, hold, routed crossings, bitstream | not reached: router2 and router1 did not finish on any seed (runs/2026-12-21-route, runs/2026-12-21-timing); the estimates after placement are below the probe and match clocks |
+| Release from a clean checkout | not possible until the design routes and meets timing |
 
 ### Known issues
 
-- No routed run of the whole design exists yet. Placement stalled in
-  legalization while the flip-flops needed 31,056 slices (runs/2026-12-20-pnr2);
-  with every counter held once they need 29,184 and it legalizes
-  (runs/2026-12-21-counters). nextpnr's estimates after placement were far
-  below the clocks on all four seeds (probe 44 to 53, match 40 to 48, sdram
-  98 to 124, usb 52 to 68 MHz against 80, 75, 125 and 60), so timing closure
-  on the real pins is still ahead.
-- A read of a source counter now waits for that counter's next snapshot
+- The design does not route yet. It fills 95% of the slices, and router2's
+  overused wires stop falling at about 90,000 after three or four iterations
+  on every seed; router1 was slower still (runs/2026-12-21-route). The long
+  wires are as short of capacity as the local ones, and the lanes (23,000 LUT cells in
+  16 lanes against the 17,600 budgeted, the CAN FD decoder alone 609 LUT
+  cells and 470 flip-flops per lane) and the buses between units (queue heads,
+  probe crossbar, lane configuration, engine timestamps) take most of them.
+  Routing needs a smaller design first: decoders of a lane sharing one
+  datapath, the lane configuration held once on the probe side instead of
+  also in the register file, and region constraints.
+- nextpnr's estimates after placement are below the probe and match clocks
+  (runs/2026-12-21-timing). The largest causes found on the earlier placement
+  (single reset flip-flops per domain, the register file's decoded write
+  enables, the engines' LUT RAM reads into compare chains, the timestamp
+  fan-out, the parallel decoder) are pipelined now; the paths left are listed
+  in runs/2026-12-21-timing.
+- A read of a source counter waits for that counter's next snapshot
   transfer, up to about 25 match cycles, and a read of PATTERN_OVERFLOW up to
   4. The routed delay of the 18:1 snapshot select into the register file has
   not been checked against its one-period bound.
+- A register write now takes two match cycles more than before, plus up to
+  two while the crossing of its source is busy, and a read one more. COMMAND
+  writes keep their old timing, because two reset scenarios moved when they
+  were delayed: the top-level testbench excuses packets near a probe reset
+  only in the stream comparison, not in the ring, hits and sequence numbers,
+  so a change of register-bus timing can expose that gap again.
+- The Gray pointer decode and the full and fetch logic of async_fifo are 6 to
+  9 LUT levels, the CAN FD decoder's output into the lane output registers 8
+  to 10, and the ring crossing's configuration priority compares 7 to 8. The
+  merge credit from the record path still passes through saltation_top and
+  the merge's emit logic without a register.
+- The parallel-port decoder now reaches the 12-cycle decoder bound exactly,
+  with a strobe filter of 15 and a bus cycle dated to an odd tick.
 - The lanes, engines, trigger unit and register file are above the sizes
-  aimed at in runs/2026-12-20-area, though the design now fits.
+  aimed at in runs/2026-12-20-area.
+- The merge meets 100 MHz alone by 7 to 10 MHz (runs/2026-12-20-units).
 - Slice-mux selects (PFUMX, L6MUX21) would save about 3,000 LUT cells. With
   them, and the counters still held more than once, the placer did not
-  legalize either; they have not been tried since the counters were cut.
-- capture_sources meets 107 MHz alone by 2 to 7 MHz, the merge 100 MHz by 7
-  to 10 MHz.
+  legalize either; they have not been tried since.
 - top_r3_sdram_reset_gap fails and is a listed miss: a 16-cycle sdram reset
   cannot drop a record at the top level. The drop, ring_gap and lap path is
   covered by the merge and ring unit benches with longer resets.
@@ -172,5 +195,10 @@ yet, so no clock is met on the real pins.
 - The pin plan assumes a quad SPI configuration flash, which leaves bank 8
   pins R1, T1, U1, V1, T2, U2, R3 and T3 free for the parallel port. The SDRAM
   timing figures are assumed for a -7 grade part.
-- The gate-level smoke test builds against the carry-trimmed netlist; the
-  dangling carry-outs are written unconnected for Verilator.
+- The gate-level smoke test builds against the netlist after its fix-ups
+  (unread carry-outs disconnected, the constant address bits of shallow LUT
+  RAMs tied to used ones); the dangling carry-outs are written unconnected for
+  Verilator. The link cases cannot run at gate level, because six optional
+  taps are gone from the netlist.
+- Two separate make invocations that both need the synthesis stage race on
+  its input hash; one stops with an error and can be run again.

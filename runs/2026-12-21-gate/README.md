@@ -59,3 +59,13 @@ because `sdram_ready`, `link.link_down`, `ring.core.fifo_full`,
 drops are not recorded at gate level either, because `records.ring_drops` is
 gone and `records.hold_head` has an undriven bit, which `top_basic` does not
 need. Why synthesis leaves the name on dead wires was not traced to a pass.
+
+## Netlist of commit 886ab7a
+
+The smoke test was run again on the netlist of commit 886ab7a (synthesis
+inputs ed5c5593), whose fix-ups also tie the constant address bits of the
+shallow LUT RAMs to used address bits. It passed:
+
+    stream: 239 records compared, 0 excused near probe resets
+    hits: model 53, delivered 53 (100.0% compared by content), counted drops 0 (hit buffer 0, engines 0)
+    PASS top_basic.txt at 1510.857 us, 0 failures
