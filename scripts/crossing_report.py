@@ -52,7 +52,7 @@ def main(report_path, out_path):
         if "gray" in bus:
             # a faster source can change a second bit within one destination period
             bound, measured = shorter, skew
-            if "timestamp" in bus:
+            if "time_crossing" in bus:
                 # the latency monitor counts on the timestamp arriving within the same bound
                 measured = max(skew, worst)
         elif bus.endswith("dst_data"):

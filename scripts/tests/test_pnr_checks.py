@@ -47,6 +47,14 @@ def test_gray_skew_above_period_fails(tmp_path):
     assert "FAIL" in table
 
 
+def test_timestamp_delay_above_period_fails(tmp_path):
+    result, _ = crossing(tmp_path, [
+        net("t", "clk_probe", [("sources.time_crossing.gray_meta_TRELLIS_FF_Q_1", "clk_match", 13.0, 13.2),
+                               ("sources.time_crossing.gray_meta_TRELLIS_FF_Q_2", "clk_match", 13.0, 13.1)]),
+    ])
+    assert result.returncode == 1
+
+
 def test_handshake_word_above_two_periods_fails(tmp_path):
     result, _ = crossing(tmp_path, [
         net("b", "clk_match", [("crossing.dst_data_TRELLIS_FF_Q_3", "clk_probe", 2.0, 26.0)]),
