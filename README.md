@@ -85,8 +85,8 @@ no clock is met on the real pins yet.
 | Whole-design synthesis and packing on the real pins: 68,799 of 83,640 LUT cells (82%), 54,613 flip-flops (65%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-21-timing |
 | Placement legalizes on the real pins | `make place`, runs/2026-12-21-timing |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| The crossing and release checks fail on bad reports | `make script-test`, 14 cases |
-| CI from a fresh clone in CI_TIME | `.ci/run` at CI_COMMIT |
+| The crossing and release checks fail on bad reports | `make script-test`, 15 cases |
+| CI from a fresh clone in 8 min 56 s | `.ci/run` at commit 8b4a3d0 |
 | Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing) |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
 | RTL line coverage of the CI and long sets, 93.5% (1,741 of 1,863 lines) | `make -C tb/top coverage` |
@@ -102,8 +102,10 @@ no clock is met on the real pins yet.
 ### Known issues
 
 - The design does not route yet. It fills 95% of the slices, and router2's
-  overused wires stop falling at about 90,000 after three or four iterations
-  on every seed; router1 was slower still (runs/2026-12-21-route). The long
+  overused wires stopped falling at about 90,000 after three or four
+  iterations on every seed of f1e0d81, router1 being slower still
+  (runs/2026-12-21-route), and at 67,000 to 75,000 on commit 886ab7a
+  (runs/2026-12-21-timing). The long
   wires are as short of capacity as the local ones, and the lanes (23,000 LUT cells in
   16 lanes against the 17,600 budgeted, the CAN FD decoder alone 609 LUT
   cells and 470 flip-flops per lane) and the buses between units (queue heads,

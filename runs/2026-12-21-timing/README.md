@@ -66,7 +66,25 @@ TRIG_LATENCY_MAX 243 ticks.
 
 ## Routing
 
-ROUTING_RESULT
+router2 (4 threads, `--router2-heatmap`) on the saved placements of
+`make place`, and `make pnr SEED=2` (placement again with 3 threads, which
+gives a different placement, then router2), overused wires by iteration:
+
+| Run | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|
+| seed 1, saved placement | 126,836 | 92,985 | 78,011 | 74,135 | 74,972 | 78,549 | |
+| seed 2, saved placement | 122,886 | 88,284 | 72,720 | 67,159 | 66,900 | 68,814 | 71,796 |
+| seed 2, `make pnr` | 126,213 | 92,173 | 77,667 | 72,483 | 72,757 | | |
+| seed 2, f1e0d81 (runs/2026-12-21-route) | 133,722 | 102,009 | 89,666 | 87,865 | 91,026 | 95,941 | |
+
+The floor is about a quarter lower than before, and router2 still turns back
+up after its fourth or fifth iteration, so the runs were stopped and no route
+finished. In the heatmap of iteration 5 of seed 2, the lanes' own nets take
+16% of the shared-wire count, the queue heads 5.0%, the queues 4.6%, the
+engine trigger timestamps into the trigger unit 4.1%, the probe crossbar
+4.3%, the table write bus to the engines 3.5% and the lane configuration 2.2%.
+The long wires (H06) and the double wires (V02, H02) are the most shared
+types.
 
 ## Not checked
 
