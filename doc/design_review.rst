@@ -24,8 +24,9 @@ the time of writing. S1 to S4 come from a second review of the plan.
        holds with up to 26 packets ahead, and the trigger unit reports each
        latency and the maximum.
      - top-level cases top_r1_full_load_long (8.01 million packets per
-       second, at most 16 ends in any 2 µs, 1.567 µs at the pin) and
-       top_r1_stacked_long (2.229 µs, shown by the monitor), long set, pass
+       second, at most 16 ends in any 2 µs, 1.547 µs at the pin) and
+       top_r1_stacked_long (2.222 µs, shown by the monitor), long set, pass
+       at commit 886ab7a
    * - R2
      - Sixteen SPI lanes send 128 one-byte transfers each, 400 ns apart. The
        merge outruns the SDRAM and about 340 records overflow the record FIFO

@@ -181,8 +181,8 @@ no clock is met on the real pins yet.
   level.
 - The trigger path from the merge through the engines takes up to 21 match
   cycles (280 ns) against the 240 ns budgeted. At full load the pin still
-  follows within 1.567 µs in simulation; the stacked case above full load
-  reaches 2.229 µs, as the monitor is meant to show.
+  follows within 1.547 µs in simulation at commit 886ab7a; the stacked case
+  above full load reaches 2.222 µs, as the monitor is meant to show.
 - The host reads the hit buffer at about 16 MB/s, because READ_BLOCK reads
   every word twice (once for the header status) and host_link emits one byte
   every two match cycles. Ring readout does not pass through this path.
