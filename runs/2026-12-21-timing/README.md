@@ -86,6 +86,12 @@ engine trigger timestamps into the trigger unit 4.1%, the probe crossbar
 The long wires (H06) and the double wires (V02, H02) are the most shared
 types.
 
+HeAP (`--placer heap`, seed 1, and seed 2 with `--placer-heap-beta 0.8`)
+still stops in legalization on this netlist, although the flip-flops need
+fewer slices than before:
+
+    ERROR: Unable to find legal placement for cell 'sources.lane_gen[11].serial.i2c.bytes_done_TRELLIS_FF_Q_14' of type 'TRELLIS_FF' after 10001 attempts
+
 ## Not checked
 
 Hold, the routed crossings and the bitstream depend on a finished route.
