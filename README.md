@@ -204,6 +204,7 @@ no clock is met on the real pins yet.
   taps are gone from the netlist.
 - Two separate make invocations that both need the synthesis stage race on
   its input hash; one stops with an error and can be run again.
-- nextpnr's static placer gives a different placement with a different thread
-  count, so `make place` (one thread) and `make pnr` (three) of one seed do not
-  place alike (runs/2026-12-21-timing).
+- router2's iterations depend on its thread count: the same placement of
+  seed 2 routed with four threads and with three gave different overuse
+  figures (runs/2026-12-21-timing). `make place` and `make pnr` of one seed
+  place identically.

@@ -67,8 +67,8 @@ TRIG_LATENCY_MAX 243 ticks.
 ## Routing
 
 router2 (4 threads, `--router2-heatmap`) on the saved placements of
-`make place`, and `make pnr SEED=2` (placement again with 3 threads, which
-gives a different placement, then router2), overused wires by iteration:
+`make place`, and `make pnr SEED=2` (the same placement, with the same HPWL
+and estimates, then router2 with 3 threads), overused wires by iteration:
 
 | Run | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
 |---|---|---|---|---|---|---|---|
