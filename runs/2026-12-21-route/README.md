@@ -53,7 +53,7 @@ nets about 25%, and the buses between units most of the rest: the 18 queue
 heads into the merge (5.1%), the 128 probe signals into the lane crossbar
 (4.9%), the lane configuration (2.4%), the engine trigger timestamps (1.9%),
 the table write bus of the loader (2.6%) and the overflow taps (1.7%). The
-single largest net was the constant 0 driver, with 6,500 loads from one LUT at
+single largest net was the constant 0 driver, with about 6,400 loads from one LUT at
 X122/Y36, most of them the upper address bits of shallow LUT RAMs. The device
 and domain resets followed.
 

@@ -14,8 +14,8 @@ flip-flops then needed 31,233 slices, above the 31,056 at which legalization
 had stalled before. An intermediate netlist with 59,523 flip-flops did not
 legalize within 30 minutes. The engines therefore keep all four slot windows
 in LUT RAM instead of two in a flip-flop ring, which brought the flip-flops to
-54,613 and their slices to 28,017. Placement now legalizes in about
-8 minutes.
+54,613 and their slices to 28,017. Placement now reaches its
+annealing refinement about 8 minutes after the start.
 
 Netlist of commit 886ab7a (synthesis inputs ed5c5593), `make synth`,
 `make pack`:
