@@ -33,6 +33,11 @@ module tb_trigger;
     hold(ticks);
   endfunction
 
+  // a one-tick pulse started here has both its changes in one probe cycle
+  function automatic void to_even_tick();
+    if (wave.size() % 2) hold(1);
+  endfunction
+
   function automatic void glitch(int ticks);
     level[0] = !level[0];
     hold(ticks);
@@ -60,24 +65,56 @@ module tb_trigger;
     // one-tick pulses give two changes in one cycle
     rise_enabled = 1; fall_enabled = 1; filter = 0;
     level = '0; hold(6); seen = 0;
-    if (wave.size() % 2) hold(1);
+    to_even_tick();
     change(1, 1); change(0, 11);
-    if (wave.size() % 2) hold(1);
+    to_even_tick();
     change(1, 1); change(0, 30);
     run_case("one-tick pulses, two changes in a cycle", SRC_TRIGGER);
 
     fall_enabled = 0;
     level = '0; hold(6); seen = 0;
-    if (wave.size() % 2) hold(1);
+    to_even_tick();
     change(1, 1); change(0, 9);
     run_case("one-tick pulse, rising edges only", SRC_TRIGGER);
+
+    // one edge of a pair disabled
+    rise_enabled = 0; fall_enabled = 1;
+    level = '0; hold(6); seen = 0;
+    to_even_tick(); change(1, 1); change(0, 9);
+    change(1, 6);
+    to_even_tick(); change(0, 1); change(1, 7);
+    change(0, 12);
+    run_case("falling edges only, a disabled rise and a fall in one cycle, both orders", SRC_TRIGGER);
+
+    rise_enabled = 1; fall_enabled = 0;
+    level = 24'd1; hold(6); seen = 0;
+    to_even_tick(); change(0, 1); change(1, 9);
+    change(0, 6);
+    to_even_tick(); change(1, 1); change(0, 7);
+    change(1, 12);
+    run_case("rising edges only, a disabled fall and a rise in one cycle, both orders", SRC_TRIGGER);
+
+    // both edges of a pair enabled or disabled
+    rise_enabled = 1; fall_enabled = 1;
+    level = 24'd1; hold(6); seen = 0;
+    to_even_tick(); change(0, 1); change(1, 9);
+    to_even_tick(); change(0, 1); change(1, 6);
+    change(0, 5);
+    run_case("one-tick low pulses, both edges", SRC_TRIGGER);
+
+    rise_enabled = 0; fall_enabled = 0;
+    level = '0; hold(6); seen = 0;
+    to_even_tick(); change(1, 1); change(0, 9);
+    change(1, 6);
+    to_even_tick(); change(0, 1); change(1, 7);
+    run_case("one-tick pulses, no edge enabled", SRC_TRIGGER);
     if (lost_total != 0) begin
       $display("FAIL %0d trigger packets lost", lost_total);
       failures++;
     end
 
     // known miss: three or more changes in two cycles exceed one queue write a cycle
-    fall_enabled = 1; lost_total = 0;
+    rise_enabled = 1; fall_enabled = 1; lost_total = 0;
     level = '0; hold(6); seen = 0;
     change(1, 1); change(0, 1); change(1, 1); change(0, 20);
     run_case("one-tick pulses back to back", SRC_TRIGGER);

@@ -147,9 +147,9 @@ no clock is met on the real pins yet.
   covered by the merge and ring unit benches with longer resets.
 - lanes/tb_trigger fails and is a listed miss: four trigger-input level
   changes in two probe cycles, above the input's rated edge rate, lose two
-  packets, which are counted as overflows. The bench never has the first of
-  two changes in one cycle disabled and the second enabled; a wrong version
-  of that path passed it.
+  packets, which are counted as overflows. The bench now also has two
+  changes in one cycle with one edge direction disabled, which catches three
+  wrong versions of that path that passed it before.
 - link_readout_after_cable_loss fails and is a listed miss: it expects the
   second command to be untaken at the resync, but the rule that the sequence
   state changes at DECIDE takes it. link_readout_after_cable_loss_taken runs
