@@ -105,14 +105,14 @@ no clock is met on the real pins yet.
   overused wires stopped falling at about 90,000 after three or four
   iterations on every seed of f1e0d81, router1 being slower still
   (runs/2026-12-21-route), and at 67,000 to 75,000 on commit 886ab7a
-  (runs/2026-12-21-timing). The long
-  wires are as short of capacity as the local ones, and the lanes (23,000 LUT cells in
-  16 lanes against the 17,600 budgeted, the CAN FD decoder alone 609 LUT
-  cells and 470 flip-flops per lane) and the buses between units (queue heads,
-  probe crossbar, lane configuration, engine timestamps) take most of them.
-  Routing needs a smaller design first: decoders of a lane sharing one
-  datapath, the lane configuration held once on the probe side instead of
-  also in the register file, and region constraints.
+  (runs/2026-12-21-timing). The long wires are as short of capacity as the
+  local ones, and the lanes (23,000 LUT cells in 16 lanes against the 17,600
+  budgeted, the CAN FD decoder alone 609 LUT cells and 470 flip-flops per
+  lane) and the buses between units (queue heads, probe crossbar, lane
+  configuration, engine timestamps) take most of them. Routing needs a smaller
+  design first: decoders of a lane sharing one datapath, the lane
+  configuration held once on the probe side instead of also in the register
+  file, and region constraints.
 - nextpnr's estimates after placement are below the probe and match clocks
   (runs/2026-12-21-timing). The largest causes found on the earlier placement
   (single reset flip-flops per domain, the register file's decoded write
