@@ -86,7 +86,7 @@ no clock is met on the real pins yet.
 | Placement legalizes on the real pins | `make place`, runs/2026-12-21-timing |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
 | The crossing and release checks fail on bad reports | `make script-test`, 15 cases |
-| CI from a fresh clone in 8 min 56 s | `.ci/run` at commit 8b4a3d0 |
+| CI from a fresh clone in 8 min 56 s | `.ci/run` at commit 97c36a3, and at 8b4a3d0 in the same time |
 | Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing) |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
 | RTL line coverage of the CI and long sets, 93.5% (1,741 of 1,863 lines) | `make -C tb/top coverage` |
