@@ -808,9 +808,12 @@ Output pin
 ^^^^^^^^^^
 
 An engine that completes a pattern with ``PATTERN_CONTROL`` bit 9 set raises
-``trigger_valid`` for one cycle with the sequence number and timestamp of the
-completing packet. A pipelined OR across the engines takes it to the trigger
-unit. Patterns that complete on the same record make one trigger.
+``trigger_valid`` for one cycle with a tag, the low three bits of the
+completing packet's sequence number. A pipelined OR across the engines takes
+it to the trigger unit, which keeps the sequence number and end timestamp of
+the last eight packets that the merge emitted and takes the completing
+packet's from there. Patterns that complete on the same record make one
+trigger.
 
 While ``CONTROL`` bit 4 (arm) is set, a trigger drives ``trig_out`` active for
 (``CONTROL`` bits 15:8 + 1) × 16 match cycles, from 213 ns to 54.6 µs. A new

@@ -174,8 +174,7 @@ module saltation_top
   logic [ENGINES:0][3:0]             chain_beat, chain_owner;
   logic [ENGINES:0][63:0]            chain_data;
   logic [ENGINES-1:0]                engine_trigger_valid;
-  logic [ENGINES-1:0][SEQ_BITS-1:0]  engine_trigger_seq;
-  logic [ENGINES-1:0][TS_BITS-1:0]   engine_trigger_timestamp;
+  logic [ENGINES-1:0][engine_pkg::TRIGGER_TAG_BITS-1:0] engine_trigger_tag;
   logic [ENGINES-1:0][31:0]          engine_hit_drops;
   logic [ENGINES-1:0][31:0]          overflow_tap;
   logic [ENGINES-1:0][1:0]           overflow_tap_pattern;
@@ -189,8 +188,7 @@ module saltation_top
       .chain_in_data(chain_data[e]),
       .chain_out_valid(chain_valid[e+1]), .chain_out_beat(chain_beat[e+1]), .chain_out_owner(chain_owner[e+1]),
       .chain_out_data(chain_data[e+1]),
-      .trigger_valid(engine_trigger_valid[e]), .trigger_seq(engine_trigger_seq[e]),
-      .trigger_timestamp(engine_trigger_timestamp[e]),
+      .trigger_valid(engine_trigger_valid[e]), .trigger_tag(engine_trigger_tag[e]),
       .hit_drops(engine_hit_drops[e]),
       .overflow_tap(overflow_tap[e]), .overflow_tap_pattern(overflow_tap_pattern[e])
     );
@@ -221,7 +219,8 @@ module saltation_top
 
   trigger_unit trigger (
     .clk(clk_match), .device_reset(match_device_reset), .domain_reset(trigger_reset),
-    .engine_trigger_valid, .engine_trigger_seq, .engine_trigger_timestamp,
+    .tap_valid(stream_valid), .tap_seq(stream.seq), .tap_timestamp(stream.rec.timestamp),
+    .engine_trigger_valid, .engine_trigger_tag,
     .ts_sync(sync_timestamp), .control, .latency_clear(command_latency_clear),
     .trig_out(trigger_pin), .trig_active,
     .trig_count, .trig_last_seq, .trig_latency_last, .trig_latency_max,
@@ -229,6 +228,46 @@ module saltation_top
   );
 
   assign trig_out = trigger_pin;
+
+`ifndef SYNTHESIS
+  // the recovered packet must be the one that the engines completed on
+  logic [ENGINES-1:0][SEQ_BITS-1:0] completed_seq;
+  logic [ENGINES-1:0][TS_BITS-1:0]  completed_time;
+  logic [1:0]                       expected_valid;
+  logic [1:0][SEQ_BITS-1:0]         expected_seq;
+  logic [1:0][TS_BITS-1:0]          expected_time;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : completions
+    assign completed_seq[e]  = engines[e].engine.second_seq;
+    assign completed_time[e] = engines[e].engine.second_timestamp;
+  end
+
+  always @(posedge clk_match) begin
+    logic                found;
+    logic [SEQ_BITS-1:0] seq;
+    logic [TS_BITS-1:0]  timestamp;
+    found     = 1'b0;
+    seq       = '0;
+    timestamp = '0;
+    for (int e = 0; e < ENGINES; e++)
+      if (engine_trigger_valid[e]) begin
+        if (found)
+          assert (completed_seq[e] == seq && completed_time[e] == timestamp)
+            else $error("engines complete on different packets in one cycle");
+        found     = 1'b1;
+        seq       = completed_seq[e];
+        timestamp = completed_time[e];
+      end
+    expected_valid <= {expected_valid[0], found};
+    expected_seq   <= {expected_seq[0], seq};
+    expected_time  <= {expected_time[0], timestamp};
+
+    if (trigger.tree_valid)
+      assert (expected_valid[1] && trigger.tree_seq == expected_seq[1] && trigger.tree_timestamp == expected_time[1])
+        else $error("trigger recovered seq %0d time %0d, engines completed seq %0d time %0d",
+                    trigger.tree_seq, trigger.tree_timestamp, expected_seq[1], expected_time[1]);
+  end
+`endif
 
   // record path across the die
   logic        record_rd_en, record_rd_empty;

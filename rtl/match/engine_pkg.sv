@@ -23,6 +23,12 @@ package engine_pkg;
   // longer read by packets ahead of it
   localparam int ENGINE_DRAIN_CYCLES = 16;
 
+  // Engines name the completing packet by the low bits of its sequence
+  // number. The merge emits at most one packet per four cycles, and a packet
+  // is read in the trigger unit at most 18 cycles after it leaves the
+  // merge, so five packets are in flight and eight tags are enough.
+  localparam int TRIGGER_TAG_BITS = 3;
+
   // hit chain header fields
   function automatic logic [63:0] hit_header(input logic [31:0] seq, input logic [3:0] engine,
                                              input logic [3:0] steps, input logic [5:0] pattern);

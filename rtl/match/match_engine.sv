@@ -27,8 +27,7 @@ module match_engine
   output logic [63:0]      chain_out_data,
 
   output logic             trigger_valid,
-  output logic [31:0]      trigger_seq,
-  output logic [47:0]      trigger_timestamp,
+  output logic [TRIGGER_TAG_BITS-1:0] trigger_tag,
 
   output logic [31:0]      hit_drops,
   output logic [31:0]      overflow_tap,
@@ -125,21 +124,17 @@ module match_engine
 
   // ring stage 0 holds pattern `phase`
   // Stage 1 gets a registered copy of its pattern number, which keeps the
-  // control and window reads off the phase decode. The slot windows are read a
-  // cycle ahead of stage 0, at read_pattern.
+  // control and window reads off the phase decode.
   logic [1:0] phase;
   logic [1:0] decide_pattern;
-  logic [1:0] read_pattern;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       phase          <= 2'd0;
       decide_pattern <= 2'd3;
-      read_pattern   <= 2'd1;
     end else begin
       phase          <= phase + 2'd1;
       decide_pattern <= phase;
-      read_pattern   <= read_pattern + 2'd1;
     end
 
   // input hold until the lookup start phase
@@ -309,22 +304,17 @@ module match_engine
 
   assign window_pattern = phase + 2'd2;
 
+  // Stage 0 reads its pattern asynchronously. Stage 2 wrote that pattern two
+  // cycles earlier and writes another pattern in the read cycle, so no read
+  // register is needed.
   for (genvar i = 0; i < 4; i++) begin : slot_windows
     (* ram_style = "distributed" *) logic [66:0] ticks [4];
-    logic [66:0] ticks_read;
 
     always_ff @(posedge clk)
       if (window_write && window_slot[i])
         ticks[window_pattern] <= {new_latest, new_span};
 
-    // The read register takes the pattern one cycle before stage 0 does.
-    // That pattern was last written in the cycle before the read, and the
-    // write in the read cycle goes to the pattern after it, so the register
-    // never holds a stale entry.
-    always_ff @(posedge clk)
-      ticks_read <= ticks[read_pattern];
-
-    assign {slot_latest[i], slot_span[i]} = ticks_read;
+    assign {slot_latest[i], slot_span[i]} = ticks[phase];
   end
 
   // step bits of the pattern in stage 0, selected a cycle ahead
@@ -611,8 +601,7 @@ module match_engine
       second_seq       <= packet_seq;
     end
 
-  assign trigger_seq       = second_seq;
-  assign trigger_timestamp = second_timestamp;
+  assign trigger_tag = second_seq[TRIGGER_TAG_BITS-1:0];
 
   // stage 2 hit push and step timestamp write
   logic [4:0]  write_pointer;

@@ -1,5 +1,6 @@
 module trigger_unit
   import saltation_pkg::*;
+  import engine_pkg::TRIGGER_TAG_BITS;
 #(
   parameter int SYNC_LAG = 15
 ) (
@@ -7,9 +8,12 @@ module trigger_unit
   input  logic                             device_reset,
   input  logic                             domain_reset,
 
+  input  logic                             tap_valid,
+  input  logic [SEQ_BITS-1:0]              tap_seq,
+  input  logic [TS_BITS-1:0]               tap_timestamp,
+
   input  logic [ENGINES-1:0]               engine_trigger_valid,
-  input  logic [ENGINES-1:0][SEQ_BITS-1:0] engine_trigger_seq,
-  input  logic [ENGINES-1:0][TS_BITS-1:0]  engine_trigger_timestamp,
+  input  logic [ENGINES-1:0][TRIGGER_TAG_BITS-1:0] engine_trigger_tag,
 
   input  logic [TS_BITS-1:0]               ts_sync,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -33,15 +37,22 @@ module trigger_unit
 
   typedef logic [PAYLOAD-1:0] payload_t;
 
+  // recent packets by tag
+  (* ram_style = "distributed" *) payload_t recent [2**TRIGGER_TAG_BITS];
+
+  always_ff @(posedge clk)
+    if (tap_valid)
+      recent[tap_seq[TRIGGER_TAG_BITS-1:0]] <= {tap_seq, tap_timestamp};
+
   // OR tree
   // All valid inputs of one cycle belong to one packet and carry the same
-  // payload, so a plain AND-OR gathers it.
-  logic                gathered_valid;
-  payload_t            gathered_payload;
-  logic                tree_valid;
-  payload_t            tree_payload;
-  logic [SEQ_BITS-1:0] tree_seq;
-  logic [TS_BITS-1:0]  tree_timestamp;
+  // tag, so a plain AND-OR gathers it.
+  logic                        gathered_valid;
+  logic [TRIGGER_TAG_BITS-1:0] gathered_tag;
+  logic                        tree_valid;
+  payload_t                    tree_payload;
+  logic [SEQ_BITS-1:0]         tree_seq;
+  logic [TS_BITS-1:0]          tree_timestamp;
 
   always_ff @(posedge clk)
     if (domain_reset) begin
@@ -53,12 +64,12 @@ module trigger_unit
     end
 
   always_ff @(posedge clk) begin
-    payload_t gathered;
+    logic [TRIGGER_TAG_BITS-1:0] gathered;
     gathered = '0;
     for (int e = 0; e < ENGINES; e++)
-      gathered |= {PAYLOAD{engine_trigger_valid[e]}} & {engine_trigger_seq[e], engine_trigger_timestamp[e]};
-    gathered_payload <= gathered;
-    tree_payload     <= gathered_payload;
+      gathered |= {TRIGGER_TAG_BITS{engine_trigger_valid[e]}} & engine_trigger_tag[e];
+    gathered_tag <= gathered;
+    tree_payload <= recent[gathered_tag];
   end
 
   assign {tree_seq, tree_timestamp} = tree_payload;

@@ -59,8 +59,7 @@ module engine_tb;
   logic [3:0]        chain_owner [17];
   logic [63:0]       chain_data  [17];
   logic [15:0]       trigger_valid;
-  logic [31:0]       trigger_seq [16];
-  logic [47:0]       trigger_timestamp [16];
+  logic [TRIGGER_TAG_BITS-1:0] trigger_tag [16];
   logic [31:0]       hit_drops [16];
   logic [31:0]       overflow_tap [16];
   logic [1:0]        overflow_tap_pattern [16];
@@ -81,8 +80,7 @@ module engine_tb;
       .chain_out_owner (chain_owner[e + 1]),
       .chain_out_data  (chain_data[e + 1]),
       .trigger_valid     (trigger_valid[e]),
-      .trigger_seq       (trigger_seq[e]),
-      .trigger_timestamp (trigger_timestamp[e]),
+      .trigger_tag       (trigger_tag[e]),
       .hit_drops            (hit_drops[e]),
       .overflow_tap         (overflow_tap[e]),
       .overflow_tap_pattern (overflow_tap_pattern[e])
@@ -374,9 +372,15 @@ module engine_tb;
       table_writes++;
   end
 
+  // accepted beats by the low sequence bits, for the trigger tags
+  logic [47:0] accepted_time [256];
+  logic [31:0] accepted_seq = '0;
+
   always @(posedge clk)
     if (stream_valid && !domain_reset) begin
       model_beat(stream, int'(cycle));
+      accepted_time[stream.seq[7:0]] = stream.rec.timestamp;
+      accepted_seq = stream.seq;
       beats_sent++;
     end
 
@@ -437,10 +441,16 @@ module engine_tb;
     end else if (collecting)
       framing_errors++;
 
+  // a tag names the latest accepted beat with those low bits
   always @(posedge clk)
     for (int e = 0; e < 16; e++)
-      if (trigger_valid[e])
-        observed_triggers[e].push_back($sformatf("seq %0d time %0d", trigger_seq[e], trigger_timestamp[e]));
+      if (trigger_valid[e]) begin
+        logic [TRIGGER_TAG_BITS-1:0] back;
+        logic [31:0]                 seq;
+        back = accepted_seq[TRIGGER_TAG_BITS-1:0] - trigger_tag[e];
+        seq  = accepted_seq - 32'(back);
+        observed_triggers[e].push_back($sformatf("seq %0d time %0d", seq, accepted_time[seq[7:0]]));
+      end
 
   // host port drivers: the handshakes are decided in clocked blocks, which see
   // the values of the rising edge exactly as the loader does

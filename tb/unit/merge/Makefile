@@ -3,7 +3,7 @@ BUILD     := $(ROOT)/build/merge
 RTL       := $(ROOT)/rtl
 COMMON    := $(RTL)/saltation_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/common/reset_copy.sv \
              $(RTL)/common/async_fifo.sv
-MATCH     := $(RTL)/match/ordered_merge.sv $(RTL)/match/stream_broadcast.sv \
+MATCH     := $(RTL)/match/engine_pkg.sv $(RTL)/match/ordered_merge.sv $(RTL)/match/stream_broadcast.sv \
              $(RTL)/match/record_path.sv $(RTL)/match/hit_collector.sv $(RTL)/match/trigger_unit.sv
 VERILATOR := verilator --cc --exe --build -j 2 --assert -Wall -Wno-UNUSEDPARAM -Wno-PROCASSINIT \
              -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-SYNCASYNCNET -CFLAGS "-O2 -std=c++17" -CFLAGS -I$(CURDIR)
@@ -40,7 +40,8 @@ collector: $(BUILD)/collector_obj/Vcollector_tb
 
 $(BUILD)/trigger_obj/Vtrigger_unit: trigger_tb.cpp bits.h $(COMMON) $(MATCH)
 	@mkdir -p $(BUILD)
-	$(VERILATOR) --top-module trigger_unit -Mdir $(BUILD)/trigger_obj $(RTL)/saltation_pkg.sv $(RTL)/match/trigger_unit.sv trigger_tb.cpp > $(BUILD)/trigger_build.log
+	$(VERILATOR) --top-module trigger_unit -Mdir $(BUILD)/trigger_obj $(RTL)/saltation_pkg.sv $(RTL)/match/engine_pkg.sv \
+	  $(RTL)/match/trigger_unit.sv trigger_tb.cpp > $(BUILD)/trigger_build.log
 
 trigger: $(BUILD)/trigger_obj/Vtrigger_unit
 	$(BUILD)/trigger_obj/Vtrigger_unit > $(BUILD)/trigger.log 2>&1; status=$$?; tail -n 3 $(BUILD)/trigger.log; exit $$status

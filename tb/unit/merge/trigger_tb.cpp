@@ -7,15 +7,24 @@
 
 static const int ENGINES = 16;
 static const uint64_t SYNC_LAG = 15;
+static const int TAG_BITS = 3;
+static const unsigned TAG_MASK = (1u << TAG_BITS) - 1;
 
 // cycle model of the pin, the counters and the latency registers
 struct Model {
+  struct Packet {
+    uint32_t seq = 0;
+    uint64_t timestamp = 0;
+  };
   struct Trigger {
     bool valid = false;
     uint32_t seq = 0;
     uint64_t timestamp = 0;
   };
-  Trigger group[4], tree;
+  Packet recent[1 << TAG_BITS];
+  bool gathered_valid = false;
+  unsigned gathered_tag = 0;
+  Trigger tree;
   unsigned remaining = 0;
   bool active = false, last_known = false;
   uint32_t count = 0, last_seq = 0, latency_last = 0, latency_max = 0;
@@ -24,7 +33,7 @@ struct Model {
   bool ring_valid = false;
   uint32_t ring_seq = 0;
 
-  void step(const bool* valid, const uint32_t* seq, const uint64_t* timestamp, uint64_t ts_sync,
+  void step(const bool* valid, const unsigned* tag, bool tap_valid, const Packet& tap, uint64_t ts_sync,
             uint32_t control, bool clear, bool reset) {
     bool arm = control >> 4 & 1;
     bool fire = tree.valid && arm && !(last_known && tree.seq == last_seq);
@@ -58,19 +67,16 @@ struct Model {
       active = next;
     }
 
-    Trigger next_group[4];
-    for (int g = 0; g < 4; g++)
-      for (int i = 3; i >= 0; i--)
-        if (valid[4 * g + i]) next_group[g] = {true, seq[4 * g + i], timestamp[4 * g + i]};
-    Trigger next_tree;
-    for (int g = 3; g >= 0; g--)
-      if (group[g].valid) next_tree = group[g];
-    if (reset) {
-      for (auto& t : next_group) t = Trigger();
-      next_tree = Trigger();
-    }
-    for (int g = 0; g < 4; g++) group[g] = next_group[g];
-    tree = next_tree;
+    // the table is read before this cycle's tap write lands
+    const Packet& entry = recent[gathered_tag];
+    tree = {gathered_valid && !reset, entry.seq, entry.timestamp};
+    bool any = false;
+    unsigned gathered = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (valid[e]) any = true, gathered |= tag[e];
+    gathered_valid = any && !reset;
+    gathered_tag = gathered;
+    if (tap_valid) recent[tap.seq & TAG_MASK] = tap;
   }
 };
 
@@ -88,25 +94,29 @@ int main(int argc, char** argv) {
   std::vector<unsigned> pulse_lengths;
 
   bool valid[ENGINES];
-  uint32_t seq[ENGINES];
-  uint64_t timestamp[ENGINES];
+  unsigned tag[ENGINES];
+  bool tap_valid = false;
+  Model::Packet tap;
+  uint32_t last_broadcast = 0xFFFFFFFFu;
 
   auto clock = [&](bool clear) {
-    bool v_now[ENGINES];
-    for (int e = 0; e < ENGINES; e++) v_now[e] = valid[e];
     top->engine_trigger_valid = 0;
-    for (int e = 0; e < ENGINES; e++) {
-      if (valid[e]) top->engine_trigger_valid |= 1u << e;
-      set_bits(top->engine_trigger_seq, 32 * e, 32, seq[e]);
-      set_bits(top->engine_trigger_timestamp, 48 * e, 48, timestamp[e]);
-    }
+    top->engine_trigger_tag = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (valid[e]) {
+        top->engine_trigger_valid |= 1u << e;
+        top->engine_trigger_tag |= uint64_t(tag[e]) << (TAG_BITS * e);
+      }
+    top->tap_valid = tap_valid;
+    top->tap_seq = tap.seq;
+    top->tap_timestamp = tap.timestamp;
     top->ts_sync = ts_sync;
     top->control = control;
     top->latency_clear = clear;
     top->domain_reset = reset_now;
     top->clk = 1;
     top->eval();
-    model.step(v_now, seq, timestamp, ts_sync, control, clear, reset_now);
+    model.step(valid, tag, tap_valid, tap, ts_sync, control, clear, reset_now);
     cycle++;
     ts_sync += 2;  // close enough to 80 / 75 for a fixed test
     top->clk = 0;
@@ -133,18 +143,25 @@ int main(int argc, char** argv) {
       run = 0;
     }
     for (int e = 0; e < ENGINES; e++) valid[e] = false;
+    tap_valid = false;
   };
 
   auto idle = [&](int n) {
     for (int i = 0; i < n; i++) clock(false);
   };
+  auto broadcast = [&](uint32_t s, uint64_t ts) {
+    tap_valid = true;
+    tap = {s, ts & 0xFFFFFFFFFFFFull};
+    last_broadcast = s;
+  };
+  // the packet is broadcast in the cycle of its first completion
   auto fire_one = [&](int engine, uint32_t s, uint64_t ts) {
+    if (s != last_broadcast) broadcast(s, ts);
     valid[engine] = true;
-    seq[engine] = s;
-    timestamp[engine] = ts;
+    tag[engine] = s & TAG_MASK;
   };
 
-  for (int e = 0; e < ENGINES; e++) valid[e] = false, seq[e] = 0, timestamp[e] = 0;
+  for (int e = 0; e < ENGINES; e++) valid[e] = false, tag[e] = 0;
   top->device_reset = 1;
   reset_now = true;
   idle(4);
@@ -225,16 +242,42 @@ int main(int argc, char** argv) {
   idle(100);
   CHECK(top->trig_count == count_before + 2, "trigger in the first cycle after a reset lost");
 
-  // random traffic against the model, with the longest pulse
+  // random traffic against the model: a packet every four cycles or more, and
+  // completions that name one of the last five packets by its tag
   control = (1u << 4) | (255u << 8);
-  uint32_t s = 100;
+  uint32_t next_packet = 100;
+  std::vector<Model::Packet> sent;
+  unsigned since_packet = 0, recovered = 0;
   for (int i = 0; i < 200000; i++) {
     if (i == 100000) control = (1u << 4) | (rnd.below(256) << 8);
-    if (rnd.below(i < 100000 ? 6000 : 300) == 0) {
+    if (++since_packet >= 4 && rnd.below(3) == 0) {
+      broadcast(next_packet, ts_sync - 40 - rnd.below(4000));
+      sent.push_back(tap);
+      next_packet++;
+      since_packet = 0;
+    }
+    if (sent.size() > 1 && rnd.below(i < 100000 ? 6000 : 300) == 0) {
+      const Model::Packet& p = sent[sent.size() - 2 - rnd.below(std::min<size_t>(sent.size() - 1, 4))];
       int n = 1 + rnd.below(3);
-      uint64_t t = ts_sync - 40 - rnd.below(4000);
-      for (int k = 0; k < n; k++) fire_one(rnd.below(ENGINES), s, t);
-      s++;
+      for (int k = 0; k < n; k++) {
+        int e = rnd.below(ENGINES);
+        valid[e] = true;
+        tag[e] = p.seq & TAG_MASK;
+      }
+      uint32_t want_seq = p.seq;
+      uint64_t want_time = p.timestamp;
+      clock(rnd.below(30000) == 0);
+      clock(false);
+      if (model.tree.valid) {
+        recovered++;
+        if (model.tree.seq != want_seq || model.tree.timestamp != want_time) {
+          failures++;
+          if (++mismatches <= 10)
+            std::printf("FAIL cycle %llu: tag %u recovered seq %u, expected %u\n", (unsigned long long)cycle,
+                        want_seq & TAG_MASK, model.tree.seq, want_seq);
+        }
+      }
+      continue;
     }
     if (rnd.below(20000) == 0) control ^= 1u << 5;
     clock(rnd.below(30000) == 0);
@@ -250,6 +293,7 @@ int main(int argc, char** argv) {
   bool full_length = false;
   for (unsigned p : pulse_lengths) full_length |= p == 4096;
   CHECK(full_length, "no isolated pulse of 4096 cycles");
+  CHECK(recovered > 100, "only %u completions recovered from the table", recovered);
 
   std::printf("cycles %llu, triggers %u, pulses %u, longest pulse %u, latency last %u max %u\n",
               (unsigned long long)cycle, top->trig_count, pulses_seen, max_pulse,
