@@ -26,7 +26,17 @@ module can_bit_timing (
     logic        width_one;
   } phase_t;
 
-  phase_t      active, other;
+  // the sample point and the width-one flag come from the setting itself at the swap
+  typedef struct packed {
+    logic [11:0] point_minus_1;
+    logic [12:0] two_minus_period;
+    logic [12:0] lengthen_step;
+    logic [11:0] shorten_step;
+    logic [12:0] shorten_wrap;
+  } built_t;
+
+  phase_t      active;
+  built_t      other;
   logic [11:0] switch_odd, switch_even, switch_edge;
   logic        switch_edge_wraps;
   logic [15:0] integration;
@@ -118,7 +128,6 @@ module can_bit_timing (
         point_below_period <= sum_order[0];
 
       if (step < 4'd12) begin
-        other.point         <= {s, other.point[11:1]};
         other.point_minus_1 <= {sum_point_m1[0], other.point_minus_1[11:1]};
         other.shorten_step  <= {sum_sho[0], other.shorten_step[11:1]};
         switch_odd          <= {sum_odd[0], switch_odd[11:1]};
@@ -135,9 +144,6 @@ module can_bit_timing (
       end
       if (data_phase)
         integration <= {sum_k[0], integration[15:1]};
-
-      if (step == 4'd14)
-        other.width_one <= setting[31:24] == 8'd1;
     end
   end
 
@@ -377,7 +383,7 @@ module can_bit_timing (
 
     // the phase in use and the one being built trade places
     if (swap) begin
-      active     <= other;
+      active     <= {setting[23:12], other, setting[31:24] == 8'd1};
       data_phase <= !data_phase;
     end
 
@@ -392,6 +398,7 @@ module can_bit_timing (
       bus        <= BUS_WAIT;
       quiet      <= 16'd1;
       bit_valid  <= 1'b0;
+      bit_time   <= '0;
       data_phase <= 1'b1;
     end
   end

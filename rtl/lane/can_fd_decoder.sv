@@ -61,23 +61,23 @@ module can_fd_decoder
     return {crc[19:0], 1'b0} ^ ((bit_in ^ crc[20]) ? 21'h102899 : 21'h0);
   endfunction
 
-  // data field length in bits, minus one
+  // data field length in bits, minus one, which is the byte count minus one above three set bits
   function automatic logic [9:0] data_last(input logic [3:0] dlc, input logic fd, input logic remote);
-    logic [6:0] bytes;
+    logic [6:0] bytes_less_1;
     if (!fd)
-      bytes = remote ? 7'd0 : (dlc > 4'd8) ? 7'd8 : {3'd0, dlc};
+      bytes_less_1 = remote ? 7'h7F : (dlc > 4'd8) ? 7'd7 : {3'd0, dlc} - 7'd1;
     else
       case (dlc)
-        4'd9:    bytes = 7'd12;
-        4'd10:   bytes = 7'd16;
-        4'd11:   bytes = 7'd20;
-        4'd12:   bytes = 7'd24;
-        4'd13:   bytes = 7'd32;
-        4'd14:   bytes = 7'd48;
-        4'd15:   bytes = 7'd64;
-        default: bytes = {3'd0, dlc};
+        4'd9:    bytes_less_1 = 7'd11;
+        4'd10:   bytes_less_1 = 7'd15;
+        4'd11:   bytes_less_1 = 7'd19;
+        4'd12:   bytes_less_1 = 7'd23;
+        4'd13:   bytes_less_1 = 7'd31;
+        4'd14:   bytes_less_1 = 7'd47;
+        4'd15:   bytes_less_1 = 7'd63;
+        default: bytes_less_1 = {3'd0, dlc} - 7'd1;
       endcase
-    return {bytes, 3'd0} - 10'd1;
+    return {bytes_less_1, 3'b111};
   endfunction
 
   field_t      field;
@@ -189,8 +189,13 @@ module can_fd_decoder
     else if (ordinary && field == F_CRC && bit_value != crc_top)
       crc_bad <= 1'b1;
 
+  // the fields of a data packet are cleared in reset, so that an idle decoder drives zeros to the lane
+  logic clear;
+
+  assign clear = start || reset;
+
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       identifier <= '0;
     else if (ordinary && (field == F_ID_BASE || field == F_ID_EXT))
       identifier <= {identifier[27:0], bit_value};
@@ -202,31 +207,31 @@ module can_fd_decoder
       head_count <= head_count + 5'd1;
 
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       byte0 <= 8'd0;
     else if (ordinary && field == F_DATA && head_count[4:3] == 2'd0)
       byte0 <= {byte0[6:0], bit_value};
 
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       byte1 <= 8'd0;
     else if (ordinary && field == F_DATA && head_count[4:3] == 2'd1)
       byte1 <= {byte1[6:0], bit_value};
 
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       byte2 <= 8'd0;
     else if (ordinary && field == F_DATA && head_count[4:3] == 2'd2)
       byte2 <= {byte2[6:0], bit_value};
 
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       dlc <= 4'd0;
     else if (ordinary && field == F_DLC)
       dlc <= {dlc[2:0], bit_value};
 
   always_ff @(posedge clk)
-    if (start)
+    if (clear)
       {rtr, ide, fdf, brs, esi, ack} <= '0;
     else if (ordinary)
       case (field)
@@ -394,7 +399,7 @@ module can_fd_decoder
 
   assign packet_valid     = !reset && (frame_error || frame_end);
   assign packet_type      = frame_error ? CAN_ERROR : fdf ? CAN_FD_DATA : rtr ? CAN_REMOTE : CAN_DATA;
-  assign packet_error     = frame_error || !ack;
+  assign packet_error     = frame_error || (frame_end && !ack);
   assign packet_field     = frame_error ? {6'd0, bit_index, 12'd0, error_code} : {rtr, fdf, ide, identifier};
   assign packet_aux       = frame_error ? {3'd0, identifier} : {byte2, byte1, byte0, 1'b0, ack, esi, brs, dlc};
   assign packet_timestamp = bit_time;

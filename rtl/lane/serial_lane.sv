@@ -119,10 +119,10 @@ module serial_lane
   packet_t packet;
 
   // The idle decoders drive zeros, so their packets are merged by OR. Only the valid flag
-  // follows the mode at once, because a decoder clears its outputs a cycle into its reset.
+  // follows the mode at once, because a decoder clears its outputs a cycle or two into its
+  // reset, and no decoder can emit that soon after its own reset.
   always_comb begin
-    packet = spi_packet | uart_packet | i2c_packet
-           | (can_packet & {$bits(packet_t){active_mode == MODE_CANFD}});
+    packet = spi_packet | uart_packet | i2c_packet | can_packet;
     unique case (active_mode)
       MODE_SPI:   packet.valid = spi_packet.valid;
       MODE_UART:  packet.valid = uart_packet.valid;

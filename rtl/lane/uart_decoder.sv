@@ -124,11 +124,11 @@ module uart_decoder
         bit_index   <= bit_index + 4'd1;
         accumulator <= accumulator_next;
         seen_high   <= seen_high | sample;
-        if (is_data) begin
-          for (int i = 0; i < 8; i++)
-            data[i] <= (4'(i + 1) == data_bits) ? sample : data[i+1];
-          data[8] <= (data_bits == 4'd9) ? sample : 1'b0;
-        end
+        // data_bits is at least 5, so bits 3:0 only shift
+        if (is_data)
+          data <= {data_bits == 4'd9 && sample, data_bits == 4'd8 ? sample : data[8],
+                   data_bits == 4'd7 ? sample : data[7], data_bits == 4'd6 ? sample : data[6],
+                   data_bits == 4'd5 ? sample : data[5], data[4:1]};
         if (is_data || is_parity)
           parity_sum <= parity_sum ^ sample;
         if (is_stop && !sample)
