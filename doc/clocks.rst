@@ -107,6 +107,12 @@ and released on its own clock for exactly 16 cycles. A request from the match
 domain crosses as a toggle and is stretched to 16 cycles in the target domain.
 What each reset keeps is given in the specification, Resets.
 
+The probe and match device resets leave their synchronizers through a DCCA
+buffer onto two of the global lines, which reach the reset inputs of every
+slice. They reach about 5,000 and 10,000 flip-flops, and the fabric routing
+is kept for data. The other clocks take six global lines, so eight are in
+use.
+
 Crossings
 ---------
 

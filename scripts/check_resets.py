@@ -7,6 +7,7 @@ from collections import Counter
 
 ALLOWED = {
     "probe_device_reset", "match_device_reset", "sdram_device_reset", "usb_device_reset",
+    "clocks.probe_device_reset_local", "clocks.match_device_reset_local",
     "clocks.device_reset_async", "clocks.usb_reset.device_reset_async",
 }
 
@@ -27,10 +28,17 @@ for name, net in top["netnames"].items():
     for bit in net["bits"]:
         names.setdefault(bit, []).append(name)
 
+# a reset on the global network is named by the net that enters its buffer
+buffered = {}
+for cell in top["cells"].values():
+    if cell["type"] == "DCCA":
+        buffered[cell["connections"]["CLKO"][0]] = cell["connections"]["CLKI"][0]
+
 uses = Counter()
 for cell in top["cells"].values():
     if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("SRMODE") == "ASYNC":
-        uses[cell["connections"]["LSR"][0]] += 1
+        net = cell["connections"]["LSR"][0]
+        uses[buffered.get(net, net)] += 1
 if not uses:
     sys.exit("check_resets: no flip-flop with an asynchronous reset, the netlist cannot be right")
 

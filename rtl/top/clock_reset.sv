@@ -110,10 +110,17 @@ module clock_reset #(
       match_count <= match_count - 5'd1;
   assign match_request = (match_count != 5'd0);
 
+  logic probe_device_reset_local, match_device_reset_local;
+
   reset_sync probe_reset (.clk(clk_probe), .device_reset_async(device_reset_async), .domain_reset_request(probe_request),
-                          .device_reset(probe_device_reset), .domain_reset(probe_domain_reset));
+                          .device_reset(probe_device_reset_local), .domain_reset(probe_domain_reset));
   reset_sync match_reset (.clk(clk_match), .device_reset_async(device_reset_async), .domain_reset_request(match_request),
-                          .device_reset(match_device_reset), .domain_reset(match_domain_reset));
+                          .device_reset(match_device_reset_local), .domain_reset(match_domain_reset));
+
+  // The probe and match device resets reach about 5,000 and 10,000 flip-flops, so they travel on
+  // two of the global lines, which feed the slices' reset inputs, and leave the fabric routing free.
+  DCCA probe_reset_global (.CLKI(probe_device_reset_local), .CE(1'b1), .CLKO(probe_device_reset));
+  DCCA match_reset_global (.CLKI(match_device_reset_local), .CE(1'b1), .CLKO(match_device_reset));
   reset_sync sdram_reset (.clk(clk_sdram), .device_reset_async(device_reset_async), .domain_reset_request(sdram_request),
                           .device_reset(sdram_device_reset), .domain_reset(sdram_domain_reset));
 

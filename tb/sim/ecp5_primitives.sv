@@ -120,3 +120,12 @@ module ODDRX1F (
   assign Q = SCLK ? first : second;
 
 endmodule
+
+module DCCA (
+  input  logic CLKI, CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
