@@ -163,20 +163,21 @@ bus above its bound.
      - 47
      - skew and delay 12.5 ns
      - from the routed crossing report
-   * - lane configuration
+   * - source configuration
      - match
      - probe
-     - ``word_handshake`` request, words read as quasi-static
-     - request only, the source's configuration words copied
-     - word delay 25 ns
+     - toggle request and acknowledge, ``sync_bit`` each way, held word read
+       as quasi-static
+     - 1 request, 40 held word (32 data, read flag, 5 source, 2 index)
+     - word delay 12.5 ns
      - from the routed crossing report
    * - lane counters
      - probe
      - match
-     - ``word_handshake`` with the counter number, snapshot sampled by the
-       register file on arrival
-     - 2 counter number, 32 snapshot
-     - word delay 26.7 ns
+     - requested on the source configuration handshake, snapshot sampled by
+       the register file after the acknowledge
+     - 32 snapshot
+     - word delay 13.3 ns
      - from the routed crossing report
    * - domain reset requests
      - match
@@ -300,21 +301,22 @@ bus above its bound.
      - counted in the trigger budget (specification, Trigger)
      - from the routed crossing report
 
-Two crossings copy a word that the handshake does not hold itself. The probe
-side of a source's configuration copies the register file's words when the
-request arrives. The register file holds a further write to that source while
-``source_config_busy`` is set, from the write strobe (``source_written``) until
-one match cycle after the acknowledge has passed its synchronizer. The lane
-counters have no copy in the match domain. A register read of a counter waits
-for the transfer that carries it and samples the source's snapshot register
-through an 18-way select in the register file, in the same cycle in which the
-handshake would have delivered a word of its own. The snapshot is loaded with
-the request and stays unchanged until two probe cycles after the acknowledge
-has passed its synchronizer. Each word is therefore taken at least 27 ns before
-it can change again, and the word delay bound above keeps the routed delay,
-select included, inside that. The lane testbench asserts that the
-configuration copied is the one that stood when the request left, and that no
-snapshot is reloaded before the transfer that carries it has arrived.
+Both words of the source transfer are held outside the domain that takes
+them. The register file's strobe (``config_write`` for a configuration word,
+``counter_request`` for a counter) loads one held word in the match domain,
+and the probe side decodes it when the request arrives. A configuration word
+is loaded into the addressed source's register one probe cycle later, and a
+counter into the shared snapshot register two cycles later, together with the
+acknowledge. The register file sends nothing further while ``config_busy`` is
+set, from the strobe until the acknowledge has passed its synchronizer, so the
+held word stands from one match cycle before the request until after the load.
+A counter read is answered from the snapshot two match cycles after the
+acknowledge has passed its synchronizer, and the snapshot changes only on the
+next counter request, which the register file sends after that answer. The
+word delay bounds above keep the routed delays inside these margins. The lane
+testbench asserts that the held word does not change from the request until
+the probe side has loaded it, and that the snapshot has not changed when the
+register file is told to take it.
 
 The usb sides of the command, response and readout FIFOs are cleared by the
 usb reset itself. Their match and sdram sides are cleared by the flush under

@@ -524,32 +524,38 @@ between. ``LANE_PACKETS`` counts accepted packets and ``LANE_ERRORS`` counts
 accepted packets with ``decode_error`` set. A dropped packet is never counted
 in ``LANE_ERRORS``.
 
-The three counters are kept in the probe domain and nowhere else. A handshake
-carries a snapshot of each counter in turn, and a register read of a counter
-waits for the next arrival of that counter's snapshot and returns it. One
-transfer takes at most 3 match cycles for the request and 5 probe cycles for
-the acknowledge and the gap that follows it, about 103 ns, so a round of three
-takes about 310 ns. Such a read is answered up to 25 match cycles later than
-a read of a plain register, and a probe domain reset in that time adds its 16
-probe cycles. A read returns a value that the counter held no more than 10 µs
-earlier, and once the source has produced nothing for 10 µs a read returns the
-final value. The testbench compares counters with the model only after such a
-quiet period.
+The three counters are kept in the probe domain and nowhere else. A register
+read of a counter sends the source and counter number to the probe domain on
+the transfer that carries configuration words (Configuration changes). The
+probe side loads that counter into one snapshot register shared by all
+sources, and the register file returns the snapshot when the acknowledge
+arrives. Such a read is answered up to 25 match cycles later than a read of a
+plain register, including the wait for a configuration word still in transfer,
+and a probe domain reset in that time adds its 16 probe cycles. A read returns
+the value that the counter held 2 probe cycles after the request reached the
+probe domain, so once the source has produced nothing for 10 µs a read returns
+the final value. The testbench compares counters with the model only after
+such a quiet period.
 
 Configuration changes
 ---------------------
 
-A write to a source's configuration registers (``LANE_CONFIG``,
-``LANE_TIMING0``, ``LANE_TIMING1``, ``LANE_OPTIONS`` and the parallel-port and
-trigger-input equivalents) sends a request to the probe domain, which copies
-that source's four words from the register file when the request arrives. The
-register file holds a further write to the same source until the copy has
-been acknowledged, so the words cannot change while they cross. The copy takes
-effect in the probe cycle in which the request arrives. That cycle is the
-packet boundary of the lane: the decoder restarts idle with the new
-configuration, and a packet in progress is discarded without a count. Packets
-already in the queue are kept. Every write restarts the decoder, including one
-that writes the value already held.
+The configuration of every source (``LANE_CONFIG``, ``LANE_TIMING0``,
+``LANE_TIMING1``, ``LANE_OPTIONS`` and the parallel-port and trigger-input
+equivalents) is held in the probe domain only. The register file keeps its
+block RAM copy for read-back. A write is held in the match domain as one word
+with its source number and word index, and a single handshake carries it to
+the probe domain, where the addressed word is loaded. A further configuration
+write, to any source, waits in the register file until the probe side has
+acknowledged the previous load, so the held word cannot change while it
+crosses. The waiting write is answered on the register bus when it is sent, up
+to 8 match cycles later than a write that does not wait, and a probe domain
+reset in that time adds its 16 probe cycles. The word takes effect in the
+probe cycle in which it is loaded. That cycle is the packet boundary of the
+lane: the decoder restarts idle with the new configuration, and a packet in
+progress is discarded without a count. Packets already in the queue are kept.
+Every write restarts the decoder, including one that writes the value already
+held.
 
 Each write takes effect on its own, so the decoder runs briefly with a mix of
 old and new words. To avoid packets decoded with such a mix, the host writes

@@ -67,22 +67,21 @@ module saltation_top
 
   // registers
   logic [31:0]             control;
-  logic [LANES-1:0][31:0]  lane_config, lane_timing0, lane_timing1, lane_options;
-  logic [31:0]             par_config, par_address, par_data, par_filter, trigin_config;
   logic [20:0]             ring_pretrigger;
   logic [31:0]             ring_host_read;
   logic [31:0]             hit_read_index;
   logic                    command_latency_clear, command_ring_rearm;
 
   // sources and queues
-  logic [SOURCES-1:0][31:0] counter_snapshot;
-  logic [SOURCES-1:0]       counter_arrived;
-  logic [SOURCES-1:0][1:0]  counter_arrived_tag;
   logic [TS_BITS-1:0]       sync_timestamp;
   record_t [SOURCES-1:0]    queue_head;
   logic [SOURCES-1:0]       queue_empty, queue_pop;
 
-  logic [SOURCES-1:0]       source_written, source_config_busy;
+  logic                     config_write, config_busy, counter_request, counter_done;
+  logic [31:0]              counter_snapshot;
+  logic [4:0]               config_source;
+  logic [1:0]               config_index;
+  logic [31:0]              config_data;
 
   // match-domain reset, one registered copy per unit
   logic merge_reset, loader_reset, collector_reset, trigger_reset, records_reset, ring_reset, link_reset;
@@ -107,11 +106,10 @@ module saltation_top
     .clk_probe, .probe_device_reset, .probe_domain_reset,
     .clk_match, .match_device_reset, .match_domain_reset,
     .probe_even, .probe_odd, .par_even, .par_odd, .trig_even, .trig_odd,
-    .lane_config, .lane_timing0, .lane_timing1, .lane_options,
-    .par_config, .par_address, .par_data, .par_filter, .trigin_config,
+    .config_write, .counter_request, .config_source, .config_index, .config_data, .config_busy,
+    .counter_done, .counter_snapshot,
     .capture_enable(control[0]),
-    .source_written, .source_config_busy,
-    .counter_snapshot, .counter_arrived, .counter_arrived_tag, .sync_timestamp,
+    .sync_timestamp,
     .queue_head, .queue_empty, .queue_pop
   );
 
@@ -366,10 +364,9 @@ module saltation_top
     .request_write(register_request_write), .request_address(register_request_address),
     .request_wdata(register_request_wdata), .response_valid(register_response_valid),
     .response_rdata(register_response_rdata), .response_bad_address(register_response_bad_address),
-    .control, .lane_config, .lane_timing0, .lane_timing1, .lane_options,
-    .par_config, .par_address, .par_data, .par_filter, .trigin_config,
-    .ring_pretrigger, .ring_host_read, .hit_read_index,
-    .source_written, .source_config_busy,
+    .control, .ring_pretrigger, .ring_host_read, .hit_read_index,
+    .config_write, .counter_request, .config_source, .config_index, .config_data, .config_busy,
+    .counter_done, .counter_snapshot,
     .command_valid, .command_commit, .command_swap, .command_ready,
     .latency_clear(command_latency_clear), .ring_rearm(command_ring_rearm),
     .request_probe_reset, .request_match_reset(request_match_reset_command), .request_sdram_reset,
@@ -379,7 +376,6 @@ module saltation_top
     .ring_next_seq, .ring_trigger_seq, .ring_stop_seq, .ring_drops, .ring_overwrites,
     .trig_latency_last, .trig_latency_max, .trig_count, .trig_last_seq,
     .hit_write_index, .hit_buffer_drops, .engine_hit_drops, .overflow_tap, .overflow_tap_pattern,
-    .counter_snapshot, .counter_arrived, .counter_arrived_tag,
     .hit_read_strobe, .hit_read_address, .hit_read_data, .hit_read_valid,
     .desc_request_valid, .desc_request_ready, .desc_request_write, .desc_request_address,
     .desc_request_wdata, .desc_response_valid, .desc_response_rdata

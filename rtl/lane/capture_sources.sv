@@ -15,25 +15,16 @@ module capture_sources
   input  logic                           trig_even,
   input  logic                           trig_odd,
 
-  input  logic [LANES-1:0][31:0]         lane_config,
-  input  logic [LANES-1:0][31:0]         lane_timing0,
-  input  logic [LANES-1:0][31:0]         lane_timing1,
-  input  logic [LANES-1:0][31:0]         lane_options,
-  // reserved register bits are not carried
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]                    par_config,
-  input  logic [31:0]                    par_address,
-  input  logic [31:0]                    par_data,
-  input  logic [31:0]                    par_filter,
-  input  logic [31:0]                    trigin_config,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                           config_write,
+  input  logic                           counter_request,
+  input  logic [4:0]                     config_source,
+  input  logic [1:0]                     config_index,
+  input  logic [31:0]                    config_data,
+  output logic                           config_busy,
+  output logic                           counter_done,
+  output logic [31:0]                    counter_snapshot,
   input  logic                           capture_enable,
-  input  logic [SOURCES-1:0]             source_written,
-  output logic [SOURCES-1:0]             source_config_busy,
 
-  output logic [SOURCES-1:0][31:0]       counter_snapshot,
-  output logic [SOURCES-1:0]             counter_arrived,
-  output logic [SOURCES-1:0][1:0]        counter_arrived_tag,
   output logic [TS_BITS-1:0]             sync_timestamp,
 
   output record_t [SOURCES-1:0]          queue_head,
@@ -54,17 +45,18 @@ module capture_sources
   // every user of a domain reset in this block takes it through a copy, so all see the same
   // one-cycle delay
   logic [SOURCES-1:0] decoder_reset, queue_write_reset, queue_read_reset;
-  logic [SOURCES-1:0] config_probe_reset, config_match_reset;
+  logic               config_probe_reset, config_match_reset;
 
   for (genvar source = 0; source < SOURCES; source++) begin : reset_gen
-    reset_copy decoder_copy      (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(decoder_reset[source]));
-    reset_copy queue_write_copy  (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(queue_write_reset[source]));
-    reset_copy config_probe_copy (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(config_probe_reset[source]));
-    reset_copy queue_read_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(queue_read_reset[source]));
-    reset_copy config_match_copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(config_match_reset[source]));
+    reset_copy decoder_copy     (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(decoder_reset[source]));
+    reset_copy queue_write_copy (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(queue_write_reset[source]));
+    reset_copy queue_read_copy  (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(queue_read_reset[source]));
   end
 
-  // per-source configuration and counters
+  reset_copy config_probe_copy (.clk(clk_probe), .reset_in(probe_domain_reset), .reset_out(config_probe_reset));
+  reset_copy config_match_copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(config_match_reset));
+
+  // source configuration and counters
   // kept by name, because the gate-level testbench reads it
   (* keep *) logic [SOURCES-1:0] config_changed;
   logic [SOURCES-1:0][31:0] packets, overflows, errors;
@@ -76,67 +68,32 @@ module capture_sources
   logic [PAR_CONFIG_BITS-1:0]             par_settings;
   logic [TRIG_CONFIG_BITS-1:0]            trig_settings;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lane_config_gen
-    source_config #(.CONFIG_BITS(LANE_CONFIG_BITS)) crossing (
-      .match_clk            (clk_match),
-      .match_device_reset   (match_device_reset),
-      .match_domain_reset   (config_match_reset[lane]),
-      .match_written        (source_written[lane]),
-      .match_busy           (source_config_busy[lane]),
-      .match_config         ({lane_config[lane][31:8], lane_config[lane][2:0],
-                              lane_timing0[lane], lane_timing1[lane], lane_options[lane]}),
-      .match_snapshot        (counter_snapshot[lane]),
-      .match_counter_arrived (counter_arrived[lane]),
-      .match_counter_tag     (counter_arrived_tag[lane]),
-      .probe_clk            (clk_probe),
-      .probe_device_reset   (probe_device_reset),
-      .probe_domain_reset   (config_probe_reset[lane]),
-      .probe_config         (lane_settings[lane]),
-      .probe_config_changed (config_changed[lane]),
-      .probe_packets        (packets[lane]),
-      .probe_overflows      (overflows[lane]),
-      .probe_errors         (errors[lane])
-    );
-  end
-
-  source_config #(.CONFIG_BITS(PAR_CONFIG_BITS)) par_crossing (
-    .match_clk            (clk_match),
-    .match_device_reset   (match_device_reset),
-    .match_domain_reset   (config_match_reset[SRC_PARALLEL]),
-    .match_written        (source_written[SRC_PARALLEL]),
-    .match_busy           (source_config_busy[SRC_PARALLEL]),
-    .match_config         ({par_config[13:0], par_address[9:0], par_data[9:0], par_filter[3:0]}),
-    .match_snapshot        (counter_snapshot[SRC_PARALLEL]),
-    .match_counter_arrived (counter_arrived[SRC_PARALLEL]),
-    .match_counter_tag     (counter_arrived_tag[SRC_PARALLEL]),
-    .probe_clk            (clk_probe),
-    .probe_device_reset   (probe_device_reset),
-    .probe_domain_reset   (config_probe_reset[SRC_PARALLEL]),
-    .probe_config         (par_settings),
-    .probe_config_changed (config_changed[SRC_PARALLEL]),
-    .probe_packets        (packets[SRC_PARALLEL]),
-    .probe_overflows      (overflows[SRC_PARALLEL]),
-    .probe_errors         (errors[SRC_PARALLEL])
-  );
-
-  source_config #(.CONFIG_BITS(TRIG_CONFIG_BITS)) trig_crossing (
-    .match_clk            (clk_match),
-    .match_device_reset   (match_device_reset),
-    .match_domain_reset   (config_match_reset[SRC_TRIGGER]),
-    .match_written        (source_written[SRC_TRIGGER]),
-    .match_busy           (source_config_busy[SRC_TRIGGER]),
-    .match_config         ({trigin_config[11:4], trigin_config[1:0]}),
-    .match_snapshot        (counter_snapshot[SRC_TRIGGER]),
-    .match_counter_arrived (counter_arrived[SRC_TRIGGER]),
-    .match_counter_tag     (counter_arrived_tag[SRC_TRIGGER]),
-    .probe_clk            (clk_probe),
-    .probe_device_reset   (probe_device_reset),
-    .probe_domain_reset   (config_probe_reset[SRC_TRIGGER]),
-    .probe_config         (trig_settings),
-    .probe_config_changed (config_changed[SRC_TRIGGER]),
-    .probe_packets        (packets[SRC_TRIGGER]),
-    .probe_overflows      (overflows[SRC_TRIGGER]),
-    .probe_errors         (errors[SRC_TRIGGER])
+  source_config #(
+    .LANE_CONFIG_BITS (LANE_CONFIG_BITS),
+    .PAR_CONFIG_BITS  (PAR_CONFIG_BITS),
+    .TRIG_CONFIG_BITS (TRIG_CONFIG_BITS)
+  ) configuration (
+    .match_clk          (clk_match),
+    .match_device_reset (match_device_reset),
+    .match_domain_reset (config_match_reset),
+    .match_write        (config_write),
+    .match_read         (counter_request),
+    .match_source       (config_source),
+    .match_index        (config_index),
+    .match_data         (config_data),
+    .match_busy         (config_busy),
+    .match_counter_done (counter_done),
+    .match_counter      (counter_snapshot),
+    .probe_clk          (clk_probe),
+    .probe_device_reset (probe_device_reset),
+    .probe_domain_reset (config_probe_reset),
+    .lane_settings      (lane_settings),
+    .par_settings       (par_settings),
+    .trig_settings      (trig_settings),
+    .config_changed     (config_changed),
+    .probe_packets      (packets),
+    .probe_overflows    (overflows),
+    .probe_errors       (errors)
   );
 
   // capture registers, crossbar and timestamp

@@ -1,152 +1,229 @@
-module source_config #(
-  parameter int CONFIG_BITS = 128
+module source_config
+  import saltation_pkg::*;
+#(
+  parameter int LANE_CONFIG_BITS = 27 + 3 * 32,
+  parameter int PAR_CONFIG_BITS  = 14 + 10 + 10 + 4,
+  parameter int TRIG_CONFIG_BITS = 10
 ) (
-  input  logic                   match_clk,
-  input  logic                   match_device_reset,
-  input  logic                   match_domain_reset,
-  input  logic                   match_written,
-  input  logic [CONFIG_BITS-1:0] match_config,
-  output logic                   match_busy,
-  output logic [31:0]            match_snapshot,
-  output logic                   match_counter_arrived,
-  output logic [1:0]             match_counter_tag,
+  input  logic                                   match_clk,
+  input  logic                                   match_device_reset,
+  input  logic                                   match_domain_reset,
+  input  logic                                   match_write,
+  input  logic                                   match_read,
+  input  logic [4:0]                             match_source,
+  input  logic [1:0]                             match_index,
+  input  logic [31:0]                            match_data,
+  output logic                                   match_busy,
+  output logic                                   match_counter_done,
+  output logic [31:0]                            match_counter,
 
-  input  logic                   probe_clk,
-  input  logic                   probe_device_reset,
-  input  logic                   probe_domain_reset,
-  output logic [CONFIG_BITS-1:0] probe_config,
-  output logic                   probe_config_changed,
-  input  logic [31:0]            probe_packets,
-  input  logic [31:0]            probe_overflows,
-  input  logic [31:0]            probe_errors
+  input  logic                                   probe_clk,
+  input  logic                                   probe_device_reset,
+  input  logic                                   probe_domain_reset,
+  output logic [LANES-1:0][LANE_CONFIG_BITS-1:0] lane_settings,
+  output logic [PAR_CONFIG_BITS-1:0]             par_settings,
+  output logic [TRIG_CONFIG_BITS-1:0]            trig_settings,
+  output logic [SOURCES-1:0]                     config_changed,
+  input  logic [SOURCES-1:0][31:0]               probe_packets,
+  input  logic [SOURCES-1:0][31:0]               probe_overflows,
+  input  logic [SOURCES-1:0][31:0]               probe_errors
 );
 
-  // configuration, match to probe
-  // Only the request crosses. The probe side copies match_config straight from the register
-  // file, which holds every further write to this source while match_busy is set.
-  logic pending;
-  logic request_ready;
-  logic settling;
-  logic arrived;
+  // held word, match side
+  // A read request carries the counter number in held_index and leaves the data unused.
+  logic [31:0] held_data;
+  logic        held_read;
+  logic [4:0]  held_source;
+  logic [1:0]  held_index;
+  logic        pending;
+  logic        request_toggle;
+  logic        acknowledge_toggle;
+  logic        acknowledge_seen;
+  logic        launch;
+
+  sync_bit acknowledge_sync (.clk(match_clk), .d(acknowledge_toggle), .q(acknowledge_seen));
+
+  assign launch = pending && !match_domain_reset && request_toggle == acknowledge_seen;
 
   always_ff @(posedge match_clk or posedge match_device_reset)
     if (match_device_reset) begin
-      pending  <= 1'b0;
-      settling <= 1'b0;
+      held_data      <= '0;
+      held_read      <= 1'b0;
+      held_source    <= '0;
+      held_index     <= '0;
+      pending        <= 1'b0;
+      request_toggle <= 1'b0;
+    end else if (match_write || match_read) begin
+      held_data   <= match_data;
+      held_read   <= match_read;
+      held_source <= match_source;
+      held_index  <= match_index;
+      pending     <= 1'b1;
+    end else if (launch) begin
+      pending        <= 1'b0;
+      request_toggle <= !request_toggle;
+    end
+
+  // the acknowledge leaves with the last load, so the busy flag covers the whole copy
+  logic in_flight;
+
+  assign in_flight  = request_toggle != acknowledge_seen;
+  assign match_busy = match_write || match_read || pending || in_flight;
+
+  logic was_in_flight;
+
+  always_ff @(posedge match_clk or posedge match_device_reset)
+    if (match_device_reset) begin
+      was_in_flight      <= 1'b0;
+      match_counter_done <= 1'b0;
     end else begin
-      pending  <= match_written || (pending && !request_ready);
-      settling <= !request_ready;
+      was_in_flight      <= in_flight;
+      match_counter_done <= held_read && was_in_flight && !in_flight;
     end
 
-  // one cycle beyond the acknowledge covers the probe-side copy, which lands a cycle after it
-  assign match_busy = match_written || pending || !request_ready || settling;
+  // arrival, probe side
+  // The held word is read as quasi-static. It stands from a match cycle before the request toggle
+  // until the acknowledge, which is sent with the counter snapshot, has passed its synchronizer.
+  logic               request_seen;
+  logic               request_last;
+  logic               request_taken;
+  logic               acknowledge_next;
+  logic [SOURCES-1:0] source_select;
+  logic [SOURCES-1:0] arrived;
+  logic [2:0][SOURCES-1:0] reading;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  word_handshake #(.WIDTH(1)) config_crossing (
-    .src_clk   (match_clk),
-    .src_reset (match_domain_reset),
-    .src_valid (pending),
-    .src_data  (1'b0),
-    .src_ready (request_ready),
-    .dst_clk   (probe_clk),
-    .dst_reset (probe_domain_reset),
-    .dst_valid (arrived),
-    .dst_data  ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  sync_bit request_sync (.clk(probe_clk), .d(request_toggle), .q(request_seen));
 
-  always_ff @(posedge probe_clk or posedge probe_device_reset)
-    if (probe_device_reset) begin
-      probe_config         <= '0;
-      probe_config_changed <= 1'b0;
-    end else begin
-      probe_config_changed <= arrived;
-      if (arrived)
-        probe_config <= match_config;
-    end
-
-  // counter snapshots, probe to match, one counter per transfer
-  // Only the counter number crosses. A reader samples the snapshot register in the cycle in
-  // which the transfer arrives. The register stands still from the request until two cycles
-  // after the acknowledge returns.
-  logic [1:0]  counter_tag;
-  logic [31:0] counter_value;
-  logic [31:0] snapshot;
-  logic [1:0]  gap;
-  logic        counter_ready;
-  logic        counter_send;
-
-  always_comb
-    unique case (counter_tag)
-      2'd0:    counter_value = probe_packets;
-      2'd1:    counter_value = probe_overflows;
-      default: counter_value = probe_errors;
-    endcase
-
-  assign counter_send = gap == 2'd0;
-
-  always_ff @(posedge probe_clk or posedge probe_device_reset)
-    if (probe_device_reset) begin
-      counter_tag <= 2'd0;
-      gap         <= 2'd0;
-    end else if (counter_ready) begin
-      if (counter_send) begin
-        counter_tag <= (counter_tag == 2'd2) ? 2'd0 : counter_tag + 2'd1;
-        gap         <= 2'd2;
-      end else
-        gap <= gap - 2'd1;
-    end
-
-  always_ff @(posedge probe_clk)
-    if (counter_ready && counter_send)
-      snapshot <= counter_value;
-
-  word_handshake #(.WIDTH(2)) counter_crossing (
-    .src_clk   (probe_clk),
-    .src_reset (probe_domain_reset),
-    .src_valid (counter_send),
-    .src_data  (counter_tag),
-    .src_ready (counter_ready),
-    .dst_clk   (match_clk),
-    .dst_reset (match_domain_reset),
-    .dst_valid (match_counter_arrived),
-    .dst_data  (match_counter_tag)
-  );
-
-  assign match_snapshot = snapshot;
-
-`ifndef SYNTHESIS
-  // the copied word must be the one that stood when the request left
-  logic [CONFIG_BITS-1:0] requested;
-
-  always @(posedge match_clk)
-    if (pending && request_ready)
-      requested <= match_config;
-
-  always @(posedge probe_clk)
-    if (arrived && !probe_device_reset)
-      assert (match_config == requested)
-        else $error("source configuration changed between request and capture");
-
-  // no newer snapshot may be loaded before the transfer that carries it arrives
-  int unsigned counters_sent;
-  int unsigned counters_arrived;
-
-  initial begin
-    counters_sent    = 0;
-    counters_arrived = 0;
+  for (genvar s = 0; s < SOURCES; s++) begin : source_decode
+    assign source_select[s] = held_source == 5'(s);
   end
 
-  always @(posedge probe_clk)
-    if (counter_ready && counter_send)
-      counters_sent <= counters_sent + 1;
+  assign request_taken = !probe_domain_reset && request_seen != request_last;
+
+  always_ff @(posedge probe_clk or posedge probe_device_reset)
+    if (probe_device_reset) begin
+      request_last       <= 1'b0;
+      acknowledge_next   <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      arrived            <= '0;
+      reading            <= '0;
+      config_changed     <= '0;
+    end else begin
+      arrived <= '0;
+      reading <= '0;
+      if (request_taken) begin
+        request_last <= request_seen;
+        arrived    <= held_read ? '0 : source_select;
+        reading[0] <= held_read && held_index == 2'd0 ? source_select : '0;
+        reading[1] <= held_read && held_index == 2'd1 ? source_select : '0;
+        reading[2] <= held_read && held_index == 2'd2 ? source_select : '0;
+      end
+      acknowledge_next   <= request_last;
+      acknowledge_toggle <= acknowledge_next;
+      config_changed     <= arrived;
+    end
+
+  // configuration registers, loaded a word at a time
+  logic [3:0] word_select;
+
+  assign word_select = 4'b0001 << held_index;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_words
+    always_ff @(posedge probe_clk or posedge probe_device_reset)
+      if (probe_device_reset)
+        lane_settings[lane] <= '0;
+      else if (arrived[lane]) begin
+        if (word_select[0]) lane_settings[lane][LANE_CONFIG_BITS-1:96] <= {held_data[31:8], held_data[2:0]};
+        if (word_select[1]) lane_settings[lane][95:64] <= held_data;
+        if (word_select[2]) lane_settings[lane][63:32] <= held_data;
+        if (word_select[3]) lane_settings[lane][31:0]  <= held_data;
+      end
+  end
+
+  always_ff @(posedge probe_clk or posedge probe_device_reset)
+    if (probe_device_reset) begin
+      par_settings  <= '0;
+      trig_settings <= '0;
+    end else begin
+      if (arrived[SRC_PARALLEL]) begin
+        if (word_select[0]) par_settings[37:24] <= held_data[13:0];
+        if (word_select[1]) par_settings[23:14] <= held_data[9:0];
+        if (word_select[2]) par_settings[13:4]  <= held_data[9:0];
+        if (word_select[3]) par_settings[3:0]   <= held_data[3:0];
+      end
+      if (arrived[SRC_TRIGGER] && word_select[0])
+        trig_settings <= {held_data[11:4], held_data[1:0]};
+    end
+
+  // counter snapshot, one counter per request
+  // The select is split in six groups of three sources with a register between, so that the
+  // counters beside the lanes see only a short tree.
+  localparam int GROUPS = SOURCES / 3;
+
+  logic [GROUPS-1:0][31:0] group_value;
+  logic [31:0]             snapshot_next;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group_gen
+    logic [8:0][31:0] terms;
+
+    for (genvar k = 0; k < 3; k++) begin : source_terms
+      assign terms[3 * k]     = {32{reading[0][3 * g + k]}} & probe_packets[3 * g + k];
+      assign terms[3 * k + 1] = {32{reading[1][3 * g + k]}} & probe_overflows[3 * g + k];
+      assign terms[3 * k + 2] = {32{reading[2][3 * g + k]}} & probe_errors[3 * g + k];
+    end
+
+    always_ff @(posedge probe_clk)
+      group_value[g] <= terms[0] | terms[1] | terms[2] | terms[3] | terms[4] | terms[5] | terms[6] | terms[7]
+                        | terms[8];
+  end
+
+  always_comb begin
+    snapshot_next = '0;
+    for (int g = 0; g < GROUPS; g++)
+      snapshot_next = snapshot_next | group_value[g];
+  end
+
+  logic snapshot_load;
+
+  always_ff @(posedge probe_clk or posedge probe_device_reset)
+    if (probe_device_reset) begin
+      snapshot_load <= 1'b0;
+      match_counter <= '0;
+    end else begin
+      snapshot_load <= |reading;
+      if (snapshot_load)
+        match_counter <= snapshot_next;
+    end
+
+`ifndef SYNTHESIS
+  // the held word must stand from the request until the probe side has loaded it
+  logic [39:0] requested;
 
   always @(posedge match_clk)
-    if (match_counter_arrived) begin
-      counters_arrived <= counters_arrived + 1;
-      assert (counters_sent == counters_arrived + 1)
-        else $error("counter snapshot reloaded before its transfer arrived");
-    end
+    if (launch)
+      requested <= {held_data, held_read, held_source, held_index};
+
+  always @(posedge match_clk)
+    if (!match_device_reset && !launch && in_flight)
+      assert ({held_data, held_read, held_source, held_index} == requested)
+        else $error("source configuration changed between request and capture");
+
+  always @(posedge probe_clk)
+    if ((|arrived || |reading) && !probe_device_reset)
+      assert ({held_data, held_read, held_source, held_index} == requested)
+        else $error("source configuration changed between request and capture");
+
+  // the snapshot must stand from its load until the register file has taken it
+  logic [31:0] snapshot_sent;
+
+  always @(posedge probe_clk)
+    if (snapshot_load)
+      snapshot_sent <= snapshot_next;
+
+  always @(posedge match_clk)
+    if (match_counter_done)
+      assert (match_counter == snapshot_sent)
+        else $error("counter snapshot changed before the register file took it");
 `endif
 
 endmodule

@@ -18,20 +18,19 @@ module register_file
 
   // read-write registers
   output logic [31:0]                 control,
-  output logic [LANES-1:0][31:0]      lane_config,
-  output logic [LANES-1:0][31:0]      lane_timing0,
-  output logic [LANES-1:0][31:0]      lane_timing1,
-  output logic [LANES-1:0][31:0]      lane_options,
-  output logic [31:0]                 par_config,
-  output logic [31:0]                 par_address,
-  output logic [31:0]                 par_data,
-  output logic [31:0]                 par_filter,
-  output logic [31:0]                 trigin_config,
   output logic [20:0]                 ring_pretrigger,
   output logic [31:0]                 ring_host_read,
   output logic [31:0]                 hit_read_index,
-  output logic [SOURCES-1:0]          source_written,
-  input  logic [SOURCES-1:0]          source_config_busy,
+
+  // source transfer, held beside the sources until it is done
+  output logic                        config_write,
+  output logic                        counter_request,
+  output logic [4:0]                  config_source,
+  output logic [1:0]                  config_index,
+  output logic [31:0]                 config_data,
+  input  logic                        config_busy,
+  input  logic                        counter_done,
+  input  logic [31:0]                 counter_snapshot,
 
   // command pulses
   output logic                        command_valid,
@@ -74,9 +73,6 @@ module register_file
   input  logic [ENGINES-1:0][31:0]    engine_hit_drops,
   input  logic [ENGINES-1:0][31:0]    overflow_tap,
   input  logic [ENGINES-1:0][1:0]     overflow_tap_pattern,
-  input  logic [SOURCES-1:0][31:0]    counter_snapshot,
-  input  logic [SOURCES-1:0]          counter_arrived,
-  input  logic [SOURCES-1:0][1:0]     counter_arrived_tag,
 
   // hit buffer window
   output logic                        hit_read_strobe,
@@ -130,8 +126,6 @@ module register_file
   logic               in_lane, in_source_block, in_engine_drops, in_overflow, in_hits, in_descriptors, in_low;
   logic               low_read_mapped, low_write_mapped, low_shadowed, low_narrow, low_port, time_low_read;
   logic               command_write;
-  logic [SOURCES-1:0] source_select;
-  logic [SOURCES-1:0][1:0] counter_wanted;
   logic [ENGINES-1:0] engine_select;
 
   assign request_in_lane         = (request_address[15:7] == 9'h001);
@@ -186,8 +180,6 @@ module register_file
       drops_select     <= '0;
       status_select    <= '0;
       narrow_select    <= '0;
-      source_select    <= '0;
-      counter_wanted   <= '1;
       engine_select    <= '0;
     end else if (request_taken) begin
       in_lane          <= request_in_lane;
@@ -204,14 +196,6 @@ module register_file
       low_port         <= request_low_port;
       time_low_read    <= !request_write && request_address == 16'h0005;
       command_write    <= request_write && request_address == 16'h0004;
-      for (int l = 0; l < LANES; l++)
-        source_select[l] <= request_in_lane && request_address[6:3] == 4'(l);
-      source_select[SRC_PARALLEL] <= request_in_source_block && !request_address[3];
-      source_select[SRC_TRIGGER]  <= request_in_source_block && request_address[3];
-      for (int l = 0; l < LANES; l++)
-        counter_wanted[l] <= (request_in_lane && request_address[6:3] == 4'(l)) ? request_address[1:0] : 2'd3;
-      counter_wanted[SRC_PARALLEL] <= (request_in_source_block && !request_address[3]) ? request_address[1:0] : 2'd3;
-      counter_wanted[SRC_TRIGGER]  <= (request_in_source_block && request_address[3]) ? request_address[1:0] : 2'd3;
       for (int e = 0; e < ENGINES; e++)
         engine_select[e] <= request_address[$clog2(PATTERNS)-1:2] == 4'(e);
       for (int k = 0; k < 16; k++) begin
@@ -251,11 +235,9 @@ module register_file
   assign counters_next = lane_or_source && offset[2] && offset[1:0] != 2'd3;
 
   // Every write enable and every read select below is a one-hot register, so that no address
-  // compare lies between this file and the registers beside the lanes.
-  logic                  in_counters, read_mapped, write_mapped, shadowed, config_write;
-  logic [LANES-1:0][3:0] lane_select;
-  logic [3:0]            par_select;
-  logic                  trigin_select, control_select, pretrigger_select, host_read_select;
+  // compare lies between this file and the registers it writes.
+  logic                  in_counters, read_mapped, write_mapped, shadowed, config_word;
+  logic                  control_select, pretrigger_select, host_read_select;
   logic                  hit_index_select;
   logic [3:0]            pick_group;
   logic                  pick_shadow, pick_hit, pick_desc, pick_tap, pick_counter;
@@ -263,21 +245,13 @@ module register_file
 
   assign low_word_read = !write && in_low && low_read_mapped && !low_shadowed;
 
-  for (genvar l = 0; l < LANES; l++) begin : lane_decode
-    always_ff @(posedge clk)
-      lane_select[l] <= {4{write && in_lane && address[6:3] == 4'(l)}} & (4'b0001 << address[1:0]) & {4{!address[2]}};
-  end
-
   always_ff @(posedge clk) begin
     in_counters  <= counters_next;
     read_mapped  <= read_mapped_next;
     write_mapped <= write_mapped_next;
     shadowed     <= shadowed_next;
-    config_write <= write && lane_or_source && !offset[2] && !trigin_unmapped;
+    config_word  <= write && lane_or_source && !offset[2] && !trigin_unmapped;
 
-    for (int w = 0; w < 4; w++)
-      par_select[w] <= write && in_source_block && address[3:0] == 4'(w);
-    trigin_select     <= write && in_source_block && address[3:0] == 4'h8;
     control_select    <= write && in_low && address[5:0] == 6'h02;
     pretrigger_select <= write && in_low && address[5:0] == 6'h10;
     host_read_select  <= write && in_low && address[5:0] == 6'h16;
@@ -375,31 +349,15 @@ module register_file
   end
 
   // source counters
-  // The snapshot is a probe-domain register. counter_word takes it on every edge, but only the word
-  // taken at the edge at which the handshake delivers the wanted counter is answered, the edge at which
-  // a handshake word of its own would be taken.
-  // A counter tag never reaches 3, so 3 marks the sources that are not read.
-  logic [31:0] counter_value, counter_word;
-  logic [5:0]  counter_groups;
+  // The snapshot is a probe-domain register that stands from its load until the next request, so
+  // counter_word takes it on every edge and is answered once the transfer has been acknowledged.
+  logic [31:0] counter_word;
   logic        counter_ready;
 
-  register_pick #(.WORDS(SOURCES), .WIDTH(32)) counter_select (
-    .select(source_select), .words(counter_snapshot), .value(counter_value));
-
-  logic [SOURCES-1:0] counter_hits;
-
-  always_comb
-    for (int s = 0; s < SOURCES; s++)
-      counter_hits[s] = counter_arrived[s] && counter_arrived_tag[s] == counter_wanted[s];
-
-  // the arrivals are registered in groups of three, because they come from every lane
   always_ff @(posedge clk) begin
-    counter_word <= counter_value;
-    for (int g = 0; g < 6; g++)
-      counter_groups[g] <= |counter_hits[3 * g +: 3];
+    counter_word  <= counter_snapshot;
+    counter_ready <= counter_done;
   end
-
-  assign counter_ready = |counter_groups;
 
   // response word
   logic [31:0] response_word;
@@ -438,24 +396,27 @@ module register_file
   assign desc_request_address = address[11:0];
   assign desc_request_wdata   = wdata;
 
-  // configuration busy flags
-  // The flags come from beside every lane, so they are registered before the select, and a write sees
-  // them two cycles late. That is safe because a flag rises with source_written from this file and stays
-  // up until the crossing is free, and even the request taken right after a write samples it after the rise.
-  logic [SOURCES-1:0] config_busy;
-  logic               config_stall;
+  // source transfer
+  // The busy flag comes from beside the sources, so it is registered twice, and a request sees it two
+  // cycles late. That is safe because the flag rises with the strobe from this file and stays up until
+  // the transfer is done, and even the request taken right after a write samples it after the rise.
+  // The word and its source stay in address and wdata until the next request is taken, which is
+  // after the strobe.
+  logic config_busy_seen, config_stall;
 
   always_ff @(posedge clk) begin
-    config_busy  <= source_config_busy;
-    config_stall <= |(source_select & config_busy);
+    config_busy_seen <= config_busy;
+    config_stall     <= config_busy_seen;
+    config_source    <= in_lane ? {1'b0, address[6:3]} : (address[3] ? SRC_TRIGGER : SRC_PARALLEL);
   end
 
+  assign config_index = address[1:0];
+  assign config_data  = wdata;
+
   // write enables, one cycle ahead of the registers
-  logic [LANES-1:0][3:0] lane_enable;
-  logic [3:0]            par_enable;
-  logic                  trigin_enable, control_enable, pretrigger_enable, host_read_enable;
-  logic                  hit_index_enable;
-  logic [SOURCES-1:0]    source_strobe;
+  logic control_enable, pretrigger_enable, host_read_enable;
+  logic hit_index_enable;
+  logic config_strobe, counter_strobe;
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -467,14 +428,12 @@ module register_file
       response_valid       <= 1'b0;
       response_rdata       <= '0;
       response_bad_address <= 1'b0;
-      lane_enable          <= '0;
-      par_enable           <= '0;
-      trigin_enable        <= 1'b0;
       control_enable       <= 1'b0;
       pretrigger_enable    <= 1'b0;
       host_read_enable     <= 1'b0;
       hit_index_enable     <= 1'b0;
-      source_strobe        <= '0;
+      config_strobe        <= 1'b0;
+      counter_strobe       <= 1'b0;
       shadow_enable        <= 1'b0;
       command_valid        <= 1'b0;
       command_commit       <= 1'b0;
@@ -494,14 +453,12 @@ module register_file
       request_match_reset <= 1'b0;
       request_sdram_reset <= 1'b0;
       hit_read_strobe     <= 1'b0;
-      lane_enable         <= '0;
-      par_enable          <= '0;
-      trigin_enable       <= 1'b0;
       control_enable      <= 1'b0;
       pretrigger_enable   <= 1'b0;
       host_read_enable    <= 1'b0;
       hit_index_enable    <= 1'b0;
-      source_strobe       <= '0;
+      config_strobe       <= 1'b0;
+      counter_strobe      <= 1'b0;
       shadow_enable       <= 1'b0;
 
       unique case (state)
@@ -549,27 +506,27 @@ module register_file
               response_bad_address <= 1'b1;
               response_valid       <= 1'b1;
               state                <= IDLE;
-            end else if (!(config_write && config_stall)) begin
-              lane_enable       <= lane_select;
-              par_enable        <= par_select;
-              trigin_enable     <= trigin_select;
+            end else if (!(config_word && config_stall)) begin
               control_enable    <= control_select;
               pretrigger_enable <= pretrigger_select;
               host_read_enable  <= host_read_select;
               hit_index_enable  <= hit_index_select;
-              source_strobe     <= source_select & {SOURCES{config_write}};
+              config_strobe     <= config_word;
               shadow_enable     <= shadowed;
               state             <= APPLY;
             end
-            // while stalled the crossing still carries this source's previous words
+            // while stalled the transfer still carries the previous word
           end else if (in_hits) begin
             hit_read_strobe <= 1'b1;
             state           <= HIT_WAIT;
           end else if (in_overflow)
             state <= OVERFLOW_WAIT;
-          else if (in_counters)
-            state <= COUNTER_WAIT;
-          else begin
+          else if (in_counters) begin
+            if (!config_stall) begin
+              counter_strobe <= 1'b1;
+              state          <= COUNTER_WAIT;
+            end
+          end else begin
             response_rdata       <= response_word;
             response_bad_address <= !read_mapped;
             response_valid       <= 1'b1;
@@ -635,44 +592,21 @@ module register_file
     end
 
   // read-write registers, written from registered enables and data
-  for (genvar l = 0; l < LANES; l++) begin : lane_words
-    always_ff @(posedge clk or posedge device_reset)
-      if (device_reset) begin
-        lane_config[l]  <= '0;
-        lane_timing0[l] <= '0;
-        lane_timing1[l] <= '0;
-        lane_options[l] <= '0;
-      end else begin
-        if (lane_enable[l][0]) lane_config[l]  <= wdata;
-        if (lane_enable[l][1]) lane_timing0[l] <= wdata;
-        if (lane_enable[l][2]) lane_timing1[l] <= wdata;
-        if (lane_enable[l][3]) lane_options[l] <= wdata;
-      end
-  end
-
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       control         <= '0;
-      par_config      <= '0;
-      par_address     <= '0;
-      par_data        <= '0;
-      par_filter      <= '0;
-      trigin_config   <= '0;
       ring_pretrigger <= '0;
       ring_host_read  <= '0;
       hit_read_index  <= '0;
-      source_written  <= '0;
+      config_write    <= 1'b0;
+      counter_request <= 1'b0;
     end else begin
-      if (par_enable[0])     par_config      <= wdata;
-      if (par_enable[1])     par_address     <= wdata;
-      if (par_enable[2])     par_data        <= wdata;
-      if (par_enable[3])     par_filter      <= wdata;
-      if (trigin_enable)     trigin_config   <= wdata;
       if (control_enable)    control         <= wdata;
       if (pretrigger_enable) ring_pretrigger <= wdata[20:0];
       if (host_read_enable)  ring_host_read  <= wdata;
       if (hit_index_enable)  hit_read_index  <= hit_index_in_range ? wdata : write_index_checked;
-      source_written <= source_strobe;
+      config_write    <= config_strobe;
+      counter_request <= counter_strobe;
     end
 
 endmodule

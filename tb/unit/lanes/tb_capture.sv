@@ -9,16 +9,8 @@ module tb_capture;
   logic [23:0] par_even = '0, par_odd = '0;
   logic        trig_even = 0, trig_odd = 0;
 
-  logic [LANES-1:0][31:0] lane_config = '0, lane_timing0 = '0, lane_timing1 = '0, lane_options = '0;
-  logic [31:0] par_config = 0, par_address = 0, par_data = 0, par_filter = 0, trigin_config = 0;
   logic        capture_enable = 0;
-  logic [SOURCES-1:0] source_written = '0;
-  logic [SOURCES-1:0] source_config_busy;
 
-  logic [SOURCES-1:0][31:0] source_packets, source_overflows, source_errors;
-  logic [SOURCES-1:0][31:0] counter_snapshot;
-  logic [SOURCES-1:0]       counter_arrived;
-  logic [SOURCES-1:0][1:0]  counter_arrived_tag;
   logic [47:0]              sync_timestamp;
   record_t [SOURCES-1:0]    queue_head;
   logic [SOURCES-1:0]       queue_empty;
@@ -27,9 +19,9 @@ module tb_capture;
   always #6.25 clk_probe = !clk_probe;
   always #6.667 clk_match = !clk_match;
 
-  capture_sources dut (.*);
+  `include "config_writes.svh"
 
-  `include "counter_copies.svh"
+  capture_sources dut (.*);
 
   // stimulus as pin change events, swept into one 89-bit word per tick
   localparam int PAR_PIN  = 64;
@@ -194,25 +186,42 @@ module tb_capture;
   longint base_tick;
   longint lag_min = 1 << 30, lag_max = 0;
 
+  // configuration written before the stimulus starts
+  typedef struct {
+    int          source;
+    int          index;
+    logic [31:0] data;
+  } word_t;
+
+  word_t setup[$];
+  bit    configured = 0;
+
+  function automatic void setting(int source, int index, logic [31:0] data);
+    word_t w;
+    w.source = source;
+    w.index  = index;
+    w.data   = data;
+    setup.push_back(w);
+  endfunction
+
   initial begin
     int t, u;
     void'($urandom(3));
 
-    // registers as the register file would hold them
-    lane_config[0]  = {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, MODE_SPI};
-    lane_options[0] = (7 << 3) | (1 << 8);
-    lane_config[7]  = {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, MODE_SPI};
-    lane_options[7] = (7 << 3) | (1 << 2);
-    lane_config[4]  = {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, 3'd0};
-    lane_config[1]  = {6'd0, 6'd0, 6'd9, 6'd8, 5'b0, MODE_I2C};
-    lane_options[1] = 2;
-    lane_config[15] = {6'd63, 6'd62, 6'd61, 6'd60, 5'b0, MODE_SPI};
-    lane_options[15] = 0;
-    par_config  = (1 << 13) | (1 << 12) | (1 << 11) | (1 << 6);
-    par_address = (8 << 5) | 16;
-    par_data    = (8 << 5) | 8;
-    par_filter  = 1;
-    trigin_config = 3;
+    setting(0, 0, {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, MODE_SPI});
+    setting(0, 3, (7 << 3) | (1 << 8));
+    setting(7, 0, {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, MODE_SPI});
+    setting(7, 3, (7 << 3) | (1 << 2));
+    setting(4, 0, {6'd3, 6'd2, 6'd1, 6'd0, 5'b0, 3'd0});
+    setting(1, 0, {6'd0, 6'd0, 6'd9, 6'd8, 5'b0, MODE_I2C});
+    setting(1, 3, 2);
+    setting(15, 0, {6'd63, 6'd62, 6'd61, 6'd60, 5'b0, MODE_SPI});
+    setting(15, 3, 0);
+    setting(SRC_PARALLEL, 0, (1 << 13) | (1 << 12) | (1 << 11) | (1 << 6));
+    setting(SRC_PARALLEL, 1, (8 << 5) | 16);
+    setting(SRC_PARALLEL, 2, (8 << 5) | 8);
+    setting(SRC_PARALLEL, 3, 1);
+    setting(SRC_TRIGGER, 0, 3);
 
     // stimulus
     set(1, 0, 1); set(61, 0, 1); set(8, 0, 1); set(9, 0, 1);
@@ -289,6 +298,7 @@ module tb_capture;
     #1 probe_device_reset = 0;
     @(posedge clk_probe);
     #1 probe_domain_reset = 0;
+    wait (configured);
     repeat (40) @(posedge clk_probe);
     #1;
     base_tick = dut.timestamp + 6;
@@ -307,6 +317,8 @@ module tb_capture;
   // match side: register changes, pops and the match domain reset
   record_t head;
   int      received[SOURCES];
+  bit      match_reset_before = 0, match_reset_written = 0, probe_reset_written = 0, match_reset_started = 0;
+  int      match_reset_start;
 
   initial begin
     queue_pop = '0;
@@ -314,35 +326,68 @@ module tb_capture;
     #1 match_device_reset = 0;
     @(posedge clk_match);
     #1 match_domain_reset = 0;
-    // the register file strobes every source once for the values set above
-    @(negedge clk_match) source_written = '1;
+    foreach (setup[i]) write_word(setup[i].source, setup[i].index, setup[i].data);
+    while (config_busy) @(negedge clk_match);
+    configured = 1;
     forever begin
       @(negedge clk_match);
-      source_written = '0;
-      if (probe_cycle == enable_cycle) capture_enable = 1;
+      config_write = 0;
+      // the match clock is slower, so probe_cycle can step by two between these checks
+      if (probe_cycle >= enable_cycle) capture_enable = 1;
       hold_lane15 = probe_cycle >= overflow_start && probe_cycle < overflow_release;
       hold_pops = probe_cycle >= hold_start && probe_cycle < match_reset_cycle + 30;
-      if (probe_cycle == match_reset_cycle) match_domain_reset = 1;
-      if (probe_cycle == match_reset_cycle + 15) match_domain_reset = 0;
+      match_reset_before = match_domain_reset;
+      if (probe_cycle >= match_reset_cycle && !match_reset_started) begin
+        match_domain_reset  = 1;
+        match_reset_started = 1;
+        match_reset_start   = probe_cycle;
+      end
+      if (match_domain_reset && probe_cycle >= match_reset_start + 15) match_domain_reset = 0;
+
+      // lane 4 stays off, so these writes show only in its registers and change flags
+      if (probe_cycle >= reset_cycle + 4 && !probe_reset_written) begin
+        config_source = 5'd4;
+        config_index  = 2'd1;
+        config_data   = 32'h0000_5555;
+        config_write  = 1;
+        probe_reset_written = 1;
+      end
+      if (match_reset_before && !match_domain_reset && !match_reset_written) begin
+        config_source = 5'd4;
+        config_index  = 2'd2;
+        config_data   = 32'h0000_6666;
+        config_write  = 1;
+        match_reset_written = 1;
+      end
       if (probe_cycle >= reconfigure_cycle && !reconfigured) begin
-        if (source_config_busy[7]) begin
-          $display("FAIL lane 7 configuration still busy at the reconfiguration");
+        if (config_busy) begin
+          $display("FAIL configuration transfer still busy at the reconfiguration");
           failures++;
         end
-        lane_options[7] = (7 << 3);
-        source_written[7] = 1;
+        config_source = 5'd7;
+        config_index  = 2'd3;
+        config_data   = 7 << 3;
+        config_write  = 1;
         reconfigured = 1;
       end
       if (probe_cycle >= rewrite_cycle && !rewritten) begin
-        lane_options[1] = 2;
 `ifndef SKIP_REWRITE_STROBE
-        source_written[1] = 1;
+        config_source = 5'd1;
+        config_index  = 2'd3;
+        config_data   = 2;
+        config_write  = 1;
 `endif
         rewritten = 1;
       end
 `ifdef CHANGE_WHILE_BUSY
-      if (reconfigured && source_config_busy[7]) busy_cycles++;
-      if (busy_cycles == 3) lane_options[7] = (7 << 3) | 1;
+      // a second word sent without waiting for the transfer
+      if (reconfigured && config_busy) busy_cycles++;
+      if (busy_cycles == 3) begin
+        config_source = 5'd7;
+        config_index  = 2'd3;
+        config_data   = (7 << 3) | 1;
+        config_write  = 1;
+      end
 `endif
       if (probe_cycle > 0 && probe_cycle < (1 << 30)) begin
         longint lag = longint'(dut.timestamp) - longint'(sync_timestamp);
@@ -356,8 +401,25 @@ module tb_capture;
       if (probe_cycle == (1 << 30)) break;
     end
     repeat (50) @(posedge clk_match);
+    read_counters();
     finish_check();
   end
+
+  // one change flag per word written, and none while the probe domain is in reset
+  int words_sent[SOURCES];
+  int changes_seen[SOURCES];
+  int lane4_changes[$];
+
+  always @(posedge clk_match)
+    if (config_write)
+      words_sent[config_source]++;
+
+  always @(posedge clk_probe)
+    for (int s = 0; s < SOURCES; s++)
+      if (dut.config_changed[s]) begin
+        changes_seen[s]++;
+        if (s == 4) lane4_changes.push_back(probe_cycle);
+      end
 
   function automatic void check_record(int s, record_t r);
     expect_t e;
@@ -395,6 +457,23 @@ module tb_capture;
         failures++;
       end
     end
+    for (int s = 0; s < SOURCES; s++)
+      if (changes_seen[s] != words_sent[s]) begin
+        $display("FAIL source %0d: %0d configuration changes for %0d words written", s, changes_seen[s],
+                 words_sent[s]);
+        failures++;
+      end
+    if (lane4_changes.size() != 3 || lane4_changes[1] < reset_cycle + 17 || lane4_changes[1] > reset_cycle + 20) begin
+      $display("FAIL lane 4 changes at probe cycles %p, want the second 1 to 4 cycles after the reset at %0d ends",
+               lane4_changes, reset_cycle + 16);
+      failures++;
+    end
+    if (dut.lane_settings[4][95:32] != 64'h0000_5555_0000_6666) begin
+      $display("FAIL lane 4 timing words %h, want 0000555500006666", dut.lane_settings[4][95:32]);
+      failures++;
+    end
+    $display("lane 4 changes at probe cycles %p, probe domain reset %0d to %0d", lane4_changes, reset_cycle,
+             reset_cycle + 16);
     if (source_errors[0] != 1) begin
       $display("FAIL lane 0 error counter %0d, want 1", source_errors[0]);
       failures++;
