@@ -1,7 +1,7 @@
 BUILD ?= build
 SEED ?= 1
 NEXTPNR_FLAGS = --85k --package CABGA381 --speed 8 --placer static
-ROUTE_FLAGS = --router router2 --threads 3
+ROUTE_FLAGS = --router router1
 PNR_TIMEOUT ?= 4h
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
@@ -76,7 +76,7 @@ SEEDS ?= 1 2 3 4
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)nextpnr.status
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --router2-heatmap $(dir $@)congestion --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --textcfg $(dir $@)saltation_top.config --write $(dir $@)routed.json \
 	  --report $(dir $@)report.new --detailed-timing-report --log $(dir $@)nextpnr.log; \
 	  echo $$? > $(dir $@)nextpnr.status
