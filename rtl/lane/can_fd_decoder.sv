@@ -9,6 +9,10 @@ module can_fd_decoder
   input  logic [31:0] timing0,
   input  logic [31:0] timing1,
   input  logic [31:0] options,
+  input  logic [9:0]  shared_count,
+  output logic        shared_clear,
+  output logic [1:0]  shared_load,
+  output logic        shared_step,
   output logic        packet_valid,
   output logic [3:0]  packet_type,
   output logic        packet_error,
@@ -245,13 +249,12 @@ module can_fd_decoder
       endcase
 
   // bits received with SOF and the current bit included, as error packets report
-  // it. A frame ends well within 1024 bits, so the count never reaches the
-  // saturation limit of the packet field.
-  always_ff @(posedge clk)
-    if (start)
-      bit_index <= 10'd2;
-    else if (frame_bit)
-      bit_index <= bit_index + 10'd1;
+  // it, kept in the lane's shared counter. A frame ends well within 1024 bits, so
+  // the count never reaches the saturation limit of the packet field.
+  assign bit_index    = shared_count;
+  assign shared_clear = start;
+  assign shared_load  = 2'd2;
+  assign shared_step  = frame_bit;
 
   always_ff @(posedge clk)
     if (start)

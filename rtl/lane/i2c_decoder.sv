@@ -11,6 +11,11 @@ module i2c_decoder
   input  logic [31:0] timing1,
   input  logic [31:0] options,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] shared_count,
+  input  logic [15:0] shared_next,
+  output logic        shared_clear,
+  output logic [1:0]  shared_load,
+  output logic        shared_step,
   output logic        packet_valid,
   output logic [3:0]  packet_type,
   output logic        packet_error,
@@ -122,7 +127,7 @@ module i2c_decoder
   assign start_odd  = levels_valid && level_even[0] && level_odd[0] && level_even[1] && !level_odd[1];
   assign stop_odd   = levels_valid && level_even[0] && level_odd[0] && !level_even[1] && level_odd[1];
 
-  // transfer state
+  // transfer state, with the byte count in the lane's shared counter
   logic        in_transfer;
   logic        repeated;
   logic        bit_this_phase;
@@ -132,6 +137,8 @@ module i2c_decoder
   logic        address10_wait;
   logic [1:0]  address10_high;
   logic [7:0]  address10_low;
+
+  assign bytes_done = shared_count;
 
   // A cycle holds an even-tick condition or a clock rise, then an odd-tick condition. A rise on
   // the even tick always follows a fall, so bit_this_phase is clear there and an odd-tick
@@ -153,7 +160,7 @@ module i2c_decoder
   assign bit_shifted    = bit_taken && bit_count != 4'd8;
   assign bits_held      = bit_count - 4'(bit_this_phase);
   assign bytes_full     = &bytes_done;
-  assign bytes_next     = bytes_done + 16'(!bytes_full);
+  assign bytes_next     = bytes_full ? bytes_done : shared_next;
 
   assign transfer_middle = condition_even ? start_even : in_transfer;
   assign bits_middle     = (condition_even || byte_done) ? 4'd0 : bits_held;
@@ -173,7 +180,6 @@ module i2c_decoder
       bit_this_phase <= 1'b0;
       bit_count      <= '0;
       shift          <= '0;
-      bytes_done     <= '0;
       address10_wait <= 1'b0;
       address10_high <= '0;
       address10_low  <= '0;
@@ -191,7 +197,6 @@ module i2c_decoder
         bit_count <= bit_count + 1'b1;
       if (bit_shifted)
         shift <= {shift[6:0], bit_level};
-      bytes_done <= start_odd ? 16'd0 : bytes_middle;
       address10_wait <= !(condition_even || condition_odd)
                         && (byte_done ? bytes_done == 0 && address10_first : address10_wait);
       if (byte_done && bytes_done == 0)
@@ -199,6 +204,10 @@ module i2c_decoder
       if (byte_done && bytes_done != 0 && address10_wait)
         address10_low <= shift;
     end
+
+  assign shared_clear = reset || start_even || start_odd;
+  assign shared_load  = 2'd0;
+  assign shared_step  = byte_done && !bytes_full;
 
   // packet of the even tick or the clock edge
   logic        main_found;
@@ -273,7 +282,8 @@ module i2c_decoder
 
   // Slots are cleared in reset, so that an idle decoder drives zeros to the lane. The fields are
   // also cleared once emitted: a packet that waits behind the other slot is always a stop, so
-  // the two fields merge without a multiplexer.
+  // the two fields merge without a multiplexer. The filter delay is taken off the dates as they
+  // are loaded, which keeps the subtraction off the queue write.
   always_ff @(posedge clk)
     if (reset) begin
       main_slot_type <= '0;
@@ -282,7 +292,7 @@ module i2c_decoder
     end else if (load_main) begin
       main_slot_type <= main_type;
       main_slot_aux  <= bytes_done;
-      main_tick      <= level_time | 48'(!(condition_even || rise_even));
+      main_tick      <= (level_time | 48'(!(condition_even || rise_even))) - 48'(filter);
     end
 
   always_ff @(posedge clk)
@@ -299,7 +309,7 @@ module i2c_decoder
     end else if (load_late) begin
       late_slot_error <= late_error;
       late_slot_aux   <= bytes_middle;
-      late_tick       <= level_time | 48'd1;
+      late_tick       <= (level_time | 48'd1) - 48'(filter);
     end
 
   always_ff @(posedge clk)
@@ -309,13 +319,12 @@ module i2c_decoder
       late_slot_field <= late_error ? {stop_odd, bits_middle} : '0;
 
   // packet, straight from the slots
-  // The filter delay is taken off the date here.
   assign packet_valid     = !reset && (emit_main || emit_late);
   assign packet_type      = !emit_late ? main_slot_type : late_slot_error ? I2C_BUS_ERR : I2C_STOP;
   assign packet_error     = packet_type == I2C_BUS_ERR;
   assign packet_field     = 32'(main_slot_field | 13'(late_slot_field));
   assign packet_aux       = 32'(emit_main ? main_slot_aux : late_slot_aux);
-  assign packet_timestamp = packet_valid ? (emit_main ? main_tick : late_tick) - 48'(filter) : '0;
+  assign packet_timestamp = emit_main ? main_tick : late_tick;
 
 `ifndef SYNTHESIS
   always @(posedge clk)

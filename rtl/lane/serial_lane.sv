@@ -45,6 +45,37 @@ module serial_lane
     active_mode <= mode;
   end
 
+  // shared counter
+  // Only the decoder of the active mode steers it, and every decoder loads or clears it before
+  // it reads a count, so a value left from another mode is never seen.
+  logic [18:0] shared_count, shared_next;
+  logic        shared_clear, shared_step;
+  logic [1:0]  shared_load;
+  logic        spi_clear, uart_clear, i2c_clear, can_clear;
+  logic        spi_step, uart_step, i2c_step, can_step;
+  logic [1:0]  spi_load, uart_load, i2c_load, can_load;
+
+  assign shared_next = shared_count + 19'd1;
+
+  always_comb begin
+    shared_clear = 1'b0;
+    shared_load  = 2'd0;
+    shared_step  = 1'b0;
+    unique case (active_mode)
+      MODE_SPI:   {shared_clear, shared_load, shared_step} = {spi_clear, spi_load, spi_step};
+      MODE_UART:  {shared_clear, shared_load, shared_step} = {uart_clear, uart_load, uart_step};
+      MODE_I2C:   {shared_clear, shared_load, shared_step} = {i2c_clear, i2c_load, i2c_step};
+      MODE_CANFD: {shared_clear, shared_load, shared_step} = {can_clear, can_load, can_step};
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (shared_clear)
+      shared_count <= 19'(shared_load);
+    else if (shared_step)
+      shared_count <= shared_next;
+
   spi_decoder spi (
     .clk              (clk),
     .reset            (spi_reset),
@@ -54,6 +85,10 @@ module serial_lane
     .timing0          (timing0),
     .timing1          (timing1),
     .options          (options),
+    .shared_count     (shared_count[15:0]),
+    .shared_clear     (spi_clear),
+    .shared_load      (spi_load),
+    .shared_step      (spi_step),
     .packet_valid     (spi_packet.valid),
     .packet_type      (spi_packet.ptype),
     .packet_error     (spi_packet.error),
@@ -71,6 +106,10 @@ module serial_lane
     .timing0          (timing0),
     .timing1          (timing1),
     .options          (options),
+    .shared_next      (shared_next),
+    .shared_clear     (uart_clear),
+    .shared_load      (uart_load),
+    .shared_step      (uart_step),
     .packet_valid     (uart_packet.valid),
     .packet_type      (uart_packet.ptype),
     .packet_error     (uart_packet.error),
@@ -88,6 +127,11 @@ module serial_lane
     .timing0          (timing0),
     .timing1          (timing1),
     .options          (options),
+    .shared_count     (shared_count[15:0]),
+    .shared_next      (shared_next[15:0]),
+    .shared_clear     (i2c_clear),
+    .shared_load      (i2c_load),
+    .shared_step      (i2c_step),
     .packet_valid     (i2c_packet.valid),
     .packet_type      (i2c_packet.ptype),
     .packet_error     (i2c_packet.error),
@@ -105,6 +149,10 @@ module serial_lane
     .timing0          (timing0),
     .timing1          (timing1),
     .options          (options),
+    .shared_count     (shared_count[9:0]),
+    .shared_clear     (can_clear),
+    .shared_load      (can_load),
+    .shared_step      (can_step),
     .packet_valid     (can_packet.valid),
     .packet_type      (can_packet.ptype),
     .packet_error     (can_packet.error),
@@ -113,9 +161,11 @@ module serial_lane
     .packet_timestamp (can_packet.timestamp)
   );
 
-  // shared packet register
-  // Only the low tick bits are kept, so the decoders' timestamp registers above them are
-  // trimmed away. Every packet is written well within 2^TICK_BITS ticks of its date.
+  // packet to the queue
+  // The lane has no output register of its own. A packet goes to the queue in the cycle that
+  // its decoder emits it, straight from the decoder's registers. Only the low tick bits are
+  // used, so the decoders' timestamp registers above them are trimmed away. Every packet is
+  // written well within 2^TICK_BITS ticks of its date.
   packet_t packet;
 
   // The idle decoders drive zeros, so their packets are merged by OR. Only the valid flag
@@ -132,41 +182,22 @@ module serial_lane
     endcase
   end
 
-  logic                 held_valid;
-  logic [3:0]           held_type;
-  logic                 held_error;
-  logic [31:0]          held_field;
-  logic [31:0]          held_aux;
-  logic [TICK_BITS-1:0] held_tick;
-
-  always_ff @(posedge clk)
-    if (reset)
-      held_valid <= 1'b0;
-    else
-      held_valid <= packet.valid;
-
-  always_ff @(posedge clk) begin
-    held_type  <= packet.ptype;
-    held_error <= packet.error;
-    held_field <= packet.field;
-    held_aux   <= packet.aux;
-    held_tick  <= packet.timestamp[TICK_BITS-1:0];
-  end
-
   // full tick, from the low bits and the lane timestamp
-  logic wrapped;
+  logic [TICK_BITS-1:0] tick;
+  logic                 wrapped;
 
-  assign wrapped = held_tick > timestamp[TICK_BITS-1:0];
-  assign write   = held_valid;
+  assign tick    = packet.timestamp[TICK_BITS-1:0];
+  assign wrapped = tick > timestamp[TICK_BITS-1:0];
+  assign write   = packet.valid;
 
   always_comb begin
     write_record              = '0;
-    write_record.timestamp    = {wrapped ? timestamp_block_before : timestamp[TS_BITS-1:TICK_BITS], held_tick};
+    write_record.timestamp    = {wrapped ? timestamp_block_before : timestamp[TS_BITS-1:TICK_BITS], tick};
     write_record.source       = 5'(LANE);
-    write_record.ptype        = held_type;
-    write_record.decode_error = held_error;
-    write_record.field        = held_field;
-    write_record.aux          = held_aux;
+    write_record.ptype        = packet.ptype;
+    write_record.decode_error = packet.error;
+    write_record.field        = packet.field;
+    write_record.aux          = packet.aux;
   end
 
 endmodule

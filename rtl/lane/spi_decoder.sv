@@ -11,6 +11,10 @@ module spi_decoder
   input  logic [31:0] timing1,
   input  logic [31:0] options,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0] shared_count,
+  output logic        shared_clear,
+  output logic [1:0]  shared_load,
+  output logic        shared_step,
   output logic        packet_valid,
   output logic [3:0]  packet_type,
   output logic        packet_error,
@@ -77,12 +81,15 @@ module spi_decoder
   assign mosi_bit = bit_even ? data_even[2] : data_odd[2];
   assign miso_bit = bit_even ? data_even[3] : data_odd[3];
 
-  // bit and word counts, one sampling edge per cycle at most
+  // bit and word counts, one sampling edge per cycle at most, with the word count in the
+  // lane's shared counter
   logic [4:0]  bit_count;
   logic [4:0]  base_bits;
   logic        word_done;
   logic [15:0] word_count;
   logic        first_pending;
+
+  assign word_count = shared_count;
 
   assign base_bits = restart ? '0 : bit_count;
   assign word_done = bit_seen && base_bits == last_bit;
@@ -98,20 +105,10 @@ module spi_decoder
       first_pending <= (restart || first_pending) && !word_done;
     end
 
-  // bit 0 apart, because a restart with a one-bit word in the same cycle starts the count at 1
-  always_ff @(posedge clk)
-    if (run_reset || restart)
-      word_count[15:1] <= '0;
-    else if (word_done && !(&word_count))
-      word_count[15:1] <= word_count[15:1] + 15'(word_count[0]);
-
-  always_ff @(posedge clk)
-    if (run_reset)
-      word_count[0] <= 1'b0;
-    else if (restart)
-      word_count[0] <= word_done;
-    else if (word_done && !(&word_count))
-      word_count[0] <= !word_count[0];
+  // a restart with a one-bit word in the same cycle starts the count at 1
+  assign shared_clear = run_reset || restart;
+  assign shared_load  = {1'b0, !run_reset && word_done};
+  assign shared_step  = word_done && !(&word_count);
 
   // shift registers
   // A completed word stays in place for the slot to copy in the next cycle. The register is

@@ -9,6 +9,10 @@ module uart_decoder
   input  logic [31:0] timing0,
   input  logic [31:0] timing1,
   input  logic [31:0] options,
+  input  logic [18:0] shared_next,
+  output logic        shared_clear,
+  output logic [1:0]  shared_load,
+  output logic        shared_step,
   output logic        packet_valid,
   output logic [3:0]  packet_type,
   output logic        packet_error,
@@ -64,12 +68,11 @@ module uart_decoder
   // start edge to bit k. After a start on an odd tick, a sample that falls on
   // an even tick is found one cycle early and taken from the next cycle.
   // Periods below 0x400 (4 ticks) are not supported, because the first sample
-  // would fall in the start cycle.
+  // would fall in the start cycle. The cycle count is the lane's shared counter.
   logic        busy;
   logic        start_odd;
   logic [3:0]  bit_index;
   logic [28:0] accumulator;
-  logic [18:0] cycles;
   logic        late;
 
   logic match, early, hit, hit_odd, sample;
@@ -78,7 +81,7 @@ module uart_decoder
 
   // match is registered, worked out a cycle ahead for both outcomes of hit
   assign accumulator_next = accumulator + {4'd0, period, 1'b0};
-  assign cycles_next      = cycles + 19'd1;
+  assign cycles_next      = shared_next;
   assign early   = start_odd && accumulator[9];
   assign hit     = (match && !early) || late;
   assign hit_odd = !late && (accumulator[9] ^ start_odd);
@@ -113,13 +116,11 @@ module uart_decoder
       start_odd   <= start_odd_tick;
       bit_index   <= 4'd0;
       accumulator <= {5'd0, period};
-      cycles      <= 19'd1;
       data        <= '0;
       parity_sum  <= 1'b0;
       seen_high   <= 1'b0;
       stop_low    <= 1'b0;
     end else begin
-      cycles <= cycles_next;
       if (hit) begin
         bit_index   <= bit_index + 4'd1;
         accumulator <= accumulator_next;
@@ -159,6 +160,11 @@ module uart_decoder
       match <= !(is_last || false_start) && accumulator_next[28:10] == cycles_next;
     else
       match <= busy && accumulator[28:10] == cycles_next;
+
+  // cycle count from the start edge
+  assign shared_clear = start_even || start_odd_tick;
+  assign shared_load  = 2'd1;
+  assign shared_step  = 1'b1;
 
   // packet
   logic last_stop_low, all_low, parity_bad;

@@ -457,6 +457,9 @@ Result simulate(const Bench& bench, int64_t cycles) {
   dut.options = 0;
   dut.role_even = 1;
   dut.role_odd = 1;
+  // copy of the serial lane's shared counter
+  uint32_t shared = 0;
+  dut.shared_count = 0;
   for (int64_t c = 0; c < cycles; ++c) {
     bool in_reset = false;
     for (auto& rs : bench.resets)
@@ -469,7 +472,11 @@ Result simulate(const Bench& bench, int64_t cycles) {
     dut.clk = 0;
     dut.eval();
     if (!in_reset) cover(dut.rootp);
+    uint32_t shared_after = dut.shared_clear ? dut.shared_load : dut.shared_step ? (shared + 1) & 0x7FFFF : shared;
     dut.clk = 1;
+    dut.eval();
+    shared = shared_after;
+    dut.shared_count = shared & 0x3FF;
     dut.eval();
     if (dut.packet_valid) {
       Packet p;

@@ -17,6 +17,19 @@ logic        packet_error;
 logic [31:0] packet_field, packet_aux;
 logic [47:0] packet_timestamp;
 
+// copy of the serial lane's shared counter
+logic [18:0] shared_count, shared_next;
+logic        shared_clear, shared_step;
+logic [1:0]  shared_load;
+
+assign shared_next = shared_count + 19'd1;
+
+always_ff @(posedge clk)
+  if (shared_clear)
+    shared_count <= 19'(shared_load);
+  else if (shared_step)
+    shared_count <= shared_next;
+
 logic [3:0] wave[$];
 logic [3:0] level = '0;
 expect_t    expected[$];

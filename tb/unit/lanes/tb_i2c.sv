@@ -7,6 +7,8 @@ module tb_i2c;
     .clk (clk), .reset (reset), .timestamp (timestamp),
     .role_even (role_even), .role_odd (role_odd),
     .timing0 ('0), .timing1 ('0), .options (options),
+    .shared_count (shared_count[15:0]), .shared_clear (shared_clear), .shared_load (shared_load),
+    .shared_step (shared_step), .shared_next (shared_next[15:0]),
     .packet_valid (packet_valid), .packet_type (packet_type), .packet_error (packet_error),
     .packet_field (packet_field), .packet_aux (packet_aux), .packet_timestamp (packet_timestamp)
   );

@@ -150,6 +150,9 @@ std::vector<Packet> simulate(const Bench& b, int64_t cycles) {
   dut.timing0 = b.format.period;
   dut.timing1 = 0;
   dut.options = b.format.options();
+  // copy of the serial lane's shared counter
+  uint32_t shared = 0;
+  dut.shared_next = 1;
   for (int64_t c = 0; c < cycles; ++c) {
     bool in_reset = false;
     for (auto& r : b.resets)
@@ -162,7 +165,11 @@ std::vector<Packet> simulate(const Bench& b, int64_t cycles) {
     dut.role_odd = odd < b.line.size() ? b.line[odd] : idle;
     dut.clk = 0;
     dut.eval();
+    uint32_t shared_after = dut.shared_clear ? dut.shared_load : dut.shared_step ? (shared + 1) & 0x7FFFF : shared;
     dut.clk = 1;
+    dut.eval();
+    shared = shared_after;
+    dut.shared_next = (shared + 1) & 0x7FFFF;
     dut.eval();
     if (dut.packet_valid) {
       Packet p;
