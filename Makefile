@@ -43,6 +43,7 @@ $(BUILD)/%.sha: FORCE
 
 INPUTS_synth/inputs = rtl/sources.f $(SOURCES) scripts/trim_carry_out.py
 INPUTS_pnr/constraints = constraints/saltation_pa.lpf
+INPUTS_pnr/floorplan = constraints/block_ram_plan.tsv scripts/place_block_rams.py
 
 $(BUILD)/synth/saltation_top.json: $(BUILD)/synth/inputs.sha
 	mkdir -p $(BUILD)/synth
@@ -54,13 +55,17 @@ synth: $(BUILD)/synth/saltation_top.json
 resets: $(BUILD)/synth/saltation_top.json
 	python3 scripts/check_resets.py $<
 
-pack: $(BUILD)/synth/saltation_top.json
+# every block RAM is fixed to its planned site before placement
+$(BUILD)/pnr/design.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/floorplan.sha
+	python3 scripts/place_block_rams.py constraints/block_ram_plan.tsv $< $@
+
+pack: $(BUILD)/pnr/design.json
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $< --lpf constraints/saltation_pa.lpf --pack-only \
 	  --log $(BUILD)/pack/nextpnr.log
 
 # placement alone, with nextpnr's estimates and the rough path listing, in about 35 minutes
-$(BUILD)/place/seed%/placed.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
+$(BUILD)/place/seed%/placed.json: $(BUILD)/pnr/design.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --no-route --write $(dir $@)placed.new --log $(dir $@)nextpnr.log
@@ -73,7 +78,7 @@ place: $(BUILD)/place/seed$(SEED)/placed.json
 # one seed with make pnr SEED=n; the release runs four seeds side by side
 SEEDS ?= 1 2 3 4
 
-$(BUILD)/pnr/seed%/report.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/constraints.sha
+$(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/design.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)nextpnr.status
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \

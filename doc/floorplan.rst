@@ -36,13 +36,52 @@ The LFE5U-85F has a grid of 126 columns by 95 rows of tiles.
      - PLL sites chosen by the placer
      - the oscillator enters on a primary clock pin in bank 0
 
-No region constraints are applied. nextpnr's static placer places the design
-from the pin locations alone, and its placement does not follow the regions
-above (runs/2026-12-21-route, runs/2026-12-21-timing). The lanes fill the
-left half and the top rows, the engines the lower right quarter, and the
-merge, broadcast, register file and loader share the centre, where router2's
-congestion is highest. Region constraints have not been tried. HeAP, the
-other analytic placer, stopped in legalization on this design.
+Block RAM placement
+-------------------
+
+The 208 block RAM sites lie in four rows of 52, at tile rows 22, 46, 70 and
+82. Left to itself, the static placer scattered the block RAMs of one unit
+across the die: the four RAMs of a lane queue or the six of an engine spanned
+a median of about 70 tiles, and the 128-bit queue words and engine table
+buses crossed the die with them. Every block RAM is therefore fixed to a site
+before placement. constraints/block_ram_plan.tsv gives each unit a row and a
+first site, and scripts/place_block_rams.py sets the sites of the unit's RAMs
+in consecutive order (``make pack``, ``make place`` and ``make pnr`` read its
+output). The logic then gathers around its RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Sites 0 to 15
+     - Sites 16 to 21
+     - Sites 22 to 45
+     - Sites 46 to 51
+   * - 22
+     - queues of lanes 0 to 3
+     - free
+     - engines 0 to 3
+     - ring readout FIFO, link FIFOs, register read-back copy
+   * - 46
+     - queues of lanes 4 to 7
+     - parallel-port and trigger-input queues
+     - engines 4 to 7
+     - record FIFO
+   * - 70
+     - queues of lanes 8 to 11
+     - free
+     - engines 8 to 11
+     - hit buffer
+   * - 82
+     - queues of lanes 12 to 15
+     - free
+     - engines 12 to 15
+     - descriptor RAMs of the pattern loader
+
+On seed 4 of commit 16ee97c the wirelength after legalization fell from
+858,231 to 595,432 with the block RAMs fixed (runs/2026-12-21-router). No
+region constraints are applied to the logic.
+
 The pipeline stages of the broadcast (three) and of the record path (four)
 are set from the out-of-context timing of the units. Each run of ``make place``
 and ``make pnr`` writes a placement picture beside its report, one colour per
