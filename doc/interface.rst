@@ -31,11 +31,11 @@ Trellis database. ``scripts/check_pins.py`` checks the three against each other.
      - in
      - 6
      - probes of lanes 8 to 15
-   * - ``par[14:0]``
+   * - ``par[14:0]``, ``par[22]``
      - in
      - 0
      - parallel port
-   * - ``par[22:15]``
+   * - ``par[21:15]``
      - in
      - 8
      - parallel port, on pins shared with the configuration flash (see below)
@@ -93,11 +93,15 @@ Trellis database. ``scripts/check_pins.py`` checks the three against each other.
      - SDRAM data
 
 Bank 8 pins R1, T1, U1 and V1 are the D7 to D4 pins of an eight-bit
-configuration flash, and T2, U2, R3 and T3 are the slave SPI select, CS1N,
-DOUT and WRITEN pins. The board is assumed to use a quad SPI flash on CSSPIN
-and D0 to D3 (R2, W2, V2, Y2, W1), which the plan leaves unused, so the eight
+configuration flash, and T2, U2 and R3 are the slave SPI select, CS1N and
+DOUT pins. The board is assumed to use a quad SPI flash on CSSPIN and D0 to D3
+(R2, W2, V2, Y2, W1), which the plan leaves unused, so the seven
 parallel-port pins are free once configuration ends. This is an assumption
-about the board and is marked as such in the pin plan.
+about the board and is marked as such in the pin plan. The eighth bank 8 pin,
+T3 (WRITEN), is not used: its I/O tile (SPICB0) has no I/O logic
+configuration bits in the Trellis database, so ecppack cannot write the input
+DDR register there, and ``par[22]`` is on D10 in bank 0 instead.
+``make pins`` fails a port placed on such a tile.
 
 Packet record
 -------------

@@ -1197,14 +1197,14 @@ package is the external figure, so the plan is:
      - probes 32 to 63, ``par[23]``
    * - 8
      - bottom
-     - 8
-     - ``par[22:15]``
+     - 7
+     - ``par[21:15]``
    * - 0
      - top, beside the upper-left corner
-     - 18
-     - ``par[14:0]``, ``trig_in``, ``trig_out``, ``osc_25m``
+     - 19
+     - ``par[14:0]``, ``par[22]``, ``trig_in``, ``trig_out``, ``osc_25m``
 
-That places 1 + 8 + 15 = 24 parallel-port pins. The quad SPI flash on CSSPIN
+That places 1 + 7 + 16 = 24 parallel-port pins. The quad SPI flash on CSSPIN
 and D0 to D3 is an assumption about the board, and the pin plan marks it. The
 bank 8 pins used here are user I/O only after configuration, so the bitstream
 must leave the configuration ports non-persistent.

@@ -104,6 +104,29 @@ def site_info(site):
     return meta.get((s["row"], s["col"], s["pio"]), {})
 
 
+# the I/O registers of every port need configuration bits for the I/O logic of their tile;
+# a tile whose type the Trellis database describes without any (SPICB0 under T3) cannot be written by ecppack
+tilegrid = json.load(open(f"{DB}/ECP5/LFE5U-85F/tilegrid.json"))
+tile_types = {}
+for tile in tilegrid:
+    location, _, kind = tile.partition(":")
+    m = re.search(r"R(\d+)C(\d+)$", location)
+    if m and "PIC" in kind:
+        tile_types.setdefault((int(m.group(1)), int(m.group(2))), set()).add(kind)
+if not tile_types:
+    sys.exit("check_pins: no I/O tiles found in the Trellis tile grid")
+iologic_bits = {}
+
+
+def has_iologic_bits(kind):
+    if kind not in iologic_bits:
+        bits = f"{DB}/ECP5/tiledata/{kind}/bits.db"
+        if not os.path.exists(bits):
+            sys.exit(f"check_pins: {bits} is missing")
+        iologic_bits[kind] = any(re.match(r"\.config(_enum)? IOLOGIC", line) for line in open(bits))
+    return iologic_bits[kind]
+
+
 used = {}
 for port, direction in sorted(ports.items()):
     if port not in plan:
@@ -126,6 +149,15 @@ for port, direction in sorted(ports.items()):
         fail(f"{port}: site {site} in bank {info.get('bank')}, planned {sorted(banks)}")
     if site in used:
         fail(f"{port}: site {site} also used by {used[site]}")
+    place = package[site]
+    # the pins of the top edge (row 0) have their I/O tiles in row 1
+    row = 1 if place["row"] == 0 else place["row"]
+    kinds = tile_types.get((row, place["col"]), set())
+    if not kinds:
+        fail(f"{port}: site {site} has no I/O tile in the Trellis tile grid")
+    for kind in sorted(kinds):
+        if not has_iologic_bits(kind):
+            fail(f"{port}: site {site} is on a {kind} tile, whose I/O logic has no configuration bits in the Trellis database")
     used[site] = port
 
 for port in set(locate) | set(iotype):
