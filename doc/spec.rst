@@ -484,10 +484,12 @@ Queue visibility
 The queue visibility V is the time from the probe clock edge that ends the
 write cycle w to the first match cycle in which the merge sees the queue
 non-empty with the packet at its head or behind it. V must not exceed 100 ns
-(16 ticks). The lane queue itself takes at most 4 match cycles (53.3 ns), one
-to reach the first synchronizer flop, two flops and the fetch into the
-first-word-fall-through register. The Gray pointer's routed delay adds at most
-12.5 ns (doc/clocks.rst), so the queue uses 65.8 ns of the 100 ns. The merge
+(16 ticks). The lane queue itself takes at most 5 match cycles (66.7 ns): one
+to reach the first synchronizer flop, the second synchronizer flop, the binary
+pointer register, the fetch into the block RAM's read register and the move
+into the fabric output register that the merge reads. The Gray pointer's
+routed delay adds at most 12.5 ns (doc/clocks.rst), so the queue uses 79.2 ns
+of the 100 ns. The merge
 samples the empty flags and the synchronized timestamp in the same match cycle
 for one decision, and never uses an empty flag older than the timestamp it is
 compared with.

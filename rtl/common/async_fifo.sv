@@ -1,11 +1,16 @@
 // Gray-pointer FIFO with a first-word-fall-through read port. The synchronized
 // pointers are converted to binary in a register stage of their own, which
 // makes full and empty one cycle more cautious.
+// With OUTPUT_STAGE set, the word read from the memory passes through one more
+// register in the fabric before rd_data, so the reader's logic starts at a
+// flip-flop instead of the block RAM's slow output; a word becomes visible one
+// read cycle later, and back-to-back reads still take one word per cycle.
 // Pointers are cleared by each side's device reset or synchronous clear only.
 // A side in domain reset neither writes nor reads; the other side carries on.
 module async_fifo #(
-  parameter int WIDTH      = 128,
-  parameter int ADDR_BITS  = 9
+  parameter int WIDTH        = 128,
+  parameter int ADDR_BITS    = 9,
+  parameter bit OUTPUT_STAGE = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_device_reset,
@@ -77,21 +82,51 @@ module async_fifo #(
       end
     end
 
-  // read side: one memory read ahead, held in an output register
+  // read side: one memory read ahead, held in the memory's read register and,
+  // with OUTPUT_STAGE, moved on into a fabric register
   (* keep *) logic [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
   logic [ADDR_BITS:0] fetch_bin;
   logic [ADDR_BITS:0] wr_bin_at_rd;
   logic               out_valid;
   logic               stored;
   logic               fetch;
+  logic               take;
+  logic [WIDTH-1:0]   mem_data;
+  logic               move;
 
   assign stored   = (fetch_bin != wr_bin_at_rd);
   assign rd_empty = rd_reset || !out_valid;
-  assign fetch    = stored && (!out_valid || (rd_en && !rd_reset)) && !rd_clear;
+  assign take     = rd_en && !rd_reset && out_valid;
 
   always_ff @(posedge rd_clk)
     if (fetch)
-      rd_data <= storage[fetch_bin[ADDR_BITS-1:0]];
+      mem_data <= storage[fetch_bin[ADDR_BITS-1:0]];
+
+  if (OUTPUT_STAGE) begin : output_stage
+    logic mem_valid;
+
+    // the memory register refills whenever its word moves on
+    assign move  = mem_valid && (!out_valid || take);
+    assign fetch = stored && (!mem_valid || move) && !rd_clear;
+
+    always_ff @(posedge rd_clk)
+      if (move)
+        rd_data <= mem_data;
+
+    always_ff @(posedge rd_clk or posedge rd_device_reset)
+      if (rd_device_reset)
+        mem_valid <= 1'b0;
+      else if (rd_clear)
+        mem_valid <= 1'b0;
+      else if (fetch)
+        mem_valid <= 1'b1;
+      else if (move)
+        mem_valid <= 1'b0;
+  end else begin : memory_output
+    assign move      = fetch;
+    assign fetch     = stored && (!out_valid || (rd_en && !rd_reset)) && !rd_clear;
+    assign rd_data   = mem_data;
+  end
 
   always_ff @(posedge rd_clk or posedge rd_device_reset)
     if (rd_device_reset) begin
@@ -112,14 +147,15 @@ module async_fifo #(
         fetch_bin <= '0;
         out_valid <= 1'b0;
       end else begin
-        if (rd_en && !rd_reset && out_valid) begin
+        if (take) begin
           rd_bin  <= rd_bin + 1'b1;
           rd_gray <= to_gray(rd_bin + 1'b1);
         end
-        if (fetch) begin
+        if (fetch)
           fetch_bin <= fetch_bin + 1'b1;
+        if (move)
           out_valid <= 1'b1;
-        end else if (rd_en && !rd_reset)
+        else if (rd_en && !rd_reset)
           out_valid <= 1'b0;
       end
     end

@@ -37,9 +37,12 @@ module source_queue
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
+  // the head goes straight into the merge's compare tree on the far side of
+  // the die, so it leaves the queue from a fabric register
   async_fifo #(
-    .WIDTH     ($bits(record_t)),
-    .ADDR_BITS (ADDR_BITS)
+    .WIDTH        ($bits(record_t)),
+    .ADDR_BITS    (ADDR_BITS),
+    .OUTPUT_STAGE (1'b1)
   ) fifo (
     .wr_clk          (wr_clk),
     .wr_device_reset (wr_device_reset),

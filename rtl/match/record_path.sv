@@ -112,9 +112,12 @@ module record_path
         gap_pending <= 1'b0;
     end
 
+  // the ring writer decides on the record's fields in the cycle it sees them,
+  // so the record leaves the FIFO from a fabric register
   async_fifo #(
-    .WIDTH     ($bits(stream_t)),
-    .ADDR_BITS (FIFO_BITS)
+    .WIDTH        ($bits(stream_t)),
+    .ADDR_BITS    (FIFO_BITS),
+    .OUTPUT_STAGE (1'b1)
   ) record_fifo (
     .wr_clk          (clk),
     .wr_device_reset (device_reset),
