@@ -87,6 +87,7 @@ $(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/design.json $(BUILD)/pnr/constraint
 	  echo $$? > $(dir $@)nextpnr.status
 	ecppack --compress $(dir $@)saltation_top.config $(dir $@)saltation_top.bit
 	python3 scripts/crossing_report.py $(dir $@)report.new $(dir $@)crossings.tsv || true
+	python3 scripts/failing_endpoints.py $(dir $@)report.new 20 > $(dir $@)failing_endpoints.txt
 	python3 scripts/placement_png.py $(dir $@)routed.json $(dir $@)placement.png $(dir $@)placement.txt
 	mv $(dir $@)report.new $@
 
