@@ -79,8 +79,10 @@ output). The logic then gathers around its RAMs.
      - descriptor RAMs of the pattern loader
 
 On seed 4 of commit 16ee97c the wirelength after legalization fell from
-858,231 to 595,432 with the block RAMs fixed (runs/2026-12-21-router). No
-region constraints are applied to the logic.
+858,231 to 595,432 with the block RAMs fixed (runs/2026-12-21-router), and
+with the floorplan the whole design routes with router1 in 35 to 70 minutes a
+seed, where no seed had finished before (runs/2026-12-21-pnr). No region
+constraints are applied to the logic.
 
 The pipeline stages of the broadcast (three) and of the record path (four)
 are set from the out-of-context timing of the units. Each run of ``make place``

@@ -46,7 +46,7 @@ which `.ci/run` calls, is
 | `make lint` | Verilator lint of the whole RTL |
 | `make refmodel` | builds the reference model into build/model |
 | `make model-test` | the model's unit tests (pytest) |
-| `make script-test` | the place-and-route checks (crossing bounds, release summary) against good and bad reports |
+| `make script-test` | the checks written for this project (crossing bounds, release summary, resets, pins, block RAM floorplan, failing endpoints) against good and bad inputs |
 | `make pins` | checks every top-level port against the pin and bank plan |
 | `make unit` | the unit testbenches (scripts/run_units.py) |
 | `make tb` | the CI set of top-level scenarios |
@@ -55,8 +55,8 @@ which `.ci/run` calls, is
 | `make faults` | plants each fault of faults/table.tsv in a copy of the tree and checks that its test catches it |
 | `make model` | the Murphi models of the register link (needs the rumur package), outside CI |
 | `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
-| `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report and a placement picture, outside CI |
-| `make release` | place and route with seeds 1 to 4 side by side, outside CI |
+| `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report, the failing endpoints (scripts/failing_endpoints.py) and a placement picture, outside CI |
+| `make release` | synthesis, then place and route with seeds 1 to 4 side by side and scripts/pnr_summary.py, which passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound; outside CI, about 70 minutes from a clean checkout |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
 
 `build/` holds every generated file and is never committed. A stage is redone
@@ -64,80 +64,96 @@ when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the RTL of commit 886ab7a and the runs recorded in
-runs/, unless a row names another commit. The design is complete at full size,
-verified in simulation and on the synthesized netlist, packs into the device at
-82% of its LUT cells and 65% of its flip-flops, and places. No routing run has
-finished: on this density router2 stops converging after a few iterations, so
-no clock is met on the real pins yet.
+The figures below come from the RTL of commit ffe210e, the build files of
+commit 59b904a and the runs recorded in runs/, unless a row names another
+commit. The design is complete at full size, verified in simulation and on the
+synthesized netlist, and places and routes on the real pins of the
+LFE5U-85F-8 with every clock met on all six seeds tried (runs/2026-12-21-pnr,
+run 3). The release from a clean checkout is not recorded yet.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
-| Pin and bank plan, every port with a site and LVCMOS33 in its planned bank | `make pins`; a pin moved to another bank fails it |
+| Pin and bank plan, every port with a site and LVCMOS33 in its planned bank, on a tile whose I/O logic ecppack can configure | `make pins`; a pin moved to another bank fails it, and so does a pin on T3 (script tests) |
 | Reference model against its 113 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, every rule of the link in the RTL | `make model`, 7.3 M and 5.7 M states; the planted variants fail; last run before commit f1e0d81, and neither host_link.sv nor the models have changed since |
 | Unit testbenches of every unit, the SPI bench with a decoder model of its own | `make unit`, 11 passed and one listed miss |
 | Top-level CI set against the reference model: 20 scenarios including R2, R4, R5, R7, R8, R9, R10, S1 and S2, with stalls, errors, domain resets, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 24 passed and 4 listed misses |
-| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate JOBS=5` on the netlist of 886ab7a: 239 records and 53 of 53 hits compared, 30 model triggers, PASS (runs/2026-12-21-gate) |
-| No single-domain reset reaches an asynchronous flip-flop reset | `make resets` |
-| Whole-design synthesis and packing on the real pins: 68,799 of 83,640 LUT cells (82%), 54,613 flip-flops (65%), 184 of 208 EBRs | `make synth`, `make pack`; runs/2026-12-21-timing |
-| Placement legalizes on the real pins | `make place`, runs/2026-12-21-timing |
+| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of ffe210e: 239 records and 53 of 53 hits compared, 30 model triggers, PASS |
+| No single-domain reset reaches an asynchronous flip-flop reset | `make resets`, 7 passed, on the netlist of ffe210e |
+| Whole-design synthesis and packing on the real pins: 66,646 of 83,640 LUT cells (79%), 47,841 flip-flops (57%), 184 of 208 EBRs, 2 of 4 PLLs, 145 I/O | `make synth`, `make pack`; runs/2026-12-21-pnr |
+| Place and route on the real pins: probe 80.7 to 86.0 MHz (80), match 80.6 to 85.6 MHz (75), sdram 156.6 to 177.7 MHz (125), usb 118.8 to 126.6 MHz (60) over seeds 1 to 6, no hold violation, 732 routed crossing paths within their bounds, bitstream written | runs/2026-12-21-pnr, run 3, on ffe210e; `python3 scripts/pnr_summary.py`: release met |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| The crossing and release checks fail on bad reports | `make script-test`, 15 cases |
-| CI from a fresh clone in 8 min 56 s | `.ci/run` at commit 97c36a3, and at 8b4a3d0 in the same time |
-| Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing) |
-| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long), in the coverage run |
-| RTL line coverage of the CI and long sets, 93.5% (1,741 of 1,863 lines) | `make -C tb/top coverage` |
-| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` |
+| The crossing, release, reset, pin, floorplan and failing-endpoint checks fail on bad inputs | `make script-test`, 28 cases |
+| CI from a fresh clone in 11 min 14 s | `.ci/run` at commit 6e18fdf |
+| Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing, runs/2026-12-21-pnr) |
+| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) on ffe210e |
+| RTL line coverage of the CI and long sets, 93.4% (1,752 of 1,876 lines) | `make -C tb/top coverage` on ffe210e, 27 passed and 4 listed misses |
+| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` on ffe210e |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Routing of the whole design, every clock met on the real pins, hold, routed crossings, bitstream | not reached: router2 and router1 did not finish on any seed (runs/2026-12-21-route, runs/2026-12-21-timing); the estimates after placement are below the probe and match clocks |
-| Release from a clean checkout | not possible until the design routes and meets timing |
+| Release from a clean checkout (`make release`, seeds 1 to 4) | not recorded yet; run 3 was made in build folders that earlier runs had used |
+| Four listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- The design does not route yet. It fills 95% of the slices, and router2's
-  overused wires stopped falling at about 90,000 after three or four
-  iterations on every seed of f1e0d81, router1 being slower still
-  (runs/2026-12-21-route), and at 67,000 to 75,000 on commit 886ab7a
-  (runs/2026-12-21-timing). The long wires are as short of capacity as the
-  local ones, and the lanes (23,000 LUT cells in 16 lanes against the 17,600
-  budgeted, the CAN FD decoder alone 609 LUT cells and 470 flip-flops per
-  lane) and the buses between units (queue heads, probe crossbar, lane
-  configuration, engine timestamps) take most of them. Routing needs a smaller
-  design first: decoders of a lane sharing one datapath, the lane
-  configuration held once on the probe side instead of also in the register
-  file, and region constraints.
-- nextpnr's estimates after placement are below the probe and match clocks
-  (runs/2026-12-21-timing). The largest causes found on the earlier placement
-  (single reset flip-flops per domain, the register file's decoded write
-  enables, the engines' LUT RAM reads into compare chains, the timestamp
-  fan-out, the parallel decoder) are pipelined now; the paths left are listed
-  in runs/2026-12-21-timing.
-- A read of a source counter waits for that counter's next snapshot
-  transfer, up to about 25 match cycles, and a read of PATTERN_OVERFLOW up to
-  4. The routed delay of the 18:1 snapshot select into the register file has
-  not been checked against its one-period bound.
-- A register write now takes two match cycles more than before, plus up to
-  two while the crossing of its source is busy, and a read one more. COMMAND
+- The probe clock meets 80 MHz by 0.11 to 0.88 ns only (runs/2026-12-21-pnr,
+  run 3): its worst paths run from the CAN FD decoders' error and count logic
+  into the drop flags of their lane queues, most of the delay being routing
+  across a lane's area. A change to the lanes or the floorplan can lose it.
+- The worst match path (0.9 ns of slack on seed 1) runs from the record
+  path's credit through the merge's emit decision to the clock enables of a
+  lane queue's output register on the far side of the die; no register stands
+  between the emit and the 18 queues.
+- The block RAMs are fixed to planned sites (doc/floorplan.rst); without that
+  floorplan the design did not route in over an hour on any seed
+  (runs/2026-12-21-router). router2 still turns back up at about 6,000
+  overused wires with the floorplan, so `make pnr` uses router1, which takes
+  35 to 70 minutes a seed.
+- nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack,
+  so the runs record "no hold violation" and no slack figure.
+- nextpnr's estimates after placement run well below the routed figures (run
+  3: match 57.2 to 60.0 MHz and probe 63.3 to 69.7 MHz estimated, 80.6 to
+  85.6 and 80.7 to 86.0 MHz routed), so `make place` alone does not tell
+  whether a change meets timing.
+- A read of a source counter travels to the probe domain on the
+  configuration transfer and is answered up to 25 match cycles after a plain
+  read, and a read of PATTERN_OVERFLOW up to 4 cycles later. The shared
+  snapshot into the register file and the held configuration word into the
+  lanes are checked as routed crossing paths (runs/2026-12-21-pnr).
+- A configuration write waits while the previous one is in transfer, so two
+  back to back are answered 7 match cycles apart (unit bench figure). No
+  top-level scenario writes configuration back to back, so that stall is
+  covered by tb_capture only.
+- A register write takes two match cycles more than the first register file
+  did, and a read one more. COMMAND
   writes keep their old timing, because two reset scenarios moved when they
   were delayed: the top-level testbench excuses packets near a probe reset
   only in the stream comparison, not in the ring, hits and sequence numbers,
   so a change of register-bus timing can expose that gap again.
 - The Gray pointer decode and the full and fetch logic of async_fifo are 6 to
-  9 LUT levels, the CAN FD decoder's output into the lane output registers 8
-  to 10, and the ring crossing's configuration priority compares 7 to 8. The
-  merge credit from the record path still passes through saltation_top and
-  the merge's emit logic without a register.
+  9 LUT levels, the CAN FD decoder's error and data select into the queue write 8
+  to 10, and the ring crossing's configuration priority compares 7 to 8.
 - The parallel-port decoder now reaches the 12-cycle decoder bound exactly,
   with a strobe filter of 15 and a bus cycle dated to an odd tick.
-- The lanes, engines, trigger unit and register file are above the sizes
-  aimed at in runs/2026-12-20-area.
+- The lanes (about 1,413 LUT cells each in the whole design) and the engines
+  are above the sizes aimed at in runs/2026-12-20-area. The trigger unit (511
+  LUT cells alone) and the register file (1,679) are now below theirs.
+- The trigger unit finds the completing packet by a 3-bit tag in a table of
+  the last eight packets that the merge emitted. That holds while a trigger
+  leaves the engines within 18 match cycles of the merge output and the merge
+  emits at most every 4 cycles; only a simulation assertion checks it. The
+  table is written straight from the merge output register, which met
+  timing in the routed runs.
+- The engines read their slot windows from LUT RAM without a read register,
+  and match_engine alone reaches 123.7 to 131.1 MHz against 100.
+- A lane queue's word now reaches the merge one match cycle later, through a
+  fabric output register: the queue visibility is 5 match cycles, 79.2 ns of
+  the 100 ns that the merge margin allows (specification, Queue visibility).
 - The merge meets 100 MHz alone by 7 to 10 MHz (runs/2026-12-20-units).
 - Slice-mux selects (PFUMX, L6MUX21) would save about 3,000 LUT cells. With
   them, and the counters still held more than once, the placer did not
@@ -187,7 +203,7 @@ no clock is met on the real pins yet.
   every word twice (once for the header status) and host_link emits one byte
   every two match cycles. Ring readout does not pass through this path.
 - Coverage is lowest in ring_crossing.sv (73%), trigger_input.sv (71%),
-  parallel_decoder.sv (77%) and i2c_decoder.sv (78%), because no top-level
+  parallel_decoder.sv (71%) and i2c_decoder.sv (76%), because no top-level
   scenario uses the ring's streaming mode or pre-trigger depth, double
   trigger-input edges, or I2C bus errors, Hs codes and 10-bit addresses; the
   unit benches cover those.
@@ -195,7 +211,9 @@ no clock is met on the real pins yet.
   reset is asserted, which relies on that reset lasting at least 128 match
   cycles (it lasts about 765).
 - The pin plan assumes a quad SPI configuration flash, which leaves bank 8
-  pins R1, T1, U1, V1, T2, U2, R3 and T3 free for the parallel port. The SDRAM
+  pins R1, T1, U1, V1, T2, U2 and R3 free for the parallel port. T3, the
+  eighth, has no I/O logic bits in the Trellis database, so `par[22]` moved
+  to D10 in bank 0 (doc/interface.rst). The SDRAM
   timing figures are assumed for a -7 grade part.
 - The gate-level smoke test builds against the netlist after its fix-ups
   (unread carry-outs disconnected, the constant address bits of shallow LUT
@@ -206,5 +224,8 @@ no clock is met on the real pins yet.
   its input hash; one stops with an error and can be run again.
 - router2's iterations depend on its thread count: the same placement of
   seed 2 routed with four threads and with three gave different overuse
-  figures (runs/2026-12-21-timing). `make place` and `make pnr` of one seed
-  place identically.
+  figures (runs/2026-12-21-timing). `make pnr` uses router1. `make place`
+  and `make pnr` of one seed place identically.
+- The pnr recipe still goes on when scripts/crossing_report.py fails, so that
+  the report is kept; scripts/pnr_summary.py then finds no result line in
+  crossings.tsv and fails the seed.
