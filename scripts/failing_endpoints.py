@@ -6,6 +6,12 @@ lists, for every net that ends at a timing endpoint, the earliest and latest arr
 endpoint. This lists the endpoints whose latest arrival exceeds the period of their clock, for
 paths launched and captured by the same clock, grouped by the top-level units of the net's driver
 and of the endpoint. Paths between clocks are left to scripts/crossing_report.py.
+
+For hold, it prints the earliest arrival at any endpoint of each clock. nextpnr checks hold itself
+and prints only the violations. The hold requirements in the -8 timing database are at most
+0.28 ns at a slice input and 0.32 ns at a block RAM input, so the earliest arrival less 0.32 ns
+bounds the worst hold slack from below where the clock reaches launching and capturing registers
+at the same time; this script does not look at clock arrival times.
 """
 import collections
 import json
@@ -30,7 +36,7 @@ def main(report_path, shown):
             counted += 1
             if start is None or clock_of(end["event"]) != start:
                 continue
-            ends[start].append((end["delay"][1], net["driver"], end["cell"], end["port"]))
+            ends[start].append((end["delay"][1], net["driver"], end["cell"], end["port"], end["delay"][0]))
     if counted == 0:
         sys.exit(f"failing_endpoints: {report_path} lists no endpoints")
     for clock, period in PERIODS.items():
@@ -41,11 +47,13 @@ def main(report_path, shown):
         failing = [e for e in listed if e[0] > period]
         print(f"{clock}: worst arrival {listed[0][0]:.2f} ns against {period:.2f} ns, "
               f"{len(failing)} of {len(listed)} endpoints fail")
-        groups = collections.Counter((unit(driver), unit(cell)) for _, driver, cell, _ in failing)
+        groups = collections.Counter((unit(driver), unit(cell)) for _, driver, cell, _, _ in failing)
         for (source, target), count in groups.most_common(12):
             print(f"  {count:6d}  last net from {source} -> {target}")
-        for arrival, driver, cell, port in listed[:shown]:
+        for arrival, driver, cell, port, _ in listed[:shown]:
             print(f"  {arrival:6.2f} ns  {driver[:70]} -> {cell[:70]}.{port}")
+        early = min(listed, key=lambda e: e[4])
+        print(f"  earliest arrival {early[4]:.2f} ns at {early[2][:70]}.{early[3]}")
         print()
 
 

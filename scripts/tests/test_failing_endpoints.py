@@ -28,6 +28,7 @@ def test_late_endpoint_is_listed(tmp_path):
     assert "clk_match: worst arrival 14.08 ns against 13.33 ns, 1 of 2 endpoints fail" in result.stdout
     assert "1  last net from merge.key -> merge.first" in result.stdout
     assert "clk_sdram: worst arrival 7.50 ns against 8.00 ns, 0 of 1 endpoints fail" in result.stdout
+    assert "earliest arrival 0.50 ns at ring.core.stop_TRELLIS_FF_Q.DI" in result.stdout
 
 
 def test_paths_between_clocks_are_left_out(tmp_path):

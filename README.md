@@ -86,7 +86,7 @@ run 3). The release from a clean checkout is not recorded yet.
 | Place and route on the real pins: probe 80.7 to 86.0 MHz (80), match 80.6 to 85.6 MHz (75), sdram 156.6 to 177.7 MHz (125), usb 118.8 to 126.6 MHz (60) over seeds 1 to 6, no hold violation, 732 routed crossing paths within their bounds, bitstream written | runs/2026-12-21-pnr, run 3, on ffe210e; `python3 scripts/pnr_summary.py`: release met |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
 | The crossing, release, reset, pin, floorplan and failing-endpoint checks fail on bad inputs | `make script-test`, 28 cases |
-| CI from a fresh clone in 11 min 14 s | `.ci/run` at commit 6e18fdf |
+| CI from a fresh clone in 12 min 59 s | `.ci/run` at commit 83ffc3f, every stage passing (faults 5 of 5 caught) |
 | Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing, runs/2026-12-21-pnr) |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) on ffe210e |
 | RTL line coverage of the CI and long sets, 93.4% (1,752 of 1,876 lines) | `make -C tb/top coverage` on ffe210e, 27 passed and 4 listed misses |
@@ -114,8 +114,16 @@ run 3). The release from a clean checkout is not recorded yet.
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
   overused wires with the floorplan, so `make pnr` uses router1, which takes
   35 to 70 minutes a seed.
-- nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack,
-  so the runs record "no hold violation" and no slack figure.
+- nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack.
+  The runs record "no hold violation" and, as a bound, the earliest arrival
+  at a register of each clock (0.41 ns against hold requirements of at most
+  0.32 ns); clock arrival times were not read.
+- Pin timing is not analysed. nextpnr-ecp5 times paths between registers
+  inside the device, and the LPF has no input or output delays, so the SDRAM
+  command, data and read-capture timing and the 245 FIFO bridge timing at the
+  pins are not checked by any run. The read-capture clock is 5 VCO steps
+  (6.7 ns) behind `clk_sdram` (`SDRAM_CLOCK_PHASE`); no written budget of the
+  SDRAM access time, board delays and I/O register setup backs that value.
 - nextpnr's estimates after placement run well below the routed figures (run
   3: match 57.2 to 60.0 MHz and probe 63.3 to 69.7 MHz estimated, 80.6 to
   85.6 and 80.7 to 86.0 MHz routed), so `make place` alone does not tell

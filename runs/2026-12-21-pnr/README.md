@@ -118,6 +118,16 @@ lines, the utilization, both paths and the failing-endpoint listing of
 seed 1; run3_placement_seed1.png is its placement (key in
 run3_placement_seed1.txt).
 
+Hold: nextpnr's hold check reported no violation on any seed. It prints no
+slack when there is none, so scripts/failing_endpoints.py (as committed with
+this record) prints the earliest arrival at an endpoint of each clock from the
+same reports: 0.41 ns in the probe and match domains (block RAM address
+inputs of lane queues), 0.63 to 0.64 ns in sdram, 0.41 to 0.64 ns in usb,
+on all six seeds. The -8 timing database asks at most 0.32 ns of hold at any
+slice or block RAM input, so the hold slack is at least 0.09 ns wherever the
+clock reaches both registers at the same time; the clock arrival times
+themselves were not read.
+
 The pnr recipe of this run was that of ffe210e, before make pnr wrote
 failing_endpoints.txt; the listings were made by hand with
 scripts/failing_endpoints.py on the reports.
