@@ -69,7 +69,7 @@ commit 59b904a and the runs recorded in runs/, unless a row names another
 commit. The design is complete at full size, verified in simulation and on the
 synthesized netlist, and places and routes on the real pins of the
 LFE5U-85F-8 with every clock met on all six seeds tried (runs/2026-12-21-pnr,
-run 3). The release from a clean checkout is not recorded yet.
+run 3), and `make release` from a clean checkout of 59b904a passes.
 
 ### Met
 
@@ -84,9 +84,10 @@ run 3). The release from a clean checkout is not recorded yet.
 | No single-domain reset reaches an asynchronous flip-flop reset | `make resets`, 7 passed, on the netlist of ffe210e |
 | Whole-design synthesis and packing on the real pins: 66,646 of 83,640 LUT cells (79%), 47,841 flip-flops (57%), 184 of 208 EBRs, 2 of 4 PLLs, 145 I/O | `make synth`, `make pack`; runs/2026-12-21-pnr |
 | Place and route on the real pins: probe 80.7 to 86.0 MHz (80), match 80.6 to 85.6 MHz (75), sdram 156.6 to 177.7 MHz (125), usb 118.8 to 126.6 MHz (60) over seeds 1 to 6, no hold violation, 732 routed crossing paths within their bounds, bitstream written | runs/2026-12-21-pnr, run 3, on ffe210e; `python3 scripts/pnr_summary.py`: release met |
+| Release from a clean checkout: committed seed 1 and seeds 2 to 4 meet every clock, bitstreams identical to run 3 | `make release` in a fresh clone of 59b904a, 102 min 45 s, exit 0 (runs/2026-12-21-pnr) |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
 | The crossing, release, reset, pin, floorplan and failing-endpoint checks fail on bad inputs | `make script-test`, 28 cases |
-| CI from a fresh clone in 12 min 59 s | `.ci/run` at commit 83ffc3f, every stage passing (faults 5 of 5 caught) |
+| CI from a fresh clone in 13 min 28 s | `.ci/run` at commit 6062978, every stage passing (faults 5 of 5 caught) |
 | Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area; the units changed for timing since were timed alone again (runs/2026-12-21-timing, runs/2026-12-21-pnr) |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) on ffe210e |
 | RTL line coverage of the CI and long sets, 93.4% (1,752 of 1,876 lines) | `make -C tb/top coverage` on ffe210e, 27 passed and 4 listed misses |
@@ -96,7 +97,7 @@ run 3). The release from a clean checkout is not recorded yet.
 
 | Item | State |
 |---|---|
-| Release from a clean checkout (`make release`, seeds 1 to 4) | not recorded yet; run 3 was made in build folders that earlier runs had used |
+| Pin timing of the SDRAM and bridge interfaces | not analysed (Known issues) |
 | Four listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues

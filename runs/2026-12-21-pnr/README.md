@@ -131,3 +131,26 @@ themselves were not read.
 The pnr recipe of this run was that of ffe210e, before make pnr wrote
 failing_endpoints.txt; the listings were made by hand with
 scripts/failing_endpoints.py on the reports.
+
+## Release from a clean checkout: commit 59b904a
+
+A fresh clone of 59b904a (RTL of ffe210e), with build/ linked to an empty
+folder, ran `make release`: synthesis, the block RAM floorplan, and seeds 1 to
+4 side by side with the recipe of 59b904a, which also writes
+failing_endpoints.txt. It took 102 min 45 s and exited 0. The synthesized
+netlist is byte for byte the one of run 3, every seed placed to the same
+wirelength, and the four bitstreams are identical to those of run 3's seeds 1
+to 4, so the figures are those of the table above (seed 1: probe 81.5, match
+80.6, sdram 177.7, usb 125.5 MHz; SHA-256 of seed 1's bitstream a5a85d2e...).
+Router1 took 3,629 to 4,280 s a seed. release_summary.txt is the output of
+the summary step: release met, the committed seed 1 and the 3 other seeds
+meeting every clock, with no hold violation and 732 crossings within their
+bounds.
+
+## Not checked
+
+- The timing of the pins (SDRAM and bridge interfaces): nextpnr times only
+  register-to-register paths inside the device, and the LPF sets no input or
+  output delays.
+- Clock arrival times at registers, for a hold slack figure.
+- No bitstream was loaded into a device.
