@@ -56,7 +56,7 @@ which `.ci/run` calls, is
 | `make model` | the Murphi models of the register link (needs the rumur package), outside CI |
 | `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
 | `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report, the failing endpoints (scripts/failing_endpoints.py) and a placement picture, outside CI |
-| `make release` | synthesis, then place and route with seeds 1 to 4 side by side and scripts/pnr_summary.py, which passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound; outside CI, about 70 minutes from a clean checkout |
+| `make release` | synthesis, then place and route with seeds 1 to 4 side by side and scripts/pnr_summary.py, which passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound; outside CI, 103 minutes from a clean checkout of 59b904a |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
 
 `build/` holds every generated file and is never committed. A stage is redone
