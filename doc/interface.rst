@@ -426,7 +426,7 @@ Configuration changes).
      - ``LANE_CONFIG``
      - RW
      - 0
-     - bits 2:0 mode (0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD), bits 13:8 probe
+     - bits 2:0 mode (0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD, 5 LIN), bits 13:8 probe
        of role 0, 19:14 role 1, 25:20 role 2, 31:26 role 3
    * - 1
      - ``LANE_TIMING0``
@@ -488,6 +488,40 @@ written.
 
 A write of 255 to ``LANE_OPTIONS`` bits 7:0 of an I2C lane therefore reads
 back as 19, and a write of 0xFF0 to ``TRIGIN_CONFIG`` reads back as 0x140.
+
+LIN length tables
+^^^^^^^^^^^^^^^^^
+
+A lane in LIN mode takes the response length of each frame from its length
+table, because the bus does not carry it. Lane n's entry for ID i (0 to 63) is
+at 0x2000 + 64n + i. The 16 tables are held in one block RAM in the probe
+domain, and the lanes read it through one shared port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Access
+     - After configuration
+     - Meaning
+   * - 3:0
+     - RW
+     - 0
+     - response length N, 0 to 8; 9 to 15 act as 8 and read back as written
+   * - 4
+     - RW
+     - 0
+     - checksum kind, 0 classic, 1 enhanced (IDs 60 and 61 are always classic)
+
+A write is carried to the probe domain on the transfer that carries
+configuration words and waits behind them in the same way (spec, Configuration
+changes), but it does not restart the lane's decoder. It takes effect in the
+probe cycle in which the block RAM is written. A lane reads its entry once per
+frame, between the identifier's stop-bit sample and 24 probe cycles later, and
+keeps it to the end of the frame, so a write during a frame changes only later
+frames of that ID. A read is answered like a counter read (Source registers),
+from the block RAM in the probe domain. The tables are 0 after configuration
+and are kept through every reset, the device reset included.
 
 Pattern descriptors
 ^^^^^^^^^^^^^^^^^^^
@@ -662,6 +696,14 @@ correct.
      - the decoder restarts idle when the word reaches the probe domain, and
        the packet in progress is discarded without a count (spec,
        Configuration changes)
+   * - host write to a LIN length-table entry while its lane decodes a frame
+     - the decoder is not restarted; the frame keeps the entry it read at its
+       identifier, and a write within 24 probe cycles of the identifier's
+       stop-bit sample gives the frame either the old or the new entry (order
+       is free)
+   * - ``LANE_CONFIG`` written from LIN to UART mode, or back, in mid-frame
+     - the decoder restarts idle in the new mode, and the frame in progress is
+       discarded without a count, like any configuration write
    * - two configuration writes to one lane
      - applied in the order written, each restarting the decoder
    * - commit while a build runs or a swap is pending

@@ -352,6 +352,226 @@ delimiter instead of the frame packet. After an error the decoder waits for bus
 integration. An error flag sent by another node appears as a stuff or form
 error.
 
+LIN
+^^^
+
+Role 0 is the RXD output of the board's LIN transceiver, behind the level
+translator like every probe, so the lane never sees the bus voltage itself.
+Roles 1 to 3 are unused. The lane follows the LIN Specification Package,
+revision 2.2A: a frame is a break, the sync byte 0x55, a protected identifier
+(ID in bits 5:0, parity P0 in bit 6 and P1 in bit 7), 0 to 8 response bytes and
+a checksum byte. Every byte is a UART character with 8 data bits, least
+significant first, and one stop bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``LANE_TIMING0``
+     - 25:2
+     - bit period in 1/64 ticks (20 kb/s is 512,000, 19.2 kb/s 533,333,
+       2,400 b/s 4,266,667, 1 kb/s 10,240,000)
+   * - ``LANE_TIMING0``
+     - 1:0
+     - quarter steps of 1/256 tick added to the period, normally 0
+   * - ``LANE_TIMING1``
+     - 3:0
+     - break threshold T in bit periods, 10 to 15; a value below 10 acts as 11
+   * - ``LANE_OPTIONS``
+     - 0
+     - auto-baud
+   * - ``LANE_OPTIONS``
+     - 2:1
+     - sync tolerance, 1/4, 1/8, 1/16 or 1/32 of the first sync interval
+   * - ``LANE_OPTIONS``
+     - 7
+     - inverted line (recessive low)
+
+Bits 25:0 of ``LANE_TIMING0`` together are therefore the period P in 1/256
+ticks, as in UART mode.
+
+*Bit sampling.* Characters are sampled as in UART mode: a character starts at
+the first tick s whose sample is 0 following a sample of 1, and bit k is taken
+at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false.
+Between characters the lane goes on sampling the line at the same period and
+phase, for k = 10, 11, … after a character (k = T, T + 1, … after a break),
+until the next falling edge starts a new character. Every sample, of a
+character or of the idle line, counts as one bit period in the period count
+below.
+
+*Break.* A character whose samples k = 0 to 9 are all 0 is a break candidate
+and is sampled on. When samples 0 to T − 1 are all 0, a break is recognized at
+the sample of bit T − 1, and the lane emits ``LIN_BREAK`` dated there. The
+lane then waits for a sample of 1. A break candidate that samples a 1 before
+bit T − 1 ends there as a character with a dominant stop bit.
+
+*Period count.* The lane counts bit periods from the falling edge that began
+the last break, or the last pulse outside a frame. The count limits are
+fixed by LIN 2.2A's maximum header time, 1.4 × 34 = 47.6 bit times, and
+maximum frame time, 1.4 × (34 + 10 (N + 1)) bit times for N response bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Limit (bit periods)
+     - Outcome when the count reaches the limit
+   * - a break or pulse, for the next falling edge
+     - 28, the latest start of a sync byte in a legal header
+     - ``LIN_WAKE_UP``
+   * - the sync byte and identifier
+     - 48
+     - ``LIN_UNFINISHED``
+   * - the response
+     - ceil(1.4 × (34 + 10 (N + 1))): 62, 76, 90, 104, 118, 132, 146, 160,
+       174 for N = 0 to 8
+     - ``LIN_NO_RESPONSE`` without response bytes, ``LIN_UNFINISHED`` after
+       at least one
+
+The outcome is dated at the sample that reaches the limit. A wake-up pulse
+therefore gives ``LIN_WAKE_UP`` whether or not it was long enough to be a
+break, and the next falling edge starts a new break.
+
+*Sync byte.* Without auto-baud the character after the break must be 0x55
+with a stop bit of 1, or the lane emits ``LIN_SYNC_ERR`` at its stop-bit
+sample. With auto-baud the sync byte is timed instead of decoded. Let E1 to E5
+be the probe cycles of its five falling edges (start bit and data bits 1, 3, 5
+and 7) and I1 to I4 the cycles between consecutive edges. Each of I2 to I4
+must differ from I1 by at most I1 / 2^(n + 2), where n is the sync tolerance
+field. The first interval outside that bound ends the header with
+``LIN_SYNC_ERR`` dated at the falling edge that closes it. Otherwise the lane
+takes P = 64 × (E5 − E1) in 1/256 ticks at E5 (8 bit periods of 2 ticks a
+cycle, so the period in 1/64 ticks is 16 × (E5 − E1)), and the next falling
+edge after a sample of 1 starts the identifier. The measured period holds
+until the lane restarts or the next sync byte is measured, and the break
+threshold and the period count use it. Until the first sync byte, and after
+every restart, the period is ``LANE_TIMING0``. While the sync byte is timed no
+character is decoded, and the period count goes on at the old period.
+
+*Identifier.* The identifier's parity is P0 = ID0 ⊕ ID1 ⊕ ID2 ⊕ ID4 and P1 =
+¬(ID1 ⊕ ID3 ⊕ ID4 ⊕ ID5). With correct parity the lane emits ``LIN_HEADER``
+at the identifier's stop-bit sample and reads the ID's entry in the lane's
+length table (doc/interface.rst, LIN length tables). A parity error gives
+``LIN_PARITY_ERR`` there instead and ends the frame.
+
+*Response and checksum.* The entry gives the response length N, 0 to 8, and
+the checksum kind. After N bytes the next character is the checksum. The
+classic checksum is the inverted 8-bit sum with carry (each carry out of bit 7
+added back into bit 0) of the response bytes, and the enhanced checksum also
+includes the protected identifier. IDs 60 and 61 always use the classic
+checksum. The lane emits ``LIN_FRAME`` at the checksum's stop-bit sample, or
+``LIN_CHECKSUM_ERR`` if the checksum differs. With N = 0 the header is the
+whole frame and no response is expected.
+
+*Outcomes.* Every LIN packet type is an outcome below. Every outcome is dated at the sample or edge at which it becomes known, and the lane emits
+it within 12 probe cycles of that sample's cycle (Decoder latency). Where two
+records share a tick, they are emitted in consecutive cycles, both within the
+bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Error
+     - Dated at
+   * - 0
+     - ``LIN_HEADER``
+     - no
+     - stop-bit sample of the identifier
+   * - 1
+     - ``LIN_FRAME``
+     - no
+     - stop-bit sample of the checksum
+   * - 2
+     - ``LIN_TAIL``
+     - no
+     - same tick as the record it follows
+   * - 3
+     - ``LIN_NO_RESPONSE``
+     - no
+     - the response limit, or the recognition of the next break
+   * - 4
+     - ``LIN_BREAK``
+     - no
+     - sample of bit T − 1 of the break
+   * - 5
+     - ``LIN_WAKE_UP``
+     - no
+     - the sample at which the count reaches 28
+   * - 6
+     - ``LIN_STRAY``
+     - yes
+     - the falling edge that follows a pulse outside a frame within 28 periods
+   * - 7
+     - ``LIN_SYNC_ERR``
+     - yes
+     - stop-bit sample of the sync byte, or with auto-baud the edge that closes
+       the first interval out of tolerance
+   * - 8
+     - ``LIN_PARITY_ERR``
+     - yes
+     - stop-bit sample of the identifier
+   * - 9
+     - ``LIN_CHECKSUM_ERR``
+     - yes
+     - stop-bit sample of the checksum
+   * - 10
+     - ``LIN_CUT_SHORT``
+     - yes
+     - recognition of the break that cut the frame short
+   * - 11
+     - ``LIN_UNFINISHED``
+     - yes
+     - the sample at which the count reaches its limit
+   * - 12
+     - ``LIN_FRAMING_ERR``
+     - yes
+     - stop-bit sample (0) of a byte after the sync byte
+
+A break recognized after the sync byte has started, before the frame's outcome,
+ends the frame with ``LIN_CUT_SHORT``, or with ``LIN_NO_RESPONSE`` if the
+header was complete and no response byte had arrived, and ``LIN_BREAK``
+follows at the same tick. A byte after the sync byte whose stop bit is 0, and
+that does not go on to a break, ends the frame with ``LIN_FRAMING_ERR``. A
+character outside a frame that is not a break is a pulse: if no falling edge
+follows within 28 bit periods of its start it is a wake-up, and otherwise the
+lane emits ``LIN_STRAY`` at that falling edge, which also starts the next
+character. After any outcome other than ``LIN_HEADER`` and ``LIN_BREAK`` the
+lane is outside a frame and waits for a break.
+
+*Fields.* The bytes of a frame from the identifier on (identifier, response
+bytes, checksum) form its byte sequence. Byte j of the sequence is in
+``field`` bits 8j + 7:8j for j = 0 to 3 and in ``aux`` bits 8(j − 4) + 7:8(j −
+4) for j = 4 to 7. Positions not reached are 0, and a byte with a dominant stop
+bit is kept in its position. When the sequence is longer than 8 bytes (7 or 8
+response bytes and a checksum), a ``LIN_TAIL`` record with the same
+timestamp follows it in the lane queue, with bytes 8 and 9 in ``field`` bits 7:0 and 15:8 and
+``aux`` 0. The types carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Types
+     - ``field`` and ``aux``
+   * - ``LIN_HEADER``, ``LIN_PARITY_ERR``, ``LIN_NO_RESPONSE``
+     - the identifier in ``field`` bits 7:0
+   * - ``LIN_FRAME``, ``LIN_CHECKSUM_ERR``, ``LIN_CUT_SHORT``,
+       ``LIN_UNFINISHED``, ``LIN_FRAMING_ERR``
+     - the byte sequence received so far; before the identifier, ``field``
+       bits 7:0 hold the sync byte as decoded (0 with auto-baud)
+   * - ``LIN_SYNC_ERR``
+     - the sync byte as decoded in ``field`` bits 7:0, 0 with auto-baud
+   * - ``LIN_STRAY``
+     - the pulse's character in ``field`` bits 7:0
+   * - ``LIN_BREAK``, ``LIN_WAKE_UP``
+     - 0
+
+A one-step pattern can therefore match an ID with up to three response bytes
+in ``field`` of ``LIN_FRAME``, with ``STEP_MASK`` 0x3F for the ID alone.
+
 Parallel port
 ^^^^^^^^^^^^^
 
@@ -439,6 +659,10 @@ stated bit rate and the settings that give the shortest packets.
    * - I2C, 3.4 Mb/s
      - a byte and its acknowledge, 9 bit times (2.65 µs)
      - 0.38 million
+   * - LIN, 20 kb/s
+     - stray characters outside a frame, 10 bit times (500 µs) each; a frame
+       gives at most three packets
+     - 2,000
    * - CAN FD, 8 Mb/s in both phases
      - classic base frame without data, 44 bits and 3 bits of intermission
        (5.9 µs), or an error every 17 bit times (2.1 µs)
@@ -630,7 +854,9 @@ probe cycle in which it is loaded. That cycle is the packet boundary of the
 lane: the decoder restarts idle with the new configuration, and a packet in
 progress is discarded without a count. Packets already in the queue are kept.
 Every write restarts the decoder, including one that writes the value already
-held.
+held. A write to a LIN length table (doc/interface.rst) uses the same
+transfer but restarts nothing: it is written into the tables' block RAM in the
+probe cycle in which it arrives.
 
 Each write takes effect on its own, so the decoder runs briefly with a mix of
 old and new words. To avoid packets decoded with such a mix, the host writes
