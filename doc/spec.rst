@@ -394,18 +394,22 @@ ticks, as in UART mode.
 
 *Bit sampling.* Characters are sampled as in UART mode: a character starts at
 the first tick s whose sample is 0 following a sample of 1, and bit k is taken
-at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false.
-Between characters the lane goes on sampling the line at the same period and
-phase, for k = 10, 11, … after a character (k = T, T + 1, … after a break),
-until the next falling edge starts a new character. Every sample, of a
+at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false
+and leaves the lane in the wait it was in. Between characters the lane goes on
+sampling the line at the same period and phase, for k = 10, 11, … after a
+character (k = T, T + 1, … after a break, k = 1, 2, … after a false start),
+until the next falling edge starts a new character. A falling edge counts only
+at a tick after the last sample of a character, and a sample of the running
+series on the tick of the edge is taken before the edge. Every sample, of a
 character or of the idle line, counts as one bit period in the period count
 below.
 
 *Break.* A character whose samples k = 0 to 9 are all 0 is a break candidate
 and is sampled on. When samples 0 to T − 1 are all 0, a break is recognized at
 the sample of bit T − 1, and the lane emits ``LIN_BREAK`` dated there. The
-lane then waits for a sample of 1. A break candidate that samples a 1 before
-bit T − 1 ends there as a character with a dominant stop bit.
+lane then waits for a sample of 1. A break candidate that samples a 1 by bit
+T − 1 ends at that sample as a character with a dominant stop bit, and that
+sample stands for its stop-bit sample below.
 
 *Period count.* The lane counts bit periods from the falling edge that began
 the last break, or the last pulse outside a frame. The count limits are
@@ -425,14 +429,18 @@ maximum frame time, 1.4 × (34 + 10 (N + 1)) bit times for N response bytes:
      - 48
      - ``LIN_UNFINISHED``
    * - the response
-     - ceil(1.4 × (34 + 10 (N + 1))): 62, 76, 90, 104, 118, 132, 146, 160,
-       174 for N = 0 to 8
+     - ceil(1.4 × (34 + 10 (N + 1))): 76, 90, 104, 118, 132, 146, 160, 174
+       for N = 1 to 8
      - ``LIN_NO_RESPONSE`` without response bytes, ``LIN_UNFINISHED`` after
        at least one
 
-The outcome is dated at the sample that reaches the limit. A wake-up pulse
-therefore gives ``LIN_WAKE_UP`` whether or not it was long enough to be a
-break, and the next falling edge starts a new break.
+The outcome is dated at the sample that reaches the limit. At one sample the
+character's bit is taken first and the count is then compared with the limit
+of the wait that follows, so a character completed at that sample is decoded.
+A limit reached during a character ends the frame, and the character goes on
+and ends outside the frame. A wake-up pulse therefore gives ``LIN_WAKE_UP``
+whether or not it was long enough to be a break, and the next falling edge
+starts a new break.
 
 *Sync byte.* Without auto-baud the character after the break must be 0x55
 with a stop bit of 1, or the lane emits ``LIN_SYNC_ERR`` at its stop-bit
@@ -448,7 +456,12 @@ edge after a sample of 1 starts the identifier. The measured period holds
 until the lane restarts or the next sync byte is measured, and the break
 threshold and the period count use it. Until the first sync byte, and after
 every restart, the period is ``LANE_TIMING0``. While the sync byte is timed no
-character is decoded, and the period count goes on at the old period.
+character is decoded, and the period count goes on at the old period in the
+series that began at E1, until the identifier's falling edge starts a new
+one. Its samples 0 to T − 1 are still checked for a break, so a break in place
+of the sync byte is recognized as without auto-baud. The edge that closes an
+interval out of tolerance starts a character outside a frame, as after a stray
+pulse.
 
 *Identifier.* The identifier's parity is P0 = ID0 ⊕ ID1 ⊕ ID2 ⊕ ID4 and P1 =
 ¬(ID1 ⊕ ID3 ⊕ ID4 ⊕ ID5). With correct parity the lane emits ``LIN_HEADER``
@@ -463,7 +476,8 @@ added back into bit 0) of the response bytes, and the enhanced checksum also
 includes the protected identifier. IDs 60 and 61 always use the classic
 checksum. The lane emits ``LIN_FRAME`` at the checksum's stop-bit sample, or
 ``LIN_CHECKSUM_ERR`` if the checksum differs. With N = 0 the header is the
-whole frame and no response is expected.
+whole frame and no response is expected, so after ``LIN_HEADER`` the lane is
+outside a frame.
 
 *Outcomes.* Every LIN packet type is an outcome below. Every outcome is dated at the sample or edge at which it becomes known, and the lane emits
 it within 12 probe cycles of that sample's cycle (Decoder latency). Where two
@@ -534,13 +548,14 @@ bound.
 A break recognized after the sync byte has started, before the frame's outcome,
 ends the frame with ``LIN_CUT_SHORT``, or with ``LIN_NO_RESPONSE`` if the
 header was complete and no response byte had arrived, and ``LIN_BREAK``
-follows at the same tick. A byte after the sync byte whose stop bit is 0, and
-that does not go on to a break, ends the frame with ``LIN_FRAMING_ERR``. A
-character outside a frame that is not a break is a pulse: if no falling edge
-follows within 28 bit periods of its start it is a wake-up, and otherwise the
-lane emits ``LIN_STRAY`` at that falling edge, which also starts the next
-character. After any outcome other than ``LIN_HEADER`` and ``LIN_BREAK`` the
-lane is outside a frame and waits for a break.
+follows at the same tick, after the ``LIN_TAIL`` if there is one. A byte after
+the sync byte whose stop bit is 0, and that does not go on to a break, ends the
+frame with ``LIN_FRAMING_ERR``. A character outside a frame that is not a
+break is a pulse: if no falling edge follows within 28 bit periods of its start
+it is a wake-up, and otherwise the lane emits ``LIN_STRAY`` at that falling
+edge, which also starts the next character. After any outcome other than
+``LIN_HEADER`` and ``LIN_BREAK`` the lane is outside a frame and waits for a
+break.
 
 *Fields.* The bytes of a frame from the identifier on (identifier, response
 bytes, checksum) form its byte sequence. Byte j of the sequence is in

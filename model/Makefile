@@ -4,7 +4,7 @@ CXX ?= g++
 CXXFLAGS ?= -O2
 CXXFLAGS += -std=c++17 -Wall -Wextra -Iinclude
 
-LIBRARY_SOURCES := src/can_fd.cpp src/matcher.cpp src/model.cpp src/serial.cpp
+LIBRARY_SOURCES := src/can_fd.cpp src/lin.cpp src/matcher.cpp src/model.cpp src/serial.cpp
 LIBRARY_OBJECTS := $(LIBRARY_SOURCES:src/%.cpp=$(BUILD)/%.o)
 HEADERS := include/saltation_model.hpp $(wildcard src/*.hpp)
 

@@ -39,41 +39,82 @@ def pack_counts(path):
     return counts
 
 
+def subtree(modules, path):
+    """Counts of the instance at path and every instance below it."""
+    totals = {}
+    for name, counts in modules.items():
+        instance = name.split('$', 1)[1] if '$' in name else ''
+        if instance == path or instance.startswith(path + '.'):
+            for key, value in counts.items():
+                totals[key] = totals.get(key, 0) + value
+    return totals
+
+
+def row(label, counts):
+    return f'| {label} | {lut_cells(counts)} | {counts.get("TRELLIS_FF", 0)} | {counts.get("DP16KD", 0)} |'
+
+
+def add(*parts):
+    totals = {}
+    for counts in parts:
+        for key, value in counts.items():
+            totals[key] = totals.get(key, 0) + value
+    return totals
+
+
+def unit_row(label, stat, pack, count=1):
+    return (f'| {label} | {count * lut_cells(stat)} | {count * stat.get("TRELLIS_FF", 0)} | '
+            f'{count * pack["TRELLIS_COMB"]} | {count * pack["TRELLIS_FF"]} | {count * pack.get("DP16KD", 0)} |')
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit('usage: lane_size.py capture_stat.txt serial_lane_pack.log source_queue_pack.log')
+    if len(sys.argv) < 4:
+        sys.exit('usage: lane_size.py capture_stat.txt serial_lane source_queue [shared units]')
+    units = sys.argv[2:]
+    alone = {}
+    for unit in units:
+        stat = stat_modules(f'{unit}_stat.txt')
+        if unit not in [name.lstrip('\\') for name in stat]:
+            sys.exit(f'{unit}_stat.txt: no statistics of module {unit}')
+        alone[unit] = (stat[next(name for name in stat if name.lstrip('\\') == unit)], pack_counts(f'{unit}_pack.log'))
+
+    print('Each unit synthesized (synth_ecp5 -nowidelut) and packed (nextpnr-ecp5 --pack-only) alone.')
+    print('LUT cells count a CCU2C as two.')
+    print()
+    print('| Unit | Synthesis LUT cells | Synthesis FF | Pack LUT cells | Pack FF | EBR |')
+    print('|---|---|---|---|---|---|')
+    for unit in units:
+        print(unit_row(unit, *alone[unit]))
+    lanes = [('16 x serial_lane', 'serial_lane', LANES), ('16 x source_queue', 'source_queue', LANES)]
+    lanes += [(unit, unit, 1) for unit in units[2:]]
+    synth_lut = sum(n * lut_cells(alone[u][0]) for _, u, n in lanes)
+    synth_ff = sum(n * alone[u][0].get('TRELLIS_FF', 0) for _, u, n in lanes)
+    pack_lut = sum(n * alone[u][1]['TRELLIS_COMB'] for _, u, n in lanes)
+    pack_ff = sum(n * alone[u][1]['TRELLIS_FF'] for _, u, n in lanes)
+    ebr = sum(n * alone[u][1].get('DP16KD', 0) for _, u, n in lanes)
+    print(f'| 16 lanes with queues{" and " + ", ".join(units[2:]) if units[2:] else ""} | {synth_lut} | {synth_ff} | '
+          f'{pack_lut} | {pack_ff} | {ebr} |')
+
     modules = stat_modules(sys.argv[1])
-    lanes = [m for m in modules if re.match(r'^\\?serial_lane\$capture_sources\.lane_gen\[\d+\]', m)]
-    queues = [m for m in modules if re.match(r'^\\?source_queue\$capture_sources\.(lane_)?queue_gen\[(\d+)\]', m)
-              and int(re.search(r'\[(\d+)\]', m).group(1)) < LANES]
-    if len(lanes) != LANES or len(queues) != LANES:
-        sys.exit(f'{sys.argv[1]}: found {len(lanes)} lane and {len(queues)} queue modules, expected {LANES} each')
-    extra = [m for m in modules if re.match(r'^\\?(lin|lane)_\w+\$capture_sources', m) and m not in lanes]
-    def total(names, key):
-        return sum(modules[n].get(key, 0) if key != 'lut' else lut_cells(modules[n]) for n in names)
-    lane_pack = pack_counts(sys.argv[2])
-    queue_pack = pack_counts(sys.argv[3])
-    one = lanes[0]
-    print('| Measure | LUT cells | FF | EBR |')
+    lanes_in = [subtree(modules, f'capture_sources.lane_gen[{n}].serial') for n in range(LANES)]
+    queues_in = [subtree(modules, f'capture_sources.queue_gen[{n}].queue') for n in range(LANES)]
+    for n in range(LANES):
+        if not lanes_in[n] or not queues_in[n]:
+            sys.exit(f'{sys.argv[1]}: no statistics for lane or queue {n}')
+    shared_in = [subtree(modules, name.split('$', 1)[1]) for name in modules
+                 if name.lstrip('\\').split('$')[0] in units[2:] and '$' in name]
+    print()
+    print('In context: capture_sources synthesized with the hierarchy kept (read_slang --keep-hierarchy,')
+    print('synth_ecp5 -noflatten), which keeps logic that flattening would remove at unit boundaries.')
+    print()
+    print('| Instances | Synthesis LUT cells | Synthesis FF | EBR |')
     print('|---|---|---|---|')
-    print(f'| one serial_lane, synthesis (lane 0 in context) | {lut_cells(modules[one])} | '
-          f'{modules[one].get("TRELLIS_FF", 0)} | {modules[one].get("DP16KD", 0)} |')
-    print(f'| one serial_lane alone, pack | {lane_pack["TRELLIS_COMB"]} | {lane_pack["TRELLIS_FF"]} | '
-          f'{lane_pack.get("DP16KD", 0)} |')
-    print(f'| 16 lanes, synthesis | {total(lanes, "lut")} | {total(lanes, "TRELLIS_FF")} | {total(lanes, "DP16KD")} |')
-    print(f'| 16 lane queues, synthesis | {total(queues, "lut")} | {total(queues, "TRELLIS_FF")} | '
-          f'{total(queues, "DP16KD")} |')
-    for name in extra:
-        print(f'| {name.split("$")[0].lstrip(chr(92))}, synthesis | {lut_cells(modules[name])} | '
-              f'{modules[name].get("TRELLIS_FF", 0)} | {modules[name].get("DP16KD", 0)} |')
-    lanes_lut = total(lanes, 'lut') + total(queues, 'lut') + sum(lut_cells(modules[n]) for n in extra)
-    lanes_ff = total(lanes, 'TRELLIS_FF') + total(queues, 'TRELLIS_FF') + sum(modules[n].get('TRELLIS_FF', 0) for n in extra)
-    lanes_ebr = total(lanes, 'DP16KD') + total(queues, 'DP16KD') + sum(modules[n].get('DP16KD', 0) for n in extra)
-    print(f'| 16 lanes with queues, synthesis | {lanes_lut} | {lanes_ff} | {lanes_ebr} |')
-    print(f'| 16 lanes with queues, pack (16 x alone) | '
-          f'{LANES * (lane_pack["TRELLIS_COMB"] + queue_pack["TRELLIS_COMB"])} | '
-          f'{LANES * (lane_pack["TRELLIS_FF"] + queue_pack["TRELLIS_FF"])} | '
-          f'{LANES * (lane_pack.get("DP16KD", 0) + queue_pack.get("DP16KD", 0))} |')
+    print(row('serial lane 0', lanes_in[0]))
+    print(row('16 serial lanes', add(*lanes_in)))
+    print(row('16 lane queues', add(*queues_in)))
+    for counts in shared_in:
+        print(row('shared LIN units', counts))
+    print(row('16 lanes with queues and shared units', add(*lanes_in, *queues_in, *shared_in)))
 
 
 if __name__ == '__main__':

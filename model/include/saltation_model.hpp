@@ -86,13 +86,14 @@ public:
     Model& operator=(const Model&) = delete;
 
     // Register write taking effect at tick. Probe-side registers (lane, parallel
-    // and trigger-input configuration, CONTROL capture enable, COMMAND probe
-    // reset) need tick >= next_tick(), so the write goes before samples() of
-    // its tick. Match-side effects are placed in the
-    // merged stream before every packet whose timestamp is >= tick, and may be
-    // late by up to the merge horizon. A COMMAND swap puts a marker with
-    // timestamp tick into the merge. Descriptor writes and commits act in call
-    // order, so a swap activates the latest commit called before it.
+    // and trigger-input configuration, LIN length tables, CONTROL capture enable,
+    // COMMAND probe reset) need tick >= next_tick(), so the write goes before
+    // samples() of its tick. A LIN length-table write restarts no lane.
+    // Match-side effects are placed in the merged stream before every packet
+    // whose timestamp is >= tick, and may be late by up to the merge horizon.
+    // A COMMAND swap puts a marker with timestamp tick into the merge.
+    // Descriptor writes and commits act in call order, so a swap activates the
+    // latest commit called before it.
     void write_register(uint64_t tick, uint16_t addr, uint32_t data);
 
     // Pin levels at one tick, fed every tick in increasing order.
@@ -152,8 +153,8 @@ public:
     std::map<uint32_t, Record> ring_content() const;
 
     // Register as the host would read it, for the registers the model keeps:
-    // RW registers, descriptor RAM, source, pattern, trigger and ring counters,
-    // swap and ring status. Anything else reads as 0.
+    // RW registers, descriptor RAM, LIN length tables, source, pattern, trigger
+    // and ring counters, swap and ring status. Anything else reads as 0.
     uint32_t read_register(uint16_t addr) const;
 
 private:

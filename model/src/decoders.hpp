@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <memory>
 #include <vector>
@@ -21,6 +22,9 @@ struct Packet {
 };
 
 using PacketList = std::vector<Packet>;
+
+// LIN length table of one lane: bits 3:0 response length, bit 4 enhanced checksum
+using LinTable = std::array<uint8_t, 64>;
 
 // A decoder sees its input bits at every tick where they change and at every
 // tick that wake() names. Between those ticks the input is constant, and the
@@ -76,6 +80,8 @@ std::unique_ptr<Decoder> make_spi_decoder(uint32_t options);
 std::unique_ptr<Decoder> make_uart_decoder(uint32_t timing0, uint32_t options);
 std::unique_ptr<Decoder> make_i2c_decoder(uint32_t options);
 std::unique_ptr<Decoder> make_can_fd_decoder(uint32_t timing0, uint32_t timing1);
+// the decoder reads the table at each identifier, so table writes reach frames that follow
+std::unique_ptr<Decoder> make_lin_decoder(uint32_t timing0, uint32_t timing1, uint32_t options, const LinTable& table);
 std::unique_ptr<Decoder> make_parallel_decoder(uint32_t config, uint32_t address, uint32_t data, uint32_t filter);
 std::unique_ptr<Decoder> make_trigger_input_decoder(uint32_t config);
 

@@ -37,6 +37,7 @@ constexpr uint16_t REG_LANES = 0x0080;
 constexpr uint16_t REG_PARALLEL = 0x0100;
 constexpr uint16_t REG_TRIGGER_INPUT = 0x0108;
 constexpr uint16_t REG_DESCRIPTORS = 0x1000;
+constexpr uint16_t REG_LIN_TABLES = 0x2000;
 
 constexpr uint32_t CONTROL_CAPTURE = 1u << 0;
 constexpr uint32_t CONTROL_MATCH = 1u << 1;
@@ -52,6 +53,10 @@ constexpr uint32_t COMMAND_MATCH_RESET = 1u << 9;
 
 // a domain reset lasts 16 probe cycles, and the decoders leave it two cycles after it ends
 constexpr uint64_t PROBE_RESET_TICKS = 36;
+
+constexpr unsigned MODE_LIN = 5;
+constexpr unsigned LANES = 16;
+constexpr uint32_t LIN_ENTRY_MASK = 0x1F;
 
 constexpr unsigned QUEUE_DEPTH = 512;
 constexpr uint64_t MERGE_GUARD_TICKS = 48;
@@ -178,6 +183,7 @@ struct Model::Impl {
     bool queue_model = true;
     bool queue_rule = false;
     uint64_t service_last = 0;
+    LinTable lin_tables[LANES] {};
 
     // merge
     std::map<StreamKey, StreamEvent> pending;
@@ -250,6 +256,9 @@ struct Model::Impl {
                 break;
             case 4:
                 source.decoder = make_can_fd_decoder(c[1], c[2]);
+                break;
+            case MODE_LIN:
+                source.decoder = make_lin_decoder(c[1], c[2], c[3], lin_tables[s]);
                 break;
             default:
                 break;
@@ -480,6 +489,15 @@ struct Model::Impl {
         if (addr >= REG_DESCRIPTORS && addr < REG_DESCRIPTORS + DESCRIPTOR_WORDS) {
             if ((addr & 7) < 6)
                 descriptors[addr - REG_DESCRIPTORS] = data;
+            return;
+        }
+
+        // a length-table write restarts nothing
+        if (addr >= REG_LIN_TABLES && addr < REG_LIN_TABLES + 64 * LANES) {
+            require_unprocessed(tick, "LIN length-table write");
+            advance(tick);
+            unsigned index = addr - REG_LIN_TABLES;
+            lin_tables[index / 64][index % 64] = data & LIN_ENTRY_MASK;
             return;
         }
 
@@ -845,6 +863,8 @@ uint32_t Model::read_register(uint16_t addr) const
     const Impl& m = *impl;
     if (addr >= REG_DESCRIPTORS && addr < REG_DESCRIPTORS + DESCRIPTOR_WORDS)
         return m.descriptors[addr - REG_DESCRIPTORS];
+    if (addr >= REG_LIN_TABLES && addr < REG_LIN_TABLES + 64 * LANES)
+        return m.lin_tables[(addr - REG_LIN_TABLES) / 64][(addr - REG_LIN_TABLES) % 64];
 
     auto source_word = [&](unsigned s, unsigned word) -> uint32_t {
         const Source& source = m.sources[s];

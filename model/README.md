@@ -41,6 +41,8 @@ Records are 32 hex digits with bit 127 first. Sequence numbers have 8 digits, ti
 
 A register write acts at its tick on the probe side. Its match-side effects (`CONTROL` bits 1 to 4, re-arm, match reset, `RING_PRETRIGGER`, `RING_HOST_READ`) are placed in the merged stream before every packet with a timestamp at or above the tick. A `COMMAND` swap places a marker with the write's tick as its timestamp, so the testbench passes the `SWAP_TIME` that the RTL reports. Descriptor writes and commits act in call order, and a swap activates the last commit made before it. Configuration writes should carry the tick of the probe cycle in which they took effect in the RTL, and a probe domain reset the tick at which it started.
 
+A write to a LIN length table (0x2000 + 64n + i) also acts at its tick on the probe side, restarts no lane, and reaches every frame whose identifier's stop-bit sample is at or after that tick. A write within 24 probe cycles after that sample gives the frame the old entry in the model, while the interface lets the RTL give either, so a testbench keeps its table writes out of that window. The tables read back through `read_register` and keep their contents through every reset.
+
 Through the library, a probe-side input must not be earlier than `next_tick()`. Match-side writes and swaps may arrive late by up to the merge horizon (65,536 ticks unless set), by which the stream lags the samples until `finish()`.
 
 ## Approximations
