@@ -423,7 +423,8 @@ maximum frame time, 1.4 × (34 + 10 (N + 1)) bit times for N response bytes:
      - Limit (bit periods)
      - Outcome when the count reaches the limit
    * - a break or pulse, for the next falling edge
-     - 28, the latest start of a sync byte in a legal header
+     - 29, because the sync byte of a legal header starts within 27.6 bit
+       times and the 28th sample comes at 27.5
      - ``LIN_WAKE_UP``
    * - the sync byte and identifier
      - 48
@@ -514,11 +515,11 @@ bound.
    * - 5
      - ``LIN_WAKE_UP``
      - no
-     - the sample at which the count reaches 28
+     - the sample at which the count reaches 29
    * - 6
      - ``LIN_STRAY``
      - yes
-     - the falling edge that follows a pulse outside a frame within 28 periods
+     - the falling edge that follows a pulse outside a frame within 29 periods
    * - 7
      - ``LIN_SYNC_ERR``
      - yes
@@ -551,7 +552,7 @@ header was complete and no response byte had arrived, and ``LIN_BREAK``
 follows at the same tick, after the ``LIN_TAIL`` if there is one. A byte after
 the sync byte whose stop bit is 0, and that does not go on to a break, ends the
 frame with ``LIN_FRAMING_ERR``. A character outside a frame that is not a
-break is a pulse: if no falling edge follows within 28 bit periods of its start
+break is a pulse: if no falling edge follows within 29 bit periods of its start
 it is a wake-up, and otherwise the lane emits ``LIN_STRAY`` at that falling
 edge, which also starts the next character. After any outcome other than
 ``LIN_HEADER`` and ``LIN_BREAK`` the lane is outside a frame and waits for a

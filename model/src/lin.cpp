@@ -21,7 +21,7 @@ constexpr unsigned LIN_UNFINISHED = 11;
 constexpr unsigned LIN_FRAMING_ERR = 12;
 
 // period-count limits in bit periods
-constexpr unsigned WAKE_UP_LIMIT = 28;
+constexpr unsigned WAKE_UP_LIMIT = 29;
 constexpr unsigned HEADER_LIMIT = 48;
 // response limits for N = 1 to 8, since N = 0 ends the frame at its header
 constexpr unsigned RESPONSE_LIMIT[8] = {76, 90, 104, 118, 132, 146, 160, 174};
