@@ -55,12 +55,9 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
      - output registers in the i/o cells (``OFS1P3BX``, ``OFS1P3DX``)
      - ``usb_clk``
    * - USB bridge
-     - ``usb_rxf_n``, data in
-     - fabric flip-flops
-     - ``usb_clk``
-   * - USB bridge
-     - ``usb_txe_n``
-     - LUTs into the write decision, then registers
+     - ``usb_rxf_n``, ``usb_txe_n``, data in
+     - input registers in the i/o cells (``IFS1P3BX``, ``IFS1P3DX``) behind
+       the input delay (``DELAYG``, 127 steps)
      - ``usb_clk``
    * - USB bridge
      - data output enable
@@ -91,11 +88,12 @@ as in every bridge check. The budgets take it as 0.6 to 2.1 ns, a device
 assumption that a bench measurement or the vendor's timing model should
 replace.
 
-nextpnr lists the shortest routed arrival only for the last net into a timing
-endpoint, and only for paths launched by a clock or starting at a pad that
-feeds a register directly. ``usb_txe_n`` passes through LUTs first, so its
-shortest path to a register is not reported. Its hold check counts one LUT and
-no routing, which is a lower bound and misses.
+Neither the nextpnr report nor the Trellis database has a figure for the
+input delay of an i/o cell. nextpnr writes its step count (``DEL_VALUE``) into
+the routed netlist, which the script reads, and the delay of a step is a
+device assumption of 25 ps with 20 % either way. The ECP5 and ECP5-5G Family
+Data Sheet was not at hand to check that figure, and a bench measurement or the
+vendor's timing model should replace it, as for the clock network.
 
 Assumed figures
 ^^^^^^^^^^^^^^^
@@ -496,27 +494,43 @@ to a write leaves the bridge one period from OE# going high to the FPGA's
 drivers turning on. The datasheet gives no turn-off time for the bridge's
 drivers, so that period is a board assumption.
 
-RXF# and the data are captured by fabric flip-flops on the rising edge.
-``usb_txe_n`` decides through LUTs whether the byte on the bus is replaced,
-because a registered copy is one edge late, and its setup check takes the
-worst path from an input into the usb clock that nextpnr reports, which starts
-at ``usb_txe_n``.
+RXF#, TXE# and the data are taken on the rising edge by the input register in
+each pin's own i/o cell, behind the cell's input delay set to its largest
+value, 127 steps. No routing or LUT lies between the pad and the register, so
+the margins no longer depend on the placement, and the pad buffers of the
+input and of the clock cancel up to their spread in the database. The delay
+must cover the clock network and the register's hold, and it must leave the
+setup. With the network at 0.6 to 2.1 ns, the 0.26 ns hold and 0.32 ns setup
+of ``IOLOGIC:MODE=IREG`` and 0.2 ns of trace skew, the delay must lie between
+2.61 and 7.10 ns (the setup bound also counts nextpnr's 0.6 ns wire from the
+delay to the register). 127 steps give 2.54 to 3.81 ns at the assumed step,
+so setup keeps 3.29 ns while hold misses by 0.07 ns at the shortest step and
+meets with 0.57 ns at the nominal 25 ps. No setting does better, because the
+delay has seven bits. The earlier captures were fabric flip-flops, which met
+hold only while the routing from pad to flip-flop stayed between 2.53 and
+8.07 ns and missed on three of the four release seeds, a register in the i/o
+cell without the delay, which misses hold by 2.56 ns, and a falling-edge
+register, which misses setup by 1.41 ns.
 
-The hold of these inputs is the open check of this interface. The bridge may
-change its outputs right after its clock edge, and the device takes them a
-clock network later. A register in the i/o cell would need a hold of the whole
-network delay and miss by 2.56 ns at the assumed most (2.1 ns network, 0.26 ns
-register hold and 0.2 ns trace skew against nothing). A capture on the falling
-edge, in the i/o cell, misses setup by 1.41 ns at the assumed least network
-delay (7.5 ns high time and 0.6 ns network against 9 ns, 0.31 ns setup and
-0.2 ns skew). The fabric flip-flops meet both only while the routing from pad
-to flip-flop stays between 2.53 and 8.07 ns, which the placer does not
-guarantee. Run 3 seed 1 of runs/2026-12-21-pnr routed 2.48 to 2.76 ns and
-missed hold by 0.05 ns, the pin changes alone (runs/2026-12-21-io) routed 2.04
-to 3.00 ns and missed by 0.50 ns, the release seed routed 2.51 to 2.99 ns and
-missed by 0.03 ns, and a test placement of the bridge beside its pins routed
-0.75 to 0.99 ns. A clock compensated by a PLL, or a measured network
-delay, is needed to close this check by construction.
+nextpnr silently turns a ``DEL_VALUE`` of 128 or more into its low seven bits.
+It also ignores ``DEL_MODE`` whenever a numeric ``DEL_VALUE`` is present, and
+the synthesis here passes one even at its default, so ``SCLK_ZEROHOLD`` alone
+gives no delay at all. The RTL therefore sets ``USER_DEFINED`` with an explicit
+step count and checks its range at elaboration, and the script reads the count
+back from the routed netlist.
+
+TXE# is registered like the other inputs, so the write logic learns one cycle
+late whether the byte on the bus was taken. Every byte stays in a four-entry
+buffer until the registered TXE# shows it taken, and a refused byte is sent
+again, followed by the bytes after it. A byte follows the one on the bus
+without a gap only when TXE# was low in the cycle before, so a refused byte is
+never overtaken. The byte written in the cycle after a refused one is ignored,
+which requires the bridge to keep TXE# high for at least two clock cycles once
+it rises. The FT232H raises TXE# when its transmit buffer fills and lowers it
+only after a USB packet has left, but the datasheet states no minimum. The
+bridge unit bench (``tb/unit/bridge``) raises TXE# in the cycle of every byte
+of a response and of a ring readout, with pulses of two to five cycles, and
+fails with one-cycle pulses.
 
 Budgets of run ``release seed 1 (b48a8ab)``:
 

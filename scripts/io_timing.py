@@ -22,6 +22,8 @@ SDRAM_PART = ("AS4C16M16SA 256Mb SDRAM datasheet, Table 16 (Electrical Character
               "Operating Conditions), -7 column")
 DEVICE = "device assumption, no figure in the nextpnr report or the Trellis database"
 BOARD = "board assumption"
+DELAY_STEP = ("device assumption, 25 ps a step with 20 % either way, no figure in the nextpnr report or the "
+              "Trellis database")
 
 # value in ns, short name, and where it comes from
 ASSUMED = {
@@ -54,6 +56,8 @@ ASSUMED = {
     "spi_duty":         (2.5, "SCLK duty cycle 45 to 55 %", BOARD),
     "can_phase2":       (37.5, "phase segment 2 at 8 Mb/s, 70 % sample point", "specification, CAN FD"),
     "par_window":       (20.0, "parallel bus stable 20 ns each side of the strobe", BOARD),
+    "delay_step_min":   (0.020, "input delay step, least", DELAY_STEP),
+    "delay_step_max":   (0.030, "input delay step, most", DELAY_STEP),
 }
 
 # par[22] on T3 is captured by fabric flip-flops. Until a routed report has it there, its pad to
@@ -62,6 +66,7 @@ ASSUMED = {
 PAR22_ESTIMATE = (0.3, 3.0)
 
 USB_INPUTS = ["usb_rxf_n"] + [f"usb_data[{i}]" for i in range(8)]
+USB_TXE = "usb_txe_n"
 USB_OUTPUTS = ["usb_rd_n", "usb_wr_n", "usb_oe_n"] + [f"usb_data[{i}]" for i in range(8)]
 SDRAM_OUTPUTS = (["sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
                  + [f"sdram_ba[{i}]" for i in range(2)] + [f"sdram_a[{i}]" for i in range(13)]
@@ -141,11 +146,15 @@ class Netlist:
         except (OSError, ValueError, KeyError, StopIteration) as error:
             raise Failure(f"cannot read the routed netlist {path}: {error}")
         self.driver = {}
+        self.users = {}
         for name, cell in self.cells.items():
             for port, bits in cell.get("connections", {}).items():
-                if cell.get("port_directions", {}).get(port) == "output":
-                    for bit in bits:
+                direction = cell.get("port_directions", {}).get(port)
+                for bit in bits:
+                    if direction == "output":
                         self.driver[bit] = (name, port)
+                    elif direction == "input":
+                        self.users.setdefault(bit, set()).add((name, port))
 
     def source(self, cell, port):
         if cell not in self.cells:
@@ -191,6 +200,32 @@ class Netlist:
                 pending += [(name, pin) for pin in ("A", "B", "C", "D")]
         return found
 
+    def io_register(self, pin):
+        """True when the pin's i/o cell register drives logic, and then its pad feeds that cell alone."""
+        cell = self.cells.get(f"{pin}$tr_io$IOL")
+        bits = cell["connections"].get("INFF", []) if cell else []
+        if not any(bit in self.users for bit in bits):
+            return False
+        pad = self.cells.get(f"{pin}$tr_io")
+        if pad is None:
+            raise Failure(f"no pad cell of {pin} in the routed netlist")
+        users = set().union(*(self.users.get(bit, set()) for bit in pad["connections"].get("O", [])))
+        others = users - {(f"{pin}$tr_io$IOL", "PADDI")}
+        if others or not users:
+            found = ", ".join(f"{cell} {port}" for cell, port in sorted(others)) or "nothing"
+            raise Failure(f"the pad of {pin} reaches {found} ahead of its i/o cell register")
+        return True
+
+    def delay_steps(self, pin):
+        """DEL_VALUE of the input delay in the pin's i/o cell, as nextpnr wrote it."""
+        cell = self.cells.get(f"{pin}$tr_io$IOL")
+        if cell is None:
+            raise Failure(f"no i/o cell of {pin} in the routed netlist")
+        try:
+            return int(cell["parameters"]["DELAY.DEL_VALUE"], 2)
+        except (KeyError, ValueError):
+            raise Failure(f"no DELAY.DEL_VALUE on the i/o cell of {pin} in the routed netlist")
+
     def data_input(self, register):
         for port in ("DI", "M"):
             driver = self.source(register, port)
@@ -231,17 +266,28 @@ class Pins:
         self.pad_out = {}
         self.logic_in = {}
         self.pad_in = {}
+        self.delay_line = {}
 
         for name, driver, port, event, endpoints in nets:
             if driver.endswith("$tr_io") and port == "O":
                 self.pad_out.setdefault(driver[:-6], []).extend(endpoints)
             elif driver.endswith("$tr_io$IOL") and port in ("RXDATA0", "RXDATA1"):
                 self.pad_out.setdefault(driver[:-10], []).append(("i/o cell", port, 0.0, 0.0, event))
+            elif driver.endswith("$tr_io$IOL") and port == "INDD":
+                self.delay_line.setdefault(driver[:-10], []).extend(
+                    (early, late) for cell, end_port, early, late, _ in endpoints if cell == driver and end_port == "DI")
             for cell, end_port, early, late, _ in endpoints:
                 if cell.endswith("$tr_io") and end_port in ("I", "T"):
                     self.pad_in.setdefault((cell[:-6], end_port), []).append((early, late))
                 elif cell.endswith("$tr_io$IOL") and end_port in ("TXDATA0", "TXDATA1", "TSDATA0"):
                     self.logic_in.setdefault(cell[:-10], set()).add(end_port)
+
+    def delayed(self, pin):
+        """Routed wire from the input delay to the register of the pin's i/o cell, least and most."""
+        lines = self.delay_line.get(pin)
+        if not lines:
+            raise Failure(f"no routed input delay of {pin} in the report")
+        return min(e for e, _ in lines), max(l for _, l in lines)
 
     def capture(self, pin):
         """Return ('i/o cell', 0, 0) or ('fabric', least, most) for an input pin."""
@@ -330,15 +376,91 @@ def output_delay(db, kind, early_late, corner, run):
     return early_late + pad, f"routed {run} to the pad, database PIO:IOTYPE=LVCMOS33 PADDO to PAD"
 
 
-def usb_budgets(db, pins, paths, run):
+def delayed_input_budgets(db, pins, netlist, run):
+    """Setup and hold of the bridge inputs taken by i/o cell registers behind the input delay, the
+    worst pin of RXF# and data and TXE# alone, and the margins of every pin."""
+    if any("DELAY" in cell for cell in db.cells):
+        raise Failure("the timing database now has a delay cell, which the bridge budget does not read")
+    pio = "PIO:IOTYPE=LVCMOS33"
+    pad_spread = db.arc(pio, "PAD", "PADDI", 2) - db.arc(pio, "PAD", "PADDI", 0)
+    register_setup = db.check("IOLOGIC:MODE=IREG", "DI", "setup")
+    register_hold = db.check("IOLOGIC:MODE=IREG", "DI", "hold")
+    step_min, step_max = ASSUMED["delay_step_min"][0], ASSUMED["delay_step_max"][0]
+
+    def pin_budgets(pin, label):
+        if not netlist.io_register(pin):
+            raise Failure(f"{pin} is not registered in its i/o cell, unlike the other bridge inputs")
+        _, line = pins.delayed(pin)
+        steps = netlist.delay_steps(pin)
+        source = f"routed netlist {run}, DEL_VALUE {steps} of {pin}, and the assumed step"
+
+        setup = Budget(f"Bridge {label} setup (i/o cell registers behind the input delay)")
+        assumed(setup, "usb_period", +1, "clock period")
+        assumed(setup, "usb_out_max", -1, f"bridge clock to {label}, most")
+        setup.add("pad buffer of the input, most, less that of the clock, least", -pad_spread,
+                  "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
+        setup.add(f"input delay of {steps} steps, most", -steps * step_max, source)
+        setup.add("delay line to the register, most", -line, f"routed {run}")
+        setup.add("i/o cell register setup", -register_setup, "database, IOLOGIC:MODE=IREG DI setup")
+        assumed(setup, "network_min", +1, "clock network, least")
+        assumed(setup, "trace_skew", -1, "data trace longer than clock trace")
+
+        # nextpnr gives the wire from the delay to the register one fixed figure, so hold does not count it
+        hold = Budget(f"Bridge {label} hold (i/o cell registers behind the input delay)")
+        assumed(hold, "usb_out_min", +1, f"bridge clock to {label}, least")
+        hold.add("pad buffer of the input, least, less that of the clock, most", -pad_spread,
+                 "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
+        hold.add(f"input delay of {steps} steps, least", steps * step_min, source)
+        hold.add("i/o cell register hold", -register_hold, "database, IOLOGIC:MODE=IREG DI hold")
+        assumed(hold, "network_max", -1, "clock network, most")
+        assumed(hold, "trace_skew", -1, "clock trace longer than data trace")
+        return steps, setup, hold
+
+    def worst(names, label):
+        each = {pin: pin_budgets(pin, label) for pin in names}
+        setup = min((setup for _, setup, _ in each.values()), key=lambda budget: budget.margin)
+        hold = min((hold for _, _, hold in each.values()), key=lambda budget: budget.margin)
+        rows = [(pin, steps, setup.margin, hold.margin) for pin, (steps, setup, hold) in each.items()]
+        return [setup, hold], rows
+
+    data, data_rows = worst(USB_INPUTS, "RXF# and data")
+    txe, txe_rows = worst([USB_TXE], "TXE#")
+    return data + txe, data_rows + txe_rows
+
+
+def pin_table(rows):
+    title = "Bridge inputs by pin"
+    lines = [title, "^" * len(title), "", ".. list-table::", "   :header-rows: 1", "", "   * - Pin",
+             "     - Delay steps", "     - Setup, ns", "     - Hold, ns"]
+    for pin, steps, setup, hold in rows:
+        lines += [f"   * - ``{pin}``", f"     - {steps}", f"     - {setup:+.2f}", f"     - {hold:+.2f}"]
+    return "\n".join(lines + [""])
+
+
+def usb_budgets(db, pins, paths, netlist, run):
     budgets = []
     pad_in_max = db.arc("PIO:IOTYPE=LVCMOS33", "PAD", "PADDI", 2)
     fabric_setup = db.check("SLOGICB", "M0", "setup")
     fabric_hold = max(db.check("SLOGICB", "M0", "hold"), db.check("SLOGICB", "DI0", "hold"))
-    captures = {pin: pins.capture(pin) for pin in USB_INPUTS}
-    kinds = {kind for kind, _, _ in captures.values()}
-    if kinds != {"fabric"}:
-        raise Failure(f"bridge inputs captured in {sorted(kinds)}, the budget covers fabric flip-flops only")
+    rows = []
+    registered = {netlist.io_register(pin) for pin in USB_INPUTS}
+    if registered == {True}:
+        budgets, rows = delayed_input_budgets(db, pins, netlist, run)
+    elif registered != {False}:
+        raise Failure("some bridge inputs are registered in their i/o cells and some are not")
+    else:
+        captures = {pin: pins.capture(pin) for pin in USB_INPUTS}
+        kinds = {kind for kind, _, _ in captures.values()}
+        if kinds != {"fabric"}:
+            raise Failure(f"bridge inputs captured in {sorted(kinds)}, the budget covers fabric flip-flops "
+                          f"or delayed i/o cell registers")
+        budgets = fabric_input_budgets(db, pins, paths, run, captures, fabric_setup, fabric_hold)
+    budgets += output_budgets(db, pins, run, pad_in_max)
+    return budgets, rows
+
+
+def fabric_input_budgets(db, pins, paths, run, captures, fabric_setup, fabric_hold):
+    budgets = []
     least = min(early for _, early, _ in captures.values())
     most = max(late for _, _, late in captures.values())
 
@@ -389,7 +511,11 @@ def usb_budgets(db, pins, paths, run):
     assumed(txe_hold, "network_max", -1, "clock network, most")
     assumed(txe_hold, "trace_skew", -1, "clock trace longer than data trace")
     budgets.append(txe_hold)
+    return budgets
 
+
+def output_budgets(db, pins, run, pad_in_max):
+    budgets = []
     # outputs: every strobe and data pin must leave from the same kind of register
     launches = {pin: pins.launch(pin) for pin in USB_OUTPUTS}
     latest, source = max(output_delay(db, kind, late, 2, run) for kind, _, late in launches.values())
@@ -608,17 +734,21 @@ def main(argv=None):
     parser.add_argument("--run", required=True, help="name of the run, quoted as the source of routed figures")
     parser.add_argument("--database", default=str(DATABASE))
     parser.add_argument("--output")
+    parser.add_argument("--only", choices=["usb"], help="the bridge budgets alone, for a design of the bridge pins")
     args = parser.parse_args(argv)
 
+    sdram, probes, trigger, edge = [], [], None, None
     try:
         db = Database(args.database)
         nets, paths = load_report(args.report)
         pins = Pins(nets)
         netlist = Netlist(args.netlist)
-        sdram, edge = sdram_budgets(db, pins, netlist, args.run)
-        usb = usb_budgets(db, pins, paths, args.run)
-        probes = probe_budgets(db, pins, args.run)
-        trigger = trigger_budget(db, pins, args.run)
+        if not args.only:
+            sdram, edge = sdram_budgets(db, pins, netlist, args.run)
+        usb, pin_rows = usb_budgets(db, pins, paths, netlist, args.run)
+        if not args.only:
+            probes = probe_budgets(db, pins, args.run)
+            trigger = trigger_budget(db, pins, args.run)
     except Failure as error:
         print(f"io_timing: {error}", file=sys.stderr)
         return 1
@@ -631,11 +761,19 @@ def main(argv=None):
         result = "met" if budget.margin >= 0 else "missed"
         failed += budget.margin < 0
         lines += [f"   * - {budget.title}", f"     - {budget.margin:+.2f}", f"     - {result}"]
-    lines += ["", f"Trigger output delay {trigger.margin:.2f} ns, a line of the 2 us trigger budget.",
-              f"SDRAM forwarded clock edge {edge:.2f} ns after the launching edge.", ""]
-    tables = [assumed_table(), interface_table("SDRAM", sdram), interface_table("USB bridge", usb),
-              interface_table("Probes, parallel port and trigger input", probes),
-              interface_table("Trigger output", [trigger])]
+    lines.append("")
+    if trigger:
+        lines += [f"Trigger output delay {trigger.margin:.2f} ns, a line of the 2 us trigger budget.",
+                  f"SDRAM forwarded clock edge {edge:.2f} ns after the launching edge.", ""]
+    tables = [assumed_table()]
+    if sdram:
+        tables.append(interface_table("SDRAM", sdram))
+    tables.append(interface_table("USB bridge", usb))
+    if pin_rows:
+        tables.append(pin_table(pin_rows))
+    if trigger:
+        tables += [interface_table("Probes, parallel port and trigger input", probes),
+                   interface_table("Trigger output", [trigger])]
     write(tables, "\n".join(lines), args.output)
     if failed:
         print(f"io_timing: {failed} of {len(budgets)} checks missed", file=sys.stderr)

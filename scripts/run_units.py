@@ -21,6 +21,7 @@ SUITES = [
     ("lanes/tb_capture", "TESTS=tb_capture sh tb/unit/lanes/run.sh"),
     ("lanes/tb_latency", "TESTS=tb_latency sh tb/unit/lanes/run.sh"),
     ("link", "sh tb/unit/link/run.sh"),
+    ("bridge", "sh tb/unit/bridge/run.sh"),
 ]
 
 known = {}

@@ -37,4 +37,29 @@ module OFS1P3DX #(
   output logic Q
 );
 endmodule
+
+// i/o cell input registers, behind the cell's input delay (DELAYG, declared in the Yosys library)
+(* blackbox *)
+module IFS1P3BX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(
+  parameter string GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+endmodule
 `endif

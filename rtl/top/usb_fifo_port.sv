@@ -35,13 +35,42 @@ module usb_fifo_port
   localparam logic [1:0] ENTRY_LAST  = 2'd1;
   localparam logic [1:0] ENTRY_BULK  = 2'd2;
 
-  logic [7:0] data_sampled;
-  logic       rxf_sampled;
+  // bridge inputs
+  // Every input is taken by the register in its own i/o cell behind the cell's input delay, so that
+  // no routing or LUT lies before the register and the delay covers the clock network's insertion
+  // (doc/io_timing.rst). nextpnr writes DEL_VALUE as seven bits and drops higher bits silently.
+  localparam int INPUT_DELAY_TAPS = 127;
 
-  always_ff @(posedge clk) begin
-    data_sampled <= data_in;
-    rxf_sampled  <= rxf_n;
+  if (INPUT_DELAY_TAPS < 0 || INPUT_DELAY_TAPS > 127) begin : g_delay_range
+    $error("INPUT_DELAY_TAPS %0d is outside the 7-bit delay range", INPUT_DELAY_TAPS);
   end
+
+  logic [7:0] data_sampled;
+  logic       rxf_sampled, txe_sampled;
+
+`ifdef SYNTHESIS
+  logic [7:0] data_delayed;
+  logic       rxf_delayed, txe_delayed;
+
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(rxf_n), .Z(rxf_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) txe_delay (.A(txe_n), .Z(txe_delayed));
+  IFS1P3BX rxf_register (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(rxf_sampled));
+  IFS1P3BX txe_register (.D(txe_delayed), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(txe_sampled));
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_in
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) data_delay (.A(data_in[i]), .Z(data_delayed[i]));
+    IFS1P3DX data_register (.D(data_delayed[i]), .SP(1'b1), .SCLK(clk), .CD(reset), .Q(data_sampled[i]));
+  end
+`else
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      {rxf_sampled, txe_sampled} <= 2'b11;
+      data_sampled               <= '0;
+    end else begin
+      {rxf_sampled, txe_sampled} <= {rxf_n, txe_n};
+      data_sampled               <= data_in;
+    end
+`endif
 
   // transmit queue
   // Two entries sit between the fifos and the pins, so that the fifo pops depend on registers
@@ -180,7 +209,6 @@ module usb_fifo_port
   logic       rd_pending;
   logic       room;
   logic       read_wanted;
-  logic       byte_waiting;
 
   // the command level is compared a cycle late, which the 12 spare entries cover
   always_ff @(posedge clk or posedge reset)
@@ -191,18 +219,55 @@ module usb_fifo_port
 
   assign read_wanted = !rxf_sampled && room;
 
-  // A byte on the bus moves at the edge where wr_n and txe_n are both low. The decision to hold or
-  // replace it uses txe_n straight from the pin, because a registered copy is one edge late and
-  // would lose or repeat a byte whenever the bridge fills.
-  assign byte_waiting = !wr_held && txe_n;
-  assign take_byte    = (phase == PHASE_WRITE) && !byte_waiting && !read_wanted && byte_ready;
+  // transmit replay
+  // A byte on the bus moves at the edge where wr_n and txe_n are both low, and txe_sampled tells one
+  // cycle later whether it moved. Every byte taken from the queue stays in flight_bytes until it is
+  // known to be taken, and a refused byte is sent again from there, followed by the bytes after it.
+  // A byte follows the one on the bus without a gap only when TXE# was seen low in the cycle before,
+  // so that a refused byte is never overtaken. If TXE# rises under the first of the two, it refuses
+  // the second too, because the bridge holds TXE# high for at least two cycles (doc/io_timing.rst);
+  // the second is a stray whose outcome is ignored.
+  logic [7:0] flight_bytes [4];
+  logic [1:0] flight_head, flight_send, flight_tail, send_index;
+  logic       wr_prior, stray_prior;
+  logic       taken, refused, buffered, bus_live, send_byte, resend;
+
+  assign taken      = wr_prior && !stray_prior && !txe_sampled;
+  assign refused    = wr_prior && !stray_prior && txe_sampled;
+  assign send_index = refused ? flight_head : flight_send;
+  assign buffered   = send_index != flight_tail;
+  assign bus_live   = !wr_held && !refused;
+  assign send_byte  = (phase == PHASE_WRITE) && !read_wanted && (!bus_live || !txe_sampled) && (buffered || byte_ready);
+  assign resend     = send_byte && buffered;
+  assign take_byte  = send_byte && !buffered;
+
+  always_ff @(posedge clk)
+    if (take_byte)
+      flight_bytes[flight_tail] <= next_byte;
+
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
+      flight_head <= '0;
+      flight_send <= '0;
+      flight_tail <= '0;
+      wr_prior    <= 1'b0;
+      stray_prior <= 1'b0;
+    end else begin
+      wr_prior    <= !wr_held;
+      stray_prior <= refused && !wr_held;
+      flight_send <= send_byte ? send_index + 2'd1 : send_index;
+      if (taken)
+        flight_head <= flight_head + 2'd1;
+      if (take_byte)
+        flight_tail <= flight_tail + 2'd1;
+    end
 
   // strobes and data for the next edge
   always_comb begin
     rd_next   = rd_held;
     wr_next   = wr_held;
     oe_next   = oe_held;
-    data_next = take_byte ? next_byte : data_held;
+    data_next = resend ? flight_bytes[send_index] : take_byte ? next_byte : data_held;
     unique case (phase)
       PHASE_IDLE: begin
         wr_next = 1'b1;
@@ -212,7 +277,7 @@ module usb_fifo_port
       PHASE_READ_ENABLE: rd_next = 1'b0;
       PHASE_READ:        if (rxf_sampled || !room) rd_next = 1'b1;
       PHASE_READ_END:    oe_next = 1'b1;
-      PHASE_WRITE:       if (!byte_waiting) wr_next = !take_byte;
+      PHASE_WRITE:       wr_next = !send_byte;
       default: ;
     endcase
   end
@@ -268,7 +333,7 @@ module usb_fifo_port
           data_oe <= 1'b0;
           if (read_wanted)
             phase <= PHASE_READ_ENABLE;
-          else if (byte_ready) begin
+          else if (byte_ready || buffered) begin
             data_oe <= 1'b1;
             phase   <= PHASE_WRITE;
           end
@@ -282,9 +347,9 @@ module usb_fifo_port
 
         PHASE_READ_END: phase <= PHASE_IDLE;
 
-        // a byte refused by the bridge stays on the bus until it is taken
+        // refused bytes wait in flight_bytes while the bus turns round for a read
         PHASE_WRITE:
-          if (!byte_waiting && !take_byte && read_wanted) begin
+          if (!send_byte && read_wanted) begin
             data_oe <= 1'b0;
             phase   <= PHASE_IDLE;
           end
@@ -318,6 +383,12 @@ module usb_fifo_port
     if (!reset && data_oe != data_oe_last)
       assert (wr_held && oe_held) else $error("data_oe changed with wr_n %b oe_n %b", wr_held, oe_held);
   end
+
+  // at most the byte on the bus and the next one are in flight
+  always @(posedge clk)
+    if (!reset)
+      assert (2'(flight_tail - flight_head) <= 2'd2)
+        else $error("%0d bytes in flight", 2'(flight_tail - flight_head));
 `endif
 
 endmodule

@@ -21,10 +21,18 @@ def net(name, driver, port, endpoints, event="posedge $glbnet$usb_clk"):
     return {"net": name, "driver": driver, "port": port, "event": event, "endpoints": endpoints}
 
 
-def report(pad_to_flop=3.0, skip=()):
+DELAYED_INPUTS = USB_INPUTS + ["usb_txe_n"]
+
+
+def report(pad_to_flop=3.0, skip=(), delayed=False):
     nets = []
-    for pin in USB_INPUTS:
-        if pin not in skip:
+    for pin in DELAYED_INPUTS if delayed else USB_INPUTS:
+        if pin in skip:
+            continue
+        if delayed:
+            nets.append(net(f"{pin}$TRELLIS_IO_IN", f"{pin}$tr_io$IOL", "INDD", [end(f"{pin}$tr_io$IOL", "DI", 0.6, 0.6)],
+                            "<async>"))
+        else:
             nets.append(net(f"{pin}$TRELLIS_IO_IN", f"{pin}$tr_io", "O",
                             [end(f"bridge.{pin}_sampled", "M", pad_to_flop, pad_to_flop)], "<async>"))
     for pin in USB_OUTPUTS:
@@ -54,7 +62,7 @@ def report(pad_to_flop=3.0, skip=()):
             "detailed_net_timings": nets}
 
 
-def netlist(forward_phase=5, copy=True):
+def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=()):
     cells = {}
     bit = iter(range(100, 10000))
 
@@ -77,15 +85,27 @@ def netlist(forward_phase=5, copy=True):
         cell(f"ring.phy.enable_LUT4_Z_{i}", "TRELLIS_COMB", {"F": [either]}, {"A": [enable], "B": [held], "C": [], "D": []})
         cell(f"sdram_dq[{i}]$tr_io$invert_T", "TRELLIS_COMB", {"F": [inverted]}, {"A": [either], "B": [], "C": [], "D": []})
         cell(f"sdram_dq[{i}]$tr_io", "TRELLIS_IO", {}, {"T": [inverted]})
+
+    # bridge inputs in i/o cell registers behind the input delay, each pin with its own step count
+    for pin in DELAYED_INPUTS if delay_steps is not None else []:
+        pad, sample = next(bit), next(bit)
+        steps = delay_steps.get(pin, delay_steps.get("*")) if isinstance(delay_steps, dict) else delay_steps
+        parameters = {"MODE": "IREG_OREG"}
+        if steps is not None:
+            parameters["DELAY.DEL_VALUE"] = binary(steps)
+        cell(f"{pin}$tr_io", "TRELLIS_IO", {"O": [pad]}, {})
+        cell(f"{pin}$tr_io$IOL", "SIOLOGIC", {"INFF": [sample], "INDD": [next(bit)]}, {"PADDI": [pad]}, parameters)
+        cell(f"bridge.{pin}_user_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]},
+             {"A": [sample], "B": [pad] if pin in through_fabric else [], "C": [], "D": []})
     return {"modules": {"top": {"cells": cells, "netnames": {}}}}
 
 
-def run(tmp_path, report_data, netlist_data=None):
+def run(tmp_path, report_data, netlist_data=None, extra=()):
     report_path, netlist_path = tmp_path / "report.json", tmp_path / "routed.json"
     report_path.write_text(json.dumps(report_data))
     netlist_path.write_text(json.dumps(netlist_data or netlist()))
     return subprocess.run([sys.executable, str(SCRIPT), str(report_path), str(netlist_path), "--run", "test run",
-                           "--output", str(tmp_path / "io_timing.rst")], capture_output=True, text=True)
+                           "--output", str(tmp_path / "io_timing.rst"), *extra], capture_output=True, text=True)
 
 
 def margin(output, title):
@@ -146,3 +166,61 @@ def test_missing_pin_fails(tmp_path):
     result = run(tmp_path, report(skip=("usb_rxf_n",)))
     assert result.returncode == 1
     assert "no routed capture of input usb_rxf_n" in result.stderr
+
+
+DATA_HOLD = "Bridge RXF# and data hold (i/o cell registers behind the input delay)"
+DATA_SETUP = "Bridge RXF# and data setup (i/o cell registers behind the input delay)"
+TXE_HOLD = "Bridge TXE# hold (i/o cell registers behind the input delay)"
+TXE_SETUP = "Bridge TXE# setup (i/o cell registers behind the input delay)"
+
+
+def test_delayed_capture_times_every_input_and_txe_hold(tmp_path):
+    result = run(tmp_path, report(delayed=True), netlist(delay_steps=127))
+    out = result.stdout
+    # 127 steps of 20 to 30 ps against a clock network of 0.6 to 2.1 ns
+    assert margin(out, DATA_SETUP) == (3.29, "met")
+    assert margin(out, DATA_HOLD) == (-0.07, "missed")
+    assert margin(out, TXE_SETUP) == (3.29, "met")
+    assert margin(out, TXE_HOLD) == (-0.07, "missed")
+    assert "input delay of 127 steps, least" in out
+    assert "routed netlist test run, DEL_VALUE 127 of usb_txe_n, and the assumed step" in out
+    assert "   * - ``usb_txe_n``\n     - 127\n     - +3.29\n     - -0.07" in out
+    assert "no shortest path" not in out
+    assert "2 of 17 checks missed" in result.stderr
+
+
+def test_worst_pin_sets_the_budget(tmp_path):
+    result = run(tmp_path, report(delayed=True), netlist(delay_steps={"*": 127, "usb_data[5]": 59}))
+    assert margin(result.stdout, DATA_HOLD) == (-1.43, "missed")
+    assert margin(result.stdout, DATA_SETUP) == (3.29, "met")
+    assert margin(result.stdout, TXE_HOLD) == (-0.07, "missed")
+    assert "DEL_VALUE 59 of usb_data[5]" in result.stdout
+
+
+def test_only_usb_leaves_out_the_other_interfaces(tmp_path):
+    data = report(delayed=True)
+    data["detailed_net_timings"] = [n for n in data["detailed_net_timings"] if "usb" in n["net"] or "usb" in n["driver"]]
+    result = run(tmp_path, data, netlist(delay_steps=127), extra=["--only", "usb"])
+    assert margin(result.stdout, TXE_HOLD) == (-0.07, "missed")
+    assert "SDRAM read capture hold" not in result.stdout
+    assert "Trigger output delay" not in result.stdout
+    assert "2 of 7 checks missed" in result.stderr
+
+
+def test_input_into_the_fabric_before_its_register_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True), netlist(delay_steps=127, through_fabric=("usb_txe_n",)))
+    assert result.returncode == 1
+    assert "the pad of usb_txe_n reaches bridge.usb_txe_n_user_LUT4_Z B ahead of its i/o cell register" in result.stderr
+    assert result.stdout == ""
+
+
+def test_missing_delay_value_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True), netlist(delay_steps={"*": 127, "usb_rxf_n": None}))
+    assert result.returncode == 1
+    assert "no DELAY.DEL_VALUE on the i/o cell of usb_rxf_n" in result.stderr
+
+
+def test_missing_delay_line_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=127))
+    assert result.returncode == 1
+    assert "no routed input delay of usb_txe_n in the report" in result.stderr

@@ -189,3 +189,12 @@ endmodule
 module \$_TBUF_ (input A, input E, output Y);
   assign Y = E ? A : 1'bz;
 endmodule
+
+// The input delay of an i/o cell has no model in the Yosys library. It passes its input through
+// unchanged here, because the testbench drives the bridge pins well away from the clock edge.
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (input A, output Z);
+  assign Z = A;
+endmodule

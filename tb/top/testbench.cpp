@@ -56,6 +56,7 @@ void Bridge::on_rising_edge(bool rd_n, bool wr_n, bool oe_n, uint8_t bus)
     if (started && !wr_n && !oe_n && protocol_error.empty())
         protocol_error = "usb_wr_n low while the bridge drives the bus, edge " + std::to_string(edges);
     edges++;
+    txe_high_edges = txe_n ? txe_high_edges + 1 : 0;
     if (!rd_n && !rxf_n && !to_device.empty())
         to_device.pop_front();
     if (!wr_n && !txe_n) {
@@ -81,7 +82,7 @@ void Bridge::update(bool oe_n)
         return;
     }
     rxf_n = to_device.empty();
-    txe_n = buffer_level >= buffer_capacity || tx_hold;
+    txe_n = buffer_level >= buffer_capacity || tx_hold || (txe_n && txe_high_edges < 2);
     drive = !oe_n;
     data = to_device.empty() ? 0 : to_device.front();
 }

@@ -56,6 +56,7 @@ public:
     bool tx_hold = false;             // the bridge takes no byte from the device
 
     bool rxf_n = true, txe_n = true, drive = false;
+    unsigned txe_high_edges = 0;     // edges seen with TXE# high, which stays high for two at least
     uint8_t data = 0;
     bool plugged = true;
     std::string protocol_error;

@@ -68,10 +68,13 @@ when the content of its inputs changes.
 
 Release 1.0 is the RTL and build files of commit b48a8ab: `make release` from
 a clean clone of b48a8ab passed, with every clock met on all four seeds and
-no hold violation (runs/2026-12-21-release). Later commits change only
-documents, run records and scripts/io_timing.py with its tests. The figures
-below come from that RTL and the runs recorded in runs/, unless a row names
-another commit. The design is complete at full size, verified in simulation
+no hold violation (runs/2026-12-21-release). Later commits change
+documents, run records and scripts/io_timing.py with its tests, and the
+bridge port, whose inputs are now taken in their i/o cells behind the input
+delay (runs/2026-12-22-bridge); that change has been synthesized and packed
+but not placed and routed in the whole design. The figures below come from
+the release RTL and the runs recorded in runs/, unless a row names another
+commit or run. The design is complete at full size, verified in simulation
 and on the synthesized netlist, and places and routes on the real pins of the
 LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 (Open, Known issues).
@@ -83,7 +86,7 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 119 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv | `make model` on b48a8ab, 7,301,464 and 5,664,396 states, no error; the planted variants fail |
-| Unit testbenches of every unit, the SPI bench with a decoder model of its own and 16 cases above the rated rate, the host_link bench with the cable loss in every cycle of the two link windows | `make unit`, 12 passed and one listed miss |
+| Unit testbenches of every unit, the SPI bench with a decoder model of its own and 16 cases above the rated rate, the host_link bench with the cable loss in every cycle of the two link windows, the bridge bench with TXE# raised in the cycle of every byte of a response and of a ring readout | `make unit`, 13 passed and one listed miss |
 | Top-level CI set against the reference model: 26 scenarios including R2, R3, R4, R5, R7, R8, R9, R10, S1, S2 and F1, with stalls, errors, domain resets and an access in the first cycle after each, lane-queue overflow on four lanes predicted by the model's queue rule, stop mode at three pretrigger depths with re-arm, streaming overwrites, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 30 passed and 4 listed misses |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) |
 | Full load with concurrent ring readout through the bridge, in stop mode and in streaming mode: 8.000 and 7.999 million records per second written (128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.3% and 83.2% (70% required), record FIFO peak 13, no record drop or lane overflow, 8,949 and 2,816 records read equal to the model, trigger at the pin within 1.548 µs | `make -C tb/top long` (top_rate_stop_long, top_rate_streaming_long; runs/2026-12-21-rates) |
@@ -95,7 +98,7 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 | Place and route on the real pins: probe 92.5 to 98.0 MHz (80), match 90.1 to 95.1 MHz (75), sdram 150.7 to 181.7 MHz (125), usb 122.7 to 125.1 MHz (60) on seeds 1 to 4, committed seed 1 at 98.0, 93.5, 160.7 and 125.1 MHz; no hold violation, earliest arrival at a register 0.41 ns against hold requirements of at most 0.32 ns; 679 routed crossing paths within their bounds on each seed; four bitstreams written, `par[22]` on T3 | `make release` in a fresh clone of b48a8ab, 139 min 0 s, exit 0 (runs/2026-12-21-release) |
 | Timing budget of every external interface, each figure marked routed, from the -8 timing database or assumed: SDRAM command setup and hold +1.65 and +2.35 ns, read capture +0.94 and +1.73 ns at `SDRAM_CLOCK_PHASE` 0, data buffers on 1.58 ns ahead of the first write word; bridge outputs setup and hold +1.89 and +4.96 ns from I/O cell registers, bridge input setup +5.08 ns, TXE# setup +2.63 ns; probes, parallel port and trigger input within the sample; trigger output 11.9 ns, a total of 1.512 µs against 2 µs | doc/io_timing.rst, tables from `scripts/io_timing.py` on seed 1 of the release run |
 | Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| The crossing, release, reset, pin, floorplan, failing-endpoint and pin-timing checks fail on bad inputs | `make script-test`, 40 cases |
+| The crossing, release, reset, pin, floorplan, failing-endpoint and pin-timing checks fail on bad inputs | `make script-test`, 46 cases |
 | CI from a fresh clone in 16 min 22 s | `.ci/run` at commit 054767d, every stage passing (faults 5 of 5 caught); at b48a8ab 18 min 6 s beside the four seeds of the release |
 | Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area, runs/2026-12-21-timing, runs/2026-12-21-merge; capture_sources is short of it (Known issues) |
 
@@ -103,26 +106,29 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 
 | Item | State |
 |---|---|
-| Hold of the bridge inputs (RXF#, data) and of `usb_txe_n` | budget missed or not checkable (Known issues); `make io-timing` fails |
+| Hold of the bridge inputs (RXF#, TXE#, data) | missed by 0.07 ns at the assumed shortest input delay step (Known issues); `make io-timing` fails |
 | Four listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- The bridge inputs miss hold in their budget (doc/io_timing.rst, USB
-  bridge). The FT232H may change RXF# and its data right after its clock
-  edge, and the device takes them a clock network later, which the budget
-  assumes to be 0.6 to 2.1 ns because neither nextpnr nor the Trellis database
-  gives it. Three captures were worked through: fabric flip-flops (the
-  design), which meet hold only while the routed pad-to-flip-flop delay stays
-  between 2.53 and 8.07 ns and missed by 0.03 ns on the committed seed of
-  the release (−0.23, +0.02 and −0.15 ns on seeds 2 to 4); a
-  register in the I/O cell, which misses hold by 2.56 ns; and a falling-edge
-  register in the I/O cell, which misses setup by 1.41 ns. A clock compensated
-  by a PLL, or a measured clock network delay, is needed to close it by
-  construction. The hold of `usb_txe_n`, which passes through LUTs before a
-  register, cannot be checked, because nextpnr reports no shortest path for
-  it; a bound without routing misses by 2.38 ns. `make io-timing` therefore
-  fails on every routed seed.
+- The bridge inputs miss hold in their budget by 0.07 ns (doc/io_timing.rst,
+  USB bridge). The FT232H may change RXF#, TXE# and its data right after its
+  clock edge, and the device takes them a clock network later, which the
+  budget assumes to be 0.6 to 2.1 ns. RXF#, TXE# and the data are now taken by
+  the registers in their i/o cells behind the input delay at its largest
+  setting, 127 steps, so the margin no longer depends on the placement, no
+  LUT lies before the first register and the hold of TXE# is checked. Neither
+  nextpnr nor the Trellis database gives the delay of a step, and the budget
+  assumes 20 to 30 ps: hold misses at 20 ps and meets with 0.57 ns at the
+  nominal 25 ps, and setup keeps 3.29 ns (runs/2026-12-22-bridge, the bridge
+  placed and routed alone). The earlier fabric capture missed by 0.03, 0.23
+  and 0.15 ns on three of the four release seeds. A measured delay step or
+  clock network delay, or a clock compensated by a PLL, is needed to close
+  it. The new capture has not been through a full place and route.
+- The bridge write logic sees TXE# one cycle late and sends a refused byte
+  again, which loses or repeats no byte only while the bridge keeps TXE# high
+  for at least two cycles once it rises. The FT232H datasheet states no such
+  minimum; the bridge unit bench fails with one-cycle pulses.
 - The clock network delay, the trace lengths, the level translators' skew and
   the SDRAM figures (a -7 grade part) in doc/io_timing.rst are assumptions,
   marked there, and no board measurement backs them.
