@@ -303,7 +303,7 @@ Ring registers
      - ``RING_NEXT_SEQ``
      - RO
      - 0
-     - sequence number of the next record to reach the ring writer
+     - sequence number below which every record can be read (spec, Readout)
    * - 0x0012
      - ``RING_TRIGGER_SEQ``
      - RO
@@ -615,7 +615,7 @@ answered.
    * - 0x03
      - ``READ_BLOCK``
      - first address, data bits 8:0 word count 1 to 256
-     - 4 bytes a word, addresses ascending
+     - 4 bytes a word, addresses ascending, each word read once
    * - 0x04
      - ``RING_READ``
      - data bits 20:0 first ring slot, address word count of records 1 to 4095
@@ -673,7 +673,8 @@ Response frame
    * - 4
      - ``BAD_ADDRESS``
      - write to a read-only or unmapped address, or read of an unmapped
-       address; the sequence number is consumed
+       address (for ``READ_BLOCK``, any word of the block); the sequence
+       number is consumed
 
 After the device reset the next expected sequence number is 0 and no command
 counts as executed, so ``LINK_STATUS`` shows 0xFF as the last executed number
@@ -722,7 +723,9 @@ correct.
      - merged with it: the reset lasts until 16 cycles of its domain after
        the later request; requests for different domains are independent
    * - readout of a ring slot that is being written
-     - the old or the new record, whole
+     - the old or the new record, whole; a record that the ring writes
+       below a ``RING_NEXT_SEQ`` value that the host has read is returned
+       new until a later lap overwrites its slot
    * - ``RING_HOST_READ`` written in stop mode
      - stored and read back, ignored by the ring
    * - two hits on one packet in one engine

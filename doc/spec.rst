@@ -1243,8 +1243,11 @@ seq[20:0], byte address slot × 16, so the address never depends on a counter
 of the ring writer. With 1 KB rows of 64 records, byte address bits 9:1 are
 the column, bits 11:10 the bank and bits 24:12 the row, so consecutive rows
 fall on successive banks. A record is one 8-word burst, and the writer groups
-up to four records of one aligned group of four slots. Writes have priority
-over readout, and refresh has priority over both.
+up to four records of one aligned group of four slots. A group is written when
+it is full, when a record of another group arrives, or 64 sdram cycles after
+its first record if neither happens first. The writer holds two group
+buffers, one being filled while the other waits for or is in its write. Writes
+have priority over readout, and refresh has priority over both.
 
 Stop mode
 ^^^^^^^^^
@@ -1286,6 +1289,19 @@ burst, so a read of a slot that is being written returns either the old or the
 new record, whole. The host tells records of the current lap by their ``lap``
 field. A readout in progress is kept through an sdram domain reset and resumes
 after it, and is cancelled only by a cable loss (Register link).
+
+``RING_NEXT_SEQ`` is N when every record with a sequence number below N that
+the ring writes has had its write burst issued and its data driven on the
+SDRAM bus. A ``RING_READ`` issued after the host has read N therefore returns
+each of those records, and the host can read up to N at once. Records that the
+ring discards (ring disabled, past the stop, dropped before the writer) also
+count as below N. The writer shows the first record of the oldest group buffer
+that is not yet written, or, when both buffers are empty, one past the last
+record it has taken from the record FIFO. The count never decreases and never
+passes the records merged. When records stop arriving it reaches one past the
+last of them within 2 µs (the 64-cycle hold, a read group and a refresh in
+progress, and two group writes, 184 sdram cycles) plus the status crossing to
+the match domain.
 
 SDRAM throughput
 ^^^^^^^^^^^^^^^^
@@ -1493,6 +1509,61 @@ No record or response from before the loss can therefore follow the echo of a
 later ``RESYNC``. Capture, matching and the ring are not affected. The link
 protocol, with the readout path, is checked in a Murphi model of its messages.
 
+Throughput
+^^^^^^^^^^
+
+The bridge moves one byte per 60 MHz cycle in either direction, 60 MB/s in
+all. The link controller takes a command byte every two match cycles and
+writes a response entry in every match cycle while the response FIFO has room
+(75 MB/s), keeping one entry free for the write still in flight. A
+``READ_BLOCK`` keeps its next word request raised while the register file
+answers the previous one, so the register file takes it in the cycle of the
+answer. A word of the hit buffer then takes 5 match cycles (60 MB/s) and a
+status register 4, so the response keeps up with the bridge. Ring records
+reach the bridge from the readout FIFO, one byte per usb cycle.
+
+The host drains hits in ``READ_BLOCK`` commands of up to 16 hits, each
+followed by the ``HIT_READ_INDEX`` write that frees them and preceded by a
+read of ``HIT_WRITE_INDEX``. Beside it the ring is read in chunks of 256
+records, each with its ``RING_HOST_READ`` write and a read of
+``RING_NEXT_SEQ``. Every exchange turns the bridge bus round twice, which
+``usb_fifo_port`` does in about 5 bridge cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - bytes of a 16-hit block
+     - 1,024 payload, 12 + 8 framing of ``READ_BLOCK``, 12 + 8 for the
+       ``HIT_READ_INDEX`` write, 12 + 12 for the ``HIT_WRITE_INDEX`` read
+     - 1,088 bytes
+   * - bytes per hit
+     - 1,088 / 16, and two bus turns of 5 cycles a block
+     - 68.6
+   * - bridge share of 35 MB/s of records
+     - 4,160 bytes at the pins per 4,096 of records (``RING_READ``,
+       ``RING_HOST_READ``, ``RING_NEXT_SEQ``)
+     - 35.6 MB/s
+   * - left for hits
+     - 60 − 35.6
+     - 24.4 MB/s
+   * - hits the bridge can carry beside the ring
+     - 24.4 MB/s / 68.6 bytes
+     - 356,000 per second
+   * - rated hit drain beside 35 MB/s of ring readout
+     - 70% of the above
+     - 250,000 per second
+
+The 30% kept in hand covers the time in which the bus idles while the host
+waits for an answer before it sends the commands that depend on it. At the
+rated figure the 128-entry hit buffer holds 0.5 ms of hits, and a ring chunk
+occupies the bridge for 68 µs, in which 17 hits arrive. The long scenario
+``top_rate_hits_long`` checks the rated figure at full load, with at least
+35 MB/s of records read, every hit equal to the model's, and
+``HIT_BUFFER_DROPS`` and every ``ENGINE_HIT_DROPS`` at 0.
+
 Pins and banks
 --------------
 
@@ -1687,16 +1758,24 @@ in the middle of a write therefore still shows the write as executed in the
 ``RESYNC`` echo, and its response is discarded. A repeated write is not applied
 again and answers ``REPEAT`` when its first execution succeeded and its first
 error status otherwise. A repeat with a bad argument is answered
-``BAD_ARGUMENT`` like its first execution. ``READ_BLOCK`` reads every word once
-to find the status for the header and again as it sends the words. Unmapped
-words read as 0 and make the status ``BAD_ADDRESS``.
+``BAD_ARGUMENT`` like its first execution. ``READ_BLOCK`` takes its status
+from the register map before the header, one address per match cycle, or at
+once for a block inside the hit buffer or the descriptor RAM, and then reads
+each word once as it sends it. Unmapped words read as 0 and make the status
+``BAD_ADDRESS``. A simulation assertion in ``host_link`` compares the map with
+the register file's answer for every word that a ``READ_BLOCK`` reads.
 
 After a loss the usb reset is released when 8 toggles have been seen without a
 gap and the readout flush is done. The link takes commands again 31 match
-cycles later, but not while ``REGISTER_WAIT`` waits for an answer. An access
-that the register file still holds in ``REGISTER_ISSUE`` does not delay the
-release. Its response, or for ``READ_BLOCK`` the rest of its payload without a
-header, then reaches the host ahead of the ``RESYNC`` echo and is discarded. A
+cycles later, but not while ``REGISTER_WAIT`` waits for an answer or a word of
+a ``READ_BLOCK`` is being read. An access that the register file still holds
+in ``REGISTER_ISSUE`` does not delay the release, and its response then
+reaches the host ahead of the ``RESYNC`` echo and is discarded. On a loss,
+``READ_BLOCK`` withdraws a word request that the register file has not taken,
+waits for the answer to one that it has taken, and sends nothing more of the
+block. The pipeline model also passes when the release does not wait for that
+answer (5,446,907 states), because the rest of the block then reaches the host
+ahead of the echo and is discarded, but with the wait it is never sent. A
 second loss within the 31 cycles is not detected, because the quiet count
 passes 32 while the link is still down. The usb domain is not reset again and
 the loss is not counted in ``LINK_STATUS``. The FIFOs have just been flushed,
@@ -1775,35 +1854,35 @@ number of states searched before the first error varies from run to run.
      - Result
    * - message model
      - 7,301,464
-     - 88 s
+     - 96 s
      - no error
    * - message model without the readout flush
-     - 13,956
+     - 7,094
      - 0 s
      - stale readout record, as required
    * - pipeline model of the RTL, every rule set
-     - 5,664,396
-     - 147 s
+     - 5,435,811
+     - 199 s
      - no error
    * - the same without the readout flush
-     - 462,838
-     - 3 s
+     - 89,588
+     - 1 s
      - stale readout record, as required
    * - the same without the wait for the previous records
-     - 400,087
-     - 3 s
+     - 480,261
+     - 4 s
      - stale readout record, as required
    * - the same without the dropped request
-     - 2,228,916
-     - 14 s
+     - 544,904
+     - 5 s
      - stale readout record, as required
    * - the same without the status stored at the access
-     - 145,816
-     - 1 s
+     - 16,707
+     - 0 s
      - refused write answered as done, as required
    * - the same without ``BAD_ARGUMENT`` on a repeat
-     - 827,319
-     - 5 s
+     - 11,209
+     - 0 s
      - repeated bad ``RING_READ`` answered ``OK``, as required
 
 Both models treat a frame as one token, so the framer's byte steps, its
@@ -1817,4 +1896,7 @@ sent in the same cycle as the flush reaches the sdram side before the flush
 clears the readout, and the toggle of a sent ``RING_READ`` reaches the match
 side before the link returns, as the synchronizers ensure. Match and sdram
 domain resets, SDRAM read groups and ``READ`` are left out. ``READ`` passes through
-the same states as the scan pass of a one-word ``READ_BLOCK``.
+the states of a write and then ``PAYLOAD``, which the ``RESYNC`` answer also
+uses. The address check of ``READ_BLOCK`` changes no shared state and is left
+out, and a ``READ_BLOCK`` has one word, so the overlap of word requests with
+the bytes of earlier words is checked in simulation only.

@@ -390,13 +390,14 @@ module saltation_top
   logic       command_empty, command_read, command_clear;
   logic [7:0] command_byte;
   logic       response_full, response_write, response_clear;
+  logic [10:0] response_level;
   logic [9:0] response_entry;
   logic       usb_bulk_done_toggle;
 
   host_link link (
     .clk(clk_match), .device_reset(match_device_reset), .domain_reset(link_reset),
     .command_empty, .command_byte, .command_read, .command_clear,
-    .response_full, .response_write, .response_entry, .response_clear,
+    .response_full, .response_level, .response_write, .response_entry, .response_clear,
     .register_valid(register_request_valid), .register_ready(register_request_ready),
     .register_write(register_request_write), .register_address(register_request_address),
     .register_wdata(register_request_wdata), .register_response_valid,
@@ -413,7 +414,6 @@ module saltation_top
   logic       usb_response_empty, usb_response_read;
   logic [9:0] usb_response_entry;
   logic       usb_command_full;
-  logic [10:0] response_level;
 
   async_fifo #(.WIDTH(8), .ADDR_BITS(9)) command_fifo (
     .wr_clk(usb_clk), .wr_device_reset(usb_device_reset), .wr_reset(usb_domain_reset), .wr_clear(1'b0),

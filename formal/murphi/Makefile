@@ -26,7 +26,7 @@ $(BUILD)/link_messages_noflush.m: link_messages.m | $(BUILD)
 
 $(BUILD)/link_pipeline_proposed.m: link_pipeline.m | $(BUILD)
 	sed $(ALL_PROPOSED) $< > $@
-	test $$(grep -c '^  [A-Z_]*: true;' $@) -ge 5
+	test $$(grep -c '^  [A-Z_]*: true;' $@) -ge 6
 
 $(BUILD)/link_pipeline_noflush.m: $(BUILD)/link_pipeline_proposed.m
 	sed 's/FLUSH_READOUT: true;/FLUSH_READOUT: false;/' $< > $@

@@ -1,5 +1,6 @@
 -- A command frame is one token here, a response header two entries and a
 -- payload one entry. READ_BLOCK reads one word and RING_READ one record.
+-- The address check of READ_BLOCK touches no shared state and is left out.
 
 const
   SEQ_MOD: 4;
@@ -23,6 +24,10 @@ const
   REQUEST_DROPPED_ON_LOSS: true;
   STATUS_KEPT_AT_ACCESS: true;
   REPEAT_KEEPS_BAD_ARGUMENT: true;
+
+  -- the link returns only when no READ_BLOCK word is being read; the model also
+  -- passes without it, because the word then precedes the RESYNC echo
+  BLOCK_HOLDS_RELEASE: true;
 
 type
   seq_t: 0..SEQ_MOD-1;
@@ -82,7 +87,7 @@ type
 
   host_mode_t: enum {NORMAL, NEED_RESYNC, RESYNC_WAIT};
   link_state_t: enum {FRAME, DECIDE, REGISTER_ISSUE, REGISTER_WAIT, RING_ISSUE,
-                      HEADER, PAYLOAD, BULK_LOW_STATE, BULK_HIGH_STATE};
+                      HEADER, PAYLOAD, BLOCK, BULK_LOW_STATE, BULK_HIGH_STATE};
   quiet_t: enum {RUNNING, COUNTING, EXPIRED};
   source_t: enum {SOURCE_RESPONSE, SOURCE_BULK_COUNT, SOURCE_BULK};
 
@@ -125,8 +130,9 @@ var
   status: status_t;
   last_status: status_t;
   first_execution: boolean;
-  scanning: boolean;
   execute: boolean;
+  outstanding: boolean;
+  block_word: boolean;
   payload_length: 0..1;
   header_index: 0..HEADER_ENTRIES-1;
   register_valid: boolean;
@@ -376,8 +382,9 @@ begin
   status := OK;
   last_status := OK;
   undefine first_execution;
-  undefine scanning;
   undefine execute;
+  outstanding := false;
+  undefine block_word;
   undefine payload_length;
   undefine header_index;
   register_valid := false;
@@ -639,6 +646,7 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
     & (expire -> quiet = COUNTING)
     & (toggles -> (cable & quiet = RUNNING & link_down & !return_seen))
     & (release -> (link_down & !usb_clock_lost & state != REGISTER_WAIT
+                   & !(BLOCK_HOLDS_RELEASE & outstanding)
                    & bulk_done_seen = bulk_done_toggle & bulk_done_last = bulk_done_seen))
   ==>
   var was_down: boolean;
@@ -651,6 +659,8 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
   var found: boolean;
   var e: entry_t;
   var room: boolean;
+  var had_word: boolean;
+  var outstanding_after: boolean;
   begin
     was_down := link_down;
     was_valid := read_request_valid;
@@ -719,7 +729,6 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
       payload_length := 0;
       execute := false;
       first_execution := false;
-      scanning := false;
       if current.op = RESYNC then
         status := OK;
         payload_length := 1;
@@ -747,10 +756,7 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
           end;
         case READ_BLOCK:
           payload_length := 1;
-          register_write := false;
-          register_valid := true;
-          scanning := true;
-          state := REGISTER_ISSUE;
+          state := HEADER;
         case RING_READ:
           if current.bad then
             -- a repeat keeps the status register of the previous frame
@@ -785,14 +791,7 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
         if STATUS_KEPT_AT_ACCESS & first_execution then
           last_status := status;
         end;
-        if scanning then
-          scanning := false;
-          state := HEADER;
-        elsif current.op = READ_BLOCK then
-          state := PAYLOAD;
-        else
-          state := HEADER;
-        end;
+        state := HEADER;
       end;
 
     case RING_ISSUE:
@@ -841,7 +840,8 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
         elsif current.op = READ_BLOCK & execute & status != SEQUENCE then
           register_write := false;
           register_valid := true;
-          state := REGISTER_ISSUE;
+          block_word := false;
+          state := BLOCK;
         else
           state := PAYLOAD;
         end;
@@ -857,6 +857,25 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
         push_entry(response_fifo, e);
         state := FRAME;
       end;
+
+    -- the word is requested, answered and sent on edges of their own; on a loss the access
+    -- in flight still ends here and the word is not sent
+    case BLOCK:
+      had_word := block_word;
+      outstanding_after := ready | (outstanding & !answer);
+      if ready then register_valid := false; end;
+      if answer & !was_down then block_word := true; end;
+      if was_down then
+        register_valid := false;
+        if !outstanding_after then state := FRAME; end;
+      elsif had_word & room then
+        e.kind := LAST;
+        undefine e.header;
+        undefine e.count;
+        push_entry(response_fifo, e);
+        state := FRAME;
+      end;
+      outstanding := outstanding_after;
 
     case BULK_LOW_STATE:
       if was_down then
@@ -916,7 +935,7 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
     if state = FRAME & !read_request_valid then undefine current; end;
     if state = FRAME then
       undefine first_execution;
-      undefine scanning;
+      undefine block_word;
       undefine execute;
       undefine payload_length;
       undefine header_index;
@@ -927,6 +946,9 @@ end;
 
 invariant "a flush is pending only while the link is down"
   flush_outstanding -> link_down;
+
+invariant "a block word is outstanding only in BLOCK"
+  outstanding -> state = BLOCK;
 
 cover "a repeated write answered"
   receiving & received.op = WRITE & received.status = REPEAT;

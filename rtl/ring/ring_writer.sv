@@ -55,6 +55,11 @@ module ring_writer
   logic [2:0]  closed_count   [2];
   logic [7:0]  closed_offsets [2];
 
+  // sequence numbers of the first record of each buffer and of the next record to be taken
+  logic [31:0] fill_first;
+  logic [31:0] closed_first   [2];
+  logic [31:0] taken_seq;
+
   assign write_group_base    = closed_base[drain];
   assign write_group_count   = closed_count[drain];
   assign write_group_offsets = closed_offsets[drain];
@@ -175,7 +180,8 @@ module ring_writer
       fill_count   <= '0;
       fill_base    <= '0;
       fill_offsets <= '0;
-      next_seq     <= '0;
+      fill_first   <= '0;
+      taken_seq    <= '0;
       trigger_seq  <= '0;
       stop_seq     <= '0;
       stop_after   <= 32'd1;
@@ -194,17 +200,20 @@ module ring_writer
         closed_base[fill]    <= fill_base;
         closed_count[fill]   <= fill_count;
         closed_offsets[fill] <= fill_offsets;
+        closed_first[fill]   <= fill_first;
         fill                 <= ~fill;
         fill_count           <= '0;
       end else if (copy_done) begin
-        if (fill_count == 0)
-          fill_base <= head_seq[20:2];
+        if (fill_count == 0) begin
+          fill_base  <= head_seq[20:2];
+          fill_first <= head_seq;
+        end
         fill_offsets[2*fill_count[1:0] +: 2] <= head_seq[1:0];
         fill_count <= fill_count + 1'b1;
       end
 
       if (record_read) begin
-        next_seq <= head_seq + 1'b1;
+        taken_seq <= head_seq + 1'b1;
         if (copy_done && overwrite)
           overwrites <= overwrites + 1'b1;
         if (triggered && !stopped && (copy_done ? at_stop : ring_enable))
@@ -223,5 +232,18 @@ module ring_writer
         stop_after  <= trigger_seq_in + {11'd0, stop_distance} + 32'd1;
       end
     end
+
+  // next sequence number, below which every record is in the SDRAM or was discarded
+  // Buffers close and drain in order, so the oldest record not yet written is the first of the
+  // draining buffer, else the first of the buffer being filled.
+  always_ff @(posedge clk or posedge device_reset)
+    if (device_reset)
+      next_seq <= '0;
+    else if (pending[drain])
+      next_seq <= closed_first[drain];
+    else if (fill_count != 0)
+      next_seq <= fill_first;
+    else
+      next_seq <= taken_seq;
 
 endmodule

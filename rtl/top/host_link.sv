@@ -13,6 +13,7 @@ module host_link
 
   // response entries towards the usb domain
   input  logic        response_full,
+  input  logic [10:0] response_level,
   output logic        response_write,
   output logic [9:0]  response_entry,
   output logic        response_clear,
@@ -171,6 +172,32 @@ module host_link
   assign frame_found = window_check && window_count == 4'd12 && window[0] == 8'hA5 && window[3] == 8'h00
                        && window_crc == {window[10], window[11]};
 
+  // response fifo room
+  // The write is registered, so the entry written in this cycle is not yet in the level. One free
+  // entry is kept for it, and an entry can then be written in every cycle.
+  logic response_room;
+  assign response_room = !response_full && response_level != 11'd1023;
+
+  // readable register addresses, as the register file answers them
+  function automatic logic register_readable(input logic [15:0] a);
+    logic [2:0] offset;
+    offset = a[2:0];
+    if (a[15:12] == 4'h1 || a[15:11] == 5'b00001 || a[15:6] == 10'h001 || a[15:4] == 12'h003)
+      return 1'b1;
+    if (a[15:7] == 9'h001)
+      return offset != 3'd7;
+    if (a[15:4] == 12'h010)
+      return offset != 3'd7 && !(a[3] && offset != 3'd0 && !offset[2]);
+    if (a[15:6] == 10'h000)
+      unique case (a[5:0])
+        6'h00, 6'h01, 6'h02, 6'h03, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09, 6'h0A, 6'h0B,
+        6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h18, 6'h19, 6'h1A, 6'h1B,
+        6'h20, 6'h21, 6'h22: return 1'b1;
+        default: return 1'b0;
+      endcase
+    return 1'b0;
+  endfunction
+
   // execution
   typedef enum logic [3:0] {
     FRAME,
@@ -181,7 +208,9 @@ module host_link
     HEADER,
     PAYLOAD,
     BULK_LOW,
-    BULK_HIGH
+    BULK_HIGH,
+    CHECK,
+    BLOCK
   } state_t;
 
   state_t      state;
@@ -193,16 +222,42 @@ module host_link
   logic [7:0]  status;
   logic [7:0]  last_status;
   logic        first_execution;
-  logic        scanning;
   logic        execute;
   logic [8:0]  words_left;
+  logic [15:0] check_address;
+  logic [8:0]  check_left;
+  logic [5:0]  block_end;
   logic [15:0] payload_length;
   logic [2:0]  header_index;
   logic [31:0] payload_word;
   logic [1:0]  payload_byte;
   logic [7:0]  payload_bytes;
 
-  assign executing = (state == REGISTER_WAIT);
+  // 2 KB zone of the last word of a READ_BLOCK
+  assign block_end = 6'(({1'b0, address} + {8'd0, data[8:0]} - 17'd1) >> 11);
+
+  // READ_BLOCK words, read once each and sent from a buffer of two
+  // A request stays raised while the access before it runs, so the register file takes it in the
+  // cycle in which it answers, and a hit-buffer word takes five cycles.
+  logic [8:0]  requests_left;
+  logic        outstanding;
+  logic [1:0]  buffer_count;
+  logic [31:0] buffer_head, buffer_next;
+  logic [15:0] answer_address;
+  logic        block_take, block_answer, block_send, block_pop;
+  logic        outstanding_after;
+  logic [1:0]  buffer_after;
+  logic [8:0]  requests_after;
+
+  assign block_take        = state == BLOCK && register_valid && register_ready;
+  assign block_answer      = state == BLOCK && register_response_valid;
+  assign block_send        = state == BLOCK && !link_down && buffer_count != 2'd0 && response_room;
+  assign block_pop         = block_send && payload_byte == 2'd3;
+  assign outstanding_after = block_take || (outstanding && !block_answer);
+  assign buffer_after      = buffer_count + 2'(block_answer) - 2'(block_pop);
+  assign requests_after    = requests_left - 9'(block_take);
+
+  assign executing = (state == REGISTER_WAIT) || outstanding;
 
   assign link_status = {loss_count, any_executed ? last_executed : 8'hFF, expected};
 
@@ -238,9 +293,14 @@ module host_link
       status             <= '0;
       last_status        <= '0;
       first_execution    <= 1'b0;
-      scanning           <= 1'b0;
       execute            <= 1'b0;
       words_left         <= '0;
+      check_address      <= '0;
+      check_left         <= '0;
+      requests_left      <= '0;
+      outstanding        <= 1'b0;
+      buffer_count       <= '0;
+      answer_address     <= '0;
       payload_length     <= '0;
       header_index       <= '0;
       payload_word       <= '0;
@@ -284,7 +344,6 @@ module host_link
           payload_bytes  <= '0;
           execute        <= 1'b0;
           first_execution <= 1'b0;
-          scanning        <= 1'b0;
           if (opcode == OPCODE_RESYNC) begin
             status          <= STATUS_OK;
             payload_length  <= 16'd8;
@@ -328,14 +387,20 @@ module host_link
                   last_status <= (sequence_number == expected) ? STATUS_BAD_ARGUMENT : last_status;
                   state  <= HEADER;
                 end else begin
-                  // a first pass reads every word only to find the status for the header
+                  // the header status comes from the address map, so each word is read only once
                   words_left       <= data[8:0];
+                  requests_left    <= data[8:0];
                   payload_length   <= {5'd0, data[8:0], 2'b00};
                   register_write   <= 1'b0;
                   register_address <= address;
-                  register_valid   <= 1'b1;
-                  scanning         <= 1'b1;
-                  state            <= REGISTER_ISSUE;
+                  answer_address   <= address;
+                  check_address    <= address;
+                  check_left       <= data[8:0];
+                  // a block wholly inside the hit buffer or the descriptor RAM needs no check
+                  if (block_end == {1'b0, address[15:11]} && (address[15:11] == 5'b00001 || address[15:12] == 4'h1))
+                    state <= HEADER;
+                  else
+                    state <= CHECK;
                 end
               OPCODE_RING_READ:
                 if (address[11:0] == 12'd0 || address[15:12] != 4'd0) begin
@@ -360,6 +425,20 @@ module host_link
           end
         end
 
+        // one address a cycle
+        CHECK: begin
+          if (!register_readable(check_address)) begin
+            if (status == STATUS_OK)
+              status <= STATUS_BAD_ADDRESS;
+            if (first_execution)
+              last_status <= STATUS_BAD_ADDRESS;
+          end
+          check_address <= check_address + 16'd1;
+          check_left    <= check_left - 9'd1;
+          if (check_left == 9'd1)
+            state <= HEADER;
+        end
+
         REGISTER_ISSUE:
           if (register_ready) begin
             register_valid <= 1'b0;
@@ -374,27 +453,10 @@ module host_link
             // the status of a first execution is kept even if its answer is lost with the cable
             if (register_bad_address && first_execution)
               last_status <= STATUS_BAD_ADDRESS;
-            payload_word <= register_rdata;
-            if (scanning) begin
-              if (words_left == 9'd1) begin
-                scanning         <= 1'b0;
-                words_left       <= data[8:0];
-                register_address <= address;
-                state            <= HEADER;
-              end else begin
-                words_left       <= words_left - 9'd1;
-                register_address <= register_address + 16'd1;
-                register_valid   <= 1'b1;
-                state            <= REGISTER_ISSUE;
-              end
-            end else if (opcode == OPCODE_READ_BLOCK) begin
-              payload_byte    <= '0;
-              state           <= PAYLOAD;
-            end else begin
-              payload_bytes   <= (opcode == OPCODE_READ) ? 8'd4 : 8'd0;
-              payload_byte    <= '0;
-              state           <= HEADER;
-            end
+            payload_word  <= register_rdata;
+            payload_bytes <= (opcode == OPCODE_READ) ? 8'd4 : 8'd0;
+            payload_byte  <= '0;
+            state         <= HEADER;
           end
 
         RING_ISSUE:
@@ -412,7 +474,7 @@ module host_link
         HEADER:
           if (link_down)
             state <= FRAME;
-          else if (!response_full && !response_write) begin
+          else if (response_room) begin
             response_write <= 1'b1;
             response_entry <= {(header_index == 3'd5 && payload_length == 16'd0) ? ENTRY_LAST : ENTRY_BYTE, header_byte};
             header_index <= header_index + 3'd1;
@@ -424,7 +486,8 @@ module host_link
                 state <= FRAME;
               else if (opcode == OPCODE_READ_BLOCK && execute && status != STATUS_SEQUENCE) begin
                 register_valid <= 1'b1;
-                state          <= REGISTER_ISSUE;
+                buffer_count   <= '0;
+                state          <= BLOCK;
               end else begin
                 if (opcode == OPCODE_RESYNC)
                   payload_word <= data;
@@ -438,50 +501,71 @@ module host_link
         PAYLOAD:
           if (link_down)
             state <= FRAME;
-          else if (!response_full && !response_write) begin
+          else if (response_room) begin
+            // resync: nonce, expected, last executed, two zero bytes; read: the word; sequence: expected
+            logic [7:0] value;
+            if (opcode == OPCODE_RESYNC)
+              unique case (payload_bytes)
+                8'd8: value = data[7:0];
+                8'd7: value = data[15:8];
+                8'd6: value = data[23:16];
+                8'd5: value = data[31:24];
+                8'd4: value = expected;
+                8'd3: value = any_executed ? last_executed : 8'hFF;
+                default: value = 8'h00;
+              endcase
+            else
+              value = payload_word[8*(3'd4 - payload_bytes[2:0]) +: 8];
+            if (status == STATUS_SEQUENCE && opcode != OPCODE_RESYNC)
+              value = expected;
             response_write <= 1'b1;
-            payload_byte   <= payload_byte + 2'd1;
-            if (opcode == OPCODE_READ_BLOCK && execute && status != STATUS_SEQUENCE) begin
-              response_entry <= {(payload_byte == 2'd3 && words_left == 9'd1) ? ENTRY_LAST : ENTRY_BYTE,
-                                 payload_word[8*payload_byte +: 8]};
-              if (payload_byte == 2'd3) begin
-                words_left <= words_left - 9'd1;
-                if (words_left == 9'd1)
-                  state <= FRAME;
-                else begin
-                  register_address <= register_address + 16'd1;
-                  register_valid   <= 1'b1;
-                  state            <= REGISTER_ISSUE;
-                end
-              end
-            end else begin
-              // resync: nonce, expected, last executed, two zero bytes; read: the word; sequence: expected
-              logic [7:0] value;
-              if (opcode == OPCODE_RESYNC)
-                unique case (payload_bytes)
-                  8'd8: value = data[7:0];
-                  8'd7: value = data[15:8];
-                  8'd6: value = data[23:16];
-                  8'd5: value = data[31:24];
-                  8'd4: value = expected;
-                  8'd3: value = any_executed ? last_executed : 8'hFF;
-                  default: value = 8'h00;
-                endcase
-              else
-                value = payload_word[8*(3'd4 - payload_bytes[2:0]) +: 8];
-              if (status == STATUS_SEQUENCE && opcode != OPCODE_RESYNC)
-                value = expected;
-              response_entry <= {(payload_bytes == 8'd1) ? ENTRY_LAST : ENTRY_BYTE, value};
-              payload_bytes  <= payload_bytes - 8'd1;
-              if (payload_bytes == 8'd1)
-                state <= FRAME;
-            end
+            response_entry <= {(payload_bytes == 8'd1) ? ENTRY_LAST : ENTRY_BYTE, value};
+            payload_bytes  <= payload_bytes - 8'd1;
+            if (payload_bytes == 8'd1)
+              state <= FRAME;
           end
+
+        // requests, answers and bytes of the block words, each in its own cycle
+        BLOCK: begin
+          if (block_take) begin
+            register_address <= register_address + 16'd1;
+            requests_left    <= requests_after;
+          end
+          outstanding    <= outstanding_after;
+          register_valid <= !link_down && requests_after != 9'd0 && 3'(buffer_after) + 3'(outstanding_after) < 3'd2;
+
+          if (block_answer)
+            answer_address <= answer_address + 16'd1;
+
+          // the buffer head moves on when its last byte is sent
+          if (block_pop)
+            buffer_head <= (buffer_count == 2'd1) ? register_rdata : buffer_next;
+          else if (block_answer && buffer_count == 2'd0)
+            buffer_head <= register_rdata;
+          if (block_answer && buffer_count == (block_pop ? 2'd2 : 2'd1))
+            buffer_next <= register_rdata;
+          buffer_count <= buffer_after;
+
+          if (block_send) begin
+            response_write <= 1'b1;
+            response_entry <= {(payload_byte == 2'd3 && words_left == 9'd1) ? ENTRY_LAST : ENTRY_BYTE,
+                               buffer_head[8*payload_byte +: 8]};
+            payload_byte   <= payload_byte + 2'd1;
+          end
+          if (block_pop)
+            words_left <= words_left - 9'd1;
+
+          // on a loss the access in flight still ends here, and the rest of the block is dropped
+          if (link_down ? !outstanding_after : (block_pop && words_left == 9'd1)) begin
+            register_valid <= 1'b0;
+            state          <= FRAME;
+          end
+        end
 
         BULK_LOW:
           if (link_down)
             state <= FRAME;
-          else if (!response_full && !response_write) begin
+          else if (response_room) begin
             response_write <= 1'b1;
             response_entry <= {ENTRY_BULK, address[7:0]};
             state          <= BULK_HIGH;
@@ -490,7 +574,7 @@ module host_link
         BULK_HIGH:
           if (link_down)
             state <= FRAME;
-          else if (!response_full && !response_write) begin
+          else if (response_room) begin
             response_write <= 1'b1;
             response_entry <= {ENTRY_BULK, 4'd0, address[11:8]};
             state          <= FRAME;
@@ -499,5 +583,13 @@ module host_link
         default: state <= FRAME;
       endcase
     end
+
+`ifndef SYNTHESIS
+  // the address map above must answer as the register file does
+  always @(posedge clk)
+    if (!device_reset && block_answer)
+      assert (register_bad_address == !register_readable(answer_address))
+        else $error("register_readable(%h) disagrees with the register file", answer_address);
+`endif
 
 endmodule

@@ -499,6 +499,7 @@ module register_file
 
         // the read groups, the busy select and the hit index check take their registers here
         // COMMAND needs neither the busy check nor the copy, so it is acted on here, a cycle after the request.
+        // A hit-buffer read starts here too, which lets a READ_BLOCK of hits take a word every five cycles.
         DECODE:
           if (command_write) begin
             response_rdata       <= '0;
@@ -517,6 +518,9 @@ module register_file
               response_valid      <= 1'b1;
               state               <= IDLE;
             end
+          end else if (!write && in_hits) begin
+            hit_read_strobe <= 1'b1;
+            state           <= HIT_WAIT;
           end else begin
             if (time_low_read)
               time_high <= sync_timestamp[47:32];
@@ -543,9 +547,6 @@ module register_file
               state             <= APPLY;
             end
             // while stalled the transfer still carries the previous word
-          end else if (in_hits) begin
-            hit_read_strobe <= 1'b1;
-            state           <= HIT_WAIT;
           end else if (in_overflow)
             state <= OVERFLOW_WAIT;
           else if (in_counters) begin

@@ -12,6 +12,7 @@
 #include "host.h"
 #include "link_case.h"
 #include "scenario_rate.h"
+#include "scenario_ready.h"
 #include "scenario_ring.h"
 #include "scenario_limits.h"
 #include "testbench.h"
@@ -192,6 +193,7 @@ private:
     bool host_rate_set = false;
     uint64_t hits_min = 0;
     std::unique_ptr<RateRun> rate;
+    std::unique_ptr<ReadyRun> ready;
     Limits limits;
 };
 
@@ -1047,6 +1049,12 @@ void Runner::execute()
                 error(line, "rates needs a readout line before it");
         } else if (k == "check") {
             check(line);
+        } else if (ReadyRun::handles(k)) {
+            if (!ready) {
+                ready.reset(new ReadyRun(bench, host));
+                ready->drain_hits = [this] { drain_hits(); return delivered.size(); };
+            }
+            ready->run(line, traffic_end);
         } else if (RingChecks::handles(k)) {
             ring_checks.run(line, scenario.name);
         } else if (!limits.run(line, scenario.name))

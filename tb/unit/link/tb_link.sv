@@ -42,7 +42,7 @@ module tb_link;
   host_link dut (
     .clk, .device_reset, .domain_reset(1'b0),
     .command_empty, .command_byte, .command_read, .command_clear,
-    .response_full(1'b0), .response_write, .response_entry, .response_clear,
+    .response_full(1'b0), .response_level(11'd0), .response_write, .response_entry, .response_clear,
     .register_valid, .register_ready, .register_write, .register_address, .register_wdata,
     .register_response_valid, .register_rdata, .register_bad_address,
     .read_request_valid, .read_request_ready, .read_request_slot, .read_request_count,

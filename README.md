@@ -85,11 +85,13 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 119 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv | `make model` on b48a8ab, 7,301,464 and 5,664,396 states, no error; the planted variants fail |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv | `make model` on the change of runs/2026-12-22-readout, 7,301,464 and 5,435,811 states, no error; the planted variants fail |
 | Unit testbenches of every unit, the SPI bench with a decoder model of its own and 16 cases above the rated rate, the host_link bench with the cable loss in every cycle of the two link windows, the bridge bench with TXE# raised in the cycle of every byte of a response and of a ring readout | `make unit`, 13 passed and one listed miss |
-| Top-level CI set against the reference model: 26 scenarios including R2, R3, R4, R5, R7, R8, R9, R10, S1, S2 and F1, with stalls, errors, domain resets and an access in the first cycle after each, lane-queue overflow on four lanes predicted by the model's queue rule, stop mode at three pretrigger depths with re-arm, streaming overwrites, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 30 passed and 4 listed misses |
+| Top-level CI set against the reference model: 28 scenarios including R2, R3, R4, R5, R7, R8, R9, R10, S1, S2 and F1, with stalls, errors, domain resets and an access in the first cycle after each, lane-queue overflow on four lanes predicted by the model's queue rule, stop mode at three pretrigger depths with re-arm, streaming overwrites, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 31 passed and 5 listed misses on the change of runs/2026-12-22-readout |
 | Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) |
 | Full load with concurrent ring readout through the bridge, in stop mode and in streaming mode: 8.000 and 7.999 million records per second written (128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.3% and 83.2% (70% required), record FIFO peak 13, no record drop or lane overflow, 8,949 and 2,816 records read equal to the model, trigger at the pin within 1.548 µs | `make -C tb/top long` (top_rate_stop_long, top_rate_streaming_long; runs/2026-12-21-rates) |
+| `RING_NEXT_SEQ` as the readable count: at full load a host that reads the 16 newest records below each fresh value reads every one of them written (1,098 records equal to the model); with the old count and a planted 2,048-cycle group hold the same scenario reads unwritten slots | `make tb` (top_ring_ready) on the change of runs/2026-12-22-readout |
+| Hits beside the ring readout: at full load with 36.97 MB/s of ring records read in streaming mode, 258,000 hits per second drained with none dropped and every hit equal to the model, hit blocks sent at 60.0 MB/s at the bridge pins | `make -C tb/top long` (top_rate_hits_long) on the change of runs/2026-12-22-readout |
 | Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of the release run: 239 records and 53 of 53 hits compared, PASS |
 | RTL line coverage of the CI and long sets, 95.1% (1,745 of 1,834 lines) | the steps of `make -C tb/top coverage`, run five scenarios at a time: 35 passed and 4 listed misses |
 | Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` |
@@ -129,6 +131,14 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   again, which loses or repeats no byte only while the bridge keeps TXE# high
   for at least two cycles once it rises. The FT232H datasheet states no such
   minimum; the bridge unit bench fails with one-cycle pulses.
+- `top_first_cycle` is a listed miss since the link answers a byte per match
+  cycle: its match reset now starts between two records of one tick, which
+  the model cannot separate (runs/2026-12-22-readout).
+  `top_first_cycle_shifted` runs the same accesses a microsecond later.
+- The `RING_NEXT_SEQ` rule and the `READ_BLOCK` pipeline of
+  runs/2026-12-22-readout were verified in simulation and in the Murphi model,
+  and synthesize and pack (67,751 LUT cells, 49,549 flip-flops, 184 EBRs).
+  Place and route was not run on them.
 - The clock network delay, the trace lengths, the level translators' skew and
   the SDRAM figures (a -7 grade part) in doc/io_timing.rst are assumptions,
   marked there, and no board measurement backs them.

@@ -24,11 +24,10 @@ scenario sets `host_rate`, and a byte every cycle during the closing readback of
 
 While a scenario waits, the host reads `HIT_WRITE_INDEX` every 4 us and drains
 whatever is pending as pipelined `READ_BLOCK` commands of up to 256 words, each
-followed by the `HIT_READ_INDEX` write that frees its entries. The link returns
-one such block about every 66 us (about 16 MB/s), because `host_link` reads
-every word twice, once for the header status and once as it sends it, and
-spends several match cycles on each word and each byte. The host can therefore
-take about 250,000 hits per second. Scenarios that are not about hit drops
+followed by the `HIT_READ_INDEX` write that frees its entries. `host_link`
+reads each word once and sends a hit-buffer word every five match cycles
+(60 MB/s), so a block of 16 hits takes about 17 us at the bridge.
+Scenarios that are not about hit drops
 load sparse random patterns, so that nearly every hit is compared by content. `top_r5_match_reset_hits`, `top_r7_engine_full_rate`,
 `top_r8_error_storm` and `top_stalls` keep dense patterns, because their hits
 are meant to overrun the chain or the hit buffer and be counted.
@@ -152,6 +151,9 @@ run in order.
 | `ring_pretrigger N`, `ring_rearm` | a `RING_PRETRIGGER` write, or `COMMAND` bit 3 followed by a poll until `STATUS` bits 2 and 3 clear, each in a quiet gap |
 | `ring_host_read offset= laps=` | `RING_HOST_READ` set in a quiet gap to the next sequence number plus `offset` plus `laps` × 2^21 |
 | `ring_follow us= every_us=` | the host polls `RING_NEXT_SEQ`, reads the records up to the previous poll's value with `RING_READ` and then writes `RING_HOST_READ` |
+| `follow_ready [records=] [tail_us=]` | until the traffic ends, the host polls `RING_NEXT_SEQ` and reads the `records` (16) newest records below each fresh value at once, with the next poll queued behind the read (`scenario_ready.cpp`) |
+| `readout_hits [chunk=] [mbps=] [warmup_us=]` | until the traffic ends, streaming readout of `chunk` (256) records at a time paced to `mbps` (36) from the start of the line, each chunk followed by its `RING_HOST_READ` write, with the hit buffer drained after every exchange |
+| `readout_check [map=1] [min_readout_mbps=] [min_hits_per_s=] [min_window_us=]` | after `check`: every record read by the two lines above against the model's ring; with `map=1`, seven `READ_BLOCK` answers over mapped and unmapped words against single `READ`s of the same words (status, and 0 for an unmapped word); after `readout_hits` also the record bytes at the bridge pins over the window from `warmup_us` (20) after the first records to the end of the traffic, the model's hits per second over the readout (`min_hits_per_s`), and `HIT_BUFFER_DROPS` and every `ENGINE_HIT_DROPS` read as 0 |
 | `ring_check [triggered=] [stopped=] [overwrites=]` | the ring rules above in a quiet gap, and the values the scenario means to reach |
 
 ## Ring readout under load
@@ -297,10 +299,12 @@ places the index a lap behind (`laps=-1`), which counts records from
 `offset` on, or 2^31 ahead (`laps=1024`), which counts records before
 `offset` only.
 
-`ring_follow` reads only up to the `RING_NEXT_SEQ` of its previous poll,
-because a record that the writer has counted can still wait in its group
-buffer. The records read are compared with the model at the next
-`ring_check`.
+`ring_follow` reads only up to the `RING_NEXT_SEQ` of its previous poll. The
+records read are compared with the model at the next `ring_check`.
+`top_ring_ready` instead reads right up to each fresh value at full load, with
+every ring slot filled with 0xFFFF words beforehand, so a record read before
+its write completes fails `readout_check`. `+tb_fault=ready_record` changes
+one record read and `+tb_fault=ready_map` takes the words of one block for mapped, and each must fail it.
 
 | Scenario | Content |
 |---|---|
