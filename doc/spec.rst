@@ -709,9 +709,22 @@ SPI decoder then loses packets:
   that cycle. The claiming packet is then lost, counted in ``LANE_OVERFLOWS``
   and flagged like a drop at a full queue (Lane queues).
 
-A lost word still counts in the word count of the frame's ``SPI_END``. On a
-malformed I2C bus or CAN bus, and on a trigger input with pulses shorter than
-rated, error packets and edges can come faster than the table.
+A lost word still counts in the word count of the frame's ``SPI_END``.
+
+The I2C decoder has the same two slots and the same rules for leaving and for
+a failed claim. A START or STOP decided on an odd tick takes the late slot,
+and every other packet takes the main slot. A packet is decided at tick t + n,
+where t is its timestamp and n the glitch filter, and it claims its slot in
+the probe cycle after the one that holds tick t + n. Only one case makes a
+claim fail. A probe cycle decides a byte or a bus error on its even tick and a
+STOP on its odd tick, and the next cycle decides a START on its even tick and
+a STOP on its odd tick. That second STOP is lost, counted in
+``LANE_OVERFLOWS`` and flagged like a drop at a full queue. SDA must change on
+three consecutive ticks while SCL is high, so this happens only with a filter
+of 0 and far above 3.4 Mb/s.
+
+On a malformed I2C bus or CAN bus, and on a trigger input with pulses shorter
+than rated, error packets and edges can come faster than the table.
 Such traffic is above full load (Trigger). It fills the lane queue and is
 counted as overflow if the queue cannot hold it. With a trigger-input filter of
 0, a one-tick pulse makes two level changes in one probe cycle, and the
@@ -824,8 +837,9 @@ accepted packets with ``decode_error`` set. A dropped packet is never counted
 in ``LANE_ERRORS``.
 
 A packet that a decoder completes but cannot pass to its queue is lost before
-the queue. That happens to an SPI word or frame end above the rated bit rate
-(Sources and rates), and to trigger-input level changes in the probe cycle
+the queue. That happens to an SPI word or frame end above the rated bit rate,
+to an I2C STOP one probe cycle after a byte or bus error and a STOP (Sources
+and rates), and to trigger-input level changes in the probe cycle
 after a cycle with two changes (filter 0 only). Each lost packet increments
 ``LANE_OVERFLOWS`` once. The flag goes on the next packet of the source in
 timestamp order, not on a packet with an earlier timestamp that reaches the

@@ -13,12 +13,16 @@ constexpr uint64_t NEVER = ~uint64_t(0);
 constexpr unsigned I2C_FILTER_MAX = 19;
 constexpr unsigned TRIGGER_FILTER_MAX = 20;
 
+// A lost packet never reaches the queue but is counted as an overflow, and
+// gap marks the first packet after a lost one.
 struct Packet {
     uint64_t timestamp;
     unsigned type;
     bool error;
     uint32_t field;
     uint32_t aux;
+    bool lost = false;
+    bool gap = false;
 };
 
 using PacketList = std::vector<Packet>;

@@ -360,6 +360,10 @@ struct Model::Impl {
     void accept(unsigned s, const Packet& packet)
     {
         Source& source = sources[s];
+        if (packet.lost) {
+            ++source.counters.overflows;
+            return;
+        }
         uint64_t index = source.decoded++;
 
         Record record;
@@ -369,6 +373,7 @@ struct Model::Impl {
         record.decode_error = packet.error;
         record.field = packet.field;
         record.aux = packet.aux;
+        record.lane_overflow = packet.gap;
 
         if (queue_rule) {
             source.waiting.emplace(index, record);
@@ -398,7 +403,7 @@ struct Model::Impl {
     void enqueue(unsigned s, Record record)
     {
         Source& source = sources[s];
-        record.lane_overflow = source.overflow_pending;
+        record.lane_overflow = record.lane_overflow || source.overflow_pending;
         source.overflow_pending = false;
         source.accepted.push_back(record);
         ++source.counters.packets;

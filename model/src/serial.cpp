@@ -210,9 +210,61 @@ public:
         in_transfer_ = false;
         bit_this_phase_ = false;
         last_low_byte_ = 0;
+        slots_[0].full = slots_[1].full = false;
+        departed_ = 0;
+        gap_ = false;
     }
 
     void step(uint64_t tick, uint32_t current, uint32_t, PacketList& out) override
+    {
+        size_t first = out.size();
+        decode(tick, current, out);
+        for (size_t i = first; i < out.size(); ++i)
+            claim_slot(tick, out[i]);
+    }
+
+    uint64_t wake() const override { return std::min(scl_.wake(), sda_.wake()); }
+
+private:
+    enum class Expect { address, address10_low, data };
+
+    // Slots of the lane output (specification, Sources and rates). A START or
+    // STOP decided on an odd tick takes the late slot and every other packet
+    // the main slot. A packet decided in probe cycle d claims its slot in
+    // cycle d + 1, and the older held packet leaves in each later cycle, so a
+    // claim fails when its slot is still held after that cycle's departure.
+    struct Slot {
+        bool full = false;
+        uint64_t timestamp = 0;
+    };
+
+    void depart_through(uint64_t cycle)
+    {
+        while (departed_ < cycle && (slots_[0].full || slots_[1].full)) {
+            ++departed_;
+            unsigned older = !slots_[0].full ? 1 : !slots_[1].full ? 0 : slots_[1].timestamp < slots_[0].timestamp;
+            slots_[older].full = false;
+        }
+        departed_ = std::max(departed_, cycle);
+    }
+
+    void claim_slot(uint64_t tick, Packet& packet)
+    {
+        bool condition = packet.type == I2C_STOP || packet.type == I2C_BUS_ERR;
+        Slot& slot = slots_[condition && (tick & 1) ? 1 : 0];
+        depart_through(tick / 2 + 1);
+        if (slot.full) {
+            packet.lost = true;
+            gap_ = true;
+            return;
+        }
+        slot.full = true;
+        slot.timestamp = packet.timestamp;
+        packet.gap = gap_;
+        gap_ = false;
+    }
+
+    void decode(uint64_t tick, uint32_t current, PacketList& out)
     {
         uint64_t dated = 0;
         bool scl_changed = scl_.update(tick, current & 1, dated);
@@ -234,11 +286,6 @@ public:
             bit_this_phase_ = false;
         }
     }
-
-    uint64_t wake() const override { return std::min(scl_.wake(), sda_.wake()); }
-
-private:
-    enum class Expect { address, address10_low, data };
 
     bool broken_byte() const { return bits_ >= 1 && bits_ <= 8; }
 
@@ -332,6 +379,10 @@ private:
     uint32_t byte_index_ = 0;
     uint32_t high_bits_ = 0;
     uint32_t last_low_byte_ = 0;
+
+    Slot slots_[2];
+    uint64_t departed_ = 0;
+    bool gap_ = false;
 };
 
 class ParallelDecoder : public Decoder {

@@ -189,3 +189,40 @@ def test_i2c_glitch_filter_capped(run):
     expected.append(packet(bus.stop(), I2C_STOP, 0, 2))
     stim.end(bus.sda.last_tick + 1000)
     assert_only(run(stim), LANE, expected)
+
+
+# A byte on an even tick and a STOP on the next odd tick fill both output slots.
+# A START and STOP in the following probe cycle claim the late slot while it is
+# still held, so that STOP is lost, counted and flagged on the next packet. Two
+# ticks later the slot has emptied, and a filter of 1 removes the one-tick pulse.
+@pytest.mark.parametrize("glitch_filter,offset,lost", [(0, 2, True), (0, 4, False), (1, 2, False)],
+                         ids=["next_cycle", "two_cycles_later", "filter_1"])
+def test_i2c_stop_lost_behind_full_slots(run, glitch_filter, offset, lost):
+    stim, bus = prepare(glitch_filter=glitch_filter)
+    bus.start(START)
+    expected = [packet(bus.byte(0x66), I2C_ADDR7, addr7(0x33), 0)]
+    for _ in range(8):
+        bus.bit(0)
+    edge = bus.cursor + 2 * bus.quarter
+    assert edge % 2 == 0
+    bus.scl.set(edge, 1)
+    expected.append(packet(edge, I2C_DATA, 0, 1))
+    bus.sda.set(edge + 1, 1)
+    if glitch_filter == 0:
+        expected.append(packet(edge + 1, I2C_STOP, 0, 2))
+    bus.sda.set(edge + offset, 0)
+    bus.sda.set(edge + offset + 1, 1)
+    if not lost:
+        expected.append(packet(edge + offset + 1, I2C_STOP, 0, 0 if glitch_filter == 0 else 2))
+    bus.cursor = None
+
+    bus.start(edge + 400)
+    first_after = packet(bus.byte(0x91), I2C_ADDR7, addr7(0x48, read=True), 0)
+    first_after.overflow = int(lost)
+    expected.append(first_after)
+    expected.append(packet(bus.stop(), I2C_STOP, 0, 1))
+    stim.end(bus.sda.last_tick + 1000)
+    result = run(stim)
+    assert_only(result, LANE, expected)
+    assert_counters(result, {f"LANE_OVERFLOWS[{LANE}]": int(lost),
+                             f"LANE_PACKETS[{LANE}]": len(expected)})

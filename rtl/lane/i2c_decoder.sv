@@ -17,6 +17,8 @@ module i2c_decoder
   output logic [1:0]  shared_load,
   output logic        shared_step,
   output logic        packet_valid,
+  output logic        packet_gap,
+  output logic        packet_lost,
   output logic [3:0]  packet_type,
   output logic        packet_error,
   output logic [31:0] packet_field,
@@ -257,8 +259,9 @@ module i2c_decoder
   assign late_error = bits_middle != 0;
 
   // pending slots, oldest first
-  // A packet that finds its slot still waiting is lost, which needs starts and stops repeating
-  // within a few ticks.
+  // A packet that finds its slot still waiting is lost. Only a stop on an odd tick, in the cycle
+  // after one that found a byte or bus error and a stop, can do that, which takes SDA changing on
+  // three ticks in a row with SCL high. The loss is counted, and the next packet carries the gap.
   logic        main_valid, late_valid, late_older;
   logic [3:0]  main_slot_type;
   logic [12:0] main_slot_field;
@@ -273,6 +276,26 @@ module i2c_decoder
   assign emit_late = late_valid && !emit_main;
   assign load_main = main_found && (!main_valid || emit_main);
   assign load_late = late_found && (!late_valid || emit_late);
+
+  // a packet of the main slot is older than a late one found in the same cycle
+  logic main_lost, late_lost, gap_waiting, main_gap, late_gap;
+
+  assign main_lost   = main_found && !load_main;
+  assign late_lost   = late_found && !load_late;
+  assign packet_lost = !reset && (main_lost || late_lost);
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      gap_waiting <= 1'b0;
+      main_gap    <= 1'b0;
+      late_gap    <= 1'b0;
+    end else begin
+      gap_waiting <= (gap_waiting && !load_main && !load_late) || late_lost || (main_lost && !load_late);
+      if (load_main)
+        main_gap <= gap_waiting;
+      if (load_late)
+        late_gap <= (gap_waiting && !load_main) || main_lost;
+    end
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -325,6 +348,7 @@ module i2c_decoder
 
   // packet, straight from the slots
   assign packet_valid     = !reset && (emit_main || emit_late);
+  assign packet_gap       = (emit_main && main_gap) || (emit_late && late_gap);
   assign packet_type      = !emit_late ? main_slot_type : late_slot_error ? I2C_BUS_ERR : I2C_STOP;
   assign packet_error     = packet_type == I2C_BUS_ERR;
   assign packet_field     = 32'(main_slot_field | 13'(late_slot_field));

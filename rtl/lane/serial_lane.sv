@@ -36,7 +36,7 @@ module serial_lane
   logic    lane_reset;
   logic    [2:0] active_mode;
   packet_t spi_packet, uart_packet, i2c_packet, can_packet;
-  logic    spi_lost;
+  logic    spi_lost, i2c_lost;
 
   assign lane_reset = reset || config_changed || !enable;
 
@@ -125,8 +125,6 @@ module serial_lane
     .packet_timestamp (uart_packet.timestamp)
   );
 
-  assign i2c_packet.gap = 1'b0;
-
   i2c_decoder i2c (
     .clk              (clk),
     .reset            (i2c_reset),
@@ -142,6 +140,8 @@ module serial_lane
     .shared_load      (i2c_load),
     .shared_step      (i2c_step),
     .packet_valid     (i2c_packet.valid),
+    .packet_gap       (i2c_packet.gap),
+    .packet_lost      (i2c_lost),
     .packet_type      (i2c_packet.ptype),
     .packet_error     (i2c_packet.error),
     .packet_field     (i2c_packet.field),
@@ -214,7 +214,7 @@ module serial_lane
     held.field <= packet.field;
     held.aux   <= packet.aux;
     held.tick  <= packet.timestamp[TICK_BITS-1:0];
-    write_lost <= spi_lost;
+    write_lost <= spi_lost || i2c_lost;
   end
 
   // full tick, from the low bits and the lane timestamp

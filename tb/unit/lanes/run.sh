@@ -32,7 +32,7 @@ run() {
   return $rc
 }
 
-for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture}" | sed "s/tb_latency//; s/tb_four_state//"); do
+for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture}" | sed "s/tb_latency//; s/tb_four_state//; s/tb_i2c_model//"); do
   suffix=""
   build $t && { run $t || { echo "TEST FAIL $t"; status=1; }; }
 done
@@ -56,6 +56,17 @@ if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_capture; then
     if run tb_capture > /dev/null; then echo "TEST FAIL tb_capture changed: the capture assertion did not fire"; status=1
     elif grep -q "changed between request and capture" "$out/tb_capture_changed.log"; then echo "pass capture assertion fires on a word changed in flight"
     else echo "TEST FAIL tb_capture changed: failed without the capture message"; status=1; fi; }
+fi
+# the i2c decoder against the bit-exact model on random waveforms
+if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_i2c_model; then
+  suffix=""
+  if ! make -C model BUILD="$root/build/model" > "$out/model.build.log" 2>&1; then
+    echo "BUILD FAIL model"; status=1
+  elif build tb_i2c_model; then
+    python3 tb/unit/lanes/i2c_model.py --binary "$out/tb_i2c_model/Vtb_i2c_model" > "$out/tb_i2c_model.log" 2>&1 \
+      || { echo "TEST FAIL tb_i2c_model"; status=1; }
+    grep -E "^(FAIL|RESULT)|waveforms" "$out/tb_i2c_model.log" | tail -n 6
+  fi
 fi
 # short four-state run in icarus
 if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_four_state; then

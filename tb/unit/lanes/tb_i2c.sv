@@ -9,9 +9,46 @@ module tb_i2c;
     .timing0 ('0), .timing1 ('0), .options (options),
     .shared_count (shared_count[15:0]), .shared_clear (shared_clear), .shared_load (shared_load),
     .shared_step (shared_step), .shared_next (shared_next[15:0]),
-    .packet_valid (packet_valid), .packet_type (packet_type), .packet_error (packet_error),
+    .packet_valid (packet_valid), .packet_gap (packet_gap), .packet_lost (packet_lost),
+    .packet_type (packet_type), .packet_error (packet_error),
     .packet_field (packet_field), .packet_aux (packet_aux), .packet_timestamp (packet_timestamp)
   );
+
+  logic packet_gap, packet_lost;
+
+  // gap flags of the delivered packets and lost pulses, sampled as run_case samples the packets
+  bit gaps[$];
+  int lost_pulses;
+
+  always @(posedge clk) begin
+    #1;
+    if (packet_valid)
+      gaps.push_back(packet_gap);
+    lost_pulses += int'(packet_lost);
+  end
+
+  // a case with `lost` packets lost and the gap flag on delivered packet `flagged` alone
+  task automatic run_counted(string name, int lost = 0, int flagged = -1);
+    int failures_at_start = failures;
+    gaps.delete();
+    lost_pulses = 0;
+    run_case(name);
+    if (lost_pulses != lost) begin
+      $display("FAIL %s: %0d packets counted as lost, expected %0d", name, lost_pulses, lost);
+      failures++;
+    end
+    foreach (gaps[i])
+      if (gaps[i] != (i == flagged)) begin
+        $display("FAIL %s: delivered packet %0d has lane_overflow %0d", name, i, gaps[i]);
+        failures++;
+      end
+    if (flagged >= gaps.size()) begin
+      $display("FAIL %s: packet %0d to carry the gap flag was not delivered", name, flagged);
+      failures++;
+    end
+    if (failures != failures_at_start)
+      $display("FAIL %s: lost packets or gap flags", name);
+  endtask
 
   int half = 6;
   int glitch = 0;
@@ -114,12 +151,12 @@ module tb_i2c;
   task automatic transfers(string name);
     idle_bus();
     start(); address7(7'h50, 0, 0); data(8'h12, 0); data(8'h34, 1); stop();
-    run_case({name, "7-bit write, nack"});
+    run_counted({name, "7-bit write, nack"});
 
     idle_bus();
     start(); address7(7'h50, 0, 0); data(8'h01, 0);
     start(); address7(7'h50, 1, 0); data(8'hA5, 0); data(8'h5A, 1); stop();
-    run_case({name, "repeated start, 7-bit read"});
+    run_counted({name, "repeated start, 7-bit read"});
 
     // 10-bit write, then a read of the same device after a repeated start
     idle_bus();
@@ -140,12 +177,12 @@ module tb_i2c;
     end
     data(8'hC3, 1);
     stop();
-    run_case({name, "10-bit write and read"});
+    run_counted({name, "10-bit write and read"});
 
     // 10-bit read form without a repeated start is a 7-bit address
     idle_bus();
     start(); address7(7'b1111_011, 1, 0); stop();
-    run_case({name, "10-bit read byte after a plain start"});
+    run_counted({name, "10-bit read byte after a plain start"});
 
     // hs master code, then a repeated start
     idle_bus();
@@ -156,7 +193,7 @@ module tb_i2c;
       byte_index++;
     end
     start(); address7(7'h2A, 0, 0); data(8'h99, 0); stop();
-    run_case({name, "hs master code"});
+    run_counted({name, "hs master code"});
 
     // stop and start inside a byte
     idle_bus();
@@ -176,7 +213,7 @@ module tb_i2c;
       repeated = 1; byte_index = 0;
     end
     address7(7'h12, 1, 1); stop();
-    run_case({name, "bus errors"});
+    run_counted({name, "bus errors"});
   endtask
 
   initial begin
@@ -206,7 +243,7 @@ module tb_i2c;
     sda(0); hold(1); sda(1);
     expect_packet(I2C_STOP, 0, 0, 0, wave.size());
     hold(4);
-    run_case("one-tick pulse, filter 0");
+    run_counted("one-tick pulse, filter 0");
 
     // ninth clock edge on an even tick and stop on the next odd tick
     options = 0; half = 4;
@@ -221,7 +258,86 @@ module tb_i2c;
     sda(1);
     expect_packet(I2C_STOP, 0, 0, 2, wave.size());
     hold(4);
-    run_case("byte and stop in one cycle");
+    run_counted("byte and stop in one cycle");
+
+    // A cycle with a byte and a stop fills both slots, so a stop on the odd tick of the next cycle
+    // finds the late slot still waiting and is lost. It is counted, and the next packet is flagged.
+    idle_bus();
+    start(); address7(7'h33, 0, 0);
+    for (int i = 0; i < 8; i++) void'(send_bit(1'b0));
+    sda(0); hold(2);
+    align_even();
+    scl(1);
+    expect_packet(I2C_DATA, 0, 32'h000, 1, wave.size());
+    hold(1);
+    sda(1);
+    expect_packet(I2C_STOP, 0, 0, 2, wave.size());
+    hold(1);
+    sda(0); hold(1);
+    sda(1); hold(half);
+    in_transfer = 0;
+    start(); address7(7'h34, 1, 0); stop();
+    run_counted("byte and stop, then start and stop in the next cycle", 1, 3);
+
+    // the same after a bus error on the even tick
+    idle_bus();
+    start(); address7(7'h35, 0, 0);
+    for (int i = 0; i < 3; i++) void'(send_bit(1'b1));
+    sda(1); hold(half); scl(1); hold(half);
+    align_even();
+    sda(0);
+    expect_packet(I2C_BUS_ERR, 1, 32'({1'b0, 4'd3}), 1, wave.size());
+    hold(1);
+    sda(1);
+    expect_packet(I2C_STOP, 0, 0, 0, wave.size());
+    hold(1);
+    sda(0); hold(1);
+    sda(1); hold(half);
+    in_transfer = 0;
+    start(); address7(7'h36, 0, 1); stop();
+    run_counted("bus error and stop, then start and stop in the next cycle", 1, 3);
+
+    // SDA toggling with SCL high loses only the first stop that meets both slots full
+    idle_bus();
+    start(); address7(7'h37, 0, 0);
+    for (int i = 0; i < 8; i++) void'(send_bit(1'b1));
+    sda(0); hold(2);
+    align_even();
+    scl(1);
+    expect_packet(I2C_DATA, 0, 32'h0FF, 1, wave.size());
+    hold(1);
+    for (int i = 0; i < 4; i++) begin
+      sda(1);
+      if (i != 1)
+        expect_packet(I2C_STOP, 0, 0, i == 0 ? 2 : 0, wave.size());
+      hold(1);
+      sda(0); hold(1);
+    end
+    sda(1); hold(half);
+    expect_packet(I2C_STOP, 0, 0, 0, wave.size() - half);
+    in_transfer = 0;
+    start(); address7(7'h38, 0, 0); stop();
+    run_counted("sda toggling on every tick after a byte", 1, 3);
+
+    // one tick later the late slot has emitted, so nothing is lost
+    idle_bus();
+    start(); address7(7'h39, 0, 0);
+    for (int i = 0; i < 8; i++) void'(send_bit(1'b0));
+    sda(0); hold(2);
+    align_even();
+    scl(1);
+    expect_packet(I2C_DATA, 0, 32'h000, 1, wave.size());
+    hold(1);
+    sda(1);
+    expect_packet(I2C_STOP, 0, 0, 2, wave.size());
+    hold(3);
+    sda(0); hold(1);
+    sda(1);
+    expect_packet(I2C_STOP, 0, 0, 0, wave.size());
+    hold(half);
+    in_transfer = 0;
+    start(); address7(7'h3A, 0, 0); stop();
+    run_counted("byte and stop, then start and stop two cycles later");
 
     // the largest filter, and a larger setting that must act as it
     options = 19; half = 41; glitch = 19;
@@ -244,7 +360,7 @@ module tb_i2c;
     sda(1);
     expect_packet(I2C_STOP, 0, 0, 2, wave.size());
     hold(4);
-    run_case("filter 19, byte and stop in one decision cycle");
+    run_counted("filter 19, byte and stop in one decision cycle");
 
     report_and_finish();
   end

@@ -234,6 +234,8 @@ module ring_tb
   int          words_received;
   real         first_word_time;
   real         last_word_time;
+  int          reader_cycles;
+  int          reader_starved;
 
   always @(posedge clk_usb or posedge usb_device_reset)
     if (usb_device_reset)
@@ -250,6 +252,9 @@ module ring_tb
       if (reader_tokens < 2.0)
         reader_tokens += reader_rate;
       readout_rd_en <= reader_tokens >= 1.0;
+      reader_cycles++;
+      if (readout_rd_en && readout_rd_empty)
+        reader_starved++;
     end
 
   // command log from the pins, as the SDRAM sees them
@@ -534,6 +539,8 @@ module ring_tb
     reads_before     = memory.reads;
     refreshes_before = memory.refreshes;
     words_before     = words_received;
+    reader_cycles    = 0;
+    reader_starved   = 0;
     while ($realtime - start < duration_ns * 1000.0) begin
       if (word_rate > 0.0 && words_received == 4 * requested) begin
         request_read(read_slot + requested, 4095);
@@ -543,6 +550,10 @@ module ring_tb
     end
     readout_mbps = ((words_received - words_before) * 4.0) / (($realtime - start) / 1.0e6);
     records = source_popped - popped_before;
+    if (word_rate > 0.0)
+      $display("reader asked for %0.3f MB/s over %0d usb cycles and found the readout FIFO empty in %0d, readout %0.3f MB/s",
+               reader_rate * 4.0 * reader_cycles / (($realtime - start) / 1.0e6), reader_cycles, reader_starved,
+               readout_mbps);
     $display("commands in %0.0f us: %0d activates, %0d write bursts, %0d read bursts, %0d refreshes, data cycles %0.1f%%",
              ($realtime - start) / 1.0e6, memory.activates - activates_before, memory.writes - writes_before,
              memory.reads - reads_before, memory.refreshes - refreshes_before,
@@ -561,26 +572,27 @@ module ring_tb
   task automatic test_sustained();
     int records;
     real mbps;
-    sustained_run(0.064, 35.0e6 / 4.0 / 60.0e6, 400_000.0, 20_000.0, records, mbps);
+    // the reader offers 36 MB/s in words per cycle of the bench's usb clock, and the ring must deliver 35
+    sustained_run(0.064, 36.0e6 / 4.0 * USB_PERIOD * 1.0e-12, 400_000.0, 20_000.0, records, mbps);
     $display("sustained: %0d records in 400 us (%0.2f million/s), readout %0.1f MB/s, record FIFO peak %0d, full cycles %0d",
              records, records / 400.0, mbps, source_max_level, source_full_cycles);
     if (source_full_cycles != 0 || source_max_level >= SOURCE_DEPTH)
       fail("the ring fell behind 8 million records per second");
-    if (mbps < 34.0)
-      fail($sformatf("readout %0.1f MB/s below 35 MB/s", mbps));
+    if (mbps < 35.0)
+      fail($sformatf("readout %0.3f MB/s below 35 MB/s", mbps));
   endtask
 
   task automatic test_capacity();
     int records;
     real mbps;
     // just under the 11.2 million the schedule allows with 35 MB/s of readout
-    sustained_run(11.0 / 125.0, 35.0e6 / 4.0 / 60.0e6, 400_000.0, 50_000.0, records, mbps);
+    sustained_run(11.0 / 125.0, 36.0e6 / 4.0 * USB_PERIOD * 1.0e-12, 400_000.0, 50_000.0, records, mbps);
     $display("capacity: %0.2f million records/s with readout %0.1f MB/s, record FIFO peak %0d, full cycles %0d",
              records / 400.0, mbps, source_max_level, source_full_cycles);
     if (source_full_cycles != 0)
       fail("the ring fell behind 11 million records per second with readout");
-    if (mbps < 34.5)
-      fail($sformatf("readout %0.1f MB/s below 35 MB/s", mbps));
+    if (mbps < 35.0)
+      fail($sformatf("readout %0.3f MB/s below 35 MB/s", mbps));
 
     // without readout the writes alone
     reader_rate = 0.0;
@@ -588,6 +600,24 @@ module ring_tb
     $display("capacity: writes alone %0.2f million records/s", records / 200.0);
     if (records / 200.0 < 13.3)
       fail("write capacity below 13.3 million records per second");
+  endtask
+
+  // a reader at the bridge's ceiling of one byte per usb cycle, so that the ring rather than the
+  // reader sets the readout rate
+  task automatic test_readout_ceiling();
+    int records;
+    real mbps;
+    real rates[2] = '{8.0, 11.0};
+    foreach (rates[i]) begin
+      real rate = rates[i];
+      sustained_run(rate / 125.0, 0.25, 400_000.0, 50_000.0, records, mbps);
+      $display("readout_ceiling: %0.2f million records/s with readout %0.3f MB/s, record FIFO peak %0d, full cycles %0d",
+               records / 400.0, mbps, source_max_level, source_full_cycles);
+      if (source_full_cycles != 0)
+        fail($sformatf("the ring fell behind %0.1f million records per second with readout", rate));
+      if (mbps < 35.0)
+        fail($sformatf("readout %0.3f MB/s below 35 MB/s", mbps));
+    end
   endtask
 
   task automatic test_stop_mode();
@@ -908,6 +938,7 @@ module ring_tb
       "refresh_load":     test_refresh_load();
       "sustained":        test_sustained();
       "capacity":         test_capacity();
+      "readout_ceiling":  test_readout_ceiling();
       "stop_mode":        test_stop_mode();
       "stop_lap":         test_stop_lap();
       "streaming":        test_streaming();

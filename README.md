@@ -189,8 +189,12 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 - The parallel-port decoder reaches the 12-cycle decoder bound exactly, with
   a strobe filter of 15 and a bus cycle dated to an odd tick, and so do the
   I2C decoder at its filter cap of 19 and the trigger input at its cap of 20.
-- The I2C decoder can still lose a packet without a count when START and
-  STOP change near the sample rate, on a bus far outside its rating.
+- With a glitch filter of 0, the I2C decoder loses a STOP that follows a byte
+  or bus error and a STOP in the previous probe cycle, which needs SDA to
+  change on three consecutive ticks with SCL high. The loss is counted and
+  flagged (specification, Sources and rates), and the bit-exact model applies
+  the same rule. tb_i2c and the model tests cover it, and no top-level
+  scenario does.
 - A word that the SPI decoder loses above its rated bit rate is counted and
   flagged, but still counts in its frame's `SPI_END` word count
   (specification, SPI). The bit-exact model does not model the decoder's
@@ -251,9 +255,9 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   testbench gives it the RTL's queue writes and merge pops (`queue_rule`,
   top_lane_overflow). A write in the one probe cycle in which a pop may or may
   not have passed the write side's synchronizer takes the RTL's outcome, which
-  is left unchecked (43 of 3,510 writes in top_lane_overflow). A packet lost
-  in a decoder before its queue cannot be placed by the rule and fails such a
-  run. Other scenarios run without overflows.
+  is left unchecked (43 of 3,510 writes in top_lane_overflow). An SPI or
+  trigger-input packet lost in a decoder before its queue is not modelled and
+  fails such a run. Other scenarios run without overflows.
 - A match reset waits for the stream and the hit chain to drain, which took
   up to about 35 µs in the R5 scenario.
 - top_first_cycle makes an access in the first cycle after each domain reset
@@ -274,17 +278,10 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   every two match cycles. While the host reads the ring at 35 MB/s it drains
   no hits, so in top_rate_stop_long and top_rate_streaming_long 98% of the
   hits are dropped and counted, and only 128 are compared by content.
-- `RING_NEXT_SEQ` counts the records that have reached the ring writer, which
-  can hold the last of them for up to 64 sdram cycles before they are in
-  SDRAM. The specification does not say when such a record can be read; the
-  testbench host reads only up to the value of its previous poll.
 - A CI run holds far fewer than the 2^21 records of the ring, so the ring
   never wraps at the top level: the lower end of a stop-mode ring (T − P) is
   seen only where it falls after the stop (P = 2^21 − 65), and overwrites are
   reached through `RING_HOST_READ` rather than a real lap.
-- The ring bench accepts readout down to 34.0 MB/s (test_sustained) and 34.5
-  MB/s (test_capacity), below the 35 MB/s of the requirements; it measures
-  35.0 MB/s. The top-level long scenarios check 35 MB/s.
 - Coverage is lowest in trigger_input.sv (74%), parallel_decoder.sv (71%),
   trigger_unit.sv (83%) and i2c_decoder.sv (84%), because no top-level
   scenario uses double trigger-input edges, I2C bus errors, Hs codes and

@@ -55,4 +55,6 @@ Three results depend on RTL timing that the model does not have:
 - Ring drops are taken only from `ringdrop` input.
 - Hits are all produced. Engine hit FIFO drops, hit buffer drops and the hit buffer indices are not modelled, and the testbench subtracts the counted drops.
 
+Of the packets that a decoder loses before its queue (specification, Lane queues), only the I2C decoder's are modelled. Its two output slots follow the specification's rule, so a lost STOP is counted in `LANE_OVERFLOWS` and the next packet has `lane_overflow` set, as in the RTL. The SPI decoder's word and frame-end slots and the trigger input's changes after a cycle with two are not modelled, so a run that loses such packets differs from the RTL.
+
 A probe domain reset holds every decoder for 36 ticks from the given tick, the 16 cycles of the reset and the two cycles in which the decoders' own reset registers follow it, and the decoders restart idle after it.
