@@ -394,22 +394,22 @@ ticks, as in UART mode.
 
 *Bit sampling.* Characters are sampled as in UART mode: a character starts at
 the first tick s whose sample is 0 following a sample of 1, and bit k is taken
-at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false
-and leaves the lane in the wait it was in. Between characters the lane goes on
-sampling the line at the same period and phase, for k = 10, 11, … after a
-character (k = T, T + 1, … after a break, k = 1, 2, … after a false start),
-until the next falling edge starts a new character. A falling edge counts only
-at a tick after the last sample of a character, and a sample of the running
-series on the tick of the edge is taken before the edge. Every sample, of a
+at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false.
+Between characters the lane goes on sampling the line at the same period and
+phase, for k = 10, 11, … after a character (k = T, T + 1, … after a break),
+until the next falling edge starts a new character. After a false start the
+lane goes on sampling at the phase of the false start. Every sample, of a
 character or of the idle line, counts as one bit period in the period count
-below.
+below. A sample at or after the tick of the falling edge that starts a
+character belongs to that character. Periods below 0x4000 (64 ticks) are not
+supported in LIN mode.
 
 *Break.* A character whose samples k = 0 to 9 are all 0 is a break candidate
 and is sampled on. When samples 0 to T − 1 are all 0, a break is recognized at
 the sample of bit T − 1, and the lane emits ``LIN_BREAK`` dated there. The
-lane then waits for a sample of 1. A break candidate that samples a 1 by bit
-T − 1 ends at that sample as a character with a dominant stop bit, and that
-sample stands for its stop-bit sample below.
+lane then waits for a sample of 1. A break candidate that samples a 1 before
+bit T − 1 ends there as a character with a dominant stop bit, and an outcome
+of that character is dated at the sample of that 1.
 
 *Period count.* The lane counts bit periods from the falling edge that began
 the last break, or the last pulse outside a frame. The count limits are
@@ -435,13 +435,11 @@ maximum frame time, 1.4 × (34 + 10 (N + 1)) bit times for N response bytes:
      - ``LIN_NO_RESPONSE`` without response bytes, ``LIN_UNFINISHED`` after
        at least one
 
-The outcome is dated at the sample that reaches the limit. At one sample the
-character's bit is taken first and the count is then compared with the limit
-of the wait that follows, so a character completed at that sample is decoded.
-A limit reached during a character ends the frame, and the character goes on
-and ends outside the frame. A wake-up pulse therefore gives ``LIN_WAKE_UP``
-whether or not it was long enough to be a break, and the next falling edge
-starts a new break.
+The outcome is dated at the sample that reaches the limit. When that sample
+also completes a character or a break, the character or break is taken and
+the limit is not. A wake-up pulse
+therefore gives ``LIN_WAKE_UP`` whether or not it was long enough to be a
+break, and the next falling edge starts a new break.
 
 *Sync byte.* Without auto-baud the character after the break must be 0x55
 with a stop bit of 1, or the lane emits ``LIN_SYNC_ERR`` at its stop-bit
@@ -453,16 +451,16 @@ field. The first interval outside that bound ends the header with
 ``LIN_SYNC_ERR`` dated at the falling edge that closes it. Otherwise the lane
 takes P = 64 × (E5 − E1) in 1/256 ticks at E5 (8 bit periods of 2 ticks a
 cycle, so the period in 1/64 ticks is 16 × (E5 − E1)), and the next falling
-edge after a sample of 1 starts the identifier. The measured period holds
+edge after a sample of 1 starts the identifier. E5 − E1 must be below 2^20
+probe cycles (rates above 611 b/s). The measured period holds
 until the lane restarts or the next sync byte is measured, and the break
 threshold and the period count use it. Until the first sync byte, and after
 every restart, the period is ``LANE_TIMING0``. While the sync byte is timed no
-character is decoded, and the period count goes on at the old period in the
-series that began at E1, until the identifier's falling edge starts a new
-one. Its samples 0 to T − 1 are still checked for a break, so a break in place
-of the sync byte is recognized as without auto-baud. The edge that closes an
-interval out of tolerance starts a character outside a frame, as after a stray
-pulse.
+character is decoded, and the period count goes on at the old period: the
+character that E1 started is sampled on at the old period and only a break
+that it completes is taken. From E5 each further sample comes one measured
+period after the one before it, with the fraction of a tick carried on, until
+the identifier's falling edge starts a new character.
 
 *Identifier.* The identifier's parity is P0 = ID0 ⊕ ID1 ⊕ ID2 ⊕ ID4 and P1 =
 ¬(ID1 ⊕ ID3 ⊕ ID4 ⊕ ID5). With correct parity the lane emits ``LIN_HEADER``
@@ -477,8 +475,8 @@ added back into bit 0) of the response bytes, and the enhanced checksum also
 includes the protected identifier. IDs 60 and 61 always use the classic
 checksum. The lane emits ``LIN_FRAME`` at the checksum's stop-bit sample, or
 ``LIN_CHECKSUM_ERR`` if the checksum differs. With N = 0 the header is the
-whole frame and no response is expected, so after ``LIN_HEADER`` the lane is
-outside a frame.
+whole frame and no response is expected, so once the entry has been read the
+lane is outside a frame.
 
 *Outcomes.* Every LIN packet type is an outcome below. Every outcome is dated at the sample or edge at which it becomes known, and the lane emits
 it within 12 probe cycles of that sample's cycle (Decoder latency). Where two

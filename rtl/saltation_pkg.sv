@@ -17,12 +17,14 @@ package saltation_pkg;
   localparam logic [4:0] SRC_PARALLEL = 5'd16;
   localparam logic [4:0] SRC_TRIGGER  = 5'd17;
   localparam logic [4:0] SRC_SWAP     = 5'd18;
+  localparam logic [4:0] SRC_TABLES   = 5'd31;  // LIN length tables on the source transfer
 
   // lane modes
   localparam logic [2:0] MODE_SPI   = 3'd1;
   localparam logic [2:0] MODE_UART  = 3'd2;
   localparam logic [2:0] MODE_I2C   = 3'd3;
   localparam logic [2:0] MODE_CANFD = 3'd4;
+  localparam logic [2:0] MODE_LIN   = 3'd5;
 
   // packet types, per mode
   localparam logic [3:0] SPI_WORD        = 4'd0;
@@ -45,6 +47,20 @@ package saltation_pkg;
   localparam logic [3:0] CAN_REMOTE      = 4'd1;
   localparam logic [3:0] CAN_FD_DATA     = 4'd2;
   localparam logic [3:0] CAN_ERROR       = 4'd3;
+
+  localparam logic [3:0] LIN_HEADER       = 4'd0;
+  localparam logic [3:0] LIN_FRAME        = 4'd1;
+  localparam logic [3:0] LIN_TAIL         = 4'd2;
+  localparam logic [3:0] LIN_NO_RESPONSE  = 4'd3;
+  localparam logic [3:0] LIN_BREAK        = 4'd4;
+  localparam logic [3:0] LIN_WAKE_UP      = 4'd5;
+  localparam logic [3:0] LIN_STRAY        = 4'd6;
+  localparam logic [3:0] LIN_SYNC_ERR     = 4'd7;
+  localparam logic [3:0] LIN_PARITY_ERR   = 4'd8;
+  localparam logic [3:0] LIN_CHECKSUM_ERR = 4'd9;
+  localparam logic [3:0] LIN_CUT_SHORT    = 4'd10;
+  localparam logic [3:0] LIN_UNFINISHED   = 4'd11;
+  localparam logic [3:0] LIN_FRAMING_ERR  = 4'd12;
 
   localparam logic [3:0] PAR_WRITE       = 4'd0;
   localparam logic [3:0] PAR_READ        = 4'd1;

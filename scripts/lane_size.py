@@ -1,5 +1,14 @@
 #!/usr/bin/env python3
-"""Size of the serial lanes and their queues from yosys stat and nextpnr pack logs."""
+"""Size of the serial lanes, their queues and the LIN length tables from yosys stat and nextpnr pack logs.
+
+The capture block is synthesized with its hierarchy kept, so each instance is a module of its own named
+type$path. A lane counts every module at or below capture_sources.lane_gen[n].serial (the lane, its
+decoders and its LIN frame layer), a queue every module at or below capture_sources.queue_gen[n].queue,
+and a LIN module outside the lanes (type name lin_*) is counted on its own row, and once in each total. The
+lane and the queue alone, flattened, are read from serial_lane_stat.txt and source_queue_stat.txt beside the
+pack logs; the pack totals add the LIN tables from synthesis, because they are not packed alone.
+"""
+import os
 import re
 import sys
 
@@ -12,12 +21,13 @@ def stat_modules(path):
     for line in open(path):
         match = re.match(r'^=== (\S+) ===$', line.strip())
         if match:
-            name = match.group(1)
-            modules[name] = {}
+            name = match.group(1).lstrip('\\')
+            modules[name] = {} if name != 'design' else None
             continue
         match = re.match(r'^\s*(\d+)\s+(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4)$', line)
-        if match and name is not None:
+        if match and name is not None and modules[name] is not None:
             modules[name][match.group(2)] = int(match.group(1))
+    modules = {name: counts for name, counts in modules.items() if counts is not None}
     if not modules:
         sys.exit(f'{path}: no module statistics')
     return modules

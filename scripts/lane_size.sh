@@ -10,8 +10,8 @@ cd "$out"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 lane_files=$(grep -v '^#' "$rtl/rtl/sources.f" | grep -E 'saltation_pkg|rtl/common/|rtl/lane/' | sed "s|^|$rtl/|" | tr '\n' ' ')
 
-# units shared by the lanes are named lin_* and synthesized alone too
-shared=$(cd "$rtl/rtl/lane" && ls lin_*.sv 2>/dev/null | sed -n 's/\.sv$//p' | while read -r unit; do
+# units that the lanes share, synthesized alone too
+shared=$(sed -n 's/^module \(lin_[a-z_]*\).*/\1/p' "$rtl"/rtl/lane/*.sv | while read -r unit; do
   grep -q "^ *$unit " "$rtl/rtl/lane/capture_sources.sv" && echo "$unit"; done || true)
 
 for top in serial_lane source_queue $shared; do

@@ -68,6 +68,10 @@ module capture_sources
   logic [PAR_CONFIG_BITS-1:0]             par_settings;
   logic [TRIG_CONFIG_BITS-1:0]            trig_settings;
 
+  logic       table_write, table_read;
+  logic [9:0] table_address;
+  logic [4:0] table_data, table_entry;
+
   source_config #(
     .LANE_CONFIG_BITS (LANE_CONFIG_BITS),
     .PAR_CONFIG_BITS  (PAR_CONFIG_BITS),
@@ -93,7 +97,33 @@ module capture_sources
     .config_changed     (config_changed),
     .probe_packets      (packets),
     .probe_overflows    (overflows),
-    .probe_errors       (errors)
+    .probe_errors       (errors),
+    .table_write        (table_write),
+    .table_read         (table_read),
+    .table_address      (table_address),
+    .table_data         (table_data),
+    .table_entry        (table_entry)
+  );
+
+  // LIN length tables, one lookup port shared by the lanes
+  logic [LANES-1:0]      lookup_request;
+  logic [LANES-1:0][5:0] lookup_id;
+  logic                  lookup_valid;
+  logic [3:0]            lookup_lane;
+  logic [4:0]            lookup_entry;
+
+  lin_length_table lin_tables (
+    .clk          (clk_probe),
+    .request      (lookup_request),
+    .request_id   (lookup_id),
+    .answer_valid (lookup_valid),
+    .answer_lane  (lookup_lane),
+    .answer_entry (lookup_entry),
+    .host_write   (table_write),
+    .host_read    (table_read),
+    .host_address (table_address),
+    .host_data    (table_data),
+    .host_entry   (table_entry)
   );
 
   // capture registers, crossbar and timestamp
@@ -183,6 +213,11 @@ module capture_sources
       .timing0        (lane_settings[lane][95:64]),
       .timing1        (lane_settings[lane][63:32]),
       .options        (lane_settings[lane][31:0]),
+      .lookup_request (lookup_request[lane]),
+      .lookup_id      (lookup_id[lane]),
+      .lookup_valid   (lookup_valid),
+      .lookup_lane    (lookup_lane),
+      .lookup_entry   (lookup_entry),
       .write          (write[lane]),
       .write_lost     (lost[lane][0]),
       .write_record   (write_record[lane])

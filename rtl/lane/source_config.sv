@@ -26,7 +26,12 @@ module source_config
   output logic [SOURCES-1:0]                     config_changed,
   input  logic [SOURCES-1:0][31:0]               probe_packets,
   input  logic [SOURCES-1:0][31:0]               probe_overflows,
-  input  logic [SOURCES-1:0][31:0]               probe_errors
+  input  logic [SOURCES-1:0][31:0]               probe_errors,
+  output logic                                   table_write,
+  output logic                                   table_read,
+  output logic [9:0]                             table_address,
+  output logic [4:0]                             table_data,
+  input  logic [4:0]                             table_entry
 );
 
   // held word, match side
@@ -84,6 +89,7 @@ module source_config
   // arrival, probe side
   // The held word is read as quasi-static. It stands from a match cycle before the request toggle
   // until the acknowledge, which is sent with the counter snapshot, has passed its synchronizer.
+  // A LIN length-table access carries the entry's address in bits 15:6 and the entry in bits 4:0.
   logic               request_seen;
   logic               request_last;
   logic               request_taken;
@@ -91,6 +97,9 @@ module source_config
   logic [SOURCES-1:0] source_select;
   logic [SOURCES-1:0] arrived;
   logic [2:0][SOURCES-1:0] reading;
+  logic               table_access;
+  logic               table_reading;
+  logic               table_done;
 
   sync_bit request_sync (.clk(probe_clk), .d(request_toggle), .q(request_seen));
 
@@ -99,6 +108,8 @@ module source_config
   end
 
   assign request_taken = !probe_domain_reset && request_seen != request_last;
+  assign table_access  = held_source == SRC_TABLES;
+  assign table_read    = request_taken && table_access && held_read;
 
   always_ff @(posedge probe_clk or posedge probe_device_reset)
     if (probe_device_reset) begin
@@ -108,9 +119,15 @@ module source_config
       arrived            <= '0;
       reading            <= '0;
       config_changed     <= '0;
+      table_write        <= 1'b0;
+      table_reading      <= 1'b0;
+      table_done         <= 1'b0;
     end else begin
-      arrived <= '0;
-      reading <= '0;
+      arrived     <= '0;
+      reading     <= '0;
+      table_write   <= request_taken && table_access && !held_read;
+      table_reading <= table_read;
+      table_done    <= table_reading;
       if (request_taken) begin
         request_last <= request_seen;
         arrived    <= held_read ? '0 : source_select;
@@ -122,6 +139,9 @@ module source_config
       acknowledge_toggle <= acknowledge_next;
       config_changed     <= arrived;
     end
+
+  assign table_address = held_data[15:6];
+  assign table_data    = held_data[4:0];
 
   // configuration registers, loaded a word at a time
   logic [3:0] word_select;
@@ -178,7 +198,7 @@ module source_config
   end
 
   always_comb begin
-    snapshot_next = '0;
+    snapshot_next = {27'd0, table_done ? table_entry : 5'd0};
     for (int g = 0; g < GROUPS; g++)
       snapshot_next = snapshot_next | group_value[g];
   end
@@ -190,7 +210,7 @@ module source_config
       snapshot_load <= 1'b0;
       match_counter <= '0;
     end else begin
-      snapshot_load <= |reading;
+      snapshot_load <= |reading || table_reading;
       if (snapshot_load)
         match_counter <= snapshot_next;
     end
@@ -209,7 +229,7 @@ module source_config
         else $error("source configuration changed between request and capture");
 
   always @(posedge probe_clk)
-    if ((|arrived || |reading) && !probe_device_reset)
+    if ((|arrived || |reading || table_write || table_reading) && !probe_device_reset)
       assert ({held_data, held_read, held_source, held_index} == requested)
         else $error("source configuration changed between request and capture");
 
@@ -225,5 +245,67 @@ module source_config
       assert (match_counter == snapshot_sent)
         else $error("counter snapshot changed before the register file took it");
 `endif
+
+endmodule
+
+// LIN length tables of the 16 lanes in one block RAM
+// The read port visits the lanes in turn, one a cycle, so a lane's answer comes at most 20 cycles after it
+// asks. A host read takes the port for one cycle and the turn waits, so that the RAM keeps one write and
+// one read port.
+module lin_length_table
+  import saltation_pkg::*;
+(
+  input  logic                     clk,
+  input  logic [LANES-1:0]         request,
+  input  logic [LANES-1:0][5:0]    request_id,
+  output logic                     answer_valid,
+  output logic [3:0]               answer_lane,
+  output logic [4:0]               answer_entry,
+  input  logic                     host_write,
+  input  logic                     host_read,
+  input  logic [9:0]               host_address,
+  input  logic [4:0]               host_data,
+  output logic [4:0]               host_entry
+);
+
+  logic [4:0] storage [1024];
+
+  // zero after configuration, kept through every reset
+  initial
+    for (int i = 0; i < 1024; i++)
+      storage[i] = '0;
+
+  logic [3:0] turn;
+  logic       asked, fetched;
+  logic [9:0] asked_address;
+  logic [3:0] fetched_lane;
+  logic [4:0] fetched_entry;
+
+  initial
+    turn = '0;
+
+  always_ff @(posedge clk) begin
+    if (host_read) begin
+      asked         <= 1'b0;
+      asked_address <= host_address;
+    end else begin
+      turn          <= turn + 4'd1;
+      asked         <= request[turn];
+      asked_address <= {turn, request_id[turn]};
+    end
+    fetched      <= asked;
+    fetched_lane <= asked_address[9:6];
+    answer_valid <= fetched;
+    answer_lane  <= fetched_lane;
+    answer_entry <= fetched_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_write)
+      storage[host_address] <= host_data;
+    fetched_entry <= storage[asked_address];
+  end
+
+  assign host_entry = fetched_entry;
 
 endmodule

@@ -124,6 +124,7 @@ module register_file
   logic               request_in_lane, request_in_source_block;
   logic               request_low_read, request_low_write, request_low_narrow, request_low_port;
   logic               in_lane, in_source_block, in_engine_drops, in_overflow, in_hits, in_descriptors, in_low;
+  logic               in_tables;
   logic               low_read_mapped, low_write_mapped, low_shadowed, low_narrow, low_port, time_low_read;
   logic               command_write;
   logic [ENGINES-1:0] engine_select;
@@ -169,6 +170,7 @@ module register_file
       in_overflow      <= 1'b0;
       in_hits          <= 1'b0;
       in_descriptors   <= 1'b0;
+      in_tables        <= 1'b0;
       in_low           <= 1'b0;
       low_read_mapped  <= 1'b0;
       low_write_mapped <= 1'b0;
@@ -188,6 +190,7 @@ module register_file
       in_overflow      <= (request_address[15:6] == 10'h001);
       in_hits          <= (request_address[15:11] == 5'b00001);
       in_descriptors   <= (request_address[15:12] == 4'h1);
+      in_tables        <= (request_address[15:10] == 6'b001000);
       in_low           <= (request_address[15:6] == 10'h000);
       low_read_mapped  <= request_low_read;
       low_write_mapped <= request_low_write;
@@ -223,8 +226,8 @@ module register_file
       read_mapped_next  = offset != 3'd7 && !trigin_unmapped;
       write_mapped_next = !offset[2] && !trigin_unmapped;
     end else begin
-      read_mapped_next  = in_engine_drops || in_overflow || (in_low && low_read_mapped);
-      write_mapped_next = in_low && low_write_mapped;
+      read_mapped_next  = in_engine_drops || in_overflow || in_tables || (in_low && low_read_mapped);
+      write_mapped_next = in_tables || (in_low && low_write_mapped);
     end
 
   // read-write words read back from a block RAM copy
@@ -232,7 +235,8 @@ module register_file
   // which lasts 255 oscillator cycles after both PLLs lock, several times the 128 match cycles needed.
   // wdata is held at 0 by the same reset.
   assign shadowed_next = (lane_or_source && !offset[2] && write_mapped_next) || (in_low && low_shadowed);
-  assign counters_next = lane_or_source && offset[2] && offset[1:0] != 2'd3;
+  // LIN length-table entries have no copy here and are read like counters
+  assign counters_next = (lane_or_source && offset[2] && offset[1:0] != 2'd3) || in_tables;
 
   // Every write enable and every read select below is a one-hot register, so that no address
   // compare lies between this file and the registers it writes.
@@ -250,7 +254,7 @@ module register_file
     read_mapped  <= read_mapped_next;
     write_mapped <= write_mapped_next;
     shadowed     <= shadowed_next;
-    config_word  <= write && lane_or_source && !offset[2] && !trigin_unmapped;
+    config_word  <= write && ((lane_or_source && !offset[2] && !trigin_unmapped) || in_tables);
 
     control_select    <= write && in_low && address[5:0] == 6'h02;
     pretrigger_select <= write && in_low && address[5:0] == 6'h10;
@@ -429,16 +433,19 @@ module register_file
   // the transfer is done, and even the request taken right after a write samples it after the rise.
   // The word and its source stay in address and wdata until the next request is taken, which is
   // after the strobe.
-  logic config_busy_seen, config_stall;
+  logic config_busy_seen, config_stall, config_table;
 
   always_ff @(posedge clk) begin
     config_busy_seen <= config_busy;
     config_stall     <= config_busy_seen;
-    config_source    <= in_lane ? {1'b0, address[6:3]} : (address[3] ? SRC_TRIGGER : SRC_PARALLEL);
+    config_source    <= in_tables ? SRC_TABLES : in_lane ? {1'b0, address[6:3]}
+                        : (address[3] ? SRC_TRIGGER : SRC_PARALLEL);
+    config_table     <= in_tables;
   end
 
+  // a table access carries the entry's address in place of data bits 15:6
   assign config_index = address[1:0];
-  assign config_data  = wdata;
+  assign config_data  = {wdata[31:16], config_table ? address[9:0] : wdata[15:6], wdata[5:0]};
 
   // write enables, one cycle ahead of the registers
   logic control_enable, pretrigger_enable, host_read_enable;

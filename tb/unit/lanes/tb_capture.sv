@@ -402,8 +402,50 @@ module tb_capture;
     end
     repeat (50) @(posedge clk_match);
     read_counters();
+    check_tables();
     finish_check();
   end
+
+  // LIN length tables, written and read back on the source transfer without a change flag
+  task automatic read_table(input int address, output logic [31:0] value);
+    @(negedge clk_match);
+    while (config_busy) @(negedge clk_match);
+    config_source   = SRC_TABLES;
+    config_index    = 2'd0;
+    config_data     = 32'(address) << 6;
+    counter_request = 1'b1;
+    @(negedge clk_match);
+    counter_request = 1'b0;
+    while (!counter_done) @(negedge clk_match);
+    value = counter_snapshot;
+  endtask
+
+  task automatic check_tables();
+    logic [31:0] value;
+    int          changes_before;
+    int          addresses[4] = '{0, 64 * 5 + 17, 64 * 15 + 63, 64 * 9 + 60};
+    changes_before = 0;
+    foreach (changes_seen[s]) changes_before += changes_seen[s];
+    foreach (addresses[k]) write_word(SRC_TABLES, 0, (32'(addresses[k]) << 6) | 32'hFFFF_0020 | 32'(k * 7 + 3));
+    foreach (addresses[k]) begin
+      read_table(addresses[k], value);
+      if (value !== 32'(k * 7 + 3)) begin
+        $display("FAIL table entry %0d read back %h, want %h", addresses[k], value, k * 7 + 3);
+        failures++;
+      end
+    end
+    read_table(64 * 5 + 16, value);
+    if (value !== 32'd0) begin
+      $display("FAIL unwritten table entry read back %h", value);
+      failures++;
+    end
+    foreach (changes_seen[s]) changes_before -= changes_seen[s];
+    if (changes_before != 0) begin
+      $display("FAIL table writes raised %0d change flags", -changes_before);
+      failures++;
+    end
+    $display("%0d table entries written and read back", $size(addresses));
+  endtask
 
   // one change flag per word written, and none while the probe domain is in reset
   int words_sent[SOURCES];

@@ -160,7 +160,9 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 - capture_sources alone, out of context, reaches 97.6 and 98.6 MHz on the
   probe clock against the 107 MHz aimed at (runs/2026-12-21-lanes). Its worst
   paths are now inside the lanes, in the CAN bit-timing loop and the UART
-  decoder.
+  decoder. With the LIN mode it reaches 102.3 and 92.4 MHz on seeds 1 and 2,
+  both limited by the UART decoder's start decision into the shared counter
+  (runs/2026-12-21-lin-lanes).
 - The merge's worst path alone is now its phase-1 compare stage (8.3 to 8.5
   ns out of context), and the queue heads still cross the die straight into
   the phase-0 comparators, the likely next limit of the match clock.
@@ -203,6 +205,10 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 - The lanes and the engines are above the sizes aimed at in
   runs/2026-12-20-area. A serial lane's packet register and the queue's
   two-step counters added 1,520 flip-flops.
+- The LIN mode adds 507 LUT cells to a serial lane in synthesis (543 after
+  pack) and 8,256 to the 16 lanes with their length tables, against its limit
+  of a tenth of the lanes, about 2,600. The sync-byte timing of auto-baud is
+  its largest part (runs/2026-12-21-lin-lanes).
 - The trigger unit finds the completing packet by a 3-bit tag in a table of
   the last eight packets that the merge emitted. That holds while a trigger
   leaves the engines within 18 match cycles of the merge output and the merge
