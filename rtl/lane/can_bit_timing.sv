@@ -20,17 +20,21 @@ module can_bit_timing (
     logic [11:0] point;
     logic [11:0] point_minus_1;
     logic [12:0] two_minus_period;
-    logic [12:0] lengthen_step;
+    logic [11:0] lengthen_step;
     logic [11:0] shorten_step;
     logic [12:0] shorten_wrap;
+    logic [7:0]  width;
+    logic        width_zero;
     logic        width_one;
+    logic        point_zero;
+    logic        point_one;
   } phase_t;
 
-  // the sample point and the width-one flag come from the setting itself at the swap
+  // the sample point, the jump width and their flags come from the setting itself at the swap
   typedef struct packed {
     logic [11:0] point_minus_1;
     logic [12:0] two_minus_period;
-    logic [12:0] lengthen_step;
+    logic [11:0] lengthen_step;
     logic [11:0] shorten_step;
     logic [12:0] shorten_wrap;
   } built_t;
@@ -129,12 +133,12 @@ module can_bit_timing (
 
       if (step < 4'd12) begin
         other.point_minus_1 <= {sum_point_m1[0], other.point_minus_1[11:1]};
+        other.lengthen_step <= {sum_len[0], other.lengthen_step[11:1]};
         other.shorten_step  <= {sum_sho[0], other.shorten_step[11:1]};
         switch_odd          <= {sum_odd[0], switch_odd[11:1]};
       end
       if (step < 4'd13) begin
         other.two_minus_period <= {sum_two_m_p[0], other.two_minus_period[12:1]};
-        other.lengthen_step    <= {sum_len[0], other.lengthen_step[12:1]};
         other.shorten_wrap     <= {sum_wrap[0], other.shorten_wrap[12:1]};
       end
       if (step < 4'd14) begin
@@ -210,25 +214,37 @@ module can_bit_timing (
   assign edge_odd   = line_even && !line_odd;
   assign in_frame   = bus == BUS_FRAME;
   assign quiet_odd  = !calc_busy && quiet >= integration;
-  assign quiet_even = quiet_odd && quiet != integration;
+  assign quiet_even = !calc_busy && {integration, 1'b1} < {quiet, 1'b0};
 
   // counter arithmetic
   logic        at_point, before_point, below_point;
-  logic [11:0] plus_two, shortened;
-  logic [12:0] wrapped, lengthened, shorten_wrapped;
+  logic [11:0] plus_two, lengthened, shortened;
+  logic [12:0] wrapped, shorten_wrapped;
   logic        near_last, at_last, below_width, wrap_any, wrap_two;
 
-  assign at_point        = count == active.point;
-  assign before_point    = count == active.point_minus_1;
-  assign below_point     = count < active.point;
+  // Each comparison with the sample point is a carry chain with no LUT behind
+  // it, because an equality test takes three LUT levels at the head of the loop.
+  // The appended bits keep the second chain apart, as synthesis would otherwise
+  // share one subtraction and build the other result from an equality test.
+  // The second term of below_width is the wrap of count + 2 - width in 13 bits
+  // at the two top counts, kept so that the jump is the same as the sum gave.
+  logic below_point_minus_1, above_point;
+
+  assign below_point         = count < active.point;
+  assign above_point         = {active.point, 1'b1} < {count, 1'b0};
+  assign below_point_minus_1 = count < active.point_minus_1;
+  assign at_point            = !below_point && !above_point;
+  assign before_point        = !below_point_minus_1 && (below_point || active.point_zero);
+
   assign plus_two        = count + 12'd2;
   assign wrapped         = {1'b0, count} + active.two_minus_period;
-  assign lengthened      = {1'b0, count} + active.lengthen_step;
+  assign lengthened      = count + active.lengthen_step;
   assign shortened       = count + active.shorten_step;
   assign shorten_wrapped = {1'b0, count} + active.shorten_wrap;
   assign near_last       = !wrapped[12];
   assign at_last         = near_last && wrapped[0];
-  assign below_width     = lengthened[12] || lengthened[11:1] == 11'd0;
+  assign below_width     = count < {4'd0, active.width}
+                         || (&count[11:1] && (active.width_zero || (active.width_one && count[0])));
   assign wrap_any        = !shorten_wrapped[12];
   assign wrap_two        = wrap_any && shorten_wrapped[11:1] != 11'd0;
 
@@ -241,22 +257,32 @@ module can_bit_timing (
   assign resync_even = in_frame && edge_even && !synced_even && last_bit;
   assign resync_odd  = in_frame && edge_odd && (!synced_even || at_last) && (at_point || last_bit);
 
+  // samples
+  // A sample needs the count at the point or one below it, where the count's
+  // zero test is a constant of the phase. The resync terms are taken for those
+  // two counts alone, so the samples and the rate switch wait only for the
+  // compare chains.
   logic sample_even, sample_odd;
+  logic resync_even_at_point, resync_even_before, resync_odd_before;
 
-  always_comb begin
-    if (resync_even) begin
-      sample_even = 1'b0;
-      sample_odd  = at_point && active.width_one;
-    end else if (resync_odd) begin
-      sample_even = at_point;
-      sample_odd  = 1'b0;
-    end else begin
-      sample_even = at_point;
-      sample_odd  = before_point;
-    end
-    sample_even = sample_even && in_frame;
-    sample_odd  = sample_odd && in_frame;
-  end
+  assign resync_even_at_point = in_frame && edge_even && last_bit && !(synced && !active.point_zero);
+  assign resync_even_before   = in_frame && edge_even && last_bit && !(synced && !active.point_one);
+  assign resync_odd_before    = in_frame && edge_odd && last_bit && (!(synced && !active.point_one) || at_last);
+
+  assign sample_even = in_frame && at_point && !resync_even_at_point;
+  assign sample_odd  = in_frame && ((at_point && resync_even_at_point && active.width_one)
+                    || (before_point && !resync_even_before && !resync_odd_before));
+
+`ifndef SYNTHESIS
+  logic sample_even_full, sample_odd_full;
+
+  assign sample_even_full = in_frame && !resync_even && at_point;
+  assign sample_odd_full  = in_frame && (resync_even ? at_point && active.width_one : !resync_odd && before_point);
+
+  always @(posedge clk)
+    if (!reset && (sample_even != sample_even_full || sample_odd != sample_odd_full))
+      $fatal(1, "can_bit_timing: split sample decision differs from the full condition");
+`endif
 
   // bit rate switch at the BRS and CRC delimiter sample points
   logic switch_at_even, switch_at_odd;
@@ -295,36 +321,22 @@ module can_bit_timing (
 
   // next count, one choice of the sums and constants
   // A jump that wraps keeps at most bit 0 of shorten_wrapped, because a larger value is a
-  // jump to the bit end and restarts the count. SOF and the rate switch are applied last to
-  // keep their wide conditions off the sum selects.
-  logic resync, lengthen, lengthen_short, jump_constant;
-  logic take_lengthened, take_shortened, take_wrapped, take_plus_two;
-  logic [1:0]  low_constant;
-  logic [11:0] count_step, count_next;
+  // jump to the bit end and restarts the count. The jump is formed for an edge on either
+  // tick and chosen by the resync terms, which wait for the count's zero test. SOF and the
+  // rate switch are applied last to keep their wide conditions off the sum selects.
+  logic lengthen_even, lengthen_odd, constant_even, constant_odd;
+  logic [11:0] shorten_value, jump_even, jump_odd, run_on, count_step, count_next;
 
-  assign resync         = resync_even || resync_odd;
-  assign lengthen       = below_point || (resync_even ? at_point : at_last);
-  assign lengthen_short = below_width || (!resync_even && at_last);
-  assign jump_constant  = lengthen ? lengthen_short : wrap_two;
+  assign lengthen_even = !above_point;
+  assign lengthen_odd  = below_point || at_last;
+  assign constant_even = lengthen_even ? below_width : wrap_two;
+  assign constant_odd  = lengthen_odd ? below_width || at_last : wrap_two;
 
-  assign take_lengthened = resync && lengthen && !lengthen_short;
-  assign take_shortened  = resync && !lengthen && !wrap_any;
-  assign take_wrapped    = !resync && near_last;
-  assign take_plus_two   = !resync && !near_last;
-
-  always_comb begin
-    low_constant = 2'd0;
-    if (resync && jump_constant)
-      low_constant = resync_even ? 2'd2 : 2'd1;
-    else if (resync && !lengthen && wrap_any)
-      low_constant = {1'b0, shorten_wrapped[0]};
-  end
-
-  assign count_step = ({12{take_lengthened}} & lengthened[11:0])
-                    | ({12{take_shortened}}  & shortened)
-                    | ({12{take_wrapped}}    & wrapped[11:0])
-                    | ({12{take_plus_two}}   & plus_two)
-                    | {10'd0, low_constant};
+  assign shorten_value = wrap_any ? {11'd0, shorten_wrapped[0]} : shortened;
+  assign jump_even     = constant_even ? 12'd2 : lengthen_even ? lengthened : shorten_value;
+  assign jump_odd      = constant_odd ? 12'd1 : lengthen_odd ? lengthened : shorten_value;
+  assign run_on        = near_last ? wrapped[11:0] : plus_two;
+  assign count_step    = resync_even ? jump_even : resync_odd ? jump_odd : run_on;
 
   always_comb
     if (sof_even || sof_odd)
@@ -383,7 +395,8 @@ module can_bit_timing (
 
     // the phase in use and the one being built trade places
     if (swap) begin
-      active     <= {setting[23:12], other, setting[31:24] == 8'd1};
+      active     <= {setting[23:12], other, setting[31:24], setting[31:24] == 8'd0, setting[31:24] == 8'd1,
+                     setting[23:12] == 12'd0, setting[23:12] == 12'd1};
       data_phase <= !data_phase;
     end
 

@@ -84,8 +84,12 @@ module can_fd_decoder
     return {bytes_less_1, 3'b111};
   endfunction
 
+  // Synthesis leaves the field in binary unless told, and the decode of five
+  // bits then sits in front of every error and end-of-field test.
+  (* fsm_encoding = "one-hot" *)
   field_t      field;
   logic [9:0]  count;
+  logic        last_of_field;
   logic [4:0]  head_count;
   logic        run_value;
   logic [2:0]  run_length;
@@ -105,14 +109,13 @@ module can_fd_decoder
   logic [7:0]  byte0, byte1, byte2;
 
   // bit classification
-  logic       frame_bit, dynamic_stuff, stuff_slot, last_of_field;
+  logic       frame_bit, dynamic_stuff, stuff_slot;
   logic [3:0] expected_count;
   logic [3:0] error_code;
 
   assign frame_bit       = bit_valid && !bit_first && field != F_IDLE;
   assign dynamic_stuff  = stuff_active && run_length == 3'd5;
   assign stuff_slot     = dynamic_stuff || fixed_due;
-  assign last_of_field  = count == 10'd0;
   assign expected_count = {stuff_count ^ (stuff_count >> 1), ^(stuff_count ^ (stuff_count >> 1))};
 
   always_comb begin
@@ -300,14 +303,16 @@ module can_fd_decoder
     abort <= frame_bit && error_code != 4'd0;
 
     if (start) begin
-      field        <= F_ID_BASE;
-      count        <= 10'd10;
-      stuff_active <= 1'b1;
-      crc_region   <= 1'b1;
+      field         <= F_ID_BASE;
+      count         <= 10'd10;
+      last_of_field <= 1'b0;
+      stuff_active  <= 1'b1;
+      crc_region    <= 1'b1;
     end else if (frame_bit && error_code != 4'd0)
       field <= F_IDLE;
     else if (ordinary) begin
-      count <= count - 10'd1;
+      count         <= count - 10'd1;
+      last_of_field <= count == 10'd1;
       case (field)
         F_ID_BASE:
           if (last_of_field)
@@ -315,8 +320,9 @@ module can_fd_decoder
         F_SRR_RTR:
           field <= F_IDE;
         F_IDE: begin
-          field <= field_t'(bit_value ? F_ID_EXT : F_FDF);
-          count <= 10'd17;
+          field         <= field_t'(bit_value ? F_ID_EXT : F_FDF);
+          count         <= 10'd17;
+          last_of_field <= 1'b0;
         end
         F_ID_EXT:
           if (last_of_field)
@@ -324,32 +330,37 @@ module can_fd_decoder
         F_RTR:
           field <= F_FDF;
         F_FDF: begin
-          field <= field_t'(bit_value ? F_RES : ide ? F_R0 : F_DLC);
-          count <= 10'd3;
+          field         <= field_t'(bit_value ? F_RES : ide ? F_R0 : F_DLC);
+          count         <= 10'd3;
+          last_of_field <= 1'b0;
         end
         F_R0: begin
-          field <= F_DLC;
-          count <= 10'd3;
+          field         <= F_DLC;
+          count         <= 10'd3;
+          last_of_field <= 1'b0;
         end
         F_RES:
           field <= F_BRS;
         F_BRS:
           field <= F_ESI;
         F_ESI: begin
-          field <= F_DLC;
-          count <= 10'd3;
+          field         <= F_DLC;
+          count         <= 10'd3;
+          last_of_field <= 1'b0;
         end
         F_DLC:
           if (last_of_field) begin
-            crc_long <= fdf && {dlc[2:0], bit_value} > 4'd10;
-            field    <= F_DATA;
-            count    <= data_count;
+            crc_long      <= fdf && {dlc[2:0], bit_value} > 4'd10;
+            field         <= F_DATA;
+            count         <= data_count;
+            last_of_field <= 1'b0;
           end
         F_DATA: ;
         F_STUFF_COUNT:
           if (last_of_field) begin
-            field <= F_CRC;
-            count <= crc_long ? 10'd20 : 10'd16;
+            field         <= F_CRC;
+            count         <= crc_long ? 10'd20 : 10'd16;
+            last_of_field <= 1'b0;
           end
         F_CRC:
           if (last_of_field) begin
@@ -363,8 +374,9 @@ module can_fd_decoder
         F_ACK:
           field <= F_ACK_DELIM;
         F_ACK_DELIM: begin
-          field <= F_EOF;
-          count <= 10'd6;
+          field         <= F_EOF;
+          count         <= 10'd6;
+          last_of_field <= 1'b0;
         end
         F_EOF:
           if (last_of_field)
@@ -373,9 +385,10 @@ module can_fd_decoder
           field <= F_IDLE;
       endcase
       if (data_end) begin
-        field        <= after_data;
-        count        <= after_data_count;
-        stuff_active <= !fdf;
+        field         <= after_data;
+        count         <= after_data_count;
+        last_of_field <= 1'b0;
+        stuff_active  <= !fdf;
       end
     end
 
@@ -384,6 +397,12 @@ module can_fd_decoder
       abort <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!reset && field != F_IDLE && last_of_field != (count == 10'd0))
+      $fatal(1, "can_fd_decoder: last-of-field flag differs from the count");
+`endif
 
   // hand-off to the bit timing
   // These reach the timing three cycles after the sample they follow, so sample
