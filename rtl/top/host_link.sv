@@ -182,7 +182,8 @@ module host_link
   function automatic logic register_readable(input logic [15:0] a);
     logic [2:0] offset;
     offset = a[2:0];
-    if (a[15:12] == 4'h1 || a[15:11] == 5'b00001 || a[15:6] == 10'h001 || a[15:4] == 12'h003)
+    if (a[15:12] == 4'h1 || a[15:11] == 5'b00001 || a[15:6] == 10'h001 || a[15:4] == 12'h003
+        || a[15:10] == 6'b001000)
       return 1'b1;
     if (a[15:7] == 9'h001)
       return offset != 3'd7;
