@@ -448,7 +448,8 @@ be the probe cycles of its five falling edges (start bit and data bits 1, 3, 5
 and 7) and I1 to I4 the cycles between consecutive edges. Each of I2 to I4
 must differ from I1 by at most I1 / 2^(n + 2), where n is the sync tolerance
 field. The first interval outside that bound ends the header with
-``LIN_SYNC_ERR`` dated at the falling edge that closes it. Otherwise the lane
+``LIN_SYNC_ERR`` dated at the falling edge that closes it, and the character
+that E1 started ends outside the frame as a pulse. Otherwise the lane
 takes P = 64 × (E5 − E1) in 1/256 ticks at E5 (8 bit periods of 2 ticks a
 cycle, so the period in 1/64 ticks is 16 × (E5 − E1)), and the next falling
 edge after a sample of 1 starts the identifier. E5 − E1 must be below 2^20

@@ -23,6 +23,7 @@ SUITES = [
     ("lanes/tb_queue", "TESTS=tb_queue sh tb/unit/lanes/run.sh"),
     ("lanes/tb_capture", "TESTS=tb_capture sh tb/unit/lanes/run.sh"),
     ("lanes/tb_latency", "TESTS=tb_latency sh tb/unit/lanes/run.sh"),
+    ("lanes/tb_lin", "TESTS=tb_lin sh tb/unit/lanes/run.sh"),
     ("link", "sh tb/unit/link/run.sh"),
     ("bridge", "sh tb/unit/bridge/run.sh"),
 ]

@@ -6,6 +6,7 @@ out=$root/build/lanes/sim
 mkdir -p "$out"
 cd "$root"
 # LANE_STUBS=dir builds against stand-in uart and can decoders instead of the ones in rtl/lane
+# TB_FLAGS adds verilator flags to the builds of the plain list, such as -G parameter values
 stubs=${LANE_STUBS:-}
 rtl="rtl/saltation_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_copy.sv rtl/common/word_handshake.sv rtl/common/async_fifo.sv
      rtl/lane/spi_decoder.sv rtl/lane/i2c_decoder.sv rtl/lane/parallel_decoder.sv rtl/lane/trigger_input.sv
@@ -32,9 +33,9 @@ run() {
   return $rc
 }
 
-for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture}" | sed "s/tb_latency//; s/tb_four_state//; s/tb_i2c_model//"); do
+for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture tb_lin}" | sed "s/tb_latency//; s/tb_four_state//; s/tb_i2c_model//"); do
   suffix=""
-  build $t && { run $t || { echo "TEST FAIL $t"; status=1; }; }
+  build $t ${TB_FLAGS:-} && { run $t || { echo "TEST FAIL $t"; status=1; }; }
 done
 
 # the latency check must pass on the normal path and fire on a path slowed by 14 cycles
