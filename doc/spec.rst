@@ -394,15 +394,17 @@ ticks, as in UART mode.
 
 *Bit sampling.* Characters are sampled as in UART mode: a character starts at
 the first tick s whose sample is 0 following a sample of 1, and bit k is taken
-at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false.
-Between characters the lane goes on sampling the line at the same period and
-phase, for k = 10, 11, … after a character (k = T, T + 1, … after a break),
-until the next falling edge starts a new character. After a false start the
-lane goes on sampling at the phase of the false start. Every sample, of a
-character or of the idle line, counts as one bit period in the period count
-below. A sample at or after the tick of the falling edge that starts a
-character belongs to that character. Periods below 0x4000 (64 ticks) are not
-supported in LIN mode.
+at tick s + floor((256k + 128) × P / 65536). A start bit sampled 1 is false,
+and the lane stays in the wait that its falling edge began (after a break, the
+wait for the sync byte and identifier). Between characters the lane goes on
+sampling the line at the same period and phase, for k = 10, 11, … after a
+character (k = T, T + 1, … after a break, k = 1, 2, … after a false start),
+until the next falling edge starts a new character. A falling edge counts only
+at a tick after the last sample of a character. A sample of the running series
+on the tick of a falling edge that starts a character is not taken. Every
+sample, of a character or of the idle line, counts as one bit period in the
+period count below. Periods below 0x4000 (64 ticks) are not supported in LIN
+mode.
 
 *Break.* A character whose samples k = 0 to 9 are all 0 is a break candidate
 and is sampled on. When samples 0 to T − 1 are all 0, a break is recognized at
@@ -435,10 +437,10 @@ maximum frame time, 1.4 × (34 + 10 (N + 1)) bit times for N response bytes:
      - ``LIN_NO_RESPONSE`` without response bytes, ``LIN_UNFINISHED`` after
        at least one
 
-The outcome is dated at the sample that reaches the limit. When that sample
-also completes a character or a break, the character or break is taken and
-the limit is not. A wake-up pulse
-therefore gives ``LIN_WAKE_UP`` whether or not it was long enough to be a
+The outcome is dated at the sample that reaches the limit. At one sample the
+character's bit is taken first and the count is then compared with the limit
+of the wait that follows, so a character completed at that sample is decoded
+and the limit still ends the frame. A wake-up pulse therefore gives ``LIN_WAKE_UP`` whether or not it was long enough to be a
 break, and the next falling edge starts a new break.
 
 *Sync byte.* Without auto-baud the character after the break must be 0x55
@@ -452,16 +454,26 @@ field. The first interval outside that bound ends the header with
 that E1 started ends outside the frame as a pulse. Otherwise the lane
 takes P = 64 × (E5 − E1) in 1/256 ticks at E5 (8 bit periods of 2 ticks a
 cycle, so the period in 1/64 ticks is 16 × (E5 − E1)), and the next falling
-edge after a sample of 1 starts the identifier. E5 − E1 must be below 2^20
-probe cycles (rates above 611 b/s). The measured period holds
-until the lane restarts or the next sync byte is measured, and the break
-threshold and the period count use it. Until the first sync byte, and after
-every restart, the period is ``LANE_TIMING0``. While the sync byte is timed no
-character is decoded, and the period count goes on at the old period: the
-character that E1 started is sampled on at the old period and only a break
-that it completes is taken. From E5 each further sample comes one measured
-period after the one before it, with the fraction of a tick carried on, until
-the identifier's falling edge starts a new character.
+edge starts the identifier. E5 − E1 is counted in 20 bits, so auto-baud needs
+rates above 611 b/s, and a slower sync byte gives the period of (E5 − E1)
+modulo 2^20. The measured period holds until the lane restarts or the next
+sync byte is measured, and the break threshold and the period count use it.
+Until the first sync byte, and after every restart, the period is
+``LANE_TIMING0``.
+
+While the sync byte is timed its falling edges start no character. The
+character that E1 started is sampled on, and only a break that it completes
+is taken, so a break in place of the sync byte is recognized as without
+auto-baud. The period count goes on in that character's series until the
+identifier's falling edge starts a new one, even while the character is still
+sampled. The samples of that series move to the measured period after E5. Its
+position in 1/512 ticks starts at P and grows by 2P at each sample, which puts
+sample k at s + floor(position / 512) as in the formula above, and the P added
+at a sample is the measured period when the sample lies at least 3 probe
+cycles after the cycle of E5 and the old period before that. The edge that
+closes an interval out of tolerance starts no character. If the character
+that E1 started is still sampled there, it goes on and ends outside the frame
+as a pulse, which hides a break that begins inside it.
 
 *Identifier.* The identifier's parity is P0 = ID0 ⊕ ID1 ⊕ ID2 ⊕ ID4 and P1 =
 ¬(ID1 ⊕ ID3 ⊕ ID4 ⊕ ID5). With correct parity the lane emits ``LIN_HEADER``

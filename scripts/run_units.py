@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SUITES = [
     ("can", "make -C tb/unit/can run"),
     ("uart", "make -C tb/unit/uart run"),
+    ("lin_diff", "make -C tb/unit/lin_diff run"),
     ("merge", "make -C tb/unit/merge lint merge collector trigger"),
     ("ring", "make -C tb/unit/ring tests"),
     ("ring/sustained", "make -C tb/unit/ring test-sustained"),

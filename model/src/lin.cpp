@@ -28,6 +28,10 @@ constexpr unsigned RESPONSE_LIMIT[8] = {76, 90, 104, 118, 132, 146, 160, 174};
 
 constexpr unsigned SYNC_BYTE = 0x55;
 constexpr unsigned SYNC_EDGES = 5;
+// E5 - E1 is counted in 20 bits
+constexpr uint64_t SYNC_SPAN_MASK = (uint64_t(1) << 20) - 1;
+// a sample this many probe cycles after E5 is the first followed at the measured period
+constexpr uint64_t MEASURED_PERIOD_DELAY = 3;
 constexpr unsigned SEQUENCE_BYTES = 10;
 
 class LinDecoder : public Decoder {
@@ -46,8 +50,10 @@ public:
         period_ = base_period_;
         state_ = State::outside;
         in_character_ = false;
-        timed_low_ = false;
+        timing_ = false;
+        waiting_ = false;
         character_end_ = NEVER;
+        switch_cycle_ = NEVER;
     }
 
     void step(uint64_t tick, uint32_t current, uint32_t previous, PacketList& out) override
@@ -55,11 +61,14 @@ public:
         bool level = bool(current & 1) != inverted_;
         bool level_before = bool(previous & 1) != inverted_;
 
-        // a sample on the tick of a falling edge still belongs to the running series
-        while (active() && next_sample_ == tick)
+        // a sample of the running series on the tick of a falling edge that starts a character is not
+        // taken, while the edges of a timed sync byte start none
+        bool falling = !level && level_before;
+        bool starts = falling && !timed() && (waiting_ || (!in_character_ && character_end_ != tick));
+        while (!starts && active() && next_sample_ == tick)
             take_sample(tick, level, out);
 
-        if (!level && level_before && !in_character_ && character_end_ != tick)
+        if (starts || (falling && timed()))
             falling_edge(tick, out);
     }
 
@@ -71,17 +80,17 @@ private:
     // outside a frame with no pulse pending, the count is unused and sampling stops
     bool active() const { return in_character_ || state_ != State::outside; }
 
-    uint64_t sample_tick(uint64_t index) const
-    {
-        return series_start_ + ((256 * index + 128) * series_period_ >> 16);
-    }
+    bool timed() const { return state_ == State::sync && timing_; }
 
+    // the series position is kept in 1/512 ticks, (2k + 1) P / 2 for a constant period P
     void start_series(uint64_t tick)
     {
         series_start_ = tick;
         series_period_ = period_;
+        position_ = period_;
         index_ = 0;
-        next_sample_ = sample_tick(0);
+        switch_cycle_ = NEVER;
+        next_sample_ = series_start_ + (position_ >> 9);
     }
 
     void start_character(uint64_t tick)
@@ -98,20 +107,18 @@ private:
         ++count_;
         if (in_character_)
             character_bit(tick, index, level, out);
-        else if (timed_low_)
-            timed_bit(tick, index, level, out);
         check_limit(tick, out);
-        next_sample_ = sample_tick(index_);
+        if (tick / 2 >= switch_cycle_)
+            series_period_ = period_;
+        position_ += 2 * series_period_;
+        next_sample_ = series_start_ + (position_ >> 9);
     }
 
     void character_bit(uint64_t tick, unsigned index, bool level, PacketList& out)
     {
         if (index == 0) {
-            if (level) {
+            if (level)
                 in_character_ = false;
-                if (state_ == State::sync)
-                    state_ = State::after_break;
-            }
             return;
         }
         if (level)
@@ -134,18 +141,6 @@ private:
         }
     }
 
-    // a timed sync byte is decoded only as far as a break
-    void timed_bit(uint64_t tick, unsigned index, bool level, PacketList& out)
-    {
-        if (level) {
-            timed_low_ = false;
-        } else if (index + 1 == threshold_) {
-            timed_low_ = false;
-            character_end_ = tick;
-            break_recognized(tick, out);
-        }
-    }
-
     void end_character(uint64_t tick)
     {
         in_character_ = false;
@@ -154,6 +149,10 @@ private:
 
     void character_done(uint64_t tick, unsigned index, uint32_t byte, bool stop, PacketList& out)
     {
+        // the character that began a timed sync byte is decoded only as far as a break
+        if ((state_ == State::sync && timing_) || waiting_)
+            return;
+
         switch (state_) {
         case State::sync:
             sync_byte_ = byte;
@@ -217,6 +216,8 @@ private:
         }
         out.push_back({tick, LIN_BREAK, false, 0, 0});
         state_ = State::after_break;
+        timing_ = false;
+        waiting_ = false;
         count_ = threshold_;
         sync_byte_ = 0;
         length_ = 0;
@@ -224,6 +225,7 @@ private:
 
     void falling_edge(uint64_t tick, PacketList& out)
     {
+        waiting_ = false;
         switch (state_) {
         case State::pulse:
             out.push_back({tick, LIN_STRAY, true, pulse_byte_, 0});
@@ -233,18 +235,20 @@ private:
 
         case State::after_break:
             state_ = State::sync;
-            if (!auto_baud_) {
-                start_character(tick);
-                break;
+            start_character(tick);
+            if (auto_baud_) {
+                edges_[0] = tick / 2;
+                edge_count_ = 1;
+                timing_ = true;
             }
-            edges_[0] = tick / 2;
-            edge_count_ = 1;
-            timed_low_ = true;
-            start_series(tick);
             break;
 
         case State::sync:
-            sync_edge(tick, out);
+            if (timing_) {
+                sync_edge(tick, out);
+                break;
+            }
+            start_character(tick);
             break;
 
         default:
@@ -261,18 +265,20 @@ private:
             uint64_t first = edges_[1] - edges_[0];
             uint64_t last = edges_[edge_count_ - 1] - edges_[edge_count_ - 2];
             uint64_t difference = last > first ? last - first : first - last;
+            // the closing edge starts nothing, and a character still sampled ends outside the frame
             if (difference > first >> tolerance_shift_) {
                 out.push_back({tick, LIN_SYNC_ERR, true, 0, 0});
                 state_ = State::outside;
-                timed_low_ = false;
-                start_character(tick);
+                timing_ = false;
                 return;
             }
         }
         if (edge_count_ == SYNC_EDGES) {
-            period_ = 64 * (edges_[SYNC_EDGES - 1] - edges_[0]);
+            period_ = 64 * std::max<uint64_t>((edges_[SYNC_EDGES - 1] - edges_[0]) & SYNC_SPAN_MASK, 1);
             state_ = State::identifier;
-            timed_low_ = false;
+            timing_ = false;
+            waiting_ = true;
+            switch_cycle_ = tick / 2 + MEASURED_PERIOD_DELAY;
         }
     }
 
@@ -291,7 +297,8 @@ private:
             if (count_ < HEADER_LIMIT)
                 return;
             out.push_back({tick, LIN_UNFINISHED, true, sync_byte_, 0});
-            timed_low_ = false;
+            timing_ = false;
+            waiting_ = false;
             break;
 
         case State::response:
@@ -358,6 +365,8 @@ private:
     uint64_t period_ = 0;
     uint64_t series_start_ = 0;
     uint64_t series_period_ = 0;
+    uint64_t position_ = 0;
+    uint64_t switch_cycle_ = NEVER;
     uint64_t index_ = 0;
     uint64_t next_sample_ = NEVER;
     unsigned count_ = 0;
@@ -370,7 +379,9 @@ private:
     State state_ = State::outside;
     uint32_t pulse_byte_ = 0;
     uint32_t sync_byte_ = 0;
-    bool timed_low_ = false;
+    // timing_ while a sync byte is timed, waiting_ from E5 until the identifier's edge
+    bool timing_ = false;
+    bool waiting_ = false;
     uint64_t edges_[SYNC_EDGES] = {};
     unsigned edge_count_ = 0;
     uint32_t bytes_[SEQUENCE_BYTES] = {};

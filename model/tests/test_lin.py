@@ -67,7 +67,8 @@ def table_address(ident, lane=LANE):
 
 def count_reaches(starts, limit, period):
     # the lane samples every bit period in the phase of the last character
-    # start, so the count is the number of samples since the first start
+    # start, so the count is the number of samples since the first start; a
+    # sample on the tick of the next start is not taken
     count = 0
     for index, start in enumerate(starts):
         following = starts[index + 1] if index + 1 < len(starts) else None
@@ -75,7 +76,6 @@ def count_reaches(starts, limit, period):
         while True:
             tick = sample(start, k, period)
             if following is not None and tick >= following:
-                assert tick != following, "an idle sample falls on a character start"
                 break
             count += 1
             if count == limit:
@@ -388,6 +388,39 @@ def test_lin_timestamps_limit_29_after_break(run, period):
     finish(run, stim, expected, bus.last(), period)
 
 
+def test_lin_idle_sample_on_a_start_is_not_taken(run):
+    # the sync byte starts on the tick of the break series' sample 15, which is
+    # not taken: 15 samples of the break, then k = 0 to 32 of the sync
+    stim, bus = prepare(table={0x10: 2})
+    brk = Sent(brk=START)
+    bus.pulse(START, bus.bits(13))
+    sync = sample(START, 15, RATE_19200)
+    bus.byte(sync, 0x55)
+    limit = count_reaches([START, sync], 48, RATE_19200)
+    assert limit == sample(sync, 32, RATE_19200)
+    sent = bus.frame(limit + bus.bits(20), 0x50, [0x81, 0x92], 0xEB)
+    expected = [break_packet(brk, RATE_19200), packet(limit, LIN_UNFINISHED, [0x55])]
+    expected += frame_packets(sent, 0x50, [0x81, 0x92], 0xEB, RATE_19200)
+    finish(run, stim, expected, bus.last(), RATE_19200)
+
+
+def test_lin_false_start_after_break_waits_for_the_header(run):
+    # a 4-tick glitch 2 periods after the break is a false start, and the lane
+    # stays in the wait for the sync byte and identifier that its edge began:
+    # 15 samples of the break, then k = 0 to 32 in the glitch's phase
+    stim, bus = prepare(table={0x10: 2})
+    brk = Sent(brk=START)
+    bus.pulse(START, bus.bits(13))
+    glitch = START + bus.bits(15)
+    bus.pulse(glitch, 4)
+    limit = count_reaches([START, glitch], 48, RATE_19200)
+    assert limit == sample(glitch, 32, RATE_19200)
+    sent = bus.frame(limit + bus.bits(20), 0x50, [0x81, 0x92], 0xEB)
+    expected = [break_packet(brk, RATE_19200), packet(limit, LIN_UNFINISHED)]
+    expected += frame_packets(sent, 0x50, [0x81, 0x92], 0xEB, RATE_19200)
+    finish(run, stim, expected, bus.last(), RATE_19200)
+
+
 # LIN 2.2A allows a header of 1.4 x 34 = 47.6 bit times, so a sync byte and
 # identifier of 10 bits each may start 27.6 periods after the break, but the
 # 28th sample comes at 27.5, so the limit is the 29th sample at 28.5
@@ -691,24 +724,30 @@ def test_lin_l7_sync_0x54_without_auto_baud(run):
     check_bad_sync(run(stim), head, tail)
 
 
-def test_lin_l7_closing_edge_starts_a_pulse(run):
-    # the edge of bit 6 closes the bad interval and starts a character outside
-    # a frame, which no edge follows within 29 periods
+def test_lin_l7_sync_character_ends_as_a_pulse(run):
+    # the edge of bit 6 closes the bad interval and starts nothing; the character
+    # that the start bit began ends at its stop bit outside a frame, and no edge
+    # follows within 29 periods of the start bit
     stim, bus = prepare(options=AUTO_BAUD, table={0x10: 4})
     bad = bus.frame(START, sync=0x54)
     closing_edge = bad.sync + bus.bits(6)
     good = bus.frame(bad.end + bus.bits(40), 0x50, [0x11, 0x22, 0x33, 0x44], 0x55)
     expected = [break_packet(bad, RATE_19200),
                 packet(closing_edge, LIN_SYNC_ERR, [0]),
-                packet(sample(closing_edge, 28, RATE_19200), LIN_WAKE_UP)]
+                packet(sample(bad.sync, 28, RATE_19200), LIN_WAKE_UP)]
     expected += frame_packets(good, 0x50, [0x11, 0x22, 0x33, 0x44], 0x55,
                               measured_period(good, bus), break_period=RATE_19200)
     finish(run, stim, expected, bus.last(), RATE_19200)
 
 
-def test_lin_l7_break_at_closing_edge(run):
+def test_lin_l7_break_at_closing_edge_is_hidden(run):
     # the master gives up after data bit 1 and starts a new break 3 periods
-    # after the edge of bit 2: I1 = 2 and I2 = 3 periods, out by 1 > 2 / 4
+    # after the edge of bit 2: I1 = 2 and I2 = 3 periods, out by 1 > 2 / 4.
+    # The closing edge starts nothing, so the break falls inside the character
+    # that the start bit began. That character reads 1, 0, 1, 1, 0, 0, 0, 0
+    # (0x0D) with a dominant stop bit and ends outside a frame, and with no
+    # falling edge within 29 periods of the start bit it is a wake-up. The next
+    # frame is decoded again.
     stim, bus = prepare(options=AUTO_BAUD, table={0x10: 4})
     brk = Sent(brk=START)
     sync = START + bus.bits(14)
@@ -716,8 +755,10 @@ def test_lin_l7_break_at_closing_edge(run):
     bus.pulse(sync, bus.bits(1))
     bus.pulse(sync + bus.bits(2), bus.bits(1))
     restart = sync + bus.bits(5)
-    good = bus.frame(restart, 0x50, [0x11, 0x22, 0x33, 0x44], 0x55)
-    expected = [break_packet(brk, RATE_19200), packet(restart, LIN_SYNC_ERR, [0])]
+    bus.pulse(restart, bus.bits(13))
+    good = bus.frame(restart + bus.bits(40), 0x50, [0x11, 0x22, 0x33, 0x44], 0x55)
+    expected = [break_packet(brk, RATE_19200), packet(restart, LIN_SYNC_ERR, [0]),
+                packet(sample(sync, 28, RATE_19200), LIN_WAKE_UP)]
     expected += frame_packets(good, 0x50, [0x11, 0x22, 0x33, 0x44], 0x55,
                               measured_period(good, bus), break_period=RATE_19200)
     finish(run, stim, expected, bus.last(), RATE_19200)
@@ -742,6 +783,36 @@ def test_lin_auto_baud_master_two_percent_fast(run):
     expected = frame_packets(first, 0x50, data, 0x55, period, break_period=RATE_19200)
     expected += frame_packets(second, 0x50, data, 0x55, period)
     finish(run, stim, expected, bus.last(), period)
+
+
+def test_lin_auto_baud_count_moves_to_the_measured_period(run):
+    # a master at 8000 ticks a bit against 8333.3 configured, with a break and
+    # a sync byte only. The sync byte's series starts at the configured period,
+    # and from a sample in the third cycle after E5 on it steps by the measured
+    # one, in 1/512 ticks with the fraction kept: 13 samples of the break in
+    # 14 master bits, then k = 0 to 34 of the sync byte's series.
+    master = 8000 * 256
+    stim, bus = prepare(options=AUTO_BAUD, table={0x10: 2}, master=master)
+    head = bus.frame(START)
+    e5 = head.sync + bus.bits(8)
+    measured = measured_period(head, bus)
+    assert measured == master
+    count = sum(1 for k in range(20) if sample(START, k, RATE_19200) < head.sync)
+    assert count == 13
+    position, period = RATE_19200, RATE_19200
+    while True:
+        tick = head.sync + (position >> 9)
+        count += 1
+        if count == 48:
+            break
+        if tick // 2 >= e5 // 2 + 3:
+            period = measured
+        position += 2 * period
+    assert tick < sample(head.sync, 34, RATE_19200) - bus.bits(1) / 2
+    sent = bus.frame(tick + bus.bits(20), 0x50, [0x81, 0x92], 0xEB)
+    expected = [break_packet(head, RATE_19200), packet(tick, LIN_UNFINISHED)]
+    expected += frame_packets(sent, 0x50, [0x81, 0x92], 0xEB, measured, break_period=measured)
+    finish(run, stim, expected, bus.last(), RATE_19200)
 
 
 # L1: the slow and fast ends of the range, with the period set or measured

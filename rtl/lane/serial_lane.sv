@@ -472,8 +472,14 @@ module lin_frame
           state_next  = PULSE;
         end
         SYNC:
-          if (got_byte == 8'h55 && got_stop_high)
+          if (got_byte == 8'h55 && got_stop_high) begin
             state_next = IDENT;
+            if (reached) begin
+              emit       = 1'b1;
+              emit_type  = LIN_UNFINISHED;
+              state_next = OUTSIDE;
+            end
+          end
           else begin
             emit       = 1'b1;
             emit_type  = LIN_SYNC_ERR;
@@ -498,8 +504,15 @@ module lin_frame
             emit_type  = !got_stop_high ? LIN_FRAMING_ERR : checksum_good ? LIN_FRAME : LIN_CHECKSUM_ERR;
             emit_tail  = tail_written || position[3];
             state_next = OUTSIDE;
-          end else
+          end else begin
             step = 1'b1;
+            if (reached) begin
+              emit       = 1'b1;
+              emit_type  = LIN_UNFINISHED;
+              emit_tail  = tail_written || position[3];
+              state_next = OUTSIDE;
+            end
+          end
       endcase
     end else if (reached) begin
       emit       = 1'b1;
