@@ -1,5 +1,6 @@
 #include "buses.h"
 
+#include <algorithm>
 #include <cmath>
 
 uint64_t to_grid(double time_ps)
@@ -321,4 +322,77 @@ uint64_t i2c_emit(Waveform& scl, Waveform& sda, uint64_t start_ps, const I2cSett
     time += 2 * quarter;
     sda.set(uint64_t(time), 1);
     return uint64_t(time + 4 * quarter);
+}
+
+// LIN
+
+uint8_t lin_protected_id(unsigned id)
+{
+    auto bit = [&](unsigned index) { return (id >> index) & 1; };
+    unsigned p0 = bit(0) ^ bit(1) ^ bit(2) ^ bit(4);
+    unsigned p1 = 1 ^ bit(1) ^ bit(3) ^ bit(4) ^ bit(5);
+    return uint8_t((id & 63) | p0 << 6 | p1 << 7);
+}
+
+uint8_t lin_checksum(uint8_t protected_id, const std::vector<uint8_t>& data, bool enhanced)
+{
+    unsigned id = protected_id & 63;
+    unsigned sum = enhanced && id != 60 && id != 61 ? protected_id : 0;
+    for (uint8_t byte : data) {
+        sum += byte;
+        if (sum > 0xFF)
+            sum -= 0xFF;
+    }
+    return uint8_t(~sum);
+}
+
+uint64_t lin_emit(Waveform& line, uint64_t start_ps, const LinFrame& frame, const LinTiming& timing)
+{
+    double master = 1e12 / (timing.bps * (1.0 + timing.master_offset));
+    double slave = master / (1.0 + timing.slave_offset);
+    double time = double(start_ps);
+    auto level = [&](bool value) { line.set(uint64_t(time), value != timing.inverted); };
+    auto byte = [&](uint8_t value, double bit) {
+        level(false);
+        time += bit;
+        for (unsigned i = 0; i < 8; i++) {
+            level((value >> i) & 1);
+            time += bit;
+        }
+        level(true);
+        time += bit;
+    };
+
+    // header
+    level(false);
+    time += timing.break_bits * master;
+    level(true);
+    time += timing.delimiter_bits * master;
+    byte(0x55, master);
+    time += timing.space_bits * master;
+    uint8_t protected_id = lin_protected_id(frame.id);
+    if (frame.bad_parity)
+        protected_id ^= 0x80;
+    byte(protected_id, master);
+    if (frame.bad_parity || frame.no_response || frame.data.empty())
+        return uint64_t(time);
+
+    // response and checksum
+    std::vector<uint8_t> bytes = frame.data;
+    bytes.push_back(uint8_t(lin_checksum(protected_id, frame.data, frame.enhanced) ^ (frame.bad_checksum ? 0x01 : 0)));
+    size_t count = frame.response_bytes < 0 ? bytes.size() : std::min(bytes.size(), size_t(frame.response_bytes));
+    time += timing.response_space_bits * slave;
+    for (size_t i = 0; i < count; i++) {
+        if (i)
+            time += timing.space_bits * slave;
+        byte(bytes[i], slave);
+    }
+    return uint64_t(time);
+}
+
+uint64_t lin_pulse(Waveform& line, uint64_t start_ps, double length_ps, bool inverted)
+{
+    line.set(start_ps, inverted);
+    line.set(uint64_t(double(start_ps) + length_ps), !inverted);
+    return uint64_t(double(start_ps) + length_ps);
 }

@@ -108,4 +108,32 @@ struct I2cSettings {
 uint64_t i2c_emit(Waveform& scl, Waveform& sda, uint64_t start_ps, const I2cSettings& settings,
                   unsigned address, bool read, const std::vector<uint8_t>& bytes, bool nack_last);
 
+struct LinTiming {
+    double bps = 20000;
+    double master_offset = 0;     // master rate against the nominal rate, as a fraction
+    double slave_offset = 0;      // slave rate against the master's
+    double break_bits = 13;
+    double delimiter_bits = 1;
+    double space_bits = 0;        // between the bytes of the header and of the response
+    double response_space_bits = 1;
+    bool inverted = false;
+};
+
+struct LinFrame {
+    unsigned id = 0;
+    std::vector<uint8_t> data;
+    bool enhanced = false;
+    // injected faults
+    bool bad_parity = false;
+    bool bad_checksum = false;
+    bool no_response = false;
+    int response_bytes = -1;      // bytes sent before the response stops, -1 for the whole response
+};
+
+uint8_t lin_protected_id(unsigned id);
+uint8_t lin_checksum(uint8_t protected_id, const std::vector<uint8_t>& data, bool enhanced);
+// break to the last byte sent; returns the end of that byte's stop bit
+uint64_t lin_emit(Waveform& line, uint64_t start_ps, const LinFrame& frame, const LinTiming& timing);
+uint64_t lin_pulse(Waveform& line, uint64_t start_ps, double length_ps, bool inverted);
+
 uint16_t crc16_ccitt(const uint8_t* data, size_t length, uint16_t crc = 0xFFFF);

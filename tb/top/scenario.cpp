@@ -120,7 +120,7 @@ struct Pattern {
 };
 
 struct Source {
-    unsigned mode = 0;  // 0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD, 5 parallel, 6 trigger input
+    unsigned mode = 0;  // 0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD, 5 parallel, 6 trigger input, 7 LIN
     uint32_t words[4] = {};
     unsigned pins[4] = {};
     std::vector<std::unique_ptr<Waveform>> lines;
@@ -170,6 +170,10 @@ private:
     void check_counters();
     void check_rate(const Line& line);
     void check_triggers(const Line& line);
+    void check_lin_tables();
+    void setup_lin_table(const Line& line);
+    void send_table_writes();
+    uint64_t next_table_write() const;
     void error(const Line& line, const std::string& message);
 
     const Scenario& scenario;
@@ -195,6 +199,20 @@ private:
     std::unique_ptr<RateRun> rate;
     std::unique_ptr<ReadyRun> ready;
     Limits limits;
+
+    // LIN length tables: the generators' copy, and the writes planned during capture
+    uint8_t lin_tables[16][64] = {};
+    struct TableWrite {
+        unsigned lane, id;
+        uint32_t value;
+        uint64_t after_frame;
+        double after_us;
+        bool mid_frame;
+        uint64_t due_ps = UINT64_MAX;
+        bool sent = false;
+    };
+    std::vector<TableWrite> table_writes;
+    std::vector<TableWrite> initial_tables;
 };
 
 Runner::Runner(const Scenario& scenario, Testbench& bench)
@@ -256,6 +274,15 @@ void Runner::setup_source(const Line& line)
         }
         s.words[1] = field(uint32_t(nominal[0]), 0, 12) | field(uint32_t(nominal[1]), 12, 12) | field(uint32_t(nominal[2]), 24, 8);
         s.words[2] = field(uint32_t(data[0]), 0, 12) | field(uint32_t(data[1]), 12, 12) | field(uint32_t(data[2]), 24, 8);
+    } else if (mode == "lin") {
+        s.mode = 7;
+        s.words[0] = 5 | roles;
+        double bps = line.number_of("bps", 20000);
+        s.words[1] = uint32_t(line.has("period") ? line.integer("period", 0) : std::llround(256.0 * 1e12 / bps / TICK_PS));
+        s.words[1] &= 0x3FFFFFF;
+        s.words[2] = field(line.integer("threshold", 11), 0, 4);
+        s.words[3] = field(line.integer("auto_baud", 0), 0, 1) | field(line.integer("tolerance", 0), 1, 2) |
+                     field(line.integer("inverted", 0), 7, 1);
     } else if (mode == "par") {
         s.mode = 5;
         s.words[0] = field(line.integer("strobe", 23), 0, 5) | field(line.integer("edge", 0), 5, 1) |
@@ -276,6 +303,54 @@ void Runner::setup_source(const Line& line)
                      field(line.integer("filter", 0), 4, 8);
     } else
         error(line, "unknown source mode " + mode);
+}
+
+// entries without at_frame are loaded by configure, the others after that frame of the lane has been sent
+void Runner::setup_lin_table(const Line& line)
+{
+    unsigned lane = unsigned(std::stoul(line.words.at(0)));
+    if (lane >= 16 || sources[lane].mode != 7) {
+        error(line, "lin_table for a lane that is not set up for LIN");
+        return;
+    }
+    uint32_t value = line.has("value") ? uint32_t(line.integer("value", 0)) & 31
+                                       : field(uint32_t(line.integer("length", 0)), 0, 4) |
+                                             field(uint32_t(line.integer("enhanced", 0)), 4, 1);
+    for (uint64_t id : line.list("ids")) {
+        if (id > 63) {
+            error(line, "LIN ID " + std::to_string(id) + " out of range");
+            return;
+        }
+        if (line.has("at_frame"))
+            table_writes.push_back({lane, unsigned(id), value, line.integer("at_frame", 0), line.number_of("after_us", 20),
+                                    line.integer("mid_frame", 0) != 0});
+        else {
+            lin_tables[lane][id] = uint8_t(value);
+            initial_tables.push_back({lane, unsigned(id), value, 0, 0, false});
+        }
+    }
+}
+
+void Runner::send_table_writes()
+{
+    for (TableWrite& write : table_writes)
+        if (!write.sent && write.due_ps <= bench.now()) {
+            uint16_t addr = uint16_t(0x2000 + 64 * write.lane + write.id);
+            bench.expect_table_write(addr, write.value);
+            host.write(addr, write.value);
+            write.sent = true;
+            std::printf("LIN length table of lane %u, ID 0x%02x set to 0x%02x at %s\n", write.lane, write.id, write.value,
+                        hex_time(bench.now()).c_str());
+        }
+}
+
+uint64_t Runner::next_table_write() const
+{
+    uint64_t next = UINT64_MAX;
+    for (const TableWrite& write : table_writes)
+        if (!write.sent)
+            next = std::min(next, write.due_ps);
+    return next;
 }
 
 // idle levels from time 0, so that no source sees a spurious edge when traffic starts
@@ -304,6 +379,8 @@ void Runner::idle_lines()
                 s.lines.emplace_back(new Waveform(Pin::par, bit, bit == (s.words[0] & 31) && (s.words[0] & 32)));
         } else if (s.mode == 6) {
             s.lines.emplace_back(new Waveform(Pin::trig, 0, false));
+        } else if (s.mode == 7) {
+            s.lines.emplace_back(new Waveform(Pin::probe, s.pins[0], !(s.words[3] & 0x80)));
         }
         for (auto& line : s.lines)
             bench.add_events(line->events);
@@ -451,6 +528,119 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
             time += uint64_t(line.number_of("period_us", 5) * PS_PER_US);
             intended[source] += rise + fall;
         }
+    } else if (s.mode == 7) {
+        LinTiming timing;
+        timing.bps = 256.0 * 1e12 / (double(s.words[1]) * TICK_PS);
+        timing.master_offset = line.number_of("master", 0);
+        timing.slave_offset = line.number_of("slave", 0);
+        timing.break_bits = line.number_of("break_bits", 13);
+        timing.delimiter_bits = line.number_of("delimiter_bits", 1);
+        timing.space_bits = line.number_of("space_bits", 0);
+        timing.response_space_bits = line.number_of("response_space_bits", 1);
+        timing.inverted = s.words[3] & 0x80;
+        unsigned threshold = s.words[2] & 15;
+        if (threshold < 10)
+            threshold = 11;
+        // the lane runs on TIMING0 or, with auto-baud, on the master's period, so limits take the longer
+        double nominal_bit = 1e12 / timing.bps;
+        double master_bit = nominal_bit / (1.0 + timing.master_offset);
+        double lane_bit = std::max(nominal_bit, master_bit);
+        double gap = line.number_of("gap_bits", 4) * lane_bit;
+
+        std::vector<uint64_t> ids = line.list("ids");
+        if (ids.empty())
+            ids.push_back(0x10);
+        std::vector<uint64_t> fixed = line.list("data");
+        auto pair_value = [&](const std::string& key, uint64_t frame, int64_t fallback) {
+            std::vector<uint64_t> values = line.list(key);
+            for (size_t k = 0; k + 1 < values.size(); k += 2)
+                if (values[k] == frame)
+                    return int64_t(values[k + 1]);
+            return fallback;
+        };
+        static const unsigned response_limit[8] = {76, 90, 104, 118, 132, 146, 160, 174};
+
+        uint64_t frames = line.integer("frames", 4);
+        for (uint64_t f = 0; f < frames; f++) {
+            // a wake-up pulse ahead of the frame, reported once the line stays recessive for 28 periods
+            int64_t wake_us = pair_value("wake_us", f, -1);
+            if (wake_us >= 0) {
+                double length = double(wake_us) * PS_PER_US;
+                double low = length / lane_bit, high = length / std::min(nominal_bit, master_bit);
+                double edge = threshold - 0.5;
+                if (low < 1 || (high > edge - 1 && low < edge + 1)) {
+                    error(line, "a wake-up pulse of " + std::to_string(wake_us) + " us is too close to one bit or to the break threshold");
+                    return;
+                }
+                lin_pulse(*s.lines[0], time, length, timing.inverted);
+                bool breaks = low > edge;
+                intended[source] += breaks ? 2 : 1;
+                time = uint64_t(std::max(double(time) + length + 2 * lane_bit, double(time) + 32 * lane_bit));
+            }
+
+            LinFrame frame;
+            frame.id = unsigned(ids[f % ids.size()]) & 63;
+            uint8_t entry = lin_tables[source][frame.id];
+            unsigned length = std::min(entry & 15u, 8u);
+            frame.enhanced = entry & 16;
+            for (unsigned b = 0; b < length; b++)
+                frame.data.push_back(uint8_t(random()));
+            if (line.has("data_id") && line.integer("data_id", 0) == frame.id)
+                for (size_t b = 0; b < fixed.size() && b < length; b++)
+                    frame.data[b] = uint8_t(fixed[b]);
+            frame.bad_parity = listed("bad_parity", f);
+            frame.bad_checksum = listed("bad_checksum", f);
+            frame.no_response = listed("no_response", f);
+            int64_t cut = pair_value("cut", f, -1);
+            int64_t broken = pair_value("break_in", f, -1);
+            if (cut >= 0)
+                frame.response_bytes = int(cut);
+            if (broken >= 0)
+                frame.response_bytes = int(broken);
+            if ((cut >= 0 || broken >= 0) && (length == 0 || frame.response_bytes > int(length))) {
+                error(line, "frame " + std::to_string(f) + " of ID " + std::to_string(frame.id) +
+                                " has no response to stop after " + std::to_string(frame.response_bytes) + " bytes");
+                return;
+            }
+            if (broken >= 0 && f + 1 == frames) {
+                error(line, "a break in the response needs a frame after it");
+                return;
+            }
+
+            // packets: the break, the header or parity error, then the frame's outcome
+            uint64_t start = time;
+            unsigned packets = 2, errors = 0;
+            unsigned sent = frame.response_bytes < 0 ? length + 1 : unsigned(frame.response_bytes);
+            bool silent = frame.no_response || sent == 0;
+            if (frame.bad_parity)
+                errors++;
+            else if (length > 0 && silent)
+                packets++;
+            else if (length > 0) {
+                packets += 1 + (1 + sent > 8);
+                errors += cut >= 0 || broken >= 0 || frame.bad_checksum;
+            }
+            intended[source] += packets;
+            intended_errors[source] += errors;
+
+            time = lin_emit(*s.lines[0], time, frame, timing);
+            uint64_t frame_end = time;
+            double header_bits = timing.break_bits + timing.delimiter_bits + 20 + timing.space_bits;
+            uint64_t header_end = start + uint64_t(header_bits * master_bit);
+            if (broken >= 0)
+                time += uint64_t(line.number_of("break_delay_bits", 1) * master_bit);
+            else if (cut >= 0 || (frame.no_response && length > 0 && f + 1 == frames))
+                time = std::max(time, start + uint64_t((response_limit[length - 1] + 2) * lane_bit)) + uint64_t(gap);
+            else
+                time += uint64_t(gap);
+
+            // table writes planned in or after this frame change the frames that follow
+            for (TableWrite& write : table_writes)
+                if (write.lane == source && write.after_frame == f) {
+                    write.due_ps = (write.mid_frame ? header_end : frame_end) + uint64_t(write.after_us * PS_PER_US);
+                    lin_tables[source][write.id] = uint8_t(write.value);
+                }
+        }
     }
     traffic_end = std::max(traffic_end, time);
 }
@@ -594,6 +784,11 @@ void Runner::configure()
             add(base, s.words[0]);
             bench.expect_config_write(source, base, s.words[0]);
         }
+    }
+    for (const TableWrite& entry : initial_tables) {
+        uint16_t addr = uint16_t(0x2000 + 64 * entry.lane + entry.id);
+        add(addr, entry.value);
+        bench.expect_table_write(addr, entry.value);
     }
     host.run(commands, 1);
     for (const Command& command : commands)
@@ -908,7 +1103,8 @@ void Runner::wait_for(uint64_t until_ps, bool drain)
 {
     uint64_t poll_ps = drain ? 4 * PS_PER_US : 40 * PS_PER_US;
     while (bench.now() < until_ps && bench.failures.size() < 200) {
-        bench.run_until(std::min(until_ps, bench.now() + poll_ps));
+        bench.run_until(std::min({until_ps, bench.now() + poll_ps, std::max(next_table_write(), bench.now() + 1)}));
+        send_table_writes();
         if (drain)
             drain_hits();
     }
@@ -919,6 +1115,9 @@ void Runner::execute()
     for (const Line& line : scenario.lines)
         if (line.keyword == "lane" || line.keyword == "source")
             setup_source(line);
+    for (const Line& line : scenario.lines)
+        if (line.keyword == "lin_table")
+            setup_lin_table(line);
     idle_lines();
 
     uint64_t limit = UINT64_MAX;
@@ -926,9 +1125,11 @@ void Runner::execute()
         if (!bench.failures.empty() && line.keyword != "check")
             break;
         const std::string& k = line.keyword;
-        if (k != "seed" && k != "clocks" && k != "lane" && k != "source" && k != "traffic" && k != "step")
+        if (k != "seed" && k != "clocks" && k != "lane" && k != "source" && k != "traffic" && k != "step" &&
+            k != "lin_table")
             std::printf("line %d %s at %s\n", line.number, k.c_str(), hex_time(bench.now()).c_str());
-        if (k == "seed" || k == "clocks" || k == "lane" || k == "source" || k == "traffic" || k == "tolerate") {
+        if (k == "seed" || k == "clocks" || k == "lane" || k == "source" || k == "traffic" || k == "tolerate" ||
+            k == "lin_table") {
         } else if (k == "limit_us") {
             limit = uint64_t(std::stod(line.words.at(0)) * PS_PER_US);
         } else if (k == "wait_lock") {
@@ -1097,6 +1298,7 @@ void Runner::check(const Line& line)
     check_stream(end_tick);
     check_rate(line);
     check_counters();
+    check_lin_tables();
     check_hits();
     check_triggers(line);
     check_ring(line);
@@ -1294,6 +1496,88 @@ void Runner::check_counters()
     }
 }
 
+// length tables read back over the link, and the writes during capture placed clear of each frame's lookup
+void Runner::check_lin_tables()
+{
+    for (const TableWrite& write : table_writes)
+        if (!write.sent)
+            bench.fail("the LIN length-table write to lane " + std::to_string(write.lane) + " ID " + std::to_string(write.id) +
+                       (write.due_ps == UINT64_MAX ? " follows a frame that the traffic does not send" : " was never sent"));
+    if (bench.tables_pending())
+        bench.fail(std::to_string(bench.tables_pending()) + " LIN length-table writes did not reach the block RAM");
+
+    // within 24 probe cycles of the identifier's stop-bit sample the frame may take either entry
+    unsigned placed = 0;
+    bool planted = planted_fault == "table_window";
+    for (const Testbench::TableWrite& write : bench.table_writes) {
+        unsigned lane = (write.addr - 0x2000) / 64, id = write.addr % 64;
+        uint64_t nearest = UINT64_MAX;
+        for (const Record& packet : bench.model.packets(lane)) {
+            if (packet.type != 0 || (packet.field & 63) != id)
+                continue;
+            uint64_t tick = write.tick;
+            if (planted) {
+                tick = packet.timestamp + 1;
+                planted = false;
+            }
+            if (tick >= packet.timestamp && tick <= packet.timestamp + 2 * 24 + 1)
+                bench.fail("LIN length-table write to lane " + std::to_string(lane) + " ID " + std::to_string(id) +
+                           " at tick " + std::to_string(tick) + " lies within 24 probe cycles of the header at tick " +
+                           std::to_string(packet.timestamp));
+            uint64_t distance = tick > packet.timestamp ? tick - packet.timestamp : packet.timestamp - tick;
+            nearest = std::min(nearest, distance);
+        }
+        placed += nearest != UINT64_MAX;
+        if (nearest != UINT64_MAX)
+            std::printf("LIN length-table write to lane %u ID 0x%02x at tick %llu, %.1f us from the nearest header of that ID\n",
+                        lane, id, (unsigned long long)write.tick, double(nearest) * TICK_PS / PS_PER_US);
+    }
+
+    unsigned lanes = 0, compared = 0, mismatches = 0;
+    bool corrupt = planted_fault == "lin_table";
+    for (unsigned lane = 0; lane < 16; lane++) {
+        if (sources[lane].mode != 7)
+            continue;
+        lanes++;
+        std::vector<Command> commands(1);
+        commands[0].opcode = OP_READ_BLOCK;
+        commands[0].addr = uint16_t(0x2000 + 64 * lane);
+        commands[0].data = 64;
+        host.run(commands, 1);
+        const Response& response = commands[0].response;
+        if (response.status != ST_OK || response.payload.size() != 256) {
+            bench.fail("READ_BLOCK of lane " + std::to_string(lane) + "'s length table answered status " +
+                       std::to_string(response.status) + " with " + std::to_string(response.payload.size()) + " bytes");
+            continue;
+        }
+        for (unsigned id = 0; id < 64; id++) {
+            const uint8_t* p = &response.payload[4 * id];
+            uint32_t actual = uint32_t(p[0]) | uint32_t(p[1]) << 8 | uint32_t(p[2]) << 16 | uint32_t(p[3]) << 24;
+            uint32_t expected = bench.model.read_register(uint16_t(0x2000 + 64 * lane + id));
+            if (corrupt) {
+                expected ^= 1;
+                corrupt = false;
+            }
+            compared++;
+            if (actual != expected && mismatches++ < 10) {
+                char text[96];
+                std::snprintf(text, sizeof text, "LIN length table of lane %u, ID 0x%02x: model 0x%02x, DUT 0x%02x", lane, id,
+                              expected, actual);
+                bench.fail(text);
+            }
+        }
+        if (std::getenv("TB_DEBUG"))
+            for (const Record& packet : bench.model.packets(lane))
+                std::printf("debug LIN lane %u: %s\n", lane, describe(packet).c_str());
+        saltation::SourceCounters counters = bench.model.source_counters(lane);
+        std::printf("LIN lane %u: %u packets, %u overflows, %u errors in the model\n", lane, counters.packets,
+                    counters.overflows, counters.errors);
+    }
+    if (lanes)
+        std::printf("LIN tables: %u entries of %u lanes read back, %zu writes, %u of them with a header of their ID to "
+                    "place against\n", compared, lanes, bench.table_writes.size(), placed);
+}
+
 void Runner::check_hits()
 {
     std::multiset<HitEntry> model_hits;
@@ -1328,6 +1612,10 @@ void Runner::check_hits()
         bench.fail("hits: model " + std::to_string(model_hits.size()) + ", delivered " + std::to_string(delivered.size()) +
                    ", undelivered " + std::to_string(missing.size()) + " against " + std::to_string(counted) +
                    " counted drops");
+    if (std::getenv("TB_DEBUG"))
+        for (const HitEntry& hit : delivered)
+            std::printf("debug hit pattern %u seq %u step 0 at %llu\n", hit.pattern, hit.seq,
+                        (unsigned long long)hit.step_time[0]);
     if (std::getenv("TB_DEBUG"))
         for (const HitEntry& hit : missing)
             std::printf("debug missing hit pattern %u seq %u\n", hit.pattern, hit.seq);

@@ -63,6 +63,8 @@ const Entry table[] = {
     {Tap::merge_reset,        "TOP.tb_top.dut.merge_reset",                       true},
     {Tap::merge_phase,        "TOP.tb_top.dut.merge.phase",                       true},
     {Tap::merge_queue_empty,  "TOP.tb_top.dut.merge.queue_empty",                 true},
+    {Tap::table_write,        "TOP.tb_top.dut.sources.table_write",               true},
+    {Tap::table_address,      "TOP.tb_top.dut.sources.table_address",             true},
 };
 
 static_assert(sizeof(table) / sizeof(table[0]) == size_t(Tap::count), "one entry per tap");

@@ -58,6 +58,8 @@ enum class Tap {
     merge_reset,
     merge_phase,
     merge_queue_empty,
+    table_write,
+    table_address,
     count
 };
 

@@ -456,6 +456,25 @@ void Testbench::monitor()
                         for (unsigned role = 0; role < 4; role++)
                             role_pin[source][role] = (write.data >> (8 + 6 * role)) & 63;
                 }
+            // the block RAM takes a table write one cycle after the strobe, so it reaches the model at the next edge
+            for (const PendingConfig& write : tables_due) {
+                model.write_register(timestamp, write.addr, write.data);
+                table_writes.push_back({timestamp, write.addr, write.data});
+            }
+            tables_due.clear();
+            if (taps.present(Tap::table_write) && taps.read(Tap::table_write)) {
+                uint16_t address = uint16_t(taps.read(Tap::table_address) & 0x3FF);
+                if (pending_tables.empty())
+                    fail("LIN length-table write to entry " + std::to_string(address) + " that the host did not send");
+                else {
+                    PendingConfig write = pending_tables.front();
+                    pending_tables.pop_front();
+                    if (uint16_t(write.addr - 0x2000) != address)
+                        fail("LIN length-table write reached entry " + std::to_string(address) + ", the host wrote " +
+                             std::to_string(write.addr - 0x2000));
+                    tables_due.push_back(write);
+                }
+            }
             bool enable = taps.read(Tap::capture_enable);
             if (enable != enable_last) {
                 enable_last = enable;
@@ -593,6 +612,13 @@ void Testbench::expect_config_write(unsigned source, uint16_t addr, uint32_t dat
         model.write_register(std::max(model.next_tick(), fed_tick), addr, data);
     else
         pending_config[source].push_back({addr, data});
+}
+
+void Testbench::expect_table_write(uint16_t addr, uint32_t data)
+{
+    if (!taps.present(Tap::table_write) || !taps.present(Tap::table_address))
+        fail("LIN length-table write without the table_write and table_address taps in the DUT");
+    pending_tables.push_back({addr, data});
 }
 
 void Testbench::model_match_write(uint16_t addr, uint32_t data)

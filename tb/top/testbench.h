@@ -128,6 +128,15 @@ public:
     void expect_config_write(unsigned source, uint16_t addr, uint32_t data);
     void model_match_write(uint16_t addr, uint32_t data);
     void expect_control_write(uint16_t addr, uint32_t data);
+    // LIN length-table writes, applied at the block RAM write that the RTL shows
+    void expect_table_write(uint16_t addr, uint32_t data);
+    struct TableWrite {
+        uint64_t tick;
+        uint16_t addr;
+        uint32_t data;
+    };
+    std::vector<TableWrite> table_writes;
+    size_t tables_pending() const { return pending_tables.size() + tables_due.size(); }
     void model_descriptor_write(uint16_t addr, uint32_t data);
     void model_commit();
     void model_swap(uint64_t tick);
@@ -203,6 +212,8 @@ private:
     };
     std::deque<PendingConfig> pending_config[saltation::SOURCES];
     std::deque<PendingConfig> pending_control;
+    std::deque<PendingConfig> pending_tables;
+    std::vector<PendingConfig> tables_due;
     uint32_t control_written = 0;
     std::map<uint16_t, uint32_t> config_shadow;
     std::multimap<uint64_t, std::function<void()>> deferred;

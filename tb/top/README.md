@@ -53,7 +53,8 @@ scenario are passed on, for example `+tb_fault=model_skew`, `lost_hit`,
 must catch, `trig_pin` and `reset_tick` for the trigger and match-reset checks,
 `ring_stop` and `ring_overwrite` for `ring_check`, `queue_pop` and
 `overflow_flag` for the queue rule, `ring_drop` for the ring drops and
-`first_cycle` for the accesses after a reset.
+`first_cycle` for the accesses after a reset, `lin_table` for the length-table read-back and
+`table_window` for the placement of length-table writes.
 With `TB_DEBUG` set in the environment the log also lists every link command and
 response, the model's triggers and the undelivered hits.
 
@@ -116,6 +117,7 @@ The model takes about 17 minutes to build with `JOBS=6`, and `top_basic` about
 | ring rules (`ring_check`) | `STATUS` bits 2 and 3, `RING_TRIGGER_SEQ`, `RING_STOP_SEQ`, `RING_OVERWRITES`, `RING_DROPS` and `RING_PRETRIGGER` against both the specification's rules and the model, and `RING_READ` of the slots around T − P, T, the stop, the first record of the arming and the next record, each holding its record or, where the rules leave it unwritten, the `ring_fill` pattern |
 | queue rule | with `queue_rule`, every queue write outcome agrees with the model's queue-full rule where the rule decides it, every decoded packet has a write, at least `min_lanes` sources drop `min_drops` packets or more, each source merges exactly its accepted packets in write order, and `lane_overflow` is set on exactly the accepted packets that follow a drop |
 | first cycle | each `first_cycle` access is placed as described below and has the outcome given there |
+| LIN length tables | every entry of each LIN lane read back with `READ_BLOCK` against the model, every table write seen at the block RAM in the order sent, and none within 24 probe cycles after the identifier's stop-bit sample of a header of its lane and ID (LIN below) |
 
 ## Scenario files
 
@@ -128,9 +130,10 @@ run in order.
 | `seed N` | random seed of the generators and patterns |
 | `clocks probe_ppm= match_ppm= osc_ppm= osc_swing= usb_ppm= usb_swing= swing_period_us=` | clock offsets in ppm; the swing is the amplitude of the wander |
 | `limit_us N` | simulated time after which the scenario fails |
-| `lane N spi\|uart\|i2c\|can ...` | lane configuration; roles default to probes 4N to 4N+3 (`pins=a,b,c,d`) |
+| `lane N spi\|uart\|i2c\|can\|lin ...` | lane configuration; roles default to probes 4N to 4N+3 (`pins=a,b,c,d`) |
 | `source par ...`, `source trigin ...` | parallel port and trigger input |
 | `traffic SOURCE ...` | what the source sends once `start` runs, with injected errors |
+| `lin_table N ids=a,b length= [enhanced=] [value=] [at_frame=K] [after_us=] [mid_frame=1]` | LIN length-table entries of lane N, written by `configure`, or with `at_frame` during capture `after_us` (20) after frame K of the lane has been sent, or with `mid_frame` that long after its identifier, so that frame K keeps the old entry and later frames take the new one |
 | `control ...`, `pretrigger N` | `CONTROL` bits and `RING_PRETRIGGER` |
 | `patterns random\|every_packet\|one_step\|clear`, `pattern P`, `step P S` | the pattern table held by the host; `random` takes `steps=`, `window_us=`, `trigger=` (share of trigger patterns), `any_type=` (0.6), `masked=` (share of steps that compare field bits, 0.5) and `mask_bits=` (1-3) |
 | `wait_lock`, `configure`, `load [only=]`, `commit`, `wait_idle`, `swap` | bring-up, register writes, descriptor loading and table changes |
@@ -310,3 +313,35 @@ one record read and `+tb_fault=ready_map` takes the words of one block for mappe
 |---|---|
 | `top_ring_stop_rearm` | four armings in stop mode with one trigger-input edge each: P = 2^21 − 65 (the ring stops 64 records after T and discards the rest of the burst), P = 0, P = 150, and a `RING_PRETRIGGER` of 2^21 − 1 taken as 2^21 − 65; a re-arm after each, and a read index a lap behind that counts nothing in stop mode |
 | `top_ring_streaming` | streaming mode with P = 2^21 − 65 and a trigger, which does not stop the ring; the host follows the ring, then falls a lap behind (200 overwrites of a 240-record burst), then holds an index 2^31 ahead (40 more), then catches up and reads every record |
+
+## LIN
+
+A LIN lane is set with `lane N lin bps= [period=] [threshold=11] [auto_baud=] [tolerance=] [inverted=]`,
+where `period` gives `LANE_TIMING0` in 1/256 ticks in place of the rate. Its traffic line sends `frames`
+frames whose IDs cycle through `ids`, each a 13-bit break (`break_bits`), a one-bit delimiter, the sync
+byte, the protected identifier and, after `response_space_bits` (1), as many response bytes as the
+lane's length table holds for the ID at that moment, with the checksum of the kind the table gives (IDs
+60 and 61 classic). `master` sets the master's rate as a fraction off `TIMING0`, `slave` the slave's
+off the master's, `space_bits` the space between bytes and `gap_bits` (4) the idle line after a frame.
+`data_id` and `data` fix the first response bytes of one ID. Faults are given by frame index:
+`bad_parity`, `bad_checksum`, `no_response`, `cut=K,B` (B bytes, then the line stays idle past the
+response limit), `break_in=K,B` (B bytes, then the next break after `break_delay_bits`, 1) and
+`wake_us=K,L` (a dominant pulse of L us ahead of frame K, then 32 periods of idle line). The generator
+counts the packets and errors that each frame must give, so that the generator check holds the model to
+them.
+
+A length-table write travels on the transfer of configuration words and is taken from the `table_write`
+strobe of the DUT, so the model gets it at the probe cycle in which the block RAM is written. A frame
+takes either entry when a write of its lane and ID lands within 24 probe cycles of its identifier's
+stop-bit sample (doc/interface.rst), so `at_frame` writes are sent hundreds of microseconds from any
+header at LIN rates, and the check fails any write that lands in that window.
+
+| Scenario | Content |
+|---|---|
+| `top_lin_mixed` | six LIN lanes at 19.2 and 20 kb/s (auto-baud with the master 2% fast, inverted line, threshold 12) beside SPI, I2C and CAN FD traffic that keeps within full load, at up to 15 packet ends in 2 us with the LIN packets; length-table writes during capture, an entry of 9 taken as 8, ID 60 with the enhanced bit, wrong parity and checksum, a break in a response, a cut response, a header without response and two wake-up pulses |
+| `top_lin_trigger` | a one-step trigger pattern on the ID and first two response bytes of `LIN_FRAME` on three lanes and a two-step trigger pattern from a LIN frame to the next CAN FD frame, beside the same kind of traffic, each trigger timed at the pin against 2 us |
+
+The other buses leave room for two LIN packet ends in any 2 us, because a frame and its `LIN_TAIL`, or a
+cut frame and the break that cut it, end at one tick. At 19.2 and 20 kb/s a frame lasts 2 to 7 ms and
+the testbench simulates about 40 us a second, so each lane sends two to four frames.
+
