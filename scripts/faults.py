@@ -31,12 +31,28 @@ TARGETS = {
     "constraints/saltation_pa.lpf": (["move_pin_bank", "change_io_standard", "halve_frequency"],
                                      "python3 scripts/check_pins.py"),
     "rtl/lane/uart_decoder.sv": (["invert_condition", "and_to_or", "less_to_less_equal", "increment_constant"],
-                                 "make -C tb/unit/uart run"),
+                                 "make -C tb/unit/uart run && make -C tb/unit/lin_diff run"),
     "rtl/match/ordered_merge.sv": (["invert_condition", "and_to_or", "less_to_less_equal", "increment_constant"],
                                    "make -C tb/unit/merge merge"),
     "rtl/ring/sdram_controller.sv": (["invert_condition", "and_to_or", "less_to_less_equal", "increment_constant"],
                                      "make -C tb/unit/ring tests"),
+    "rtl/lane/serial_lane.sv:lin_frame": (["invert_condition", "and_to_or", "less_to_less_equal", "increment_constant"],
+                                          "make -C tb/unit/lin_diff run"),
 }
+
+
+def target_lines(target):
+    """File and the numbered lines a target draws from; file:module keeps only that module's lines."""
+    path, _, module = target.partition(":")
+    text = (ROOT / path).read_text().splitlines()
+    numbered = list(enumerate(text, 1))
+    if module:
+        start = next((n for n, line in numbered if re.match(rf"module {module}\b", line)), None)
+        if start is None:
+            raise SystemExit(f"faults: no module {module} in {path}")
+        end = next(n for n, line in numbered if n > start and line.startswith("endmodule"))
+        numbered = [(n, line) for n, line in numbered if start <= n <= end]
+    return path, numbered
 
 
 def other_bank_site(site):
@@ -76,15 +92,16 @@ def draw(count, seed, files):
     next_id = 1 + max((int(r["id"]) for r in rows), default=0)
     added = 0
     while added < count:
-        path = rng.choice(files)
-        operators, check = TARGETS[path]
+        target = rng.choice(files)
+        operators, check = TARGETS[target]
+        path, numbered = target_lines(target)
         text = (ROOT / path).read_text().splitlines()
         candidates = []
-        for index, line in enumerate(text):
+        for number, line in numbered:
             code = line.split("//", 1)[0].split("#", 1)[0] if not path.endswith(".lpf") else line.split("#", 1)[0]
             for operator in operators:
                 if OPERATORS[operator][0].search(code):
-                    candidates.append((index + 1, operator))
+                    candidates.append((number, operator))
         candidates = [c for c in candidates if (path, str(c[0])) not in taken]
         if not candidates:
             raise SystemExit(f"faults: nothing left to draw in {path}")

@@ -403,7 +403,9 @@ module lin_frame
   logic             carry;
   logic             waiting;
   logic [2:0]       edges;
-  logic [19:0]      interval, total, low, high;
+  logic [19:0]      total;
+  logic [17:0]      margin;
+  logic [20:0]      distance, distance_start;
 
   // checksum, the carry out of bit 7 is added with the next byte
   logic [8:0] sum_next;
@@ -419,11 +421,18 @@ module lin_frame
                        && got_byte[7] == !(got_byte[1] ^ got_byte[3] ^ got_byte[4] ^ got_byte[5]);
 
   // sync intervals against the first one
-  logic wrap, in_window;
+  // margin counts the wraps of the first interval I1, which total times until the first edge, so it
+  // ends at floor(I1 / 2^(n + 2)). distance counts up to I1 + margin over the first interval and then
+  // down from there over each later one, so an interval within the bound closes with distance
+  // between 0 and twice the margin.
+  logic        wrap, in_window, first_interval;
+  logic [20:0] distance_next;
 
-  assign wrap      = &interval[1:0] && (tolerance < 2'd1 || interval[2]) && (tolerance < 2'd2 || interval[3])
-                     && (tolerance < 2'd3 || interval[4]);
-  assign in_window = interval >= low && interval <= high;
+  assign wrap           = &total[1:0] && (tolerance < 2'd1 || total[2]) && (tolerance < 2'd2 || total[3])
+                          && (tolerance < 2'd3 || total[4]);
+  assign first_interval = edges == 3'd1 && !got_edge;
+  assign distance_next  = distance + (first_interval ? {19'd0, wrap, !wrap} : '1);
+  assign in_window      = !distance[20] && distance[19:0] <= {1'b0, margin, 1'b0};
 
   // outcome of the events of one cycle, the sample first and then the edge
   logic       reached;
@@ -627,23 +636,22 @@ module lin_frame
 
       // sync byte timing, in probe cycles from the first falling edge
       if (timing_start) begin
-        interval <= 20'd1;
         total    <= 20'd1;
-        low      <= 20'd1;
-        high     <= 20'd1;
+        margin   <= '0;
+        distance <= 21'd1;
         edges    <= 3'd1;
       end else if (state == TIMING) begin
         total <= total + 20'd1;
-        if (got_edge) begin
-          interval <= 20'd1;
-          edges    <= edges + 3'd1;
-        end else begin
-          interval <= interval + 20'd1;
-          if (edges == 3'd1) begin
-            low  <= low + {19'd0, !wrap};
-            high <= high + {18'd0, wrap, !wrap};
-          end
-        end
+        if (got_edge)
+          edges <= edges + 3'd1;
+        if (first_interval && wrap)
+          margin <= margin + 18'd1;
+        if (got_edge && edges != 3'd1)
+          distance <= distance_start;
+        else
+          distance <= distance_next;
+        if (got_edge && edges == 3'd1)
+          distance_start <= distance_next;
       end
       if (timing_done) begin
         measured <= 1'b1;
