@@ -205,3 +205,87 @@ of the routed design against the requirements before the release.
        runs/2026-12-21-merge) and the release place and route: slack on seeds 1 to 4 went from 0.11 to 0.61 ns to 1.69 to 2.30
        ns on the probe clock and from 0.93 to 1.65 ns to 2.23 to 2.82 ns
        on the match clock, pass
+
+LIN mode
+--------
+
+The plan of the LIN mode was reviewed in the same way before any LIN RTL was
+written. The results in the last column are on the RTL of commit 1d5951a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - At 2,400 b/s the period in 1/256 ticks is 17,066,667 and at 1 kb/s
+       40,960,000, beyond the 24 bits of ``LANE_TIMING0``, and an 11-period
+       break at 1 kb/s (1,760,000 ticks) overflows a 20-bit count.
+     - high
+     - The LIN period is held in 1/64 ticks in bits 25:2 (1 kb/s is
+       10,240,000), auto-baud takes 64 times the cycles from the first to the
+       fifth sync edge in 1/256 ticks, and the sampler takes the whole cycles
+       out of its phase at every sample, so its widths stay bounded at any
+       LIN rate.
+     - LIN lane bench (tb_lin) at 1 kb/s, 2,400 b/s, 19.2 kb/s and 20 kb/s with and without auto-baud, model tests test_lin_l1_*, lin_diff cases frame_1000_eight_bytes, auto_baud_650 and auto_baud_600, pass
+   * - L2
+     - A slave sends 2 of the 4 bytes that the table gives its ID and the bus
+       stays idle, so the cut-short packet was never emitted. A break dated
+       at its first character's stop sample is known only 1.5 periods later,
+       12,000 ticks at 20 kb/s against a merge margin of 48.
+     - high
+     - Every LIN packet is dated where its outcome becomes known: a break at
+       its T-th dominant sample, an unfinished response at the response limit
+       of the period count.
+     - tb_lin cases of 2 of 4 bytes left idle and of a break cutting a response short, with every lane write within 13 cycles of its sample; lin_diff byte_at_response_limit; top_lin_mixed (responses cut by a break and left idle, merged stream equal to the model, decoder bound asserted at every queue write), pass
+   * - L3
+     - An event-triggered frame that no slave answers, followed by the next
+       break, was reported as cut short with ``decode_error``, and a table
+       entry of 0 would lose the response of a slave that does answer.
+     - high
+     - A header with no response byte before the next break or the response
+       limit is ``LIN_NO_RESPONSE`` without ``decode_error``.
+     - tb_lin event-triggered frame answered and silent (at the next break and at the limit) and an unanswered ID 61 header, model tests test_lin_l3_* with LANE_ERRORS 0, top_lin_mixed (no-response frames), pass
+   * - L4
+     - A 1 ms wake-up pulse at 19.2 kb/s lasts 19 periods, so the lane waited
+       for a sync byte and read the master's break 100 ms later as a sync
+       error on a legal bus.
+     - high
+     - A break or pulse that no falling edge follows within 29 periods is
+       ``LIN_WAKE_UP`` without ``decode_error``, and the next falling edge
+       starts a new break.
+     - tb_lin and model tests test_lin_l4_*: pulses of 250 µs and 5 ms at 19.2 kb/s and 2,400 b/s, each followed by a frame; lin_diff wake_up_after_break, pass
+   * - L5
+     - A 64 x 5-bit table per lane in LUT RAM takes about 47 LUT cells a lane,
+       and with the rest of the LIN logic the mode came to about 180 LUT
+       cells a lane against about 160 for a tenth of a lane.
+     - high
+     - All 16 tables are in one block RAM, read through one lookup port that
+       the lanes share at their identifier byte.
+     - scripts/lane_size.sh before (runs/2026-12-22-lin-baseline) and after (runs/2026-12-22-lin): the one block RAM is met, the LUT budget is not, about 470 LUT cells a lane against about 163 (README, Known issues)
+   * - L6
+     - A configuration write restarts the decoder, so updating one table
+       entry during capture discarded the frame in progress without a count.
+     - medium
+     - Table writes restart nothing, and a frame keeps the entry it read at
+       its identifier.
+     - tb_lin mid-frame table write (the frame keeps its entry, no restart), model test test_lin_l6_*, top_lin_mixed (three writes during capture, two in a frame's own response), pass
+   * - L7
+     - A sync byte received as 0x54 has falling edges at bits 0, 4, 6 and 8,
+       so the fifth edge is the identifier's start bit and the period came
+       out at least 25% long, giving a parity error or a wrong ID.
+     - medium
+     - With auto-baud, intervals 2 to 4 between the sync byte's falling edges
+       must be within a programmable fraction of the first, or the header
+       ends with ``LIN_SYNC_ERR``.
+     - tb_lin and model test test_lin_l7_* (0x54 with auto-baud), lin_diff auto_baud_sync_0x54, 0x45 and 0xd5 and auto_baud_tolerance_0 to 3, pass
+   * - L8
+     - A LIN line idles at battery voltage, which the 3.3 V probes cannot
+       take.
+     - low
+     - Role 0 is the RXD output of the board's LIN transceiver.
+     - none beyond doc/interface.rst and the specification's LIN section

@@ -69,7 +69,7 @@ output). The logic then gathers around its RAMs.
      - record FIFO
    * - 70
      - queues of lanes 8 to 11
-     - free
+     - LIN length tables (site 16)
      - engines 8 to 11
      - hit buffer
    * - 82

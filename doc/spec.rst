@@ -688,7 +688,8 @@ stated bit rate and the settings that give the shortest packets.
      - 0.38 million
    * - LIN, 20 kb/s
      - stray characters outside a frame, 10 bit times (500 µs) each; a frame
-       gives at most three packets
+       gives at most four packets (header, outcome, tail and the break that
+       cut it short)
      - 2,000
    * - CAN FD, 8 Mb/s in both phases
      - classic base frame without data, 44 bits and 3 bits of intermission
