@@ -544,7 +544,7 @@ module lin_frame
       state_next   = OUTSIDE;
     end else if (got_start && state_next == BREAK_WAIT) begin
       limit_header = 1'b1;
-      state_next   = autobaud ? TIMING : SYNC;
+      state_next   = state_t'(autobaud ? TIMING : SYNC);
     end
 
     // The counters start from the state alone to keep the sample logic off their enables. A start
