@@ -1,8 +1,8 @@
 # saltation-pa
 
 saltation-pa is the FPGA image of a 16-lane embedded-bus analyzer on an
-LFE5U-85F, speed grade 8, in the CABGA381 package. It decodes SPI, UART, I2C and
-CAN FD on 16 serial lanes and bus cycles on a 24-bit parallel port, merges the
+LFE5U-85F, speed grade 8, in the CABGA381 package. It decodes SPI, UART, I2C,
+CAN FD and LIN on 16 serial lanes and bus cycles on a 24-bit parallel port, merges the
 packets into one stream ordered by end timestamp, searches it for 64 host-loaded
 patterns of up to eight steps, drives a trigger pin, and keeps a 32 MB ring of
 16-byte packet records in SDRAM, read out through a 60 MHz synchronous USB FIFO
@@ -59,6 +59,7 @@ which `.ci/run` calls, is
 | `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report, the failing endpoints (scripts/failing_endpoints.py) and a placement picture, outside CI |
 | `make io-timing SEED=n` | the pin timing budgets of routed seed n (scripts/io_timing.py) into build/pnr/seedn/io_timing.rst; fails on a missed check or a report that lacks a figure; outside CI |
 | `make release` | synthesis, then place and route with seeds 1 to 4 side by side and scripts/pnr_summary.py, which passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound; outside CI, 139 minutes from a clean checkout of b48a8ab |
+| `sh scripts/lane_size.sh [TREE] [OUT]` | LUT cells, flip-flops and EBRs of the serial lanes, their queues and the LIN length tables, each synthesized and packed alone and in context |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
 
 `build/` holds every generated file and is never committed. A stage is redone
@@ -66,53 +67,66 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is the RTL and build files of commit b48a8ab: `make release` from
-a clean clone of b48a8ab passed, with every clock met on all four seeds and
-no hold violation (runs/2026-12-21-release). Later commits change
-documents, run records and scripts/io_timing.py with its tests, and the
-bridge port, whose inputs are now taken in their i/o cells behind the input
-delay (runs/2026-12-22-bridge); that change has been synthesized and packed
-but not placed and routed in the whole design. The figures below come from
-the release RTL and the runs recorded in runs/, unless a row names another
-commit or run. The design is complete at full size, verified in simulation
-and on the synthesized netlist, and places and routes on the real pins of the
-LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
-(Open, Known issues).
+Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
+The LIN mode, the bridge capture behind the input delay, the readable
+`RING_NEXT_SEQ`, the single-read `READ_BLOCK`, the counted I2C loss and the
+pipelined CAN FD bit timing have landed since. The RTL of commit 7abf272 holds
+all of them; its synthesized netlist is byte-identical to that of commit
+1d5951a, on which `make release` was started from a clean clone. That run had
+not finished routing when these figures were written (runs/2026-12-22-release),
+so release 2.0 is not declared: the design is complete at full size and
+verified in simulation and on the synthesized netlist, but it has not been
+routed on the real pins, and LIN misses its size budget three times over
+(Open, Known issues). Figures below name their run; rows without one are on
+7abf272 or 1d5951a, which differ only in one line that Icarus needs and in a
+unit bench.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
-| Reference model against its 119 unit tests, with CAN FD CRCs and stuff counts worked by hand | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv | `make model` on the change of runs/2026-12-22-readout, 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches of every unit, the SPI bench with a decoder model of its own and 16 cases above the rated rate, the host_link bench with the cable loss in every cycle of the two link windows, the bridge bench with TXE# raised in the cycle of every byte of a response and of a ring readout | `make unit`, 13 passed and one listed miss |
-| Top-level CI set against the reference model: 28 scenarios including R2, R3, R4, R5, R7, R8, R9, R10, S1, S2 and F1, with stalls, errors, domain resets and an access in the first cycle after each, lane-queue overflow on four lanes predicted by the model's queue rule, stop mode at three pretrigger depths with re-arm, streaming overwrites, cable loss and drifting clocks, and 8 link protocol cases; every source and pattern counter is read over the link and compared | `make tb`, 31 passed and 5 listed misses on the change of runs/2026-12-22-readout |
-| Full load in simulation: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.547 µs, TRIG_LATENCY_MAX 243 ticks (1.52 µs) | `make -C tb/top long` (top_r1_full_load_long) |
-| Full load with concurrent ring readout through the bridge, in stop mode and in streaming mode: 8.000 and 7.999 million records per second written (128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.3% and 83.2% (70% required), record FIFO peak 13, no record drop or lane overflow, 8,949 and 2,816 records read equal to the model, trigger at the pin within 1.548 µs | `make -C tb/top long` (top_rate_stop_long, top_rate_streaming_long; runs/2026-12-21-rates) |
-| `RING_NEXT_SEQ` as the readable count: at full load a host that reads the 16 newest records below each fresh value reads every one of them written (1,098 records equal to the model); with the old count and a planted 2,048-cycle group hold the same scenario reads unwritten slots | `make tb` (top_ring_ready) on the change of runs/2026-12-22-readout |
-| Hits beside the ring readout: at full load with 36.97 MB/s of ring records read in streaming mode, 258,000 hits per second drained with none dropped and every hit equal to the model, hit blocks sent at 60.0 MB/s at the bridge pins | `make -C tb/top long` (top_rate_hits_long) on the change of runs/2026-12-22-readout |
-| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of the release run: 239 records and 53 of 53 hits compared, PASS |
-| RTL line coverage of the CI and long sets, 95.1% (1,745 of 1,834 lines) | the steps of `make -C tb/top coverage`, run five scenarios at a time: 35 passed and 4 listed misses |
-| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` |
+| Reference model against its 197 unit tests: CAN FD CRCs and stuff counts, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | `make model`, 7,301,464 and 5,435,811 states, no error; the planted variants fail |
+| Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# raised in the cycle of every byte, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
+| Top-level CI set against the reference model: 30 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb`, 33 passed and 5 listed misses |
+| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.555 µs, TRIG_LATENCY_MAX 244 ticks (1.525 µs); above full load (stacked bursts) 2.216 µs, shown by the monitor | `make -C tb/top long`, 6 of 6 passed |
+| Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.0 MB/s), 35.72 and 35.84 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% and 83.3%, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
+| Hits beside the ring readout: 36.97 MB/s of records and 244,957 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
+| `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
+| LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
+| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of the release run of 1d5951a: 239 records and 53 of 53 hits compared, PASS |
+| RTL line coverage of the CI and long sets with LIN, 94.0% (1,848 of 1,966 lines) | the steps of `make -C tb/top coverage`, 39 passed and 5 listed misses |
+| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` on 7abf272 |
 | No single-domain reset reaches an asynchronous flip-flop reset | `make resets`, 7 passed |
-| Whole-design synthesis and packing on the real pins: 67,540 of 83,640 LUT cells (81%), 49,402 flip-flops (59%), 184 of 208 EBRs, 2 of 4 PLLs, 145 I/O | `make synth`, `make pack`; runs/2026-12-21-release |
-| Place and route on the real pins: probe 92.5 to 98.0 MHz (80), match 90.1 to 95.1 MHz (75), sdram 150.7 to 181.7 MHz (125), usb 122.7 to 125.1 MHz (60) on seeds 1 to 4, committed seed 1 at 98.0, 93.5, 160.7 and 125.1 MHz; no hold violation, earliest arrival at a register 0.41 ns against hold requirements of at most 0.32 ns; 679 routed crossing paths within their bounds on each seed; four bitstreams written, `par[22]` on T3 | `make release` in a fresh clone of b48a8ab, 139 min 0 s, exit 0 (runs/2026-12-21-release) |
-| Timing budget of every external interface, each figure marked routed, from the -8 timing database or assumed: SDRAM command setup and hold +1.65 and +2.35 ns, read capture +0.94 and +1.73 ns at `SDRAM_CLOCK_PHASE` 0, data buffers on 1.58 ns ahead of the first write word; bridge outputs setup and hold +1.89 and +4.96 ns from I/O cell registers, bridge input setup +5.08 ns, TXE# setup +2.63 ns; probes, parallel port and trigger input within the sample; trigger output 11.9 ns, a total of 1.512 µs against 2 µs | doc/io_timing.rst, tables from `scripts/io_timing.py` on seed 1 of the release run |
-| Planted faults, two in the constraints and three in the RTL, each caught | `make faults` |
-| The crossing, release, reset, pin, floorplan, failing-endpoint and pin-timing checks fail on bad inputs | `make script-test`, 46 cases |
-| CI from a fresh clone in 16 min 22 s | `.ci/run` at commit 054767d, every stage passing (faults 5 of 5 caught); at b48a8ab 18 min 6 s beside the four seeds of the release |
-| Units alone at a third above their clocks | runs/2026-12-20-units, runs/2026-12-20-area, runs/2026-12-21-timing, runs/2026-12-21-merge; capture_sources is short of it (Known issues) |
+| Whole-design synthesis and packing on the real pins: 77,040 of 83,640 LUT cells (92%), 55,301 flip-flops (66%), 185 of 208 EBRs, 2 of 4 PLLs | the release run of 1d5951a, packing stage |
+| Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
+| The crossing, release, reset, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 49 cases |
+| CI from a fresh clone | `.ci/run` at commit 8f0f817, every stage passing, in 31 min 22 s while the four release seeds and two more place-and-route runs used the machine |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Hold of the bridge inputs (RXF#, TXE#, data) | missed by 0.07 ns at the assumed shortest input delay step (Known issues); `make io-timing` fails |
-| Four listed misses of the top-level set and one of the unit benches | see Known issues |
+| Release 2.0: place and route on the real pins, hold, crossings, bitstreams and pin timing on the release seeds | not finished (runs/2026-12-22-release, Known issues) |
+| LIN within a tenth of the lanes' LUT cells | missed: 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin) |
+| Hold of the bridge inputs behind the input delay | −0.07 ns at the assumed shortest delay step, +0.57 ns at the nominal one, on the bridge routed alone (runs/2026-12-22-bridge) |
+| The lanes alone at 107 MHz | 103.23 and 97.30 MHz (runs/2026-12-22-lin) |
+| CI time | 31 min 22 s on a loaded machine against the twenty minutes aimed at |
+| Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
+- `make release` on a clean clone of 1d5951a had not finished routing when
+  this was written. After placement, router1 needed about 9,000 seconds for
+  what took release 1.0 about 4,000: on every seed about a quarter of the arcs
+  routed are rip-ups and about 15 arcs a second are resolved, so the
+  remaining 255,000 to 280,000 of 358,000 arcs after 40 to 50 minutes of
+  routing point past the 4-hour limit of the recipe. The design fills 92% of
+  the LUT cells against 81% at release 1.0; the LIN logic is the difference.
+  Two router2 runs on seeds 5 and 6 were started beside it
+  (runs/2026-12-22-release). Pin timing (`make io-timing`) could not be run
+  without a routed seed.
 - The bridge inputs miss hold in their budget by 0.07 ns (doc/io_timing.rst,
   USB bridge). The FT232H may change RXF#, TXE# and its data right after its
   clock edge, and the device takes them a clock network later, which the
@@ -142,12 +156,9 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 - The clock network delay, the trace lengths, the level translators' skew and
   the SDRAM figures (a -7 grade part) in doc/io_timing.rst are assumptions,
   marked there, and no board measurement backs them.
-- The probe clock now has 1.69 to 2.30 ns of slack and the match clock 2.23
-  to 2.82 ns (runs/2026-12-21-release), against 0.11 to 0.61 and 0.93 to
-  1.65 ns before the lane and merge registers. The worst probe path lies
-  inside a lane, from its SPI and UART state into the lane's shared counter,
-  and the worst match path runs from a queue's read-side reset copy into the
-  merge's bound compare. The LIN mode will be added to the same lanes.
+- Release 1.0 met the probe clock with 1.69 to 2.30 ns of slack and the match
+  clock with 2.23 to 2.82 ns (runs/2026-12-21-release). The design with LIN has
+  not been routed, so its routed slack is not known.
 - The block RAMs are fixed to planned sites (doc/floorplan.rst); without that
   floorplan the design did not route in over an hour on any seed
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
@@ -157,12 +168,12 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   The runs record "no hold violation" and, as a bound, the earliest arrival
   at a register of each clock (0.41 ns on every seed of the release against hold requirements of at
   most 0.32 ns); clock arrival times were not read.
-- capture_sources alone, out of context, reaches 97.6 and 98.6 MHz on the
-  probe clock against the 107 MHz aimed at (runs/2026-12-21-lanes). Its worst
-  paths are now inside the lanes, in the CAN bit-timing loop and the UART
-  decoder. With the LIN mode it reaches 102.3 and 92.4 MHz on seeds 1 and 2,
-  both limited by the UART decoder's start decision into the shared counter
-  (runs/2026-12-21-lin-lanes).
+- capture_sources alone, out of context, reaches 103.23 and 97.30 MHz on the
+  probe clock on seeds 1 and 2 against the 107 MHz aimed at (97.6 and 98.6 MHz
+  at release 1.0). The CAN FD bit timing loop was pipelined for 56 LUT cells
+  a lane (runs/2026-12-22-can-timing); the UART sampler's start decision into
+  the lane's shared counter, which LIN lengthened, was not, and it is the
+  worst path of seed 2 (runs/2026-12-22-lin).
 - The merge's worst path alone is now its phase-1 compare stage (8.3 to 8.5
   ns out of context), and the queue heads still cross the die straight into
   the phase-0 comparators, the likely next limit of the match clock.
@@ -205,10 +216,15 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
 - The lanes and the engines are above the sizes aimed at in
   runs/2026-12-20-area. A serial lane's packet register and the queue's
   two-step counters added 1,520 flip-flops.
-- The LIN mode adds 507 LUT cells to a serial lane in synthesis (543 after
-  pack) and 8,256 to the 16 lanes with their length tables, against its limit
-  of a tenth of the lanes, about 2,600. The sync-byte timing of auto-baud is
-  its largest part (runs/2026-12-21-lin-lanes).
+- The LIN mode adds 487 LUT cells to a serial lane in synthesis (515 after
+  pack) and 7,936 to the 16 lanes with their length tables, three times its
+  limit of a tenth of the lanes (2,616). The sync byte's timing with the
+  interval tolerance, the sampler's period select and sampling between
+  characters, and a fifth input of the lane's packet merge are the largest
+  parts; a second design saved 20 cells a lane. A design that fits would move
+  the frame logic, checksum, count limits and sync arithmetic into one engine
+  shared by the lanes, which was not built (runs/2026-12-22-lin). The whole
+  design went from 81% to 92% of the LUT cells.
 - The trigger unit finds the completing packet by a 3-bit tag in a table of
   the last eight packets that the merge emitted. That holds while a trigger
   leaves the engines within 18 match cycles of the merge output and the merge
@@ -266,6 +282,23 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   fails such a run. Other scenarios run without overflows.
 - A match reset waits for the stream and the hit chain to drain, which took
   up to about 35 µs in the R5 scenario.
+- LIN: a break that begins inside a character, for example after an aborted
+  sync byte, is not recognized by the RTL or the model, and the next frame is
+  read as stray bytes. With a length table left at 0 after configuration,
+  every response byte is reported as `LIN_STRAY` and the last as
+  `LIN_WAKE_UP`, so the host must load the tables. Periods below 64 ticks are
+  not supported and not tested. The lane reads its table entry up to 20
+  probe cycles after the identifier's stop-bit sample, which the model
+  places at that sample; the benches keep table writes out of that window, so
+  a write there is untested. The top-level LIN scenarios run at 19.2 and 20
+  kb/s with 15 packet ends in the densest 2 µs; 1 kb/s, 2,400 b/s and the
+  5 ms wake-up pulse are covered by the unit benches and model tests only.
+- Planted fault 5 (ring controller) is caught because its bench hangs and
+  the fault run's 300-second limit stops it, not by a failing check.
+- The CI run from a fresh clone took 31 min 22 s while the release runs
+  shared the machine; tb_i2c (499 s) and tb_lin (404 s) are the longest unit
+  benches and top_lin_mixed (321 s) the longest scenario. It was not timed on
+  an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at
@@ -279,11 +312,14 @@ LFE5U-85F-8. One interface budget is not met, the hold of the bridge inputs
   about 12 ns (doc/io_timing.rst). At full load the pin still follows within
   1.547 µs in simulation; the stacked case above full load reaches
   2.222 µs, as the monitor is meant to show.
-- The host reads the hit buffer at about 16 MB/s, because READ_BLOCK reads
-  every word twice (once for the header status) and host_link emits one byte
-  every two match cycles. While the host reads the ring at 35 MB/s it drains
-  no hits, so in top_rate_stop_long and top_rate_streaming_long 98% of the
-  hits are dropped and counted, and only 128 are compared by content.
+- The host drains hits at the rate the specification states beside 35 MB/s of
+  ring readout (250,000 per second, 70% of the 356,000 the link allows); the
+  existing rate scenarios top_rate_stop_long and top_rate_streaming_long
+  still read no hits during their readout and drop and count most of them,
+  and top_rate_hits_long shows the interleaved reads.
+- top_ring_ready passes with the old `RING_NEXT_SEQ` rule too unless the ring
+  writer's group hold is lengthened by a planted delay, because the host's
+  poll-to-read round trip is longer than the 64-cycle hold.
 - A CI run holds far fewer than the 2^21 records of the ring, so the ring
   never wraps at the top level: the lower end of a stop-mode ring (T − P) is
   seen only where it falls after the stop (P = 2^21 − 65), and overwrites are
