@@ -185,7 +185,7 @@ bus above its bound.
      - 1 request, 40 held word (32 data, read flag, 5 source, 2 index)
      - word delay 12.5 ns
      - from the routed crossing report
-   * - lane counters
+   * - lane counters and LIN length-table reads
      - probe
      - match
      - requested on the source configuration handshake, snapshot sampled by
@@ -321,7 +321,10 @@ them. The register file's strobe (``config_write`` for a configuration word,
 and the probe side decodes it when the request arrives. A configuration word
 is loaded into the addressed source's register one probe cycle later, and a
 counter into the shared snapshot register two cycles later, together with the
-acknowledge. The register file sends nothing further while ``config_busy`` is
+acknowledge. A LIN length-table write or read uses the same held word with
+source number 31 and the entry address in data bits 15:6; the write goes into
+the tables' block RAM in the probe domain and the read returns through the
+snapshot like a counter. The register file sends nothing further while ``config_busy`` is
 set, from the strobe until the acknowledge has passed its synchronizer, so the
 held word stands from one match cycle before the request until after the load.
 A counter read is answered from the snapshot two match cycles after the
