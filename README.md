@@ -124,7 +124,9 @@ unit bench.
   remaining 255,000 to 280,000 of 358,000 arcs after 40 to 50 minutes of
   routing point past the 4-hour limit of the recipe. The design fills 92% of
   the LUT cells against 81% at release 1.0; the LIN logic is the difference.
-  Two router2 runs on seeds 5 and 6 were started beside it
+  By 02:43 UTC, after 4,350 to 4,920 s of routing, 238,784 to 270,460 arcs
+  remained on the four seeds. Two router2 runs on seeds 5 and 6 were started
+  beside it and still had about 100,000 overused wires after three iterations
   (runs/2026-12-22-release). Pin timing (`make io-timing`) could not be run
   without a routed seed.
 - The bridge inputs miss hold in their budget by 0.07 ns (doc/io_timing.rst,

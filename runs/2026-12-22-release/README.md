@@ -6,7 +6,7 @@ readable `RING_NEXT_SEQ`, the single-read `READ_BLOCK`, the counted I2C loss
 and the pipelined CAN FD bit timing. Synthesis and packing passed: 77,040 of
 83,640 LUT cells (92%), 55,301 flip-flops (66%) and 185 EBRs, every EBR on its
 planned site. All four seeds placed. `excerpts.txt` holds nextpnr's estimates
-after placement and the router's progress, taken at 02:10 UTC.
+after placement and the router's progress at 02:10 and 02:43 UTC.
 
 Routing is far slower than at release 1.0. There, router1 finished seed 1 in
 5,914 s (runs/2026-12-21-release). Here every seed rips up about a quarter of
@@ -22,11 +22,18 @@ sdram estimate fell most, although the ring alone out of
 context still reaches 168.07 MHz against 167 (tb/unit/ring/timing.sh on
 1d5951a), so it was not traced to one path.
 
+By 02:43 the seeds had routed for 4,350 to 4,920 s and 238,784 to 270,460
+arcs remained, resolved at 5 to 10 a second, so none will route within the
+limit.
+
 The cause is the fill: the LIN mode adds 8,386 LUT cells after pack, three
 times its budget (runs/2026-12-22-lin), and took the design from 81% to 92% of
 the LUT cells. Two more runs with router2 were started on seeds 5 and 6 of the
 same netlist, because router2 converges much faster when it converges at all;
-at release 1.0 it turned back up at about 6,000 overused wires.
+at release 1.0 it turned back up at about 6,000 overused wires. Here its first
+three iterations left 145,728, 114,874 and 104,013 overused wires on seed 5
+and 143,165, 111,236 and 98,857 on seed 6, far above that point, and they were
+still running when this record was written.
 
 The fix is a LIN design within its budget, which also brings the fill back to
 about 83%, rather than router settings. Until then there is no routed seed, so
