@@ -115,7 +115,8 @@ Domains and resets
 Every domain has a device reset, asserted asynchronously and released on its
 own clock. It clears the FIFO pointers, the timestamp, sequence numbers, hit
 and ring indices, every counter, the register file and the link's sequence
-state. It is held until both PLLs lock and for 255 oscillator cycles after,
+state. It is held until both PLLs lock and for 257 oscillator cycles after (two of
+them in the lock synchronizers),
 and is asserted again when either PLL loses lock. A domain reset is asserted
 and released on its own clock for exactly 16 cycles. A request from the match
 domain crosses as a toggle and is stretched to 16 cycles in the target domain.
@@ -293,13 +294,20 @@ bus above its bound.
      - 1
      - word delay 26.7 ns
      - from the routed crossing report
-   * - PLL lock bits
+   * - PLL lock bits into ``STATUS``
      - PLL A, PLL B
      - match
-     - ``sync_bit``
+     - ``sync_bit`` in the register file
      - 2
      - 13.3 ns
-     - from the routed crossing report
+     - not reported, because LOCK is not a clocked start point
+   * - PLL lock bits into the power-on count
+     - PLL A, PLL B
+     - oscillator
+     - ``sync_bit``, and a loss of PLL A's lock clears the count asynchronously
+     - 2
+     - 40 ns
+     - not reported, because LOCK is not a clocked start point
    * - device reset
      - oscillator
      - all domains

@@ -465,9 +465,32 @@ The parallel port has the same layout at 0x0100: ``PAR_CONFIG``,
 trigger input has it at 0x0108: ``TRIGIN_CONFIG`` at offset 0 and the three
 counters at offsets 4 to 6. Their fields are in the Decoders chapter.
 
+A source word keeps every bit that any mode defines, whatever the lane's mode,
+so the timing and option words can be written while the lane is in mode 0
+(spec, Configuration changes). The defined bits are these, and the others are
+reserved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Defined bits
+   * - ``LANE_TIMING0``, ``LANE_TIMING1``
+     - 31:0
+   * - ``LANE_OPTIONS``
+     - 9:0
+   * - ``PAR_CONFIG``
+     - 13:0
+   * - ``PAR_ADDRESS``, ``PAR_DATA``
+     - 9:0
+   * - ``PAR_FILTER``
+     - 3:0
+   * - ``TRIGIN_CONFIG``
+     - 11:4, 1:0
+
 Two filter fields are capped (spec, Decoder latency). A larger value acts as
-the cap and reads back as the cap, and the other bits of the word read back as
-written.
+the cap and reads back as the cap, and the word's other defined bits read back
+as written.
 
 .. list-table::
    :header-rows: 1

@@ -1414,7 +1414,7 @@ held in reset by the clock-loss detector (Register link).
 The register file reads its read-write words back from a copy in block RAM,
 which the device reset does not clear. The copy is therefore written with
 zeros, one of its 128 words per match cycle, while the device reset is
-asserted. The device reset lasts 255 oscillator cycles (about 765 match
+asserted. The device reset lasts 257 oscillator cycles (about 770 match
 cycles) after both PLLs lock,
 so the copy is clear before the first register access.
 

@@ -74,6 +74,13 @@ module clock_reset #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // device reset: until both plls lock, then a short hold
+  // A loss of probe lock clears the count at once. The clear may be released on any edge, because the
+  // synchronized lock bits hold the registers at their cleared values for two more oscillator cycles.
+  logic probe_locked, match_locked;
+
+  sync_bit probe_lock_sync (.clk(osc_25m), .d(probe_pll_locked), .q(probe_locked));
+  sync_bit match_lock_sync (.clk(osc_25m), .d(match_pll_locked), .q(match_locked));
+
   logic [7:0] power_on_count = 8'd0;
   logic       device_reset_async = 1'b1;
 
@@ -81,7 +88,7 @@ module clock_reset #(
     if (!probe_pll_locked) begin
       power_on_count     <= 8'd0;
       device_reset_async <= 1'b1;
-    end else if (!match_pll_locked) begin
+    end else if (!probe_locked || !match_locked) begin
       power_on_count     <= 8'd0;
       device_reset_async <= 1'b1;
     end else if (power_on_count != 8'hFF)

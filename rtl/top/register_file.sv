@@ -232,7 +232,7 @@ module register_file
 
   // read-write words read back from a block RAM copy
   // Only words stored as written are copied. The copy is cleared while the device reset is asserted,
-  // which lasts 255 oscillator cycles after both PLLs lock, several times the 128 match cycles needed.
+  // which lasts over 255 oscillator cycles after both PLLs lock, several times the 128 match cycles needed.
   // wdata is held at 0 by the same reset.
   assign shadowed_next = (lane_or_source && !offset[2] && write_mapped_next) || (in_low && low_shadowed);
   // LIN length-table entries have no copy here and are read like counters
@@ -295,12 +295,44 @@ module register_file
   localparam logic [7:0] I2C_FILTER_MAX     = 8'd19;
   localparam logic [7:0] TRIGGER_FILTER_MAX = 8'd20;
 
+  // defined bits of the read-write words, the union over all modes for the source words
+  localparam logic [31:0] CONTROL_BITS       = 32'h0000FF3F;
+  localparam logic [31:0] LANE_CONFIG_BITS   = 32'hFFFFFF07;
+  localparam logic [31:0] LANE_OPTIONS_BITS  = 32'h000003FF;
+  localparam logic [31:0] PAR_CONFIG_BITS    = 32'h00003FFF;
+  localparam logic [31:0] PAR_FIELD_BITS     = 32'h000003FF;
+  localparam logic [31:0] PAR_FILTER_BITS    = 32'h0000000F;
+  localparam logic [31:0] TRIGIN_CONFIG_BITS = 32'h00000FF3;
+
+  // reserved bits cleared on the way into the copy
+  // The mask is registered from the decode a cycle ahead of the write, so only an AND lies on the
+  // copy's write data.
+  logic [31:0] defined_bits;
+
+  always_ff @(posedge clk)
+    if (in_low)
+      defined_bits <= address[4] ? '1 : CONTROL_BITS;
+    else if (in_lane)
+      unique case (offset[1:0])
+        2'd0:    defined_bits <= LANE_CONFIG_BITS;
+        2'd3:    defined_bits <= LANE_OPTIONS_BITS;
+        default: defined_bits <= '1;
+      endcase
+    else if (address[3])
+      defined_bits <= TRIGIN_CONFIG_BITS;
+    else
+      unique case (offset[1:0])
+        2'd0:    defined_bits <= PAR_CONFIG_BITS;
+        2'd3:    defined_bits <= PAR_FILTER_BITS;
+        default: defined_bits <= PAR_FIELD_BITS;
+      endcase
+
   logic [31:0]      shadow_data;
   logic [LANES-1:0] i2c_lanes;
   logic             filter_capped;
 
   always_comb begin
-    shadow_data = wdata;
+    shadow_data = wdata & defined_bits;
     if (in_source_block && address[3] && offset == 3'd0 && wdata[11:4] > TRIGGER_FILTER_MAX)
       shadow_data[11:4] = TRIGGER_FILTER_MAX;
   end
@@ -331,6 +363,12 @@ module register_file
       shadow_held[7:0] <= I2C_FILTER_MAX;
   end
 
+  // pll lock bits
+  logic probe_locked, match_locked;
+
+  sync_bit probe_lock_sync (.clk(clk), .d(probe_pll_locked), .q(probe_locked));
+  sync_bit match_lock_sync (.clk(clk), .d(match_pll_locked), .q(match_locked));
+
   // read-only groups, registered on every edge
   logic [15:0][31:0] status_words;
   logic [3:0][31:0]  group_value, group_word;
@@ -350,7 +388,7 @@ module register_file
   register_pick #(.WORDS(5), .WIDTH(32)) narrow_group (
     .select (narrow_select),
     .words  ({{16'd0, swap_time[47:32]}, {16'd0, time_high},
-              {22'd0, match_pll_locked, probe_pll_locked, 2'd0, sdram_ready, trig_active,
+              {22'd0, match_locked, probe_locked, 2'd0, sdram_ready, trig_active,
                ring_stopped, ring_triggered, swap_pending, build_busy},
               VERSION_VALUE, ID_VALUE}),
     .value  (group_value[3])
@@ -636,7 +674,7 @@ module register_file
       config_write    <= 1'b0;
       counter_request <= 1'b0;
     end else begin
-      if (control_enable)    control         <= wdata;
+      if (control_enable)    control         <= wdata & CONTROL_BITS;
       if (pretrigger_enable) ring_pretrigger <= wdata[20:0];
       if (host_read_enable)  ring_host_read  <= wdata;
       if (hit_index_enable)  hit_read_index  <= hit_index_in_range ? wdata : write_index_checked;
