@@ -269,20 +269,35 @@ the sample point at 128 and, for example, an SJW of 16. For 8 Mb/s data with a
 70% sample point, ``LANE_TIMING1`` is 20 ticks with the sample point at 14.
 
 *Bus integration.* After the device reset, a configuration change or an error,
-the decoder waits for 11 consecutive recessive bits, measured in nominal bit
-times from the last edge, and is then idle. After a frame's last EOF bit it is
-idle at once.
+the decoder waits until the receive line has been recessive for 10 nominal bit
+times, and is then idle. Ten bits are an error or overload delimiter and the
+first two bits of intermission, so a dominant bit in the third bit of
+intermission is taken as SOF, as ISO 11898-1:2015 allows. A frame sent again
+after an error frame is therefore received, although it follows the end of the
+last error flag by less than 11 bits when that flag ends late or the
+transmitter's clock is fast.
+
+The count starts at tick s, the later of the restart tick (the even tick at
+which the restarted decoder takes its first sample) and the first recessive
+sample after the last dominant one. With P the nominal period in ticks, the decoder is idle
+from tick s + 10P when every sample from s to s + 10P − 1 is recessive, and a
+dominant sample at tick s + 10P or later is an SOF. After an error, s is the
+first recessive sample after the error flags. An error found on a recessive bit
+does not restart the count, so the recessive bits before it are counted when no
+error flag follows. After a frame's last EOF bit the decoder is idle at once.
 
 *Bit timing.* A bit counter runs from 0 to period − 1 in the phase's timing.
 While idle, a recessive-to-dominant edge is a hard synchronization: the tick of
-the first dominant sample is tick 0 of the start-of-frame bit. In a frame, bits
+the first dominant sample is tick 0 of the start-of-frame bit. An SOF sampled
+recessive is ignored and the bus is idle again. In a frame, bits
 are sampled at the counter value equal to the sample point. A
 recessive-to-dominant edge seen at counter value c, when the last sampled bit
 was recessive and no resynchronization has yet happened in this bit, is a
 resynchronization. If 0 < c ≤ sample point, the bit is lengthened by
 e = min(c, SJW): the counter is set to c − e. If c > sample point, the phase
 error is period − c, the bit is shortened by min(period − c, SJW), and the next
-bit starts early by that many ticks. An edge at c = 0 needs no correction.
+bit starts early by that many ticks. An edge at c = 0 needs no correction and
+is the bit's resynchronization.
 
 *Bit rate switch.* In an FD frame with BRS recessive, the data timing applies
 from the BRS sample point: the rest of the BRS bit lasts data period − data
@@ -345,12 +360,18 @@ DLC, bit 4 BRS, bit 5 ESI, bit 6 ACK (1 for a dominant ACK slot), and bits
 *Errors.* A ``CAN_ERROR`` packet is emitted at the sample point of the bit at
 which the error is found, with ``decode_error`` set. ``field`` bits 3:0 give the
 error: 1 stuff error, 2 form error (a dominant CRC delimiter, ACK delimiter or
-EOF bit), 3 CRC error, 4 stuff-count error. Bits 31:16 give the number of bits
-received since SOF, stuff bits included, saturating at 65535. ``aux`` holds the
-identifier received so far, right-aligned. A CRC error is reported at the ACK
-delimiter instead of the frame packet. After an error the decoder waits for bus
-integration. An error flag sent by another node appears as a stuff or form
-error.
+EOF bit), 3 CRC error, 4 stuff-count error. Bits 31:16 count SOF and every bit
+up to the one at which the error is found, stuff bits included, saturating at
+65535. ``aux`` holds the identifier received so far, right-aligned. A
+stuff-count error is found at the stuff count's parity bit. A CRC error is
+reported at the ACK delimiter instead of the frame packet. A dominant ACK
+delimiter is a form error even when the CRC is wrong.
+
+A dominant last EOF bit also gives a form error, after the frame's packet.
+ISO 11898-1 lets a receiver take that bit for an overload condition, but the
+transmitter takes it for an error and sends the frame again, which gives a
+second packet. After an error the decoder waits for bus integration. An error
+flag sent by another node appears as a stuff or form error.
 
 LIN
 ^^^
@@ -693,8 +714,9 @@ stated bit rate and the settings that give the shortest packets.
      - 2,000
    * - CAN FD, 8 Mb/s in both phases
      - classic base frame without data, 44 bits and 3 bits of intermission
-       (5.9 µs), or an error every 17 bit times (2.1 µs)
-     - 0.47 million
+       (5.9 µs), or a stuff error every 11 bit times (1.4 µs), each SOF
+       followed by six recessive bits
+     - 0.73 million
    * - parallel port
      - one packet per bus cycle
      - 4 million

@@ -121,7 +121,7 @@ public:
 private:
     enum class Mode { integrating, idle, frame };
 
-    uint64_t integration_done() const { return recessive_since_ + 11 * nominal_.period - 1; }
+    uint64_t integration_done() const { return recessive_since_ + 10 * nominal_.period - 1; }
 
     void roll(uint64_t tick)
     {

@@ -1,8 +1,8 @@
 import pytest
 
 from expect import assert_counters, assert_only
-from waveform import (MODE_CANFD, CanFrame, CanLine, CanTiming, Packet, bit_index,
-                      can_bitstream, configure_lane, crc15, crc17, crc21,
+from waveform import (MODE_CANFD, CanBit, CanFrame, CanLine, CanTiming, Packet, bit_index,
+                      can_bitstream, can_place, configure_lane, crc15, crc17, crc21,
                       new_stimulus)
 
 LANE = 8
@@ -328,7 +328,7 @@ def test_can_missing_ack(run):
 
 
 def test_can_bus_integration(run):
-    # a frame is ignored until 11 recessive bits have passed since the last
+    # a frame is ignored until 10 recessive bits have passed since the last
     # edge, both after the configuration write and after an error
     stim, line = prepare()
     frame = CanFrame(0x246, dlc=1, data=b"\x99")
@@ -341,8 +341,81 @@ def test_can_bus_integration(run):
     bits[6].level = 1
     end = line.drive(bits, upto=7)
     error = error_packet(bits, 6, ERR_STUFF, 0x1F)
-    ignored = line.frame(end + 4 * 160, frame)
+    # the line is recessive from bit 1 on, so 6 of the 10 bits have passed
+    ignored = line.frame(end + 3 * 160, frame)
     end = line.drive(ignored)
     second, end = send(line, end + 12 * 160, frame)
     stim.end(end + FRAME_GAP)
     assert_only(run(stim), LANE, [first, error, second])
+
+
+def error_frame(line, start):
+    # base frame 0x2A0 up to its RTR bit, then six dominant bits of error flag;
+    # the fifth flag bit is the stuff slot after five dominant bits
+    frame = CanFrame(0x2A0, dlc=1, data=b"\x3C")
+    bits = line.frame(start, frame)
+    rtr = bit_index(bits, "rtr")
+    assert rtr == 13 and bits[12].kind == "stuff" and bits[rtr].level == 0
+    flags = [CanBit(0, "flag") for _ in range(6)]
+    can_place(flags, bits[rtr + 1].start, line.timing)
+    sent = bits[:rtr + 1] + flags
+    end = line.drive(sent)
+    error = error_packet(sent, rtr + 5, ERR_STUFF, 0x2A0)
+    assert error.field == 0x00130001
+    return frame, end, error
+
+
+# R ticks of recessive between the last error flag and the retransmission: 11
+# bits, a later node's flag ending 8 or 16 ticks after the transmitter's bit
+# boundary, and a transmitter 0.3% or 0.2% fast
+@pytest.mark.parametrize("recessive", [1760, 1800, 1752, 1744, 1755, 1748],
+                         ids=["r1760_11_bits", "r1800", "r1752_flag_8_late", "r1744_flag_16_late",
+                              "r1755_fast_0p3", "r1748_fast_0p2"])
+def test_can_frame_after_error_frame(run, recessive):
+    stim, line = prepare()
+    frame, end, error = error_frame(line, START)
+    retry, end = send(line, end + recessive, frame)
+    stim.end(end + FRAME_GAP)
+    result = run(stim)
+    assert_only(result, LANE, [error, retry])
+    assert_counters(result, {f"LANE_ERRORS[{LANE}]": 1, f"LANE_PACKETS[{LANE}]": 2})
+
+
+# idle from tick s + 10 x 160, with s the restart tick or the first recessive
+# sample after the error flags; an SOF one tick earlier is not a frame
+@pytest.mark.parametrize("offset", [-1, 0], ids=["one_tick_early", "at_idle_tick"])
+@pytest.mark.parametrize("after", ["configuration", "error"])
+def test_can_idle_tick(run, after, offset):
+    stim, line = prepare()
+    expected = []
+    if after == "configuration":
+        origin = max(tick for tick, _, text in stim.events if text.startswith("w"))
+    else:
+        _, origin, error = error_frame(line, START)
+        expected.append(error)
+    packet, end = send(line, origin + 10 * 160 + offset, CanFrame(0x246, dlc=1, data=b"\x99"))
+    if offset == 0:
+        expected.append(packet)
+    later, end = send(line, end + FRAME_GAP, CanFrame(0x135, dlc=2, data=b"\x0F\xF0"))
+    stim.end(end + FRAME_GAP)
+    assert_only(run(stim), LANE, expected + [later])
+
+
+def test_can_dominant_last_eof_bit(run):
+    # receivers take the frame, the transmitter flags the last EOF bit and
+    # sends the frame again after its delimiter and intermission
+    stim, line = prepare()
+    frame = CanFrame(0x3A1, dlc=2, data=b"\xC0\x01")
+    bits = line.frame(START, frame)
+    last = len(bits) - 1
+    assert bits[last].kind == "eof"
+    bits[last].level = 0
+    flags = [CanBit(0, "flag") for _ in range(6)]
+    can_place(flags, bits[last].start + 160, line.timing)
+    end = line.drive(bits + flags)
+    delimiter = bits[bit_index(bits, "ack_delimiter")]
+    first = Packet(delimiter.sample, LANE, CAN_DATA, field=0x3A1, aux=frame.aux_value())
+    error = error_packet(bits, last, ERR_FORM, 0x3A1)
+    retry, end = send(line, end + 11 * 160 - 8, frame)
+    stim.end(end + FRAME_GAP)
+    assert_only(run(stim), LANE, [first, error, retry])

@@ -74,9 +74,9 @@ module can_bit_timing (
   // one serial adder per constant, each a stream plus another stream or a
   // short constant, so every carry is a single bit
   logic [1:0] sum_point_m1, sum_two_m_p, sum_len, sum_sho, sum_wrap, sum_odd;
-  logic [1:0] sum_even, sum_u, sum_edge, sum_z, sum_eleven, sum_k, sum_order;
+  logic [1:0] sum_even, sum_u, sum_edge, sum_z, sum_ten, sum_order;
   logic       carry_point_m1, carry_two_m_p, carry_len, carry_sho, carry_wrap, carry_odd;
-  logic       carry_even, carry_u, carry_edge, carry_z, carry_eleven, carry_k, carry_order;
+  logic       carry_even, carry_u, carry_edge, carry_z, carry_ten, carry_order;
   logic       period_nonzero, point_below_period;
   logic       u_sign, z_sign, z_nonzero;
 
@@ -90,8 +90,7 @@ module can_bit_timing (
   assign sum_u        = 2'(s) + 2'(sum_two_m_p[0]) + 2'(carry_u);
   assign sum_edge     = 2'(s) + 2'(sum_sho[0]) + 2'(carry_edge);
   assign sum_z        = 2'(s) + 2'(sum_wrap[0]) + 2'(carry_z);
-  assign sum_eleven   = 2'(p_history[0]) + 2'(p_history[2]) + 2'(carry_eleven);
-  assign sum_k        = 2'(p) + 2'(sum_eleven[0]) + 2'(carry_k);
+  assign sum_ten      = 2'(p_history[0]) + 2'(p_history[2]) + 2'(carry_ten);
   assign sum_order    = 2'(s) + 2'(!p) + 2'(carry_order);
 
   logic calc_start;
@@ -104,7 +103,7 @@ module can_bit_timing (
       p_history <= 3'd0;
       z_nonzero <= 1'b0;
       {carry_point_m1, carry_sho, carry_wrap, carry_even, carry_u} <= '0;
-      {carry_edge, carry_z, carry_eleven, carry_k}                  <= '0;
+      {carry_edge, carry_z, carry_ten}                              <= '0;
       {carry_two_m_p, carry_len, carry_odd, carry_order}            <= '1;
       period_nonzero <= 1'b0;
     end else if (calc_busy) begin
@@ -124,8 +123,7 @@ module can_bit_timing (
       carry_u        <= sum_u[1];
       carry_edge     <= sum_edge[1];
       carry_z        <= sum_z[1];
-      carry_eleven   <= sum_eleven[1];
-      carry_k        <= sum_k[1];
+      carry_ten      <= sum_ten[1];
       carry_order    <= sum_order[1];
       period_nonzero <= period_nonzero | p;
       if (step == 4'd12)
@@ -147,7 +145,7 @@ module can_bit_timing (
         z_nonzero <= z_nonzero | sum_z[0];
       end
       if (data_phase)
-        integration <= {sum_k[0], integration[15:1]};
+        integration <= {sum_ten[0], integration[15:1]};
     end
   end
 
@@ -206,7 +204,7 @@ module can_bit_timing (
   // quiet is the recessive run before the next even tick plus one, so the
   // odd tick compares it with the integration length and the even tick needs
   // it to be larger. It stops at 0xC000, which is above any integration length
-  // (11 x 4095 ticks), so a short saturation test is enough.
+  // (10 x 4095 ticks), so a short saturation test is enough.
   logic edge_even, edge_odd, in_frame;
   logic quiet_odd, quiet_even;
 

@@ -383,7 +383,7 @@ Model run_model(const Bench& bench, int64_t start_tick, int64_t end_tick) {
       }
       const Timing& now = data_phase ? bench.data : bench.nominal;
       if (state == FRAME && ++count == now.period) count = 0;
-    } else if (s == 0 && prev == 1 && (state == IDLE || run >= 11 * int64_t(bench.nominal.period)) &&
+    } else if (s == 0 && prev == 1 && (state == IDLE || run >= 10 * int64_t(bench.nominal.period)) &&
                bench.nominal.period > 0 && bench.nominal.point < bench.nominal.period) {
       current = nullptr;
       for (const Transmission& tr : bench.sent)
@@ -843,6 +843,52 @@ void recessive_sof() {
   }
 }
 
+// A frame cut by error flags at its RTR bit is sent again after R ticks of
+// recessive, 11 bits less what a late flag or a fast transmitter takes off.
+// The decoder is idle 10 bits after the last flag, so 1,599 ticks lose the frame.
+void retransmission() {
+  for (int recessive : {1760, 1800, 1752, 1744, 1755, 1748, 1600, 1599}) {
+    Bench b;
+    Built whole = build_frame(classic(0x2A0, 1));
+    Built cut;
+    cut.bits.assign(whole.bits.begin(), whole.bits.begin() + 14);
+    cut.bits.insert(cut.bits.end(), 6, 0);
+    cut.rate.assign(cut.bits.size(), NOMINAL);
+    // the fifth flag bit is the stuff slot after five dominant bits
+    cut.error_index = 18;
+    Packet error;
+    error.type = CAN_ERROR;
+    error.error = 1;
+    error.field = 19u << 16 | ERR_STUFF;
+    error.aux = 0x2A0;
+    error.timestamp = 18;
+    cut.expected.push_back(error);
+    int64_t end = b.send(cut, double(idle_gap(b)), 0.0);
+    end = b.send(whole, double(end + recessive), 0.0);
+    b.ensure(size_t(end + idle_gap(b)));
+    bool stuffed = whole.bits[12] == 1 && whole.bits[13] == 0;
+    std::string name = "frame after error flags, R = " + std::to_string(recessive);
+    if (!stuffed) {
+      ++checks;
+      ++failures;
+      std::printf("FAIL %s (the frame has no stuff bit before RTR)\n", name.c_str());
+      continue;
+    }
+    compare(name, b, int64_t(b.wave.size() / 2));
+  }
+}
+
+// the reset ends at tick 8, so an SOF at tick 8 + 10 x 160 is the first one taken
+void idle_after_reset() {
+  for (int offset : {-1, 0}) {
+    Bench b;
+    int64_t end = b.send(build_frame(classic(0x246, 1)), double(8 + 10 * b.nominal.period + offset), 0.0);
+    end = b.send(build_frame(classic(0x135, 2)), double(end + idle_gap(b)), 0.0);
+    b.ensure(size_t(end + idle_gap(b)));
+    compare("SOF " + std::to_string(offset) + " ticks from the idle tick after reset", b, int64_t(b.wave.size() / 2));
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1018,6 +1064,8 @@ int main(int argc, char** argv) {
 
   edge_after_switch();
   recessive_sof();
+  retransmission();
+  idle_after_reset();
 
   // unusable bit timing: nothing at all for a zero nominal period, no rate switch for bad data timing
   {

@@ -86,7 +86,7 @@ unit bench.
 | Item | Evidence |
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
-| Reference model against its 197 unit tests: CAN FD CRCs and stuff counts, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
+| Reference model against its 208 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | `make model`, 7,301,464 and 5,435,811 states, no error; the planted variants fail |
 | Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# raised in the cycle of every byte, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
 | Top-level CI set against the reference model: 30 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb`, 33 passed and 5 listed misses |
