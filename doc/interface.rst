@@ -200,9 +200,9 @@ Register map
 Registers are 32-bit words at 16-bit word addresses in the match domain.
 Reserved bits read as 0 and writes to them are ignored. A write to a read-only
 or unmapped address is refused with status ``BAD_ADDRESS`` and changes nothing.
-A read of an unmapped address returns 0 with status ``BAD_ADDRESS``. Every
-counter is 32 bits, wraps, and is cleared only by the device reset, so the host
-takes differences.
+A read of a write-only or unmapped address returns 0 with status
+``BAD_ADDRESS``. Every counter is 32 bits, wraps, and is cleared only by the
+device reset, so the host takes differences.
 
 Global registers
 ^^^^^^^^^^^^^^^^
@@ -229,9 +229,11 @@ Global registers
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 capture enable, bit 1 match enable, bit 2 ring enable, bit 3 ring
-       streaming mode, bit 4 trigger arm, bit 5 trigger output active low,
-       bits 15:8 trigger pulse length (value + 1) × 16 match cycles
+     - bit 0 capture enable (clear: every decoder is held idle, so nothing is
+       queued or counted), bit 1 match enable (clear: the engines see swap
+       markers only), bit 2 ring enable, bit 3 ring streaming mode, bit 4
+       trigger arm, bit 5 trigger output active low, bits 15:8 trigger pulse
+       length (value + 1) × 16 match cycles
    * - 0x0003
      - ``STATUS``
      - RO
@@ -281,7 +283,8 @@ Global registers
      - RO
      - 0x0000FF00
      - bits 7:0 next expected sequence number, bits 15:8 last executed
-       sequence number, bits 31:16 cable losses detected
+       sequence number, bits 31:16 cable losses detected (a clock that has
+       not run since the device reset is not counted)
 
 Ring registers
 ^^^^^^^^^^^^^^
@@ -410,9 +413,10 @@ Source registers
 
 Lane n (0 to 15) has eight words at 0x0080 + 8n. The meaning of ``TIMING0``,
 ``TIMING1`` and ``OPTIONS`` depends on the mode and is given in the
-specification's Decoders chapter. A write to a lane's configuration restarts
-the lane's decoder with the new word and discards a packet in progress (spec,
-Configuration changes).
+specification's Decoders chapter. Bits that the lane's mode does not use are
+kept, read back as written and ignored by the decoder. A write to a lane's
+configuration restarts the lane's decoder with the new word and discards a
+packet in progress (spec, Configuration changes).
 
 .. list-table::
    :header-rows: 1
@@ -637,11 +641,13 @@ answered.
      - 4 bytes, the register
    * - 0x03
      - ``READ_BLOCK``
-     - first address, data bits 8:0 word count 1 to 256
+     - first address, data word count 1 to 256; any other value is
+       ``BAD_ARGUMENT``
      - 4 bytes a word, addresses ascending, each word read once
    * - 0x04
      - ``RING_READ``
-     - data bits 20:0 first ring slot, address word count of records 1 to 4095
+     - data bits 20:0 first ring slot, bits 31:21 ignored, address word count
+       of records 1 to 4095
      - 16 bytes a record, slots ascending and wrapping
    * - 0x05
      - ``RESYNC``
@@ -695,9 +701,9 @@ Response frame
        number is consumed
    * - 4
      - ``BAD_ADDRESS``
-     - write to a read-only or unmapped address, or read of an unmapped
-       address (for ``READ_BLOCK``, any word of the block); the sequence
-       number is consumed
+     - write to a read-only or unmapped address, or read of a write-only or
+       unmapped address (for ``READ_BLOCK``, any word of the block), which
+       returns 0; the sequence number is consumed
 
 After the device reset the next expected sequence number is 0 and no command
 counts as executed, so ``LINK_STATUS`` shows 0xFF as the last executed number

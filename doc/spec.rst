@@ -34,11 +34,12 @@ of each role from any of the 64, so two lanes may watch the same pin.
 Decoders
 --------
 
-Every decoder starts idle after the device reset, after a probe domain reset
-and after a write to any of its lane's configuration registers takes effect in
-the probe domain. A packet in progress at that moment is discarded without a
-count. In mode 0 a lane produces nothing. Bits and words of ``field`` and
-``aux`` that a mode does not define are 0.
+Every decoder starts idle after the device reset, after a probe domain reset,
+when capture is enabled (``CONTROL`` bit 0) and after a write to any of its
+lane's configuration registers takes effect in the probe domain. A packet in
+progress at that moment is discarded without a count. In mode 0 a lane
+produces nothing. Bits and words of ``field`` and ``aux`` that a mode does not
+define are 0.
 
 SPI
 ^^^
@@ -75,7 +76,8 @@ rising edge when CPOL equals CPHA (modes 0 and 3) and the falling edge
 otherwise (modes 1 and 2). An edge is seen at the first tick whose SCLK sample
 differs from the sample before it, and MOSI and MISO are taken from the samples
 of that same tick. Edges while chip select is inactive are ignored. The bit
-count restarts when chip select becomes active.
+count restarts when chip select becomes active. A decoder that starts idle
+while chip select is active waits for it to go inactive and active again.
 
 Bits are shifted into a word most significant first, so the first bit ends in
 bit (length − 1), unless bit 2 is set, in which case the first bit ends in bit 0.
@@ -181,9 +183,11 @@ must not exceed 8 (50 ns) for Hs mode at 3.4 Mb/s.
 A START is SDA falling while SCL is high, and a STOP is SDA rising while SCL
 is high. A START that follows a START without a STOP between them is a repeated
 start. After a START, bits are taken on each SCL rising edge, the SDA level
-after filtering at that tick. Nine bits make a byte and its acknowledge bit,
-and the packet is emitted at the tick of the ninth rising edge. The
-acknowledge bit is stored as NACK, 1 when SDA was high.
+after filtering at that tick. An SDA change on the tick of an SCL change is
+neither a START nor a STOP, and a rising SCL takes the new SDA level. Nine bits
+make a byte and its acknowledge bit, and the packet is emitted at the tick of
+the ninth rising edge. The acknowledge bit is stored as NACK, 1 when SDA was
+high.
 
 The first byte after a START is an address byte:
 
@@ -200,8 +204,11 @@ Later bytes up to the next START or STOP are ``I2C_DATA``. A START or STOP
 comes while SCL is high, after the SCL rising edge that began that high phase,
 so the bit taken at that edge is withdrawn when the START or STOP is seen. The
 bit count of the byte is then judged without it. A START or STOP after one to
-eight bits of a byte, or between the eighth and ninth bit, is a bus error. An ``I2C_BUS_ERR`` packet is emitted at its tick, and the START or STOP
-then acts as usual. A STOP emits ``I2C_STOP``, unless it caused a bus error.
+eight bits of a byte, or between the eighth and ninth bit, is a bus error. An
+``I2C_BUS_ERR`` packet is emitted at its tick, and the START or STOP then acts
+as usual. A START or STOP in the high phase of the ninth bit leaves the byte
+and its acknowledge bit as taken and is no bus error. A STOP emits
+``I2C_STOP``, unless it caused a bus error.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +237,10 @@ then acts as usual. A STOP emits ``I2C_STOP``, unless it caused a bus error.
      - bits 3:0 bits received of the broken byte, bit 4 set for a STOP, clear
        for a START
 
-``aux`` bits 15:0 count the bytes since the last START, the address byte being
-0, saturating at 65535. ``decode_error`` is set for ``I2C_BUS_ERR`` only.
+``aux`` bits 15:0 hold the index since the last START of the byte that
+completed the packet, the first byte being 0, and for ``I2C_STOP`` and
+``I2C_BUS_ERR`` the number of whole bytes since that START, saturating at
+65535. ``decode_error`` is set for ``I2C_BUS_ERR`` only.
 
 CAN FD
 ^^^^^^
@@ -581,14 +590,15 @@ bound.
 A break recognized after the sync byte has started, before the frame's outcome,
 ends the frame with ``LIN_CUT_SHORT``, or with ``LIN_NO_RESPONSE`` if the
 header was complete and no response byte had arrived, and ``LIN_BREAK``
-follows at the same tick, after the ``LIN_TAIL`` if there is one. A byte after
-the sync byte whose stop bit is 0, and that does not go on to a break, ends the
-frame with ``LIN_FRAMING_ERR``. A character outside a frame that is not a
-break is a pulse: if no falling edge follows within 29 bit periods of its start
-it is a wake-up, and otherwise the lane emits ``LIN_STRAY`` at that falling
-edge, which also starts the next character. After any outcome other than
-``LIN_HEADER`` and ``LIN_BREAK`` the lane is outside a frame and waits for a
-break.
+follows at the same tick, after the ``LIN_TAIL`` if there is one. A break in
+place of the sync byte, with or without auto-baud, also ends the frame with
+``LIN_CUT_SHORT``. A byte after the sync byte whose stop bit is 0, and that
+does not go on to a break, ends the frame with ``LIN_FRAMING_ERR``. A character
+outside a frame that is not a break is a pulse: if no falling edge follows
+within 29 bit periods of its start it is a wake-up, and otherwise the lane
+emits ``LIN_STRAY`` at that falling edge, which also starts the next character.
+After any outcome other than ``LIN_HEADER`` and ``LIN_BREAK`` the lane is
+outside a frame and waits for a break.
 
 *Fields.* The bytes of a frame from the identifier on (identifier, response
 bytes, checksum) form its byte sequence. Byte j of the sequence is in
@@ -675,7 +685,8 @@ after n + 1 consecutive samples, dated to the first of them. n is the field,
 capped at 20 (Decoder latency), so a value above 20 acts as 20. A packet of
 type 0 ``TRIG_RISE`` or 1 ``TRIG_FALL`` has ``field`` bit 0 the new level and
 ``aux`` the ticks since the previous accepted level change of either polarity,
-saturating at 2^32 − 1 (and 2^32 − 1 for the first).
+saturating at 2^32 − 1 (and 2^32 − 1 for the first after the decoder starts
+idle).
 
 Swap marker
 ^^^^^^^^^^^
@@ -1290,12 +1301,13 @@ The ring holds 2^21 records of 16 bytes (32 MB). A record is written at slot
 seq[20:0], byte address slot × 16, so the address never depends on a counter
 of the ring writer. With 1 KB rows of 64 records, byte address bits 9:1 are
 the column, bits 11:10 the bank and bits 24:12 the row, so consecutive rows
-fall on successive banks. A record is one 8-word burst, and the writer groups
-up to four records of one aligned group of four slots. A group is written when
-it is full, when a record of another group arrives, or 64 sdram cycles after
-its first record if neither happens first. The writer holds two group
-buffers, one being filled while the other waits for or is in its write. Writes
-have priority over readout, and refresh has priority over both.
+fall on successive banks. A record is one 8-word burst, and word j of the
+burst carries record byte 2j on DQ[7:0] and byte 2j + 1 on DQ[15:8]. The
+writer groups up to four records of one aligned group of four slots. A group is
+written when it is full, when a record of another group arrives, or 64 sdram
+cycles after its first record if neither happens first. The writer holds two
+group buffers, one being filled while the other waits for or is in its write.
+Writes have priority over readout, and refresh has priority over both.
 
 Stop mode
 ^^^^^^^^^

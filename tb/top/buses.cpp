@@ -89,6 +89,7 @@ CanBits can_encode(const CanFrame& frame)
     }
     push_bits(raw, frame.dlc, 4);
     size_t brs_index = frame.extended ? 35 : 16;
+    size_t rtr_index = frame.extended ? 32 : 12;
     if (!(frame.remote && !frame.fd))
         for (unsigned i = 0; i < can_dlc_bytes(frame.dlc, frame.fd); i++)
             push_bits(raw, i < frame.data.size() ? frame.data[i] : 0, 8);
@@ -130,11 +131,16 @@ CanBits can_encode(const CanFrame& frame)
             crc.add(bit);
         uint32_t sequence = crc.value ^ (frame.bad_crc ? 0x0010 : 0);
         push_bits(raw, sequence, 15);
-        for (uint8_t bit : raw)
-            stuffed(bit, true);
+        for (size_t i = 0; i < raw.size(); i++) {
+            if (i == rtr_index)
+                out.rtr = unsigned(out.level.size());
+            stuffed(raw[i], true);
+        }
     } else {
         for (size_t i = 0; i < raw.size(); i++) {
             bool last_bit = (i + 1 == raw.size());
+            if (i == rtr_index)
+                out.rtr = unsigned(out.level.size());
             stuffed(raw[i], !last_bit);
             if (i == brs_index)
                 brs_position = out.level.size() - 1;
@@ -207,6 +213,24 @@ uint64_t can_emit(Waveform& line, uint64_t start_ps, const CanFrame& frame, cons
     }
     line.set(uint64_t(time), 1);
     return uint64_t(time + 3 * nominal);
+}
+
+uint64_t can_emit_aborted(Waveform& line, uint64_t start_ps, const CanFrame& frame, const CanTiming& timing,
+                          uint64_t recessive_ps)
+{
+    CanBits bits = can_encode(frame);
+    double nominal = 1e12 / timing.nominal_bps * (1.0 + timing.ppm * 1e-6);
+    double time = double(start_ps);
+    for (size_t i = 0; i <= bits.rtr; i++) {
+        line.set(uint64_t(time), bits.level[i]);
+        time += nominal;
+    }
+    line.set(uint64_t(time), 0);
+    time += 6 * nominal;
+    // the gap is counted from the edge as it lies on the grid
+    uint64_t recessive_from = to_grid(time);
+    line.set(recessive_from, 1);
+    return recessive_from + recessive_ps;
 }
 
 // SPI

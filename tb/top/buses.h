@@ -63,12 +63,17 @@ struct CanBits {
     std::vector<uint8_t> data_phase;
     unsigned crc_delimiter = 0;  // index of the CRC delimiter bit
     unsigned brs = 0;            // index of a recessive BRS bit, 0 without a rate switch
+    unsigned rtr = 0;            // index of the RTR bit, or of RRS in an FD frame
 };
 
 CanBits can_encode(const CanFrame& frame);
 unsigned can_dlc_bytes(unsigned dlc, bool fd);
 // returns the time after the frame and its intermission
 uint64_t can_emit(Waveform& line, uint64_t start_ps, const CanFrame& frame, const CanTiming& timing);
+// the frame up to its RTR bit, six dominant bits of error flag and recessive_ps of recessive line;
+// returns the end of the recessive line
+uint64_t can_emit_aborted(Waveform& line, uint64_t start_ps, const CanFrame& frame, const CanTiming& timing,
+                          uint64_t recessive_ps);
 
 struct SpiSettings {
     unsigned mode = 0;

@@ -7,6 +7,13 @@
 
 namespace {
 const bool debug_link = std::getenv("TB_DEBUG") != nullptr;
+
+std::string hex_byte(uint8_t value)
+{
+    char text[4];
+    std::snprintf(text, sizeof text, "%02X", value);
+    return text;
+}
 }
 
 std::vector<uint8_t> Host::frame(uint8_t seq, uint8_t opcode, uint16_t addr, uint32_t data) const
@@ -34,7 +41,10 @@ bool Host::parse(Response& response)
     auto& in = bench.bridge.from_device;
     while (!in.empty()) {
         if (in[0] != 0x5A) {
+            if (strict && bytes_skipped == 0 && crc_errors == 0)
+                bench.fail("byte 0x" + hex_byte(in[0]) + " from the device belongs to no response frame");
             in.pop_front();
+            bytes_skipped++;
             if (after_echo)
                 bytes_skipped_after_echo++;
             continue;
@@ -47,7 +57,18 @@ bool Host::parse(Response& response)
         std::vector<uint8_t> bytes(in.begin(), in.begin() + 6 + length);
         uint16_t crc = crc16_ccitt(bytes.data(), bytes.size());
         if (in[6 + length] != uint8_t(crc >> 8) || in[7 + length] != uint8_t(crc)) {
+            if (crc_errors++ == 0) {
+                char text[160];
+                std::snprintf(text, sizeof text,
+                              "response seq %u opcode %u status %u with a %zu-byte payload: CRC 0x%04X received, "
+                              "0x%04X computed over the bytes received",
+                              in[1], in[2], in[3], length, unsigned(in[6 + length] << 8 | in[7 + length]), crc);
+                first_crc_error = text;
+                if (strict)
+                    bench.fail(first_crc_error);
+            }
             in.pop_front();
+            bytes_skipped++;
             if (after_echo)
                 bytes_skipped_after_echo++;
             continue;
@@ -117,6 +138,8 @@ void Host::resync()
         uint32_t value = ++nonce * 2654435761u;
         after_echo = false;
         send_raw(frame(0, OP_RESYNC, 0, value));
+        if (strict && resyncs == 0)
+            bench.fail("a response was lost or cut short, and the host recovers with RESYNC");
         resyncs++;
         uint64_t limit = bench.now() + timeout_ps;
         Response response;
@@ -287,4 +310,35 @@ std::vector<Record> Host::ring_read(uint32_t slot, unsigned count)
         records.push_back(record_from_words(words));
     }
     return records;
+}
+
+bool Host::read_within(uint16_t addr, uint64_t limit_ps, uint32_t& value)
+{
+    uint8_t seq = next_seq++;
+    send_raw(frame(seq, OP_READ, addr, 0));
+    Response response;
+    while (bench.now() < limit_ps && wait_response(response, limit_ps)) {
+        if (response.seq != seq || response.opcode != OP_READ)
+            continue;
+        if (response.payload.size() != 4 || (response.status != ST_OK && response.status != ST_REPEAT))
+            return false;
+        value = uint32_t(response.payload[0]) | uint32_t(response.payload[1]) << 8 |
+                uint32_t(response.payload[2]) << 16 | uint32_t(response.payload[3]) << 24;
+        return bench.now() <= limit_ps;
+    }
+    return false;
+}
+
+bool Host::echo_within(uint64_t limit_ps)
+{
+    uint32_t value = ++nonce * 2654435761u;
+    send_raw(frame(0, OP_RESYNC, 0, value));
+    resyncs++;
+    Response response;
+    while (bench.now() < limit_ps && wait_response(response, limit_ps))
+        if (response.opcode == OP_RESYNC && response.payload.size() == 8 &&
+            (uint32_t(response.payload[0]) | uint32_t(response.payload[1]) << 8 |
+             uint32_t(response.payload[2]) << 16 | uint32_t(response.payload[3]) << 24) == value)
+            return true;
+    return false;
 }

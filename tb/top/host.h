@@ -37,12 +37,21 @@ public:
     void run(std::vector<Command>& commands, unsigned window = 8);
     void resync();
     void send_raw(const std::vector<uint8_t>& bytes);
+    // one READ that must be answered by the given time, without any recovery
+    bool read_within(uint16_t addr, uint64_t limit_ps, uint32_t& value);
+    // a RESYNC with a fresh nonce that must be echoed by the given time
+    bool echo_within(uint64_t limit_ps);
 
     // cable loss after this many more bytes from the device, for this long
     void plan_cable_loss(uint64_t after_bytes, uint64_t down_ps);
     bool cable_lost = false;
     unsigned resyncs = 0;
     uint64_t bytes_skipped_after_echo = 0;
+    uint64_t bytes_skipped = 0;
+    unsigned crc_errors = 0;
+    std::string first_crc_error;
+    // with strict set, the first byte outside a frame, CRC mismatch or RESYNC fails the run at once
+    bool strict = false;
 
     // base time allowed for one answer, plus transfer time
     uint64_t timeout_ps = 40 * PS_PER_US;

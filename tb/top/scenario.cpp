@@ -1,6 +1,7 @@
 #include "scenario.h"
 
 #include <algorithm>
+#include <cctype>
 #include <cstdlib>
 #include <cstdio>
 #include <fstream>
@@ -97,7 +98,8 @@ namespace {
 constexpr uint16_t REG_CONTROL = 0x0002, REG_STATUS = 0x0003, REG_COMMAND = 0x0004, REG_TIME_LO = 0x0005;
 constexpr uint16_t REG_SWAP_TIME_LO = 0x0007, REG_SWAP_TIME_HI = 0x0008, REG_SWAP_COUNT = 0x0009;
 constexpr uint16_t REG_RING_PRETRIGGER = 0x0010, REG_RING_NEXT_SEQ = 0x0011;
-constexpr uint16_t REG_TRIG_LATENCY_MAX = 0x0019, REG_TRIG_COUNT = 0x001A;
+constexpr uint16_t REG_TRIG_LATENCY_LAST = 0x0018, REG_TRIG_LATENCY_MAX = 0x0019, REG_TRIG_COUNT = 0x001A;
+constexpr uint16_t REG_TRIG_LAST_SEQ = 0x001B;
 constexpr uint16_t REG_HIT_WRITE_INDEX = 0x0020, REG_HIT_READ_INDEX = 0x0021, REG_HIT_BUFFER_DROPS = 0x0022;
 constexpr uint16_t REG_ENGINE_HIT_DROPS = 0x0030, REG_HIT_BUFFER = 0x0800;
 constexpr uint64_t TICK_PS = 6250;
@@ -127,6 +129,14 @@ struct Source {
     size_t emitted[4] = {};
 };
 
+// a CAN frame sent again after an error flag, and the record it must leave
+struct Retransmission {
+    unsigned source;
+    uint64_t recessive_ticks;
+    unsigned type;
+    uint32_t field, aux;
+};
+
 struct HitEntry {
     unsigned pattern, steps, engine;
     uint32_t seq;
@@ -152,6 +162,7 @@ private:
     void setup_source(const Line& line);
     void idle_lines();
     void start_traffic(const Line& start);
+    void flush_lines();
     void generate(unsigned source, const Line& line, uint64_t origin);
     void define_patterns(const Line& line);
     void configure();
@@ -171,6 +182,12 @@ private:
     void check_rate(const Line& line);
     void check_triggers(const Line& line);
     void check_lin_tables();
+    void readback(const Line& line);
+    void latency_monitor(const Line& line);
+    void hits_on(const Line& line);
+    void match_reset_after_swap(const Line& line);
+    void link_clean(const Line& line);
+    void check_retransmitted(const Line& line);
     void setup_lin_table(const Line& line);
     void send_table_writes();
     uint64_t next_table_write() const;
@@ -187,12 +204,14 @@ private:
     uint32_t pretrigger = 0;
     uint64_t traffic_end = 0;
     std::vector<HitEntry> delivered;
+    std::vector<Retransmission> retransmissions;
     uint32_t hit_read_index = 0;
     uint64_t intended[SOURCES] = {}, intended_errors[SOURCES] = {};
     bool intents_exact = true;
     uint32_t swaps_seen = 0;
     bool swap_open = false;
     unsigned commits_after_swap = 0;
+    uint64_t batch_sent = 0;
     bool checked = false;
     bool host_rate_set = false;
     uint64_t hits_min = 0;
@@ -411,6 +430,7 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
         timing.data_sample = double((data >> 12) & 0xFFF) / double(data & 0xFFF);
         timing.ppm = line.number_of("ppm", 0);
         uint64_t count = line.integer("count", 10);
+        std::vector<uint64_t> retransmit = line.list("retransmit");
         for (uint64_t i = 0; i < count; i++) {
             CanFrame frame;
             frame.fd = uniform(random) < line.number_of("fd", 0.5);
@@ -428,6 +448,21 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
             }
             frame.bad_crc = listed("bad_crc", i);
             frame.ack = !listed("no_ack", i);
+
+            // first attempt cut by an error flag, then the frame again after the given recessive ticks
+            if (i < retransmit.size()) {
+                time = can_emit_aborted(*s.lines[0], time, frame, timing, retransmit[i] * TICK_PS);
+                intended[source]++;
+                intended_errors[source]++;
+                uint32_t aux = (frame.dlc & 15) | uint32_t(frame.brs) << 4 | uint32_t(frame.esi) << 5 |
+                               uint32_t(frame.ack) << 6;
+                for (unsigned b = 0; b < 3 && b < frame.data.size() && !(frame.remote && !frame.fd); b++)
+                    aux |= uint32_t(frame.data[b]) << (8 + 8 * b);
+                retransmissions.push_back({source, retransmit[i], frame.fd ? 2u : frame.remote ? 1u : 0u,
+                                           frame.id | uint32_t(frame.extended) << 29 | uint32_t(frame.fd) << 30 |
+                                               uint32_t(frame.remote) << 31,
+                                           aux});
+            }
             time = can_emit(*s.lines[0], time, frame, timing);
             time += uint64_t(line.number_of("gap_us", 2) * PS_PER_US);
             intended[source]++;
@@ -660,6 +695,12 @@ void Runner::start_traffic(const Line& start)
         }
         generate(source, line, origin);
     }
+    flush_lines();
+}
+
+// pin events written since the last flush go to the testbench
+void Runner::flush_lines()
+{
     for (Source& s : sources) {
         for (size_t i = 0; i < s.lines.size(); i++) {
             Waveform& line = *s.lines[i];
@@ -882,30 +923,54 @@ void Runner::command_batch(const Line& line)
         command.opcode = OP_WRITE;
         command.addr = REG_COMMAND;
         command.data = word == "commit" ? 1 : word == "swap" ? 2 : word == "commit_swap" ? 3 : 0;
+        if (!command.data && !word.empty() && std::isdigit((unsigned char)word[0]))
+            command.data = uint32_t(std::stoul(word, nullptr, 0));
         if (!command.data) {
             error(line, "unknown command " + word);
             return;
         }
         commands.push_back(command);
     }
+
+    // with answer_us the writes and a READ behind them must be answered within that time
+    uint64_t bound = uint64_t(line.number_of("answer_us", 0) * PS_PER_US);
+    uint64_t timeout = host.timeout_ps;
+    if (bound)
+        host.timeout_ps = std::max(timeout, bound);
+    batch_sent = bench.now();
     host.run(commands, 8);
-    for (const std::string& word : line.words) {
-        if (word == "commit" || word == "commit_swap") {
+    host.timeout_ps = timeout;
+    if (bound) {
+        uint32_t count = 0;
+        if (!host.read_within(REG_SWAP_COUNT, batch_sent + bound, count)) {
+            error(line, "READ of SWAP_COUNT not answered within " + std::to_string(bound / PS_PER_US) +
+                            " us of the first COMMAND write");
+            bool echoed = host.echo_within(bench.now() + 100 * PS_PER_US);
+            error(line, std::string("a RESYNC sent after that was ") +
+                            (echoed ? "answered" : "not answered within 100 us either"));
+            return;
+        }
+        std::printf("COMMAND writes and the READ of SWAP_COUNT behind them answered %.1f us after the first write\n",
+                    double(bench.now() - batch_sent) / PS_PER_US);
+    }
+
+    bool batch_swaps = false;
+    for (const Command& command : commands) {
+        if (command.data & 1) {
             if (swap_open)
                 commits_after_swap++;
             else
                 bench.model_commit();
         }
-        if (word == "swap" || word == "commit_swap") {
+        if (command.data & 2) {
             if (swap_open) {
                 error(line, "one open swap at a time");
                 return;
             }
             swap_open = true;
+            batch_swaps = true;
         }
     }
-    bool batch_swaps = std::find(line.words.begin(), line.words.end(), "swap") != line.words.end() ||
-                       std::find(line.words.begin(), line.words.end(), "commit_swap") != line.words.end();
     if (swap_open && batch_swaps && line.integer("wait", 1))
         resolve_swap(line);
 }
@@ -1122,7 +1187,8 @@ void Runner::execute()
 
     uint64_t limit = UINT64_MAX;
     for (const Line& line : scenario.lines) {
-        if (!bench.failures.empty() && line.keyword != "check")
+        if (!bench.failures.empty() && line.keyword != "check" && line.keyword != "readback" &&
+            line.keyword != "hits_on")
             break;
         const std::string& k = line.keyword;
         if (k != "seed" && k != "clocks" && k != "lane" && k != "source" && k != "traffic" && k != "step" &&
@@ -1250,6 +1316,21 @@ void Runner::execute()
                 error(line, "rates needs a readout line before it");
         } else if (k == "check") {
             check(line);
+        } else if (k == "readback") {
+            readback(line);
+        } else if (k == "latency_monitor") {
+            latency_monitor(line);
+        } else if (k == "hits_on") {
+            hits_on(line);
+        } else if (k == "match_reset_after_swap") {
+            match_reset_after_swap(line);
+        } else if (k == "bridge_pulses") {
+            bench.bridge.txe_pulse_rate = line.number_of("rate", 0.05);
+            host.strict = line.integer("strict", 0) != 0;
+        } else if (k == "link_clean") {
+            link_clean(line);
+        } else if (k == "check_retransmitted") {
+            check_retransmitted(line);
         } else if (ReadyRun::handles(k)) {
             if (!ready) {
                 ready.reset(new ReadyRun(bench, host));
@@ -1415,6 +1496,63 @@ void Runner::check_stream(uint64_t end_tick)
                            " packets with " + std::to_string(intended_errors[source]) + " errors, model decoded " +
                            std::to_string(packets) + " with " + std::to_string(errors));
         }
+}
+
+// Each retransmission must leave its frame record in the ring, right behind the error record of the
+// attempt it repeats. The model can lose the frame in the same way, so the stream comparison alone
+// would not see it.
+void Runner::check_retransmitted(const Line& line)
+{
+    if (retransmissions.empty()) {
+        error(line, "no traffic line has retransmit=");
+        return;
+    }
+    uint32_t next = host.read(REG_RING_NEXT_SEQ);
+    if (next > (1u << 21)) {
+        error(line, "the ring has wrapped");
+        return;
+    }
+    std::vector<Record> ring;
+    for (uint32_t slot = 0; slot < next; slot += 1024) {
+        unsigned count = unsigned(std::min<uint32_t>(1024, next - slot));
+        std::vector<Record> part = host.ring_read(slot, count);
+        if (part.size() != count) {
+            error(line, "RING_READ of slot " + std::to_string(slot) + " returned " + std::to_string(part.size()) +
+                            " of " + std::to_string(count) + " records");
+            return;
+        }
+        ring.insert(ring.end(), part.begin(), part.end());
+    }
+
+    std::map<unsigned, size_t> position;
+    unsigned found = 0;
+    for (const Retransmission& sent : retransmissions) {
+        std::vector<const Record*> records;
+        for (const Record& record : ring)
+            if (record.source == sent.source)
+                records.push_back(&record);
+        size_t& p = position[sent.source];
+        if (p < records.size() && records[p]->type == 3)
+            p++;
+        else
+            error(line, "source " + std::to_string(sent.source) + ": no CAN_ERROR for the attempt before the " +
+                            std::to_string(sent.recessive_ticks) + "-tick gap");
+        const Record* record = p < records.size() ? records[p] : nullptr;
+        if (record && record->type == sent.type && !record->decode_error && record->field == sent.field &&
+            record->aux == sent.aux) {
+            std::printf("retransmission after %llu recessive ticks on source %u: %s\n",
+                        (unsigned long long)sent.recessive_ticks, sent.source, describe(*record).c_str());
+            found++;
+            p++;
+        } else {
+            char wanted[64];
+            std::snprintf(wanted, sizeof wanted, "type %u field %08x aux %08x", sent.type, sent.field, sent.aux);
+            error(line, "source " + std::to_string(sent.source) + ": the frame sent again after " +
+                            std::to_string(sent.recessive_ticks) + " recessive ticks has no record (" + wanted +
+                            "), next record " + (record ? describe(*record) : std::string("none")));
+        }
+    }
+    std::printf("retransmissions: %u of %zu recorded\n", found, retransmissions.size());
 }
 
 // packets per second that the DUT merged over the span of the traffic
@@ -1801,6 +1939,210 @@ void Runner::check_ring(const Line& line)
                 "with an older lap\n", compared, gaps, bench.ring_drop_seqs.size(), stale);
 }
 
+
+
+// a register written and read back at once
+void Runner::readback(const Line& line)
+{
+    if (line.words.size() != 3) {
+        error(line, "readback needs an address, the word written and the word expected");
+        return;
+    }
+    uint16_t addr = uint16_t(std::stoul(line.words[0], nullptr, 0));
+    uint32_t written = uint32_t(std::stoul(line.words[1], nullptr, 0));
+    uint32_t expected = uint32_t(std::stoul(line.words[2], nullptr, 0));
+    if (addr >= 0x2000 && addr < 0x2400)
+        bench.expect_table_write(addr, written);
+    host.write(addr, written);
+    uint32_t value = host.read(addr);
+    char text[128];
+    std::snprintf(text, sizeof text, "register 0x%04X written 0x%08X reads 0x%08X, expected 0x%08X", addr, written,
+                  value, expected);
+    std::printf("%s\n", text);
+    if (value != expected)
+        error(line, text);
+}
+
+// Single bus cycles far apart, each completing a trigger pattern. The pin sample that completed the
+// cycle and the active edge of trig_out give the real latency, which TRIG_LATENCY_LAST must exceed by
+// the monitor's margin.
+void Runner::latency_monitor(const Line& line)
+{
+    Source& s = sources[16];
+    if (s.mode != 5) {
+        error(line, "latency_monitor needs the parallel port");
+        return;
+    }
+    unsigned strobe = s.words[0] & 31;
+    bool falling = s.words[0] & 32;
+    unsigned data_lsb = s.words[2] & 31, data_width = (s.words[2] >> 5) & 31;
+    uint32_t value = uint32_t(line.integer("value", 0));
+    uint32_t word = 0;
+    for (unsigned b = 0; b < data_width && data_lsb + b < 24; b++)
+        word |= ((value >> b) & 1u) << (data_lsb + b);
+    double low = line.number_of("min_ticks", 0.3), high = line.number_of("max_ticks", 4.5);
+    uint64_t gap = uint64_t(line.number_of("gap_us", 10) * PS_PER_US);
+    bool active_low = control & 32;
+    std::uniform_int_distribution<uint64_t> phase(0, 12499);
+
+    uint32_t count = host.read(REG_TRIG_COUNT);
+    double least = 1e9, most = -1e9;
+    unsigned cycles = unsigned(line.integer("cycles", 6));
+    size_t failures = bench.failures.size();
+    unsigned outside = 0;
+    for (unsigned k = 0; k < cycles && bench.failures.size() == failures + outside; k++) {
+        uint64_t at = bench.now() + gap + phase(random);
+        for (unsigned b = 0; b < 24; b++)
+            if (b != strobe)
+                s.lines[b]->set(at, (word >> b) & 1);
+        s.lines[strobe]->set(at + 50000, !falling);
+        s.lines[strobe]->set(at + 150000, falling);
+        flush_lines();
+        intended[16]++;
+        traffic_end = std::max(traffic_end, at + 200000);
+
+        size_t seen = bench.trig_edges.size();
+        auto rose = [&] {
+            for (size_t e = seen; e < bench.trig_edges.size(); e++)
+                if (bench.trig_edges[e].second != active_low)
+                    return true;
+            return false;
+        };
+        bench.run_while([&] { return !rose(); }, at + 5 * PS_PER_US);
+        if (!rose()) {
+            error(line, "bus cycle " + std::to_string(k) + " at " + hex_time(at) + " made no trigger within 5 us");
+            return;
+        }
+        uint64_t rise = 0;
+        for (size_t e = seen; e < bench.trig_edges.size() && !rise; e++)
+            if (bench.trig_edges[e].second != active_low)
+                rise = bench.trig_edges[e].first;
+        bench.run_until(bench.now() + PS_PER_US);
+
+        std::vector<Command> commands(3);
+        uint16_t addresses[3] = {REG_TRIG_COUNT, REG_TRIG_LAST_SEQ, REG_TRIG_LATENCY_LAST};
+        for (int c = 0; c < 3; c++) {
+            commands[c].opcode = OP_READ;
+            commands[c].addr = addresses[c];
+        }
+        host.run(commands, 3);
+        uint32_t words[3] = {};
+        for (int c = 0; c < 3; c++) {
+            const std::vector<uint8_t>& p = commands[c].response.payload;
+            if (p.size() != 4) {
+                error(line, "trigger register read answered " + std::to_string(p.size()) + " bytes");
+                return;
+            }
+            words[c] = uint32_t(p[0]) | uint32_t(p[1]) << 8 | uint32_t(p[2]) << 16 | uint32_t(p[3]) << 24;
+        }
+        if (words[0] != count + 1) {
+            error(line, "TRIG_COUNT went from " + std::to_string(count) + " to " + std::to_string(words[0]) +
+                            " on bus cycle " + std::to_string(k));
+            return;
+        }
+        count = words[0];
+        uint32_t seq = words[1];
+        if (seq >= bench.stream.size() || bench.stream[seq].record.source != 16) {
+            error(line, "TRIG_LAST_SEQ " + std::to_string(seq) + " names no parallel-port record of the stream");
+            return;
+        }
+        uint64_t tick = bench.stream[seq].record.timestamp;
+        uint64_t sample = bench.tick_to_time(tick);
+        if (!sample || rise < sample) {
+            error(line, "no pin sample time for tick " + std::to_string(tick) + " before the trigger edge");
+            return;
+        }
+        double real = double(rise - sample) / double(TICK_PS);
+        double margin = double(words[2]) - real;
+        least = std::min(least, margin);
+        most = std::max(most, margin);
+        std::printf("trigger %u: seq %u, tick %llu, trig_out %.2f ticks after the completing sample, "
+                    "TRIG_LATENCY_LAST %u, reported minus real %+.2f ticks\n",
+                    k, seq, (unsigned long long)tick, real, words[2], margin);
+        if (margin < low || margin > high) {
+            char text[160];
+            std::snprintf(text, sizeof text,
+                          "trigger %u: TRIG_LATENCY_LAST %u against %.2f ticks at the pin, %+.2f ticks outside "
+                          "%+.1f to %+.1f",
+                          k, words[2], real, margin, low, high);
+            error(line, text);
+            outside++;
+        }
+    }
+    std::printf("latency monitor: reported minus real from %+.2f to %+.2f ticks over %u triggers\n", least, most,
+                cycles);
+}
+
+// after check: every delivered hit completes on a record whose field matches, and as many as given
+void Runner::hits_on(const Line& line)
+{
+    if (!checked) {
+        error(line, "hits_on needs the hits that check drains");
+        return;
+    }
+    uint32_t value = uint32_t(line.integer("value", 0)), mask = uint32_t(line.integer("mask", 0xFFFFFFFF));
+    for (const HitEntry& hit : delivered) {
+        if (hit.seq >= bench.stream.size()) {
+            error(line, "hit of pattern " + std::to_string(hit.pattern) + " names seq " + std::to_string(hit.seq) +
+                            ", beyond the stream");
+            continue;
+        }
+        const Record& record = bench.stream[hit.seq].record;
+        if ((record.field ^ value) & mask) {
+            char text[128];
+            std::snprintf(text, sizeof text, "hit of pattern %u at seq %u completes on field 0x%08X, not on 0x%08X under mask 0x%08X",
+                          hit.pattern, hit.seq, record.field, value, mask);
+            error(line, text);
+        }
+    }
+    if (line.has("count") && delivered.size() != line.integer("count", 0))
+        error(line, std::to_string(delivered.size()) + " hits delivered, " + line.keys.at("count") + " expected");
+    if (delivered.size() < line.integer("min", 0))
+        error(line, "only " + std::to_string(delivered.size()) + " hits delivered");
+    std::printf("hits_on: %zu hits checked against field 0x%08X under mask 0x%08X\n", delivered.size(), value, mask);
+}
+
+// a match reset began after the last commands line, once the swap marker of that line had merged
+void Runner::match_reset_after_swap(const Line& line)
+{
+    const ResetEvent* reset = nullptr;
+    for (const ResetEvent& event : bench.resets)
+        if (event.domain == 'm' && event.start_ps > batch_sent) {
+            reset = &event;
+            break;
+        }
+    const StreamBeat* marker = nullptr;
+    for (const StreamBeat& beat : bench.stream)
+        if (beat.record.source == 18 && beat.time > batch_sent)
+            marker = &beat;
+    if (!reset)
+        error(line, "no match domain reset began after the COMMAND writes at " + hex_time(batch_sent));
+    if (!marker)
+        error(line, "no swap marker merged after the COMMAND writes at " + hex_time(batch_sent));
+    if (!reset || !marker)
+        return;
+    if (marker->time > reset->start_ps)
+        error(line, "swap marker merged at " + hex_time(marker->time) + ", after the match reset began at " +
+                        hex_time(reset->start_ps));
+    std::printf("swap marker seq %u merged at %s, match reset from %s to %s\n", marker->seq,
+                hex_time(marker->time).c_str(), hex_time(reset->start_ps).c_str(), hex_time(reset->end_ps).c_str());
+}
+
+// every response whole: no CRC mismatch, no byte outside a frame and no recovery by RESYNC
+void Runner::link_clean(const Line& line)
+{
+    std::printf("link: %llu one-cycle TXE# pulses, %u CRC mismatches, %llu bytes outside frames, %u RESYNCs\n",
+                (unsigned long long)bench.bridge.txe_pulses, host.crc_errors, (unsigned long long)host.bytes_skipped,
+                host.resyncs);
+    if (bench.bridge.txe_pulses < line.integer("min_pulses", 0))
+        error(line, "only " + std::to_string(bench.bridge.txe_pulses) + " one-cycle TXE# pulses were raised");
+    if (host.crc_errors)
+        error(line, std::to_string(host.crc_errors) + " CRC mismatches, the first " + host.first_crc_error);
+    if (host.bytes_skipped)
+        error(line, std::to_string(host.bytes_skipped) + " bytes from the device belonged to no frame");
+    if (host.resyncs)
+        error(line, "the host recovered with RESYNC " + std::to_string(host.resyncs) + " times");
+}
 }
 
 bool run_scenario(const Scenario& scenario, int argc, char** argv, const std::string&)

@@ -82,7 +82,14 @@ void Bridge::update(bool oe_n)
         return;
     }
     rxf_n = to_device.empty();
-    txe_n = buffer_level >= buffer_capacity || tx_hold || (txe_n && txe_high_edges < 2);
+    bool held = buffer_level >= buffer_capacity || tx_hold || (txe_n && !txe_pulse && txe_high_edges < 2);
+    txe_pulse = false;
+    if (!held && !txe_n && txe_pulse_rate > 0) {
+        std::uniform_real_distribution<double> uniform(0.0, 1.0);
+        txe_pulse = uniform(random) < txe_pulse_rate;
+        txe_pulses += txe_pulse;
+    }
+    txe_n = held || txe_pulse;
     drive = !oe_n;
     data = to_device.empty() ? 0 : to_device.front();
 }
@@ -94,6 +101,7 @@ void Bridge::unplug()
     buffer_level = 0;
     rxf_n = true;
     txe_n = true;
+    txe_pulse = false;
     drive = false;
 }
 

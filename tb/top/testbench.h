@@ -57,6 +57,10 @@ public:
 
     bool rxf_n = true, txe_n = true, drive = false;
     unsigned txe_high_edges = 0;     // edges seen with TXE# high, which stays high for two at least
+    // TXE# raised for exactly one cycle at random, the shortest high time that the FT232H allows
+    double txe_pulse_rate = 0;
+    bool txe_pulse = false;
+    uint64_t txe_pulses = 0;
     uint8_t data = 0;
     bool plugged = true;
     std::string protocol_error;

@@ -15,7 +15,9 @@ the probe domain took them, swaps at the `SWAP_TIME` that the DUT reports, and a
 probe reset at the tick at which it started.
 
 The host side models an FT232H-style 245 synchronous FIFO and a link driver that
-speaks the frames of doc/interface.rst. It pipelines commands, times out 40 us
+speaks the frames of doc/interface.rst. Once the bridge raises TXE# for a full
+buffer it keeps it high for two cycles at least, and `bridge_pulses` adds
+pulses of exactly one cycle, the shortest that the FT232H datasheet allows. It pipelines commands, times out 40 us
 after the last byte it received, and recovers with `RESYNC` (a new nonce every
 time) after a timeout, a `SEQUENCE` answer or a cable loss, sending again whatever
 did not run. The host takes 0.6 bytes per bridge cycle on average (36 MB/s) unless a
@@ -137,7 +139,13 @@ run in order.
 | `control ...`, `pretrigger N` | `CONTROL` bits and `RING_PRETRIGGER` |
 | `patterns random\|every_packet\|one_step\|clear`, `pattern P`, `step P S` | the pattern table held by the host; `random` takes `steps=`, `window_us=`, `trigger=` (share of trigger patterns), `any_type=` (0.6), `masked=` (share of steps that compare field bits, 0.5) and `mask_bits=` (1-3) |
 | `wait_lock`, `configure`, `load [only=]`, `commit`, `wait_idle`, `swap` | bring-up, register writes, descriptor loading and table changes |
-| `commands commit swap ... [wait=0]`, `resolve_swap` | `COMMAND` writes sent back to back |
+| `commands commit swap ... [wait=0] [answer_us=]`, `resolve_swap` | `COMMAND` writes sent back to back, each named (`commit`, `swap`, `commit_swap`) or given as a value (`0x203`); with `answer_us` a `READ` of `SWAP_COUNT` sent behind them must be answered within that time of the first write, and after a miss a `RESYNC` shows whether the link answers at all |
+| `match_reset_after_swap` | a match domain reset began after the last `commands` line, once the swap marker of that line had merged |
+| `readback ADDR WRITTEN EXPECTED` | a register write and a read that must return `EXPECTED`; the lines that follow a failing `readback` still run |
+| `latency_monitor value= [cycles=6] [gap_us=10] [min_ticks=0.3] [max_ticks=4.5]` | single parallel-port bus cycles carrying `value`, `gap_us` apart with a random phase, each of which must complete a trigger pattern (Latency monitor below) |
+| `hits_on value= [mask=] [count=] [min=]` | after `check`: every delivered hit completes on a record whose `field` equals `value` under `mask`, with exactly `count` or at least `min` hits; it runs after a failing `check` too |
+| `bridge_pulses rate= [strict=1]` | from now on the bridge raises TXE# for exactly one cycle with chance `rate` at each cycle in which it would be low; with `strict` the first CRC mismatch, byte outside a response frame or `RESYNC` fails the run at once |
+| `link_clean [min_pulses=]` | no CRC mismatch, byte outside a response frame or `RESYNC` in the whole run, and at least `min_pulses` one-cycle TXE# pulses |
 | `start [after_us=]`, `wait_us N [drain=0]`, `wait_traffic [quiet_us=]` | traffic and waiting, with the hit buffer drained as described above unless `drain=0` |
 | `reset probe\|match\|sdram [reads=] [ring_reads=]` | a domain reset with reads sent back to back across its end; it fails unless generators run or records still merge |
 | `cable_loss after_bytes= down_us=`, `ring_read`, `host_stall us=`, `host_rate bytes_per_cycle=` | link disturbances |
@@ -148,6 +156,7 @@ run in order.
 | `expect ADDR min= max=` | a register read against bounds |
 | `poll ADDR [min=] [within_us=] [every_us=]` | reads a register until it reaches `min` (default 1), and fails if it does not within the time |
 | `check [quiet_us=] [ring_full=] [latency_us=] [hits_min=] [min_rate_mpps=] [max_ends_2us=]` | every check above |
+| `check_retransmitted` | for a CAN `traffic` line with `retransmit=R0,R1,...`, frame k is first cut after its RTR bit by six dominant bits and sent again after Rk ticks of recessive line; every retransmitted frame must be read back from the ring as its `CAN_DATA`, `CAN_REMOTE` or `CAN_FD_DATA` record (identifier, DLC, flags and first data bytes), right behind the `CAN_ERROR` record of the cut attempt. The model can lose such a frame in the same way as the RTL, so the stream comparison alone would pass |
 | `readout stop\|streaming [chunk=] [per_round=] [tail_limit_us=]` | the host reads the ring from now until the traffic ends, as in Ring readout under load below |
 | `rates [min_readout_mbps=] [min_write_mpps=] [min_efficiency=] [max_fifo_fill=] [min_window_us=] [warmup_us=] [latency_us=]` | the rate checks of the readout, after `check` |
 | `ring_fill slots= value=` | every 16-bit word of the first `slots` ring slots set to `value`, so that an unwritten slot can be told |
@@ -158,6 +167,19 @@ run in order.
 | `readout_hits [chunk=] [mbps=] [warmup_us=]` | until the traffic ends, streaming readout of `chunk` (256) records at a time paced to `mbps` (36) from the start of the line, each chunk followed by its `RING_HOST_READ` write, with the hit buffer drained after every exchange |
 | `readout_check [map=1] [min_readout_mbps=] [min_hits_per_s=] [min_window_us=]` | after `check`: every record read by the two lines above against the model's ring; with `map=1`, seven `READ_BLOCK` answers over mapped and unmapped words against single `READ`s of the same words (status, and 0 for an unmapped word); after `readout_hits` also the record bytes at the bridge pins over the window from `warmup_us` (20) after the first records to the end of the traffic, the model's hits per second over the readout (`min_hits_per_s`), and `HIT_BUFFER_DROPS` and every `ENGINE_HIT_DROPS` read as 0 |
 | `ring_check [triggered=] [stopped=] [overwrites=]` | the ring rules above in a quiet gap, and the values the scenario means to reach |
+
+## Latency monitor
+
+`latency_monitor` checks `TRIG_LATENCY_LAST` against the pins. For each bus
+cycle it waits for the active edge of `trig_out`, reads `TRIG_COUNT`,
+`TRIG_LAST_SEQ` and `TRIG_LATENCY_LAST`, and takes the completing record from
+the merged stream by its sequence number. The real latency runs from the
+capture edge of that record's tick (the probe edge `capture_edges` before the
+role outputs show it, plus half a probe period for an odd tick) to the edge of
+`trig_out`, which has no output buffer delay in simulation. The specification
+requires the register to exceed it by 0.3 to 4.5 ticks, and every trigger
+outside `min_ticks` to `max_ticks` fails. `TRIG_COUNT` must step by one per
+cycle, and the run fails when a cycle makes no trigger within 5 us.
 
 ## Ring readout under load
 
