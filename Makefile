@@ -81,9 +81,11 @@ SEEDS ?= 1 2 3 4
 $(BUILD)/pnr/seed%/report.json: $(BUILD)/pnr/design.json $(BUILD)/pnr/constraints.sha
 	mkdir -p $(dir $@)
 	rm -f $(dir $@)nextpnr.status
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk --json $< --lpf constraints/saltation_pa.lpf --seed $* \
+	TXE_ROUTES=$(dir $@)txe_routes.json timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(NEXTPNR_FLAGS) $(ROUTE_FLAGS) --ignore-rel-clk \
+	  --json $< --lpf constraints/saltation_pa.lpf --seed $* \
 	  --textcfg $(dir $@)saltation_top.config --write $(dir $@)routed.json \
-	  --report $(dir $@)report.new --detailed-timing-report --log $(dir $@)nextpnr.log; \
+	  --report $(dir $@)report.new --detailed-timing-report --log $(dir $@)nextpnr.log \
+	  --post-route scripts/txe_routes.py; \
 	  echo $$? > $(dir $@)nextpnr.status
 	ecppack --compress $(dir $@)saltation_top.config $(dir $@)saltation_top.bit
 	python3 scripts/crossing_report.py $(dir $@)report.new $(dir $@)crossings.tsv || true
@@ -99,7 +101,7 @@ RUN ?= seed $(SEED) of $(shell git rev-parse --short HEAD)
 
 io-timing:
 	python3 scripts/io_timing.py $(BUILD)/pnr/seed$(SEED)/report.json $(BUILD)/pnr/seed$(SEED)/routed.json \
-	  --run "$(RUN)" --output $(BUILD)/pnr/seed$(SEED)/io_timing.rst
+	  --txe-routes $(BUILD)/pnr/seed$(SEED)/txe_routes.json --run "$(RUN)" --output $(BUILD)/pnr/seed$(SEED)/io_timing.rst
 
 release:
 	-$(MAKE) -k -j 4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)

@@ -55,9 +55,14 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
      - output registers in the i/o cells (``OFS1P3BX``, ``OFS1P3DX``)
      - ``usb_clk``
    * - USB bridge
-     - ``usb_rxf_n``, ``usb_txe_n``, data in
+     - ``usb_rxf_n``, data in
      - input registers in the i/o cells (``IFS1P3BX``, ``IFS1P3DX``) behind
        the input delay (``DELAYG``, 127 steps)
+     - ``usb_clk``
+   * - USB bridge
+     - ``usb_txe_n``
+     - no input register, the input delay (``DELAYG``, 100 steps) feeds the
+       write logic ahead of the strobe and data registers
      - ``usb_clk``
    * - USB bridge
      - data output enable
@@ -494,7 +499,7 @@ to a write leaves the bridge one period from OE# going high to the FPGA's
 drivers turning on. The datasheet gives no turn-off time for the bridge's
 drivers, so that period is a board assumption.
 
-RXF#, TXE# and the data are taken on the rising edge by the input register in
+RXF# and the data are taken on the rising edge by the input register in
 each pin's own i/o cell, behind the cell's input delay set to its largest
 value, 127 steps. No routing or LUT lies between the pad and the register, so
 the margins no longer depend on the placement, and the pad buffers of the
@@ -519,18 +524,92 @@ gives no delay at all. The RTL therefore sets ``USER_DEFINED`` with an explicit
 step count and checks its range at elaboration, and the script reads the count
 back from the routed netlist.
 
-TXE# is registered like the other inputs, so the write logic learns one cycle
-late whether the byte on the bus was taken. Every byte stays in a four-entry
-buffer until the registered TXE# shows it taken, and a refused byte is sent
-again, followed by the bytes after it. A byte follows the one on the bus
-without a gap only when TXE# was low in the cycle before, so a refused byte is
-never overtaken. The byte written in the cycle after a refused one is ignored,
-which requires the bridge to keep TXE# high for at least two clock cycles once
-it rises. The FT232H raises TXE# when its transmit buffer fills and lowers it
-only after a USB packet has left, but the datasheet states no minimum. The
-bridge unit bench (``tb/unit/bridge``) raises TXE# in the cycle of every byte
-of a response and of a ring readout, with pulses of two to five cycles, and
-fails with one-cycle pulses.
+The FT232H takes a byte at a rising edge where WR# and TXE# are both low, and
+it gives TXE# no minimum high time. TXE# therefore decides, at the edge where it
+holds, what the WR# and data output registers load: the next byte if the byte
+on the bus was taken, the same byte again if it was refused. WR# stays low in
+consecutive cycles while TXE# stays low, so the device writes one byte a cycle
+(60 MB/s). A refused byte stays in the data register and is sent again, after
+a read if one comes first. TXE# has no input register. Its pad feeds the input
+delay of its i/o cell alone, and the delayed level goes through the write
+logic (three to four LUTs) to the strobe and data registers in the i/o cells
+and to the fabric registers of the queue and the CRC. nextpnr still packs the
+strobe and data registers into the i/o cells with the fabric LUT ahead of each.
+
+The path starts at the bridge's clock edge and ends at the next edge of the
+same clock, so the TXE# delay must satisfy both bounds below, with the terms
+of the other inputs and the database setup and hold of the register at the end
+of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Requirement
+   * - hold
+     - input delay, least, plus the shortest path to a register of at least
+       2.58 ns (clock network 2.10, trace skew 0.20, ``SLOGICB`` DI hold 0.23,
+       pad buffer spread 0.05)
+   * - setup
+     - input delay, most, plus the longest path and the register's setup of
+       at most 8.02 ns (16.67 period, less 9.00 TXE# delay, 0.20 trace skew and
+       0.05 pad buffer spread, plus the clock network's 0.60)
+
+100 steps give 2.00 to 3.00 ns, so the shortest routed path must be at least
+0.58 ns and the longest at most about 5.0 ns. The routed delays of the nets
+behind the input delay are missing from the nextpnr report, because the delay
+has no timing arcs. ``scripts/txe_routes.py`` runs inside nextpnr after
+routing (``--post-route``) and writes the route delay of every net from the
+delay through the LUTs to the registers. ``scripts/io_timing.py`` takes that
+file with ``--txe-routes``, adds the database arcs of the LUTs, and times the
+least and most arrival at every register input. It fails when TXE# reaches
+anything but a LUT or a register, when its pad feeds anything besides its
+input delay, and when the file is missing.
+
+The bridge alone on its real pins (``runs/2026-12-22-bridge-txe``, flags of
+``make pnr``) gives these margins. The longest path ends at a data output
+register (seed 1) or a queue register (seeds 2 and 3), the shortest at a
+fabric register of the write logic fed by the first LUT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Longest path, ns
+     - Shortest path, ns
+     - TXE# setup, ns
+     - TXE# hold, ns
+   * - 1
+     - 3.45 (3 LUTs)
+     - 1.24
+     - +1.45
+     - +0.66
+   * - 2
+     - 3.94 (4 LUTs)
+     - 1.40
+     - +1.08
+     - +0.82
+   * - 3
+     - 3.87 (4 LUTs)
+     - 1.19
+     - +1.14
+     - +0.61
+
+nextpnr gives one route delay for both corners, so the hold margin counts the
+routing at the same figure as setup and only the LUTs at their fastest. The
+whole design routes the write logic among other logic, which lengthens the
+longest path, and its run must pass ``--post-route scripts/txe_routes.py`` to
+nextpnr and ``--txe-routes`` to the script.
+
+A simulation assertion in ``usb_fifo_port`` checks that every byte loaded for
+the bus moves at the pins exactly once before the next is loaded. The bridge
+unit bench (``tb/unit/bridge``) raises TXE# for one to five cycles in the
+cycle of every byte of a response and of a ring readout, and streams frames
+led by a 64-record readout under one-cycle pulses at random (about one cycle
+in twenty), under back-to-back and alternating pulses and under long high
+periods. It checks that every byte arrives exactly once and in order, and that
+a 64-record readout with TXE# low takes one cycle a byte, less a few cycles
+where the frame's sources change.
 
 Budgets of run ``release seed 1 (b48a8ab)``:
 
@@ -998,6 +1077,6 @@ The other runs behind this document are these.
 Seeds 2 to 4 of the release give a bridge input hold of −0.23, +0.02 and
 −0.15 ns through the script, so the check passes or fails with the placement,
 as described under USB bridge. Not run: any bench measurement of the clock
-network delay, which would replace the largest assumption. The hold of TXE# is not checked, because nextpnr reports no
-shortest path for it.
+network delay, which would replace the largest assumption. The release run has
+no shortest path for TXE#, so its TXE# hold is a bound without routing.
 

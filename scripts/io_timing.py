@@ -216,6 +216,16 @@ class Netlist:
             raise Failure(f"the pad of {pin} reaches {found} ahead of its i/o cell register")
         return True
 
+    def pad_to_iologic_only(self, pin):
+        pad = self.cells.get(f"{pin}$tr_io")
+        if pad is None:
+            raise Failure(f"no pad cell of {pin} in the routed netlist")
+        users = set().union(*(self.users.get(bit, set()) for bit in pad["connections"].get("O", [])))
+        others = users - {(f"{pin}$tr_io$IOL", "PADDI")}
+        if others or not users:
+            found = ", ".join(f"{cell} {port}" for cell, port in sorted(others)) or "nothing"
+            raise Failure(f"the pad of {pin} reaches {found} besides its input delay")
+
     def delay_steps(self, pin):
         """DEL_VALUE of the input delay in the pin's i/o cell, as nextpnr wrote it."""
         cell = self.cells.get(f"{pin}$tr_io$IOL")
@@ -376,7 +386,7 @@ def output_delay(db, kind, early_late, corner, run):
     return early_late + pad, f"routed {run} to the pad, database PIO:IOTYPE=LVCMOS33 PADDO to PAD"
 
 
-def delayed_input_budgets(db, pins, netlist, run):
+def delayed_input_budgets(db, pins, netlist, routes, run):
     """Setup and hold of the bridge inputs taken by i/o cell registers behind the input delay, the
     worst pin of RXF# and data and TXE# alone, and the margins of every pin."""
     if any("DELAY" in cell for cell in db.cells):
@@ -424,8 +434,122 @@ def delayed_input_budgets(db, pins, netlist, run):
         return [setup, hold], rows
 
     data, data_rows = worst(USB_INPUTS, "RXF# and data")
-    txe, txe_rows = worst([USB_TXE], "TXE#")
+    if netlist.io_register(USB_TXE):
+        txe, txe_rows = worst([USB_TXE], "TXE#")
+    else:
+        txe, txe_rows = txe_fabric_budgets(db, netlist, routes, run, pad_spread)
     return data + txe, data_rows + txe_rows
+
+
+def load_routes(path):
+    """Routed delays of the TXE# nets, as scripts/txe_routes.py writes them from nextpnr."""
+    try:
+        data = json.loads(Path(path).read_text())
+        routes = {}
+        for net in data["nets"]:
+            routes[(net["driver"], net["port"])] = [(user["cell"], user["port"], user["type"], float(user["delay"]))
+                                                   for user in net["users"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"cannot read the TXE# routes {path}: {error}")
+    return routes
+
+
+# register inputs on the TXE# paths and the timing database checks that apply to them
+REGISTER_CHECKS = {
+    ("TRELLIS_FF", "DI"): ("SLOGICB", "DI0"),
+    ("TRELLIS_FF", "M"): ("SLOGICB", "M0"),
+    ("TRELLIS_FF", "CE"): ("SLOGICB", "CE"),
+    ("TRELLIS_FF", "LSR"): ("SLOGICB", "LSR"),
+    ("SIOLOGIC", "TXDATA0"): ("IOLOGIC:MODE=OREG", "TXDATA0"),
+    ("SIOLOGIC", "CE"): ("IOLOGIC:MODE=OREG", "CE"),
+    ("SIOLOGIC", "LSR"): ("IOLOGIC:MODE=OREG", "LSR"),
+}
+
+
+def txe_arrivals(db, netlist, routes):
+    """Least and most arrival from the TXE# input delay at every register input behind it, and the
+    LUT levels of the longest path."""
+    if (f"{USB_TXE}$tr_io$IOL", "INDD") not in routes:
+        raise Failure(f"the TXE# routes start nowhere at the input delay of {USB_TXE}")
+    outputs = {}
+    ends = {}
+    pending = [(f"{USB_TXE}$tr_io$IOL", "INDD", 0.0, 0.0, 0)]
+    while pending:
+        driver, port, least, most, levels = pending.pop()
+        users = routes.get((driver, port))
+        if users is None:
+            raise Failure(f"no routed delays of the net from {driver} {port} among the TXE# routes")
+        for cell, user_port, kind, delay in users:
+            early, late = least + delay, most + delay
+            if kind == "TRELLIS_COMB":
+                mode = netlist.cells.get(cell, {}).get("parameters", {}).get("MODE", "LOGIC")
+                if mode != "LOGIC" or user_port not in "ABCD":
+                    raise Failure(f"TXE# reaches {cell} {user_port} in {mode} mode, the budget covers LUT inputs")
+                arc = (f"{user_port}0", "F0")
+                early += db.arc("SLOGICB", *arc, 0)
+                late += db.arc("SLOGICB", *arc, 2)
+                known = outputs.get(cell)
+                if known and known[0] <= early and known[1] >= late and known[2] >= levels + 1:
+                    continue
+                if known:
+                    early, late = min(early, known[0]), max(late, known[1])
+                outputs[cell] = (early, late, max(levels + 1, known[2] if known else 0))
+                pending.append((cell, "F", *outputs[cell]))
+            elif (kind, user_port) in REGISTER_CHECKS:
+                known = ends.get((cell, user_port, kind), (early, late, levels))
+                ends[(cell, user_port, kind)] = (min(early, known[0]), max(late, known[1]), max(levels, known[2]))
+            else:
+                raise Failure(f"TXE# reaches {kind} {cell} {user_port}, which the budget does not cover")
+    if not ends:
+        raise Failure("TXE# reaches no register")
+    return ends
+
+
+def txe_fabric_budgets(db, netlist, routes, run, pad_spread):
+    """Setup and hold of TXE# from its pad through the input delay and the write logic into the
+    registers that load at the same edge."""
+    if routes is None:
+        raise Failure(f"{USB_TXE} drives the fabric unregistered, and its routed delays need --txe-routes")
+    netlist.pad_to_iologic_only(USB_TXE)
+    steps = netlist.delay_steps(USB_TXE)
+    step_min, step_max = ASSUMED["delay_step_min"][0], ASSUMED["delay_step_max"][0]
+    step_source = f"routed netlist {run}, DEL_VALUE {steps} of {USB_TXE}, and the assumed step"
+    path_source = f"routed {run}, nextpnr route delays, database SLOGICB LUT arcs"
+    ends = txe_arrivals(db, netlist, routes)
+
+    def setup_margin(item):
+        (cell, port, kind), (early, late, levels) = item
+        return -late - db.check(*REGISTER_CHECKS[(kind, port)], "setup")
+
+    def hold_margin(item):
+        (cell, port, kind), (early, late, levels) = item
+        return early - db.check(*REGISTER_CHECKS[(kind, port)], "hold")
+
+    (cell, port, kind), (_, late, levels) = min(ends.items(), key=setup_margin)
+    check = REGISTER_CHECKS[(kind, port)]
+    setup = Budget("Bridge TXE# setup (through the write logic, no input register)")
+    assumed(setup, "usb_period", +1, "clock period")
+    assumed(setup, "usb_out_max", -1, "bridge clock to TXE#, most")
+    setup.add("pad buffer of the input, most, less that of the clock, least", -pad_spread,
+              "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
+    setup.add(f"input delay of {steps} steps, most", -steps * step_max, step_source)
+    setup.add(f"delay to {cell} {port} through {levels} LUTs, most", -late, path_source)
+    setup.add("register setup", -db.check(*check, "setup"), f"database, {check[0]} {check[1]} setup")
+    assumed(setup, "network_min", +1, "clock network, least")
+    assumed(setup, "trace_skew", -1, "data trace longer than clock trace")
+
+    (cell, port, kind), (early, _, levels) = min(ends.items(), key=hold_margin)
+    check = REGISTER_CHECKS[(kind, port)]
+    hold = Budget("Bridge TXE# hold (through the write logic, no input register)")
+    assumed(hold, "usb_out_min", +1, "bridge clock to TXE#, least")
+    hold.add("pad buffer of the input, least, less that of the clock, most", -pad_spread,
+             "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
+    hold.add(f"input delay of {steps} steps, least", steps * step_min, step_source)
+    hold.add(f"delay to {cell} {port}, least", early, path_source)
+    hold.add("register hold", -db.check(*check, "hold"), f"database, {check[0]} {check[1]} hold")
+    assumed(hold, "network_max", -1, "clock network, most")
+    assumed(hold, "trace_skew", -1, "clock trace longer than data trace")
+    return [setup, hold], [(USB_TXE, steps, setup.margin, hold.margin)]
 
 
 def pin_table(rows):
@@ -437,7 +561,7 @@ def pin_table(rows):
     return "\n".join(lines + [""])
 
 
-def usb_budgets(db, pins, paths, netlist, run):
+def usb_budgets(db, pins, paths, netlist, routes, run):
     budgets = []
     pad_in_max = db.arc("PIO:IOTYPE=LVCMOS33", "PAD", "PADDI", 2)
     fabric_setup = db.check("SLOGICB", "M0", "setup")
@@ -445,7 +569,7 @@ def usb_budgets(db, pins, paths, netlist, run):
     rows = []
     registered = {netlist.io_register(pin) for pin in USB_INPUTS}
     if registered == {True}:
-        budgets, rows = delayed_input_budgets(db, pins, netlist, run)
+        budgets, rows = delayed_input_budgets(db, pins, netlist, routes, run)
     elif registered != {False}:
         raise Failure("some bridge inputs are registered in their i/o cells and some are not")
     else:
@@ -735,6 +859,8 @@ def main(argv=None):
     parser.add_argument("--database", default=str(DATABASE))
     parser.add_argument("--output")
     parser.add_argument("--only", choices=["usb"], help="the bridge budgets alone, for a design of the bridge pins")
+    parser.add_argument("--txe-routes", help="routed TXE# delays from scripts/txe_routes.py, for TXE# without an "
+                        "input register")
     args = parser.parse_args(argv)
 
     sdram, probes, trigger, edge = [], [], None, None
@@ -745,7 +871,8 @@ def main(argv=None):
         netlist = Netlist(args.netlist)
         if not args.only:
             sdram, edge = sdram_budgets(db, pins, netlist, args.run)
-        usb, pin_rows = usb_budgets(db, pins, paths, netlist, args.run)
+        routes = load_routes(args.txe_routes) if args.txe_routes else None
+        usb, pin_rows = usb_budgets(db, pins, paths, netlist, routes, args.run)
         if not args.only:
             probes = probe_budgets(db, pins, args.run)
             trigger = trigger_budget(db, pins, args.run)

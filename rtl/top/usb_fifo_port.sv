@@ -36,39 +36,49 @@ module usb_fifo_port
   localparam logic [1:0] ENTRY_BULK  = 2'd2;
 
   // bridge inputs
-  // Every input is taken by the register in its own i/o cell behind the cell's input delay, so that
-  // no routing or LUT lies before the register and the delay covers the clock network's insertion
-  // (doc/io_timing.rst). nextpnr writes DEL_VALUE as seven bits and drops higher bits silently.
+  // RXF# and the data inputs are taken by the register in their own i/o cell behind the cell's input
+  // delay, so that no routing or LUT lies before the register and the delay covers the clock
+  // network's insertion (doc/io_timing.rst). nextpnr writes DEL_VALUE as seven bits and drops higher
+  // bits silently.
   localparam int INPUT_DELAY_TAPS = 127;
+
+  // TXE# decides the write at the edge where it holds, so it enters the fabric unregistered through a
+  // shorter delay that the hold of its fabric paths needs (doc/io_timing.rst)
+  localparam int TXE_DELAY_TAPS = 100;
 
   if (INPUT_DELAY_TAPS < 0 || INPUT_DELAY_TAPS > 127) begin : g_delay_range
     $error("INPUT_DELAY_TAPS %0d is outside the 7-bit delay range", INPUT_DELAY_TAPS);
   end
 
+  if (TXE_DELAY_TAPS < 0 || TXE_DELAY_TAPS > 127) begin : g_txe_delay_range
+    $error("TXE_DELAY_TAPS %0d is outside the 7-bit delay range", TXE_DELAY_TAPS);
+  end
+
   logic [7:0] data_sampled;
-  logic       rxf_sampled, txe_sampled;
+  logic       rxf_sampled, txe_level;
 
 `ifdef SYNTHESIS
   logic [7:0] data_delayed;
-  logic       rxf_delayed, txe_delayed;
+  logic       rxf_delayed;
 
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(rxf_n), .Z(rxf_delayed));
-  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) txe_delay (.A(txe_n), .Z(txe_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TXE_DELAY_TAPS)) txe_delay (.A(txe_n), .Z(txe_level));
   IFS1P3BX rxf_register (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(rxf_sampled));
-  IFS1P3BX txe_register (.D(txe_delayed), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(txe_sampled));
 
   for (genvar i = 0; i < 8; i++) begin : g_data_in
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) data_delay (.A(data_in[i]), .Z(data_delayed[i]));
     IFS1P3DX data_register (.D(data_delayed[i]), .SP(1'b1), .SCLK(clk), .CD(reset), .Q(data_sampled[i]));
   end
 `else
+  assign txe_level = txe_n;
+
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
-      {rxf_sampled, txe_sampled} <= 2'b11;
-      data_sampled               <= '0;
+      rxf_sampled  <= 1'b1;
+      data_sampled <= '0;
     end else begin
-      {rxf_sampled, txe_sampled} <= {rxf_n, txe_n};
-      data_sampled               <= data_in;
+      rxf_sampled  <= rxf_n;
+      data_sampled <= data_in;
     end
 `endif
 
@@ -219,55 +229,30 @@ module usb_fifo_port
 
   assign read_wanted = !rxf_sampled && room;
 
-  // transmit replay
-  // A byte on the bus moves at the edge where wr_n and txe_n are both low, and txe_sampled tells one
-  // cycle later whether it moved. Every byte taken from the queue stays in flight_bytes until it is
-  // known to be taken, and a refused byte is sent again from there, followed by the bytes after it.
-  // A byte follows the one on the bus without a gap only when TXE# was seen low in the cycle before,
-  // so that a refused byte is never overtaken. If TXE# rises under the first of the two, it refuses
-  // the second too, because the bridge holds TXE# high for at least two cycles (doc/io_timing.rst);
-  // the second is a stray whose outcome is ignored.
-  logic [7:0] flight_bytes [4];
-  logic [1:0] flight_head, flight_send, flight_tail, send_index;
-  logic       wr_prior, stray_prior;
-  logic       taken, refused, buffered, bus_live, send_byte, resend;
+  // transmit
+  // The byte in data_held is on the bus while wr_held is low, and moves at the edge where TXE# is low.
+  // TXE# at that edge selects what the output registers load: the next byte if it moved, the same
+  // byte again if it was refused. A byte still owed waits in data_held while the bus turns round.
+  logic loaded, moved, owed, send_allowed, send_byte;
 
-  assign taken      = wr_prior && !stray_prior && !txe_sampled;
-  assign refused    = wr_prior && !stray_prior && txe_sampled;
-  assign send_index = refused ? flight_head : flight_send;
-  assign buffered   = send_index != flight_tail;
-  assign bus_live   = !wr_held && !refused;
-  assign send_byte  = (phase == PHASE_WRITE) && !read_wanted && (!bus_live || !txe_sampled) && (buffered || byte_ready);
-  assign resend     = send_byte && buffered;
-  assign take_byte  = send_byte && !buffered;
-
-  always_ff @(posedge clk)
-    if (take_byte)
-      flight_bytes[flight_tail] <= next_byte;
+  assign moved        = !wr_held && !txe_level;
+  assign owed         = loaded && !moved;
+  assign send_allowed = (phase == PHASE_WRITE) && !read_wanted;
+  assign take_byte    = send_allowed && !owed && byte_ready;
+  assign send_byte    = take_byte || (send_allowed && owed);
 
   always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      flight_head <= '0;
-      flight_send <= '0;
-      flight_tail <= '0;
-      wr_prior    <= 1'b0;
-      stray_prior <= 1'b0;
-    end else begin
-      wr_prior    <= !wr_held;
-      stray_prior <= refused && !wr_held;
-      flight_send <= send_byte ? send_index + 2'd1 : send_index;
-      if (taken)
-        flight_head <= flight_head + 2'd1;
-      if (take_byte)
-        flight_tail <= flight_tail + 2'd1;
-    end
+    if (reset)
+      loaded <= 1'b0;
+    else
+      loaded <= owed || take_byte;
 
   // strobes and data for the next edge
   always_comb begin
     rd_next   = rd_held;
     wr_next   = wr_held;
     oe_next   = oe_held;
-    data_next = resend ? flight_bytes[send_index] : take_byte ? next_byte : data_held;
+    data_next = take_byte ? next_byte : data_held;
     unique case (phase)
       PHASE_IDLE: begin
         wr_next = 1'b1;
@@ -333,7 +318,7 @@ module usb_fifo_port
           data_oe <= 1'b0;
           if (read_wanted)
             phase <= PHASE_READ_ENABLE;
-          else if (byte_ready || buffered) begin
+          else if (byte_ready || loaded) begin
             data_oe <= 1'b1;
             phase   <= PHASE_WRITE;
           end
@@ -347,7 +332,6 @@ module usb_fifo_port
 
         PHASE_READ_END: phase <= PHASE_IDLE;
 
-        // refused bytes wait in flight_bytes while the bus turns round for a read
         PHASE_WRITE:
           if (!send_byte && read_wanted) begin
             data_oe <= 1'b0;
@@ -384,11 +368,24 @@ module usb_fifo_port
       assert (wr_held && oe_held) else $error("data_oe changed with wr_n %b oe_n %b", wr_held, oe_held);
   end
 
-  // at most the byte on the bus and the next one are in flight
-  always @(posedge clk)
-    if (!reset)
-      assert (2'(flight_tail - flight_head) <= 2'd2)
-        else $error("%0d bytes in flight", 2'(flight_tail - flight_head));
+  // every byte loaded for the bus moves exactly once before the next is loaded
+  int unsigned bytes_loaded, bytes_moved;
+  logic        moved_now;
+
+  assign moved_now = !wr_n && !txe_n;
+
+  always @(posedge clk or posedge reset)
+    if (reset) begin
+      bytes_loaded <= 0;
+      bytes_moved  <= 0;
+    end else begin
+      bytes_moved <= bytes_moved + 32'(moved_now);
+      if (take_byte) begin
+        assert (bytes_loaded == bytes_moved + 32'(moved_now))
+          else $error("byte loaded with %0d loaded and %0d moved", bytes_loaded, bytes_moved);
+        bytes_loaded <= bytes_loaded + 1;
+      end
+    end
 `endif
 
 endmodule

@@ -62,7 +62,7 @@ def report(pad_to_flop=3.0, skip=(), delayed=False):
             "detailed_net_timings": nets}
 
 
-def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=()):
+def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=(), txe_unregistered=False):
     cells = {}
     bit = iter(range(100, 10000))
 
@@ -94,6 +94,13 @@ def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=()):
         if steps is not None:
             parameters["DELAY.DEL_VALUE"] = binary(steps)
         cell(f"{pin}$tr_io", "TRELLIS_IO", {"O": [pad]}, {})
+        if pin == "usb_txe_n" and txe_unregistered:
+            delayed = next(bit)
+            cell(f"{pin}$tr_io$IOL", "SIOLOGIC", {"INFF": [], "INDD": [delayed]}, {"PADDI": [pad]}, parameters)
+            cell("bridge.txe_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]}, {"A": [], "B": [], "C": [delayed], "D": []})
+            if pin in through_fabric:
+                cell("bridge.txe_bypass_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]}, {"A": [pad], "B": [], "C": [], "D": []})
+            continue
         cell(f"{pin}$tr_io$IOL", "SIOLOGIC", {"INFF": [sample], "INDD": [next(bit)]}, {"PADDI": [pad]}, parameters)
         cell(f"bridge.{pin}_user_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]},
              {"A": [sample], "B": [pad] if pin in through_fabric else [], "C": [], "D": []})
@@ -224,3 +231,62 @@ def test_missing_delay_line_fails(tmp_path):
     result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=127))
     assert result.returncode == 1
     assert "no routed input delay of usb_txe_n in the report" in result.stderr
+
+
+TXE_FABRIC_SETUP = "Bridge TXE# setup (through the write logic, no input register)"
+TXE_FABRIC_HOLD = "Bridge TXE# hold (through the write logic, no input register)"
+
+
+def txe_routes(tmp_path, to_pin=2.0, to_flop=0.118, end_kind="SIOLOGIC"):
+    routes = {"pin": "usb_txe_n", "nets": [
+        {"net": "bridge.txe_level", "driver": "usb_txe_n$tr_io$IOL", "port": "INDD",
+         "users": [{"cell": "bridge.txe_LUT4_Z", "port": "C", "type": "TRELLIS_COMB", "delay": 1.0}]},
+        {"net": "bridge.wr_next", "driver": "bridge.txe_LUT4_Z", "port": "F",
+         "users": [{"cell": "usb_wr_n$tr_io$IOL", "port": "TXDATA0", "type": end_kind, "delay": to_pin},
+                   {"cell": "bridge.wr_held_TRELLIS_FF_Q", "port": "DI", "type": "TRELLIS_FF", "delay": to_flop}]}]}
+    path = tmp_path / "txe_routes.json"
+    path.write_text(json.dumps(routes))
+    return ["--txe-routes", str(path)]
+
+
+def test_unregistered_txe_is_timed_through_the_write_logic(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=100, txe_unregistered=True),
+                 extra=txe_routes(tmp_path))
+    out = result.stdout
+    # 100 steps of 20 to 30 ps, one LUT, the longest route to an output register, the shortest to a flip-flop
+    assert margin(out, TXE_FABRIC_SETUP) == (1.72, "met")
+    assert margin(out, TXE_FABRIC_HOLD) == (0.69, "met")
+    assert "delay to usb_wr_n$tr_io$IOL TXDATA0 through 1 LUTs, most" in out
+    assert "delay to bridge.wr_held_TRELLIS_FF_Q DI, least" in out
+    assert "   * - ``usb_txe_n``\n     - 100\n     - +1.72\n     - +0.69" in out
+    assert "1 of 17 checks missed" in result.stderr
+
+
+def test_short_txe_delay_and_long_route_miss(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=40, txe_unregistered=True),
+                 extra=txe_routes(tmp_path, to_pin=6.8))
+    assert margin(result.stdout, TXE_FABRIC_HOLD) == (-0.51, "missed")
+    assert margin(result.stdout, TXE_FABRIC_SETUP) == (-1.28, "missed")
+    assert "3 of 17 checks missed" in result.stderr
+
+
+def test_unregistered_txe_without_routes_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=100, txe_unregistered=True))
+    assert result.returncode == 1
+    assert "usb_txe_n drives the fabric unregistered, and its routed delays need --txe-routes" in result.stderr
+    assert result.stdout == ""
+
+
+def test_txe_into_an_unknown_cell_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)), netlist(delay_steps=100, txe_unregistered=True),
+                 extra=txe_routes(tmp_path, end_kind="DP16KD"))
+    assert result.returncode == 1
+    assert "TXE# reaches DP16KD usb_wr_n$tr_io$IOL TXDATA0, which the budget does not cover" in result.stderr
+
+
+def test_txe_around_its_delay_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=("usb_txe_n",)),
+                 netlist(delay_steps=100, txe_unregistered=True, through_fabric=("usb_txe_n",)),
+                 extra=txe_routes(tmp_path))
+    assert result.returncode == 1
+    assert "the pad of usb_txe_n reaches bridge.txe_bypass_LUT4_Z A besides its input delay" in result.stderr

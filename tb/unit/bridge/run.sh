@@ -1,7 +1,6 @@
 #!/bin/sh
-# builds and runs the bridge bench under build/bridge with three seeds, then two versions that must
-# fail: a copy of usb_fifo_port without its replay, and the bench with one-cycle TXE# pulses, which
-# usb_fifo_port does not allow
+# builds and runs the bridge bench under build/bridge with three seeds, then two copies of
+# usb_fifo_port that must fail it: one without the retry, and one that decides on TXE# a cycle late
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/bridge
@@ -20,7 +19,7 @@ if build normal rtl/top/usb_fifo_port.sv; then
   for seed in 1 2 3; do
     "$out/normal/Vtb_bridge" +verilator+seed+$seed > "$out/normal_$seed.log" 2>&1
     echo "seed $seed"
-    grep -E "^(FAIL|RESULT|cases|bytes)" "$out/normal_$seed.log" | head -n 20
+    grep -E "^(FAIL|RESULT|cases|bytes|writes)" "$out/normal_$seed.log" | head -n 20
     grep -q "^RESULT PASS" "$out/normal_$seed.log" || { echo "TEST FAIL tb_bridge seed $seed"; status=1; }
   done
 else
@@ -40,23 +39,27 @@ must_fail() {
   fi
 }
 
-# a refused byte is dropped instead of sent again
-perl -0pe 's/assign refused    = [^;]*;/assign refused    = 1\x27b0;/' rtl/top/usb_fifo_port.sv > "$out/usb_fifo_port_no_replay.sv"
-if cmp -s rtl/top/usb_fifo_port.sv "$out/usb_fifo_port_no_replay.sv"; then
-  echo "TEST FAIL tb_bridge no_replay: the variant did not change usb_fifo_port"; status=1
-elif build no_replay "$out/usb_fifo_port_no_replay.sv"; then
-  must_fail no_replay "without the replay"
-else
-  status=1
-fi
+# a changed copy of usb_fifo_port, without the port's own assertion so that the bench has to find
+# the fault
+variant() {
+  name=$1; what=$2; edit=$3
+  perl -0pe "$edit" rtl/top/usb_fifo_port.sv > "$out/usb_fifo_port_$name.edit.sv"
+  perl -0pe 's/assert \(bytes_loaded ==[^;]*;/;/' "$out/usb_fifo_port_$name.edit.sv" > "$out/usb_fifo_port_$name.sv"
+  if cmp -s rtl/top/usb_fifo_port.sv "$out/usb_fifo_port_$name.edit.sv"; then
+    echo "TEST FAIL tb_bridge $name: the variant did not change usb_fifo_port"; status=1
+  elif cmp -s "$out/usb_fifo_port_$name.edit.sv" "$out/usb_fifo_port_$name.sv"; then
+    echo "TEST FAIL tb_bridge $name: the port's assertion was not found"; status=1
+  elif build "$name" "$out/usb_fifo_port_$name.sv"; then
+    must_fail "$name" "$what"
+  else
+    status=1
+  fi
+}
 
-# TXE# high for a single cycle
-perl -0pe 's/txe_high_edges < 2/txe_high_edges < 1/' tb/unit/bridge/tb_bridge.sv > "$out/tb_bridge_short_txe.sv"
-if cmp -s tb/unit/bridge/tb_bridge.sv "$out/tb_bridge_short_txe.sv"; then
-  echo "TEST FAIL tb_bridge short_txe: the variant did not change the bench"; status=1
-elif build short_txe rtl/top/usb_fifo_port.sv "$out/tb_bridge_short_txe.sv"; then
-  must_fail short_txe "with one-cycle TXE# pulses"
-else
-  status=1
-fi
+# a refused byte is dropped instead of sent again
+variant no_retry "without the retry" 's/assign owed         = [^;]*;/assign owed         = 1\x27b0;/'
+
+# the write is decided on TXE# of the cycle before, as from a register ahead of the logic
+variant late_txe "with TXE# a cycle late" \
+  's/assign txe_level = txe_n;/logic txe_last = 1\x27b1;\n  always_ff \@(posedge clk) txe_last <= txe_n;\n  assign txe_level = txe_last;/'
 exit $status

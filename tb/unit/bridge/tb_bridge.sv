@@ -73,18 +73,64 @@ module tb_bridge;
 
   // FT232H-style synchronous fifo (FT232H Single Channel Hi-Speed USB to Multipurpose UART/FIFO IC
   // Datasheet, section 4.4): a byte moves at the rising edge where WR# and TXE# are low (device to
-  // host), or RD# and RXF# are low (host to device)
+  // host), or RD# and RXF# are low (host to device). TXE# has no minimum high time.
   int   tx_level = 0;
-  int   txe_high_edges = 0;
   int   force_at = -1;
   int   force_cycles = 0;
   int   forced_high = 0;
   real  drain = 0.5;
   logic [7:0] host_byte;
 
+  // TXE# shapes beside the buffer level, one bit a cycle
+  typedef enum int {TXE_STEADY, TXE_PULSES, TXE_BACK_TO_BACK, TXE_ALTERNATING, TXE_MIXED} txe_pattern_t;
+
+  txe_pattern_t txe_pattern = TXE_STEADY;
+  bit           txe_shape [$];
+  bit           pattern_high = 0;
+
+  task automatic add_shape(int high, int low);
+    repeat (high) txe_shape.push_back(1'b1);
+    repeat (low) txe_shape.push_back(1'b0);
+  endtask
+
+  // one-cycle pulses, about one cycle in twenty
+  task automatic add_pulse();
+    add_shape(1, $urandom_range(37, 1));
+  endtask
+
+  // two to six one-cycle pulses with one or two cycles between them
+  task automatic add_back_to_back();
+    repeat ($urandom_range(6, 2)) add_shape(1, $urandom_range(2, 1));
+    add_shape(0, $urandom_range(30, 5));
+  endtask
+
+  task automatic add_alternating();
+    repeat ($urandom_range(30, 4)) add_shape(1, 1);
+    add_shape(0, $urandom_range(30, 5));
+  endtask
+
+  task automatic next_shape();
+    unique case (txe_pattern)
+      TXE_PULSES:       add_pulse();
+      TXE_BACK_TO_BACK: add_back_to_back();
+      TXE_ALTERNATING:  add_alternating();
+      TXE_MIXED:
+        case ($urandom_range(4))
+          0:       add_pulse();
+          1:       add_back_to_back();
+          2:       add_alternating();
+          3:       add_shape($urandom_range(120, 2), $urandom_range(3, 1));
+          default: add_shape(0, $urandom_range(40, 1));
+        endcase
+      default:          add_shape(0, 1);
+    endcase
+  endtask
+
   // coverage of the cases the bench is for
   int refused_writes = 0, rises_at_write = 0, rxf_rises_in_read = 0, rxf_falls_in_write = 0;
   int reads = 0, writes = 0;
+  int pulse_refusals = 0, pulse_follows = 0;
+  logic [1:0] txe_history = 2'b00, wr_history = 2'b11;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -107,6 +153,13 @@ module tb_bridge;
         end
       end
       if (!wr_n && txe_n) refused_writes++;
+
+      // a write refused by a one-cycle pulse, and a write in the cycle after it
+      if (!txe_history[1] && txe_history[0] && !txe_n && !wr_history[0]) begin
+        pulse_refusals++;
+        if (!wr_n) pulse_follows++;
+      end
+
       if (!rd_n && !rxf_n) begin
         reads++;
         void'(host_queue.pop_front());
@@ -114,7 +167,8 @@ module tb_bridge;
       if (!rd_n && rxf_n && host_queue.size() == 0) rxf_rises_in_read++;
     end
 
-    txe_high_edges = txe_n ? txe_high_edges + 1 : 0;
+    txe_history = {txe_history[0], txe_n};
+    wr_history  = {wr_history[0], wr_n};
     if (tx_level > 0 && $urandom_range(999) < int'(drain * 1000))
       tx_level--;
 
@@ -127,8 +181,10 @@ module tb_bridge;
       force_at = -1;
       rises_at_write++;
     end
-    // once raised, TXE# stays high for at least two clocks, which usb_fifo_port assumes
-    txe_n = tx_level >= TX_CAPACITY || forced_high > 0 || (txe_n && txe_high_edges < 2);
+    if (txe_shape.size() == 0)
+      next_shape();
+    pattern_high = txe_shape.pop_front();
+    txe_n = tx_level >= TX_CAPACITY || forced_high > 0 || pattern_high;
     if (rxf_n && host_queue.size() != 0 && data_oe) rxf_falls_in_write++;
     rxf_n = host_queue.size() == 0;
     host_byte = host_queue.size() == 0 ? 8'h00 : host_queue[0];
@@ -227,8 +283,54 @@ module tb_bridge;
     expected_tx.delete();
   endtask
 
+  // frames back to back under a TXE# pattern, led by a 64-record ring readout
+  task automatic run_stream(txe_pattern_t shape, int frames);
+    int waited = 0;
+    int sent;
+    frame_received = 0;
+    txe_pattern = shape;
+    txe_shape.delete();
+    push_readout(12, 64);
+    for (int i = 0; i < frames; i++)
+      if ($urandom_range(1)) push_response($urandom_range(16, 1));
+      else push_readout($urandom_range(12, 1), $urandom_range(4));
+    sent = expected_tx.size();
+    while ((expected_tx.size() != 0 || responses.size() != 0 || words.size() != 0) && waited < 40 * sent) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected_tx.size() != 0)
+      fail($sformatf("pattern %s: %0d of %0d bytes never sent", shape.name(), expected_tx.size(), sent));
+    txe_pattern = TXE_STEADY;
+    txe_shape.delete();
+    repeat (8) @(posedge clk);
+    expected_tx.delete();
+    responses.delete();
+    words.delete();
+  endtask
+
+  // cycles from the first to the last byte of a 64-record readout with TXE# low
+  task automatic measure_rate(output int bytes, output int cycles);
+    int start = -1;
+    int count = 0;
+    drain = 1.0;
+    frame_received = 0;
+    push_readout(12, 64);
+    bytes = expected_tx.size();
+    while (expected_tx.size() != 0 && count < 8 * bytes) begin
+      @(posedge clk);
+      count++;
+      if (start < 0 && frame_received > 0)
+        start = count;
+    end
+    cycles = count - start + 1;
+    repeat (8) @(posedge clk);
+    expected_tx.delete();
+  endtask
+
   int frame_length [4] = '{3, 7, 4, 37};
   int cases = 0;
+  int rate_bytes, rate_cycles;
 
   initial begin
     repeat (4) @(posedge clk);
@@ -240,9 +342,24 @@ module tb_bridge;
       for (int kind = 0; kind < 4; kind++)
         for (int at = 0; at < frame_length[kind]; at++) begin
           drain = (at % 3 == 2) ? 0.2 : 0.9;
-          run_frame(kind, at, 2 + (at + pass) % 4);
+          run_frame(kind, at, 1 + (at + pass) % 5);
           cases++;
         end
+    end
+
+    host_traffic = 0;
+    measure_rate(rate_bytes, rate_cycles);
+    // one byte a cycle, less a few cycles where the frame's sources change
+    if (rate_cycles > rate_bytes + 8)
+      fail($sformatf("%0d bytes took %0d cycles with TXE# low", rate_bytes, rate_cycles));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      host_traffic = pass == 1;
+      drain = 0.9;
+      for (txe_pattern_t shape = TXE_PULSES; shape <= TXE_MIXED; shape = txe_pattern_t'(shape + 1)) begin
+        run_stream(shape, 12);
+        cases++;
+      end
     end
 
     host_traffic = 0;
@@ -251,17 +368,22 @@ module tb_bridge;
       fail($sformatf("%0d command bytes never received", expected_rx.size()));
     if (rxf_rises_in_read == 0) fail("RXF# never rose during a read");
     if (rxf_falls_in_write == 0) fail("RXF# never fell during a write phase");
+    if (pulse_refusals < 100) fail($sformatf("only %0d writes refused by a one-cycle TXE# pulse", pulse_refusals));
 
     $display("cases %0d, bytes to host %0d, writes refused %0d, TXE# raised at a write %0d", cases, writes,
              refused_writes, rises_at_write);
     $display("bytes from host %0d, RXF# high under RD# %0d, RXF# falling in a write phase %0d", reads,
              rxf_rises_in_read, rxf_falls_in_write);
+    $display("writes refused by a one-cycle TXE# pulse %0d, with a write in the next cycle %0d", pulse_refusals,
+             pulse_follows);
+    $display("bytes %0d in %0d cycles with TXE# low, %.1f MB/s at 60 MHz", rate_bytes, rate_cycles,
+             60.0 * rate_bytes / rate_cycles);
     $display("RESULT %s, %0d errors", errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("RESULT FAIL, time-out");
     $finish;
   end
