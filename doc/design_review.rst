@@ -23,7 +23,7 @@ of the routed design against the requirements before the release.
        15's last byte drives the trigger pin 2.10 µs after its last bit.
      - high
      - Full load is defined as at most 16 packet ends in any 2 µs, the budget
-       holds with up to 26 packets ahead, and the trigger unit reports each
+       holds with up to 22 packets ahead, and the trigger unit reports each
        latency and the maximum.
      - top-level cases top_r1_full_load_long (8.01 million packets per
        second, at most 16 ends in any 2 µs, 1.547 µs at the pin),

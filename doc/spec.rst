@@ -1070,16 +1070,19 @@ count this loss would be silent.
 Swap
 ^^^^
 
-A swap marker (source 18) is merged like a packet. Every engine changes its
-active bank and frees all slots of all its patterns at the marker's place in
-the stream. Records before the marker are matched with the old table and old
-slots, records after it with the new table and empty slots. ``SWAP_TIME_LO``
-and ``SWAP_TIME_HI`` give the marker's timestamp and ``SWAP_COUNT`` counts
-markers, so the model applies the swap at the same place.
+A swap marker (source 18) is merged like a packet. At the marker's place in
+the stream every engine frees all slots of all its patterns and makes the
+table of the last commit active. Records before the marker are matched with
+the old table and old slots, records after it with the new table and empty
+slots. ``SWAP_TIME_LO`` and ``SWAP_TIME_HI`` give the marker's timestamp and
+``SWAP_COUNT`` counts markers, so the model applies the swap at the same
+place.
 
-A swap activates the table of the last commit before it. If no commit has
-completed since the previous swap, the marker frees every slot and leaves the
-active bank as it is.
+If no commit has completed since the previous swap, the marker frees every
+slot and leaves the active bank as it is. Every commit writes the shadow bank
+of every engine, so each engine notes whether table writes have reached it
+since the previous marker and changes banks at a marker only then. The marker
+record is the same in both cases.
 
 Commit and swap
 ^^^^^^^^^^^^^^^
@@ -1097,9 +1100,9 @@ marker. The two are interlocked:
 - A ``COMMAND`` write with both bits set is a commit followed by a swap.
 
 ``STATUS`` bit 0 is set while a commit waits or its build runs. ``STATUS`` bit
-1 is set from the swap command until every engine has changed bank. Each swap
-therefore activates exactly the table committed before it, and a commit never
-writes a shadow bank that a pending marker is about to activate.
+1 is set from the swap command until every engine has taken the marker. Each
+swap therefore activates exactly the table committed before it, and a commit
+never writes a shadow bank that a pending marker is about to activate.
 
 Hits held in the engines
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1210,7 +1213,7 @@ Latency monitor
 
 For each trigger the unit computes
 
-  latency = t_sync(m) + 15 − t_packet
+  latency = t_sync(m) + 23 − t_packet
 
 in ticks, where m is the match cycle at whose closing edge the output register
 takes the active level, t_sync(m) the synchronized timestamp in that cycle and
@@ -1218,16 +1221,41 @@ t_packet the timestamp of the completing packet. ``TRIG_LATENCY_LAST`` holds
 the result and ``TRIG_LATENCY_MAX`` the largest since ``COMMAND`` bit 2.
 Results above 2^32 − 1 read as 2^32 − 1.
 
-The constant 15 is the upper bound of the synchronizer lag. The Gray-coded
-cycle count passes a probe register, its routed delay (at most 12.5 ns), a
-wait of up to one match period for the first flop, two flops, the Gray to
-binary register and the output register edge. Between the start of the probe
-cycle that the synchronized value shows and the output register edge, 65.8 ns
-to 91.7 ns pass (10.5 to 14.7 ticks). The synchronized value itself appears
-one match cycle earlier, 8.4 to 12.5 ticks behind the probe count. The
-reported latency therefore exceeds
-the latency to the output register by 0.3 to 4.5 ticks. The output buffer,
-about one tick, is not included.
+The constant 23 is the upper bound of the lag of t_sync behind the pins at the
+output register edge, rounded up to a whole tick. A sample passes four
+registers (the IDDR, the capture register, the crossbar and the role register)
+and reaches the decoders four probe cycles after it was taken, when the probe
+counter reads its tick t. At the sample itself the counter reads t − 8. The
+Gray register of the crossing launches each count one probe cycle after the
+counter takes it. The first synchronizer flop takes a count once it has
+arrived, within the routed delay of the timestamp crossing (doc/clocks.rst),
+and keeps taking it until the next count arrives one probe period later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ticks
+   * - capture pipeline, 4 probe cycles
+     - 8
+   * - Gray register, 1 probe cycle
+     - 2
+   * - routed delay to the first flop, at most 12.5 ns
+     - 0 to 2
+   * - count held at the first flop, one probe period
+     - 0 to 2
+   * - second flop, Gray to binary register and output register, 3 match cycles
+     - 6.4
+   * - trigger output register, 1 match cycle
+     - 2.13
+   * - lag of t_sync at the output register edge
+     - 18.53 to 22.53
+
+The reported latency therefore exceeds the latency to the output register by
+0.47 to 4.47 ticks and never reports less. In simulation the routed delay is
+zero, so the excess is 2.47 to 4.47 ticks. The output buffer, about one tick,
+is not included. t_sync as the merge and the trigger unit see it lags the
+pins by 16.4 to 20.4 ticks, which is 8.4 to 12.4 ticks behind the probe count.
 
 Full load and the 2 µs budget
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1236,33 +1264,48 @@ Full load is at most 16 packet ends in any 2 µs interval, which is 8 million
 packets per second held over every interval. At full load trig_out must become
 active within 2 µs of the completing packet's timestamp. Under this load fewer
 than 16 packets can be ahead of the completing one in the merge, because those
-that ended more than 2 µs earlier have been emitted within 1.15 µs of their
+that ended more than 2 µs earlier have been emitted within 1.39 µs of their
 end. The budget below is for 17 packets ahead, the case of all 18 sources
 ending at one tick with the completing packet merged last. That case is itself
-above full load, and the budget holds with up to 26 packets ahead,
-(2,000 − 593) / 53.3 = 26.4.
+above full load, and the budget holds with up to 22 packets ahead,
+(2,000 − 800) / 53.3 = 22.5.
+
+A packet with timestamp t becomes eligible once t_sync − 48 exceeds t, which
+covers D and V (Merge margin). t_sync is even, so it may have to reach t + 50.
+The merge samples t_sync in the first cycle of a round and the emitted record
+leaves its output register four cycles later, so a value that arrives just
+after a round has begun waits 7 match cycles. After the merge the record takes
+3 match cycles in the broadcast, 8 to 14 in the engine and 3 in the trigger
+unit with the output register. The engine holds a record until its next
+lookup phase (0 to 3 cycles) and takes pattern k of its four in cycle k of the
+update (0 to 3 cycles).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Budget
-   * - capture, decode and queue write (D)
-     - 200 ns
-   * - merge margin beyond D
-     - 100 ns
+     - Time
+   * - merge margin, 48 ticks and 2 for an even t_sync
+     - 312.5 ns
+   * - lag of t_sync at the merge (Latency monitor)
+     - 127.5 ns
+   * - wait for a round and its decision, 7 match cycles
+     - 93.3 ns
    * - 17 earlier packets at 4 match cycles each
-     - 907 ns
-   * - merge, broadcast and engine pipeline
-     - 240 ns
-   * - trigger OR, trigger unit and output register
-     - 53 ns
+     - 906.7 ns
+   * - broadcast, engine and trigger unit, 20 match cycles
+     - 266.7 ns
    * - total
-     - 1.50 µs
+     - 1.71 µs
+
+In simulation the routed delay of the timestamp crossing is zero, so this case
+reaches trig_out within 1.69 µs of its timestamp. When all 18 packets are in
+their queues before the margin has passed, no source is empty and the packet
+of source 0 is emitted at once, so only 16 rounds follow the margin.
 
 The requirements leave about nine match cycles per packet (75 MHz / 8
 million). At nine cycles a packet takes 120 ns, and the same case takes
-593 ns + 17 × 120 ns = 2.63 µs, above the 2 µs limit. The trigger limit is the
+800 ns + 17 × 120 ns = 2.84 µs, above the 2 µs limit. The trigger limit is the
 external figure, so the merge is designed for 4 cycles per packet. Traffic
 above full load, such as the stacked bursts of design review item R1, can
 exceed 2 µs and is shown by the latency monitor.
@@ -1487,15 +1530,25 @@ so the copy is clear before the first register access.
      -
      - the analyzer starts empty
 
-A match domain reset does not start at once. The merge stops emitting when it
-is requested, and the reset starts once no commit waits or builds, no swap is
-pending, the register bus is idle, and neither the stream nor the hit chain
-has carried a beat for 255 match cycles. That is longer than a round of the
-chain, so every engine hit FIFO has emptied by then. The merge stays stopped
-until the reset has ended. No record and no hit is lost, and the model frees
-every partial-match slot between the last record before the reset and the
-first after it. While the hit buffer is full the chain keeps draining into
-counted drops, so the wait is bounded, at about 35 us in the worst case seen.
+A match domain reset does not start at once. It starts once no commit waits or
+builds, no swap is pending, the register bus is idle, and neither the stream
+nor the hit chain has carried a beat for 255 match cycles. That is longer than
+a round of the chain, so every engine hit FIFO has emptied by then. While a
+commit waits or builds or a swap is pending, the merge goes on emitting
+records, because the swap marker has to pass the merge before the reset can
+start. Once that work has finished, or at the request when none is
+outstanding, the merge stops emitting. The register bus takes no new request
+while the reset waits. Both stay stopped for 40 match cycles after the wait
+ends, which covers the 16-cycle reset. No record and no hit is lost, and the
+model frees every partial-match slot between the last record before the reset
+and the first after it.
+
+The wait is bounded. At most one build runs and one commit and one swap wait
+when the reset is requested, so the table work takes at most two builds of
+about 12,800 match cycles (170 µs) each and the passage of one marker through
+the merge. The drain that follows is bounded as well, because while the hit
+buffer is full the chain keeps draining into counted drops. It took about
+35 µs in the worst case seen.
 
 For a probe domain reset the testbench accepts either outcome for packets
 whose completing sample lies within D of the first reset cycle, in the reset

@@ -318,9 +318,20 @@ module saltation_top
         match_reset_hold <= match_reset_hold - 6'd1;
     end
 
-  // The merge stays stopped until the reset is over, because the reset reaches the engines several
-  // cycles after the request and would catch a record emitted in between.
-  assign merge_credit = record_credit && !match_reset_waiting && match_reset_hold == 6'd0;
+  // While a commit waits or builds or a swap is pending, the merge keeps its credit, because the
+  // reset waits for the swap marker, which has to pass the merge. The loader's state is registered
+  // on its way to the merge, so one more decision may emit a record, and the drain count sees it.
+  logic loader_busy;
+
+  always_ff @(posedge clk_match or posedge match_device_reset)
+    if (match_device_reset)
+      loader_busy <= 1'b0;
+    else
+      loader_busy <= build_busy || swap_pending;
+
+  // The merge then stays stopped until the reset is over, because the reset reaches the engines
+  // several cycles after the request and would catch a record emitted in between.
+  assign merge_credit = record_credit && !(match_reset_waiting && !loader_busy) && match_reset_hold == 6'd0;
 
   // ring and sdram
   logic        read_request_valid, read_request_ready;

@@ -108,19 +108,27 @@ module match_engine
     write_data    <= table_write_data;
   end
 
-  // active bank, switched as each swap marker enters
+  // active bank
+  // Every commit writes the shadow bank of every engine, so a marker changes banks only
+  // when table writes have arrived since the previous marker. A swap without a commit
+  // then keeps the active table.
   logic beat_in;
   logic beat_marker;
   logic bank;
+  logic shadow_written;
 
   assign beat_in     = stream_valid && !domain_reset;
   assign beat_marker = stream.rec.source == SRC_SWAP;
 
   always_ff @(posedge clk or posedge device_reset)
-    if (device_reset)
-      bank <= 1'b0;
-    else if (beat_in && beat_marker)
-      bank <= !bank;
+    if (device_reset) begin
+      bank           <= 1'b0;
+      shadow_written <= 1'b0;
+    end else if (beat_in && beat_marker) begin
+      bank           <= bank ^ shadow_written;
+      shadow_written <= 1'b0;
+    end else if (write_valid)
+      shadow_written <= 1'b1;
 
   // ring stage 0 holds pattern `phase`
   // Stage 1 gets a registered copy of its pattern number, which keeps the

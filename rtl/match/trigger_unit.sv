@@ -2,7 +2,9 @@ module trigger_unit
   import saltation_pkg::*;
   import engine_pkg::TRIGGER_TAG_BITS;
 #(
-  parameter int SYNC_LAG = 15
+  // ts_sync trails the pins by less than 23 ticks at the output register edge, so the
+  // reported latency is never below the real one
+  parameter int SYNC_LAG = 23
 ) (
   input  logic                             clk,
   input  logic                             device_reset,

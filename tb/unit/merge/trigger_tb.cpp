@@ -6,7 +6,7 @@
 #include "bits.h"
 
 static const int ENGINES = 16;
-static const uint64_t SYNC_LAG = 15;
+static const uint64_t SYNC_LAG = 23;
 static const int TAG_BITS = 3;
 static const unsigned TAG_MASK = (1u << TAG_BITS) - 1;
 

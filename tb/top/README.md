@@ -111,7 +111,7 @@ The model takes about 17 minutes to build with `JOBS=6`, and `top_basic` about
 | ring | `RING_READ` of every slot (or both ends, a random sample and the slots around drops when the ring holds more than `ring_full` records) against the model's ring; a dropped record's slot must not show the current lap |
 | hits | hit buffer entries, drained during the run, as a multiset against the model's hits; undelivered hits equal `HIT_BUFFER_DROPS` plus the sum of `ENGINE_HIT_DROPS`, and never fewer than each engine's own count |
 | counters | source, pattern, swap, trigger and ring registers against the model |
-| trigger | at most one activation of `trig_out` per model trigger, and for each trigger either a rising edge of the pin within `latency_us` of its packet or a pulse that is active then and ends at least a full pulse length after the packet; `TRIG_LATENCY_MAX` within the same limit. When the pin has exactly one rising edge per trigger, the k-th edge is paired with the k-th trigger and that latency must also be within the limit, because the search for the first edge after a packet can credit a trigger with the edge of an earlier one. A match reset stops the merge from its request to its end, so triggers whose packet lies in that span, or up to `latency_us` before it, are not timed and the maximum is not held to the limit in such a run |
+| trigger | at most one activation of `trig_out` per model trigger, and for each trigger either a rising edge of the pin within `latency_us` of its packet or a pulse that is active then and ends at least a full pulse length after the packet; `TRIG_LATENCY_MAX` within the same limit. When the pin has exactly one rising edge per trigger, the k-th edge is paired with the k-th trigger and that latency must also be within the limit, because the search for the first edge after a packet can credit a trigger with the edge of an earlier one. A match reset stops the merge from its request (or, when a commit or swap is outstanding, from the marker's merge) to its end, so triggers whose packet lies in that span, or up to `latency_us` before it, are not timed and the maximum is not held to the limit in such a run |
 | assertions | no assertion inside the RTL fired and the SDRAM model counted no error |
 | bridge | the DUT never strobes `usb_rd_n` without `usb_oe_n` and never writes while the bridge drives the bus |
 | rate and load | the merged rate over the span of the traffic is at least `min_rate_mpps`, and no 2 us window (320 ticks) holds more than `max_ends_2us` packet ends, so that a full-load case cannot drift above full load |
