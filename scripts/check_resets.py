@@ -34,6 +34,28 @@ for cell in top["cells"].values():
     if cell["type"] == "DCCA":
         buffered[cell["connections"]["CLKO"][0]] = cell["connections"]["CLKI"][0]
 
+# the PLL lock, taken straight or through a LUT of the lock alone, may clear the power-on logic
+drivers = {}
+for cell in top["cells"].values():
+    for port, bits in cell["connections"].items():
+        if cell.get("port_directions", {}).get(port) == "output" or (cell["type"], port) in (("EHXPLLL", "LOCK"), ("LUT4", "Z")):
+            for bit in bits:
+                drivers[bit] = (cell, port)
+
+
+def from_lock(net):
+    cell, port = drivers.get(net, (None, None))
+    if cell is None:
+        return False
+    if (cell["type"], port) == ("EHXPLLL", "LOCK"):
+        return True
+    if cell["type"] != "LUT4":
+        return False
+    inputs = [cell["connections"][pin][0] for pin in "ABCD" if pin in cell["connections"]]
+    varying = {bit for bit in inputs if bit not in ("0", "1", "x")}
+    return len(varying) == 1 and from_lock(varying.pop())
+
+
 uses = Counter()
 for cell in top["cells"].values():
     if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("SRMODE") == "ASYNC":
@@ -45,7 +67,7 @@ if not uses:
 failures = 0
 for net, count in uses.most_common():
     label = sorted(names.get(net, [str(net)]), key=len)
-    if allowed(label):
+    if allowed(label) or from_lock(net):
         print(f"pass  {count:6d} flip-flops reset asynchronously by {label[0]}")
     else:
         failures += 1

@@ -29,3 +29,26 @@ def test_domain_reset_behind_the_buffer_fails(tmp_path):
     result = netlist(tmp_path, 3)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "FAIL" in result.stdout and "match_domain_reset" in result.stdout
+
+
+def lock_netlist(tmp_path, lut_inputs):
+    names = {"clocks.lock_raw": 5, "clocks.lock_sync.d_LUT4_D_Z": 6, "clocks.match_domain_reset": 7}
+    cells = {
+        "clocks.pll": {"type": "EHXPLLL", "parameters": {}, "connections": {"LOCK": [5]}},
+        "clocks.invert": {"type": "LUT4", "parameters": {}, "connections": dict(zip("ABCD", lut_inputs), Z=[6])},
+        "count_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "parameters": {"SRMODE": "ASYNC"}, "connections": {"LSR": [6]}},
+    }
+    top = {"attributes": {"top": 1}, "cells": cells, "netnames": {name: {"bits": [bit]} for name, bit in names.items()}}
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps({"modules": {"saltation_top": top}}))
+    return subprocess.run([sys.executable, str(SCRIPT), str(path)], capture_output=True, text=True)
+
+
+def test_inverted_pll_lock_passes(tmp_path):
+    result = lock_netlist(tmp_path, [[5], ["0"], ["0"], ["0"]])
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_lock_gated_by_a_domain_reset_fails(tmp_path):
+    result = lock_netlist(tmp_path, [[5], [7], ["0"], ["0"]])
+    assert result.returncode == 1, result.stdout + result.stderr
