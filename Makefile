@@ -6,9 +6,9 @@ PNR_TIMEOUT ?= 4h
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: FORCE ci lint refmodel model-test script-test pins unit tb faults synth resets pack place pnr release io-timing model clean
+.PHONY: FORCE ci lint refmodel model-test script-test pins unit tb faults synth resets lock-sync pack place pnr release io-timing model clean
 
-ci: lint refmodel model-test script-test pins unit tb synth resets pack faults
+ci: lint refmodel model-test script-test pins unit tb synth resets lock-sync pack faults
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module saltation_top \
@@ -36,10 +36,11 @@ faults:
 	python3 scripts/faults.py run
 
 # stages are redone when their inputs' content changes, not their dates
+# The scratch file carries the shell's process id, because the release stages evaluate these hashes
+# in several make processes at once.
 $(BUILD)/%.sha: FORCE
 	mkdir -p $(dir $@)
-	cat $(INPUTS_$*) | sha256sum > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	scratch=$@.$$$$; cat $(INPUTS_$*) | sha256sum > $$scratch && { cmp -s $$scratch $@ && rm $$scratch || mv $$scratch $@; }
 
 INPUTS_synth/inputs = rtl/sources.f $(SOURCES) scripts/trim_carry_out.py
 INPUTS_pnr/constraints = constraints/saltation_pa.lpf
@@ -54,6 +55,10 @@ synth: $(BUILD)/synth/saltation_top.json
 
 resets: $(BUILD)/synth/saltation_top.json
 	python3 scripts/check_resets.py $<
+
+# a PLL lock bit reaches flip-flops only through a synchronizer or as an asynchronous reset
+lock-sync: $(BUILD)/synth/saltation_top.json
+	python3 scripts/check_lock_sync.py $<
 
 # every block RAM is fixed to its planned site before placement
 $(BUILD)/pnr/design.json: $(BUILD)/synth/saltation_top.json $(BUILD)/pnr/floorplan.sha
@@ -103,9 +108,63 @@ io-timing:
 	python3 scripts/io_timing.py $(BUILD)/pnr/seed$(SEED)/report.json $(BUILD)/pnr/seed$(SEED)/routed.json \
 	  --txe-routes $(BUILD)/pnr/seed$(SEED)/txe_routes.json --run "$(RUN)" --output $(BUILD)/pnr/seed$(SEED)/io_timing.rst
 
+# Every release stage runs, and its log and result go to $(RELEASE). A stage whose needed stage
+# failed is recorded as not run, and exit status 77 marks a stage with nothing to check. A seed
+# that fails to route does not fail the release by itself, because pnr_summary.py judges the seeds.
+RELEASE = $(BUILD)/release
+RELEASE_JOBS ?= 12
+TB_BUILD = $(abspath $(BUILD))/tb
+
+RELEASE_STAGES = synth refmodel $(foreach seed,$(SEEDS),pnr-seed$(seed) io-timing-seed$(seed)) pnr-summary \
+  lock-sync resets long coverage gate icarus model
+
+COMMAND_synth = $(MAKE) $(BUILD)/pnr/design.json $(BUILD)/pnr/constraints.sha && cat $(BUILD)/synth/utilization.txt
+COMMAND_refmodel = $(MAKE) refmodel && $(MAKE) -C tb/top BUILD=$(TB_BUILD) $(TB_BUILD)/public.vlt
+COMMAND_pnr-summary = python3 scripts/pnr_summary.py $(BUILD)/pnr
+COMMAND_lock-sync = python3 scripts/check_lock_sync.py $(BUILD)/synth/saltation_top.json
+COMMAND_resets = python3 scripts/check_resets.py $(BUILD)/synth/saltation_top.json
+COMMAND_long = $(MAKE) -C tb/top BUILD=$(TB_BUILD) long
+COMMAND_coverage = $(MAKE) -C tb/top BUILD=$(TB_BUILD) coverage
+COMMAND_gate = $(MAKE) -C tb/top BUILD=$(TB_BUILD) GATE_JSON=$(abspath $(BUILD))/synth/saltation_top.json gate
+COMMAND_icarus = $(MAKE) -C tb/top BUILD=$(TB_BUILD) icarus
+COMMAND_model = $(MAKE) model
+
+AFTER_pnr-summary = $(SEEDS:%=pnr-seed%)
+NEEDS_lock-sync = synth
+NEEDS_resets = synth
+NEEDS_long = refmodel
+NEEDS_coverage = refmodel
+NEEDS_gate = synth refmodel
+
+define seed_stages
+COMMAND_pnr-seed$(1) = $$(MAKE) $$(BUILD)/pnr/seed$(1)/report.json
+NEEDS_pnr-seed$(1) = synth
+COMMAND_io-timing-seed$(1) = if test $$(BUILD)/pnr/seed$(1)/report.json -nt $$(BUILD)/pnr/design.json; \
+  then $$(MAKE) io-timing SEED=$(1); else echo "seed $(1) was not routed in this run"; exit 77; fi
+AFTER_io-timing-seed$(1) = pnr-seed$(1)
+endef
+$(foreach seed,$(SEEDS),$(eval $(call seed_stages,$(seed))))
+
+# a failed stage still writes its result file, so make goes on with the others
+.SECONDEXPANSION:
+$(RELEASE)/%.result: $$(addprefix $(RELEASE)/,$$(addsuffix .result,$$(NEEDS_$$*) $$(AFTER_$$*)))
+	@mkdir -p $(RELEASE)
+	@for need in $(NEEDS_$*); do \
+	  if ! grep -q '^0 ' $(RELEASE)/$$need.result; then \
+	    echo "needs $$need 0" > $@; echo "release: $* not run, $$need did not pass"; exit 0; fi; \
+	done; \
+	echo "release: $* started at $$(date -u +%H:%M:%S)"; \
+	start=$$(date +%s); \
+	( $(COMMAND_$*) ) > $(RELEASE)/$*.log 2>&1; \
+	echo "$$? $$(($$(date +%s) - start))" > $@; \
+	echo "release: $* ended at $$(date -u +%H:%M:%S), exit status $$(cut -d' ' -f1 $@)"
+
 release:
-	-$(MAKE) -k -j 4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/report.json)
-	python3 scripts/pnr_summary.py $(BUILD)/pnr
+	rm -rf $(RELEASE)
+	mkdir -p $(RELEASE)
+	git describe --always --dirty > $(RELEASE)/commit
+	-$(MAKE) -k -j $(RELEASE_JOBS) $(RELEASE_STAGES:%=$(RELEASE)/%.result)
+	python3 scripts/release_summary.py $(RELEASE) $(RELEASE_STAGES) $(SEEDS:%=--judged pnr-seed%=pnr-summary)
 
 model:
 	@command -v rumur >/dev/null || { echo "make model: rumur not found" >&2; exit 1; }

@@ -54,14 +54,17 @@ coverage:
 	  --out $(BUILD)/coverage/runs
 	python3 coverage.py --data $(BUILD)/coverage/data --out $(BUILD)/coverage
 
-# four-state run of the top level after reset
+# four-state run of the top level from the device reset through the SDRAM initialization, link
+# commands, a trigger and a ring readout, about 9 minutes; XCHECK_ARGS=+plant_unknown_us=5 must fail it
 ICARUS_SOURCES := $(filter-out %/saltation_top.sv,$(DUT_SOURCES)) $(filter %/saltation_top.sv,$(DUT_SOURCES))
+XCHECK_ARGS ?=
 
 icarus:
 	@mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -o $(BUILD)/icarus/xcheck.vvp -s xcheck_tb $(ROOT)/tb/sim/ecp5_primitives.sv \
-	  $(ICARUS_SOURCES) $(SDRAM_MODEL) xcheck_tb.sv
-	vvp -n $(BUILD)/icarus/xcheck.vvp +watch_us=40 | tee $(BUILD)/icarus/xcheck.log
+	  $(ICARUS_SOURCES) $(SDRAM_MODEL) xcheck_tb.sv > $(BUILD)/icarus/iverilog.log 2>&1 \
+	  || { grep -v sorry $(BUILD)/icarus/iverilog.log | tail -n 40; exit 1; }
+	vvp -n $(BUILD)/icarus/xcheck.vvp $(XCHECK_ARGS) | tee $(BUILD)/icarus/xcheck.log
 	grep -q "xcheck: PASS" $(BUILD)/icarus/xcheck.log
 
 # basic scenario on the synthesized netlist, with the ECP5 cell models and a DP16KD model of our own

@@ -58,9 +58,10 @@ which `.ci/run` calls, is
 | `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
 | `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report, the failing endpoints (scripts/failing_endpoints.py) and a placement picture, outside CI |
 | `make io-timing SEED=n` | the pin timing budgets of routed seed n (scripts/io_timing.py) into build/pnr/seedn/io_timing.rst; fails on a missed check or a report that lacks a figure; outside CI |
-| `make release` | synthesis, then place and route with seeds 1 to 4 side by side and scripts/pnr_summary.py, which passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound; outside CI, 139 minutes from a clean checkout of b48a8ab |
+| `make release` | every release check from one command, outside CI. Synthesis comes first. Place and route of seeds 1 to 4 then runs side by side with the long top-level scenarios, line coverage against 90%, the gate-level smoke test on the release netlist, the four-state run, the Murphi models, and the netlist checks of the PLL lock bits (`make lock-sync`, scripts/check_lock_sync.py) and of the resets. scripts/pnr_summary.py judges the seeds, and passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound. The pin timing (`make io-timing`) runs on every seed routed in the run. Every stage runs even when another fails, and its log and result go to build/release/. scripts/release_summary.py closes with a table of all stages (build/release/summary.txt), and the target fails when any stage fails. `RELEASE_JOBS` (12) limits the stages that run at once |
 | `sh scripts/lane_size.sh [TREE] [OUT]` | LUT cells, flip-flops and EBRs of the serial lanes, their queues and the LIN length tables, each synthesized and packed alone and in context |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
+| `make -C tb/top icarus` | the four-state Icarus run of the top level, outside CI, in about 9 minutes. After the device reset it waits out the SDRAM initialization and sends through the bridge pins a `RESYNC`, register reads and writes and a commit and swap of a one-step trigger pattern. A trigger-input edge must then drive `trig_out`, and a `RING_READ` must return the two records written. It fails when a watched control output (the SDRAM command pins and byte masks, the bridge strobes and `trig_out`) is ever unknown after the device reset or never changes. `sdram_cs_n` and `usb_siwu_n` stay at one level after the reset and are checked for it. The merge heads start at zero, as after configuration. `XCHECK_ARGS=+plant_unknown_us=5` plants an unknown in the SDRAM controller and must fail the run |
 
 `build/` holds every generated file and is never committed. A stage is redone
 when the content of its inputs changes.
