@@ -206,17 +206,10 @@ class Netlist:
         bits = cell["connections"].get("INFF", []) if cell else []
         if not any(bit in self.users for bit in bits):
             return False
-        pad = self.cells.get(f"{pin}$tr_io")
-        if pad is None:
-            raise Failure(f"no pad cell of {pin} in the routed netlist")
-        users = set().union(*(self.users.get(bit, set()) for bit in pad["connections"].get("O", [])))
-        others = users - {(f"{pin}$tr_io$IOL", "PADDI")}
-        if others or not users:
-            found = ", ".join(f"{cell} {port}" for cell, port in sorted(others)) or "nothing"
-            raise Failure(f"the pad of {pin} reaches {found} ahead of its i/o cell register")
+        self.pad_to_iologic_only(pin, "ahead of its i/o cell register")
         return True
 
-    def pad_to_iologic_only(self, pin):
+    def pad_to_iologic_only(self, pin, where="besides its input delay"):
         pad = self.cells.get(f"{pin}$tr_io")
         if pad is None:
             raise Failure(f"no pad cell of {pin} in the routed netlist")
@@ -224,7 +217,7 @@ class Netlist:
         others = users - {(f"{pin}$tr_io$IOL", "PADDI")}
         if others or not users:
             found = ", ".join(f"{cell} {port}" for cell, port in sorted(others)) or "nothing"
-            raise Failure(f"the pad of {pin} reaches {found} besides its input delay")
+            raise Failure(f"the pad of {pin} reaches {found} {where}")
 
     def delay_steps(self, pin):
         """DEL_VALUE of the input delay in the pin's i/o cell, as nextpnr wrote it."""
