@@ -47,12 +47,13 @@ which `.ci/run` calls, is
 | `make lint` | Verilator lint of the whole RTL |
 | `make refmodel` | builds the reference model into build/model |
 | `make model-test` | the model's unit tests (pytest) |
-| `make script-test` | the checks written for this project (crossing bounds, release summary, resets, pins, block RAM floorplan, failing endpoints, pin timing) against good and bad inputs |
+| `make script-test` | the checks written for this project (crossing bounds, release summary, resets, PLL lock synchronizers, pins, block RAM floorplan, failing endpoints, pin timing, lane size) against good and bad inputs |
 | `make pins` | checks every top-level port against the pin and bank plan and against the pin plan frozen at commit 33ded39 (constraints/frozen_pin_plan.tsv) |
 | `make unit` | the unit testbenches (scripts/run_units.py) |
 | `make tb` | the CI set of top-level scenarios |
 | `make synth` | Yosys synthesis of the whole design for the LFE5U-85F |
 | `make pack` | nextpnr-ecp5 packing of the synthesized design on the real pins |
+| `make lock-sync` | checks in the synthesized netlist that each PLL lock output reaches flip-flops only as the first stage of a synchronizer or as an asynchronous reset |
 | `make faults` | plants each fault of faults/table.tsv in a copy of the tree and checks that its test catches it |
 | `make model` | the Murphi models of the register link (needs the rumur package), outside CI |
 | `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
@@ -66,21 +67,34 @@ which `.ci/run` calls, is
 `build/` holds every generated file and is never committed. A stage is redone
 when the content of its inputs changes.
 
+Some run records keep the scripts or patches of an experiment. They are
+outside the build and CI, and each runs on the commit named here, not on the
+present tree.
+
+| Files | Commit |
+|---|---|
+| runs/2026-12-21-merge/logic_levels.py, runs/2026-12-21-pins/*.sv | 0bf5228 |
+| runs/2026-12-21-router/variant_a.patch, variant_b.patch | 3ad1146 |
+| runs/2026-12-22-bridge/run.sh, delay_probe.sh and their sources (registered TXE#) | 696c5f6 |
+| runs/2026-12-22-bridge-txe/run.sh (TXE# into the fabric) | 6a15f0b and later |
+| runs/2026-12-22-lin-engine/lin_engine.patch (`git apply` on that commit) | e570e96 |
+
 ## Status
 
 Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
-The LIN mode, the bridge capture behind the input delay, the readable
-`RING_NEXT_SEQ`, the single-read `READ_BLOCK`, the counted I2C loss and the
-pipelined CAN FD bit timing have landed since. The RTL of commit 7abf272 holds
-all of them; its synthesized netlist is byte-identical to that of commit
-1d5951a, on which `make release` was started from a clean clone. That run had
-not finished routing when these figures were written (runs/2026-12-22-release),
-so release 2.0 is not declared: the design is complete at full size and
-verified in simulation and on the synthesized netlist, but it has not been
-routed on the real pins, and LIN misses its size budget three times over
-(Open, Known issues). Figures below name their run; rows without one are on
-7abf272 or 1d5951a, which differ only in one line that Icarus needs and in a
-unit bench.
+The LIN mode and the mends since then are in the RTL of commit 822f8f6, from a
+clean clone of which `make release` was started: the register map keeps only
+defined bits, the PLL lock bits pass through synchronizers, the latency
+monitor covers the capture pipeline, a swap without a commit keeps the active
+table, a match reset beside a pending swap completes, the bridge writes a
+byte a cycle with TXE# pulses of any length, and a CAN FD frame sent again
+after an error frame is decoded. Release 2.0 is not declared. The design
+fills 92% of the LUT cells, and at that fill neither router1 nor router2
+routes it (runs/2026-12-22-release, runs/2026-12-22-router2), so no clock,
+hold, routed crossing, bitstream or pin-timing figure exists for it. LIN adds
+three times its size budget with each of three designs, and that is the area
+that stops routing. Figures below name their run. "Release run" means the
+stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 
 ### Met
 
@@ -88,66 +102,100 @@ unit bench.
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 208 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | `make model`, 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# raised in the cycle of every byte, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
-| Top-level CI set against the reference model: 30 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb`, 33 passed and 5 listed misses |
-| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.555 µs, TRIG_LATENCY_MAX 244 ticks (1.525 µs); above full load (stacked bursts) 2.216 µs, shown by the monitor | `make -C tb/top long`, 6 of 6 passed |
-| Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.0 MB/s), 35.72 and 35.84 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% and 83.3%, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
-| Hits beside the ring readout: 36.97 MB/s of records and 244,957 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
+| Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
+| Top-level CI set against the reference model: 39 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb` in CI at 822f8f6, 42 passed and 5 listed misses |
+| Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. Each scenario failed on the RTL before its mend | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
+| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`), 6 of 6 passed |
+| Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
+| Hits beside the ring readout: 36.97 MB/s of records and 244,971 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
 | LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
 | Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of the release run of 1d5951a: 239 records and 53 of 53 hits compared, PASS |
 | RTL line coverage of the CI and long sets with LIN, 94.0% (1,848 of 1,966 lines) | the steps of `make -C tb/top coverage`, 39 passed and 5 listed misses |
-| Four-state Icarus run of the top level: no unknown control output in 40 µs after the device reset | `make -C tb/top icarus` on 7abf272 |
-| No single-domain reset reaches an asynchronous flip-flop reset | `make resets`, 7 passed |
-| Whole-design synthesis and packing on the real pins: 77,040 of 83,640 LUT cells (92%), 55,301 flip-flops (66%), 185 of 208 EBRs, 2 of 4 PLLs | the release run of 1d5951a, packing stage |
+| Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
+| No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), 7 passed |
+| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), 13 passed; the netlist of e570e96, before the synchronizers, fails it |
+| Whole-design synthesis and packing on the real pins: 77,016 of 83,640 LUT cells (92%), 55,312 flip-flops (66%), 185 of 208 EBRs, 2 of 4 PLLs | release run, packing stage of seed 1 |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
-| The crossing, release, reset, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 49 cases |
-| CI from a fresh clone | `.ci/run` at commit 8f0f817, every stage passing, in 31 min 22 s while the four release seeds and two more place-and-route runs used the machine |
+| The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
+| CI from a fresh clone | `.ci/run` at commit 822f8f6, every stage passing, in 32 min 29 s while the release run used the machine |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Release 2.0: place and route on the real pins, hold, crossings, bitstreams and pin timing on the release seeds | not finished (runs/2026-12-22-release, Known issues) |
-| LIN within a tenth of the lanes' LUT cells | missed: 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin) |
-| Hold of the bridge inputs behind the input delay | −0.07 ns at the assumed shortest delay step, +0.57 ns at the nominal one, on the bridge routed alone (runs/2026-12-22-bridge) |
-| The lanes alone at 107 MHz | 103.23 and 97.30 MHz (runs/2026-12-22-lin) |
-| CI time | 31 min 22 s on a loaded machine against the twenty minutes aimed at |
+| Release 2.0: place and route on the real pins, hold, crossings, bitstreams and pin timing on the release seeds | not routed at 92% of the LUT cells by router1 or router2 (runs/2026-12-22-release, runs/2026-12-22-router2, runs/2026-12-22-release2) |
+| LIN within a tenth of the lanes' LUT cells | missed by three designs; best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine) |
+| Hold of the bridge inputs RXF# and data behind the input delay | −0.07 ns at the assumed shortest delay step, +0.57 ns at the nominal one, on the bridge routed alone (runs/2026-12-22-bridge) |
+| The lanes alone at 107 MHz | 103.23 and 97.30 MHz on 1d5951a (runs/2026-12-22-lin); not measured again after the CAN FD idle change |
+| CI time | 32 min 29 s at 822f8f6 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- `make release` on a clean clone of 1d5951a had not finished routing when
-  this was written. After placement, router1 needed about 9,000 seconds for
-  what took release 1.0 about 4,000: on every seed about a quarter of the arcs
-  routed are rip-ups and about 15 arcs a second are resolved, so the
-  remaining 255,000 to 280,000 of 358,000 arcs after 40 to 50 minutes of
-  routing point past the 4-hour limit of the recipe. The design fills 92% of
-  the LUT cells against 81% at release 1.0; the LIN logic is the difference.
-  By 02:43 UTC, after 4,350 to 4,920 s of routing, 238,784 to 270,460 arcs
-  remained on the four seeds. Two router2 runs on seeds 5 and 6 were started
-  beside it and still had about 100,000 overused wires after three iterations
-  (runs/2026-12-22-release). Pin timing (`make io-timing`) could not be run
-  without a routed seed.
-- The bridge inputs miss hold in their budget by 0.07 ns (doc/io_timing.rst,
-  USB bridge). The FT232H may change RXF#, TXE# and its data right after its
+- The design does not route. It fills 77,040 of 83,640 LUT cells (92%)
+  after packing, against 67,540 (81%) at release 1.0, and the difference is
+  the LIN logic. On 1d5951a router1 still had 238,784 to 270,460 of 358,000
+  arcs to route on four seeds after 4,350 to 4,920 s (runs/2026-12-22-release),
+  and router2 on two more seeds stalled at about 100,000 overused wires after
+  three iterations (runs/2026-12-22-router2). The mends of 822f8f6 change the
+  area by a few hundred LUT cells, so its release run is not expected to route
+  either; its state when these figures were written is in
+  runs/2026-12-22-release2. Routing needs the LIN area taken out first (next
+  item), or an equal saving elsewhere.
+- LIN misses its size budget with three designs: 7,936 LUT cells added in
+  synthesis (second design, runs/2026-12-22-lin) against 2,616. The third
+  design, one engine shared by the lanes beside the length-table RAM, took
+  the checksum, parity, length and limit logic out of the lanes and saved
+  nothing, because the sync-byte timing, frame state, byte position and tail
+  shift decide outcomes within the 12-cycle decoder bound at samples that can
+  fall on every lane in one cycle (runs/2026-12-22-lin-engine, kept as a
+  patch). A design that fits must prepare each lane's outcome for both values
+  of its next sample and time the sync intervals against windows computed
+  ahead by the shared engine; it was not built.
+- The bridge inputs RXF# and data miss hold in their budget by 0.07 ns
+  (doc/io_timing.rst, USB bridge). The FT232H may change them right after its
   clock edge, and the device takes them a clock network later, which the
-  budget assumes to be 0.6 to 2.1 ns. RXF#, TXE# and the data are now taken by
-  the registers in their i/o cells behind the input delay at its largest
-  setting, 127 steps, so the margin no longer depends on the placement, no
-  LUT lies before the first register and the hold of TXE# is checked. Neither
-  nextpnr nor the Trellis database gives the delay of a step, and the budget
-  assumes 20 to 30 ps: hold misses at 20 ps and meets with 0.57 ns at the
-  nominal 25 ps, and setup keeps 3.29 ns (runs/2026-12-22-bridge, the bridge
-  placed and routed alone). The earlier fabric capture missed by 0.03, 0.23
-  and 0.15 ns on three of the four release seeds. A measured delay step or
-  clock network delay, or a clock compensated by a PLL, is needed to close
-  it. The new capture has not been through a full place and route.
-- The bridge write logic sees TXE# one cycle late and sends a refused byte
-  again, which loses or repeats no byte only while the bridge keeps TXE# high
-  for at least two cycles once it rises. The FT232H datasheet states no such
-  minimum; the bridge unit bench fails with one-cycle pulses.
+  budget assumes to be 0.6 to 2.1 ns. They are taken by the registers in
+  their i/o cells behind the input delay at its largest setting, 127 steps.
+  Neither nextpnr nor the Trellis database gives the delay of a step, and the
+  budget assumes 20 to 30 ps: hold misses at 20 ps and meets with 0.57 ns at
+  the nominal 25 ps (runs/2026-12-22-bridge, the bridge placed and routed
+  alone). A measured delay step or clock network delay, or a clock
+  compensated by a PLL, is needed to close it.
+- TXE# goes from its pad through its own input delay (100 steps) into the
+  write logic without a register, so that the bridge writes a byte a cycle
+  with TXE# pulses of any length. On the bridge routed alone its setup keeps
+  1.08 to 1.45 ns and its hold 0.61 to 0.82 ns on three seeds, with the same
+  assumed delay step and the route delay at its slow value
+  (runs/2026-12-22-bridge-txe). Routed inside the full design the path will
+  be longer; the budget allows about 5.0 ns from the delay to the registers
+  against 3.45 to 3.94 ns alone. It has not been through a full place and
+  route.
+- After a restart (reset, configuration write or capture enable) a CAN FD
+  lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
+  ISO 11898-1 bus integration, because the same count serves the idle after
+  an error frame, where the third intermission bit may carry an SOF, and a
+  second threshold would lengthen the lane's worst path. On a working bus a
+  recessive run of 10 bits ends only at an intermission or idle bus.
+- The PLL lock bits pass through synchronizers where they are sampled
+  (`make lock-sync` checks the netlist), but the routed crossing report
+  cannot bound these crossings, because a PLL's lock output is not a clocked
+  start point.
+- The four-state run sets the 18 queue-head registers and the loader's
+  marker record to zero at time 0, as they are after configuration. Without
+  that, an unknown timestamp behind an empty flag makes the merge's compares
+  unknown and the record credit never recovers in the four-state simulation;
+  masking the keys of empty queues in the merge would remove the need.
+- The latency monitor's lag constant (23 ticks) assumes equal probe and match
+  clock network delays. The simulation has no routing delay, so
+  top_trigger_latency_monitor sees the excess at its high end (+2.47 to
+  +4.47 ticks against the stated +0.47 to +4.47).
+- A match reset requested beside a commit or swap waits for the build and the
+  swap marker, up to two builds of about 170 µs each plus the drain
+  (specification, Resets). The top-level scenarios of this wait send no
+  traffic during it.
 - `top_first_cycle` is a listed miss since the link answers a byte per match
   cycle: its match reset now starts between two records of one tick, which
   the model cannot separate (runs/2026-12-22-readout).
@@ -298,10 +346,11 @@ unit bench.
   5 ms wake-up pulse are covered by the unit benches and model tests only.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took 31 min 22 s while the release runs
-  shared the machine; tb_i2c (499 s) and tb_lin (404 s) are the longest unit
-  benches and top_lin_mixed (321 s) the longest scenario. It was not timed on
-  an idle machine.
+- The CI run from a fresh clone took 32 min 29 s at 822f8f6 while the
+  release run shared the machine, against the twenty minutes aimed at; tb_i2c
+  and tb_lin are the longest unit benches and top_lin_mixed the longest
+  scenario (8f0f817: 499, 404 and 321 s). It was not timed on an idle
+  machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at

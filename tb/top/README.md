@@ -42,7 +42,7 @@ are meant to overrun the chain or the hit buffer and be counted.
 | `make -C tb/top ci` | runs every `tests/cases/top_*.txt` without `_long` in its name and every `tests/cases/link_*.txt` |
 | `make -C tb/top long` | runs the `_long` scenarios, the full-rate runs of a release |
 | `make -C tb/top coverage` | builds with `--coverage-line`, runs every scenario and reports the line coverage of each file of `rtl/sources.f` and in total against 90% |
-| `make -C tb/top icarus` | four-state Icarus run that watches the control outputs after the device reset |
+| `make -C tb/top icarus` | four-state Icarus run (xcheck_tb.sv) past the SDRAM initialization with link commands, a trigger and a ring readout through the pins; it fails when a watched control output is ever unknown after the device reset or never changes |
 | `make -C tb/top gate` | builds `build/tb/obj_gate/Vtb_top` from the netlist of `make synth` and runs `top_basic` on it |
 | `make -C tb/top trace` | builds `build/tb/obj_trace/Vtb_top`, which writes a VCD of a window of the run with `+trace=FILE +trace_from_us=A +trace_to_us=B` |
 | `build/tb/obj/Vtb_top tests/cases/top_basic.txt` | one scenario, its log on standard output |
