@@ -111,8 +111,8 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 | Hits beside the ring readout: 36.97 MB/s of records and 244,971 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
 | LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
-| Smoke test on the synthesized netlist: top_basic with all its checks | `make -C tb/top gate` on the netlist of the release run of 1d5951a: 239 records and 53 of 53 hits compared, PASS |
-| RTL line coverage of the CI and long sets with LIN, 94.0% (1,848 of 1,966 lines) | the steps of `make -C tb/top coverage`, 39 passed and 5 listed misses |
+| Smoke test on the synthesized netlist: top_basic with all its checks | release run (`make -C tb/top gate` on the release netlist): 239 records and 53 of 53 hits compared, PASS |
+| RTL line coverage of the CI and long sets, 94.1% (1,846 of 1,961 lines) | release run (`make -C tb/top coverage`), 48 passed and 5 listed misses |
 | Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
 | No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), 7 passed |
 | Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), 13 passed; the netlist of e570e96, before the synchronizers, fails it |
