@@ -104,7 +104,7 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 | Reference model against its 208 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
 | Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
-| Top-level CI set against the reference model: 39 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb` in CI at 822f8f6, 42 passed and 5 listed misses |
+| Top-level CI set against the reference model: 39 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb` in CI at 5f1f9b5, 42 passed and 5 listed misses |
 | Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. Each scenario failed on the RTL before its mend | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
 | Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`), 6 of 6 passed |
 | Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
@@ -119,7 +119,7 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 | Whole-design synthesis and packing on the real pins: 77,016 of 83,640 LUT cells (92%), 55,312 flip-flops (66%), 185 of 208 EBRs, 2 of 4 PLLs | release run, packing stage of seed 1 |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
-| CI from a fresh clone | `.ci/run` at commit 822f8f6, every stage passing, in 32 min 29 s while the release run used the machine |
+| CI from a fresh clone | `.ci/run` at commit 5f1f9b5 (the RTL of 822f8f6), every stage passing, in 28 min 43 s while the release run used the machine; at 822f8f6 in 32 min 29 s |
 
 ### Open
 
@@ -129,7 +129,7 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 | LIN within a tenth of the lanes' LUT cells | missed by three designs; best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine) |
 | Hold of the bridge inputs RXF# and data behind the input delay | −0.07 ns at the assumed shortest delay step, +0.57 ns at the nominal one, on the bridge routed alone (runs/2026-12-22-bridge) |
 | The lanes alone at 107 MHz | 103.23 and 97.30 MHz on 1d5951a (runs/2026-12-22-lin); not measured again after the CAN FD idle change |
-| CI time | 32 min 29 s at 822f8f6 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
+| CI time | 28 min 43 s at 5f1f9b5 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
@@ -346,7 +346,7 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
   5 ms wake-up pulse are covered by the unit benches and model tests only.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took 32 min 29 s at 822f8f6 while the
+- The CI run from a fresh clone took 28 min 43 s at 5f1f9b5 while the
   release run shared the machine, against the twenty minutes aimed at; tb_i2c
   and tb_lin are the longest unit benches and top_lin_mixed the longest
   scenario (8f0f817: 499, 404 and 321 s). It was not timed on an idle
