@@ -223,7 +223,7 @@ Global registers
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010000
+     - 0x00020000
      - major in 31:16, minor in 15:0
    * - 0x0002
      - ``CONTROL``
@@ -418,6 +418,10 @@ kept, read back as written and ignored by the decoder. A write to a lane's
 configuration restarts the lane's decoder with the new word and discards a
 packet in progress (spec, Configuration changes).
 
+LIN is built into lanes 8 to 11 only. Lanes 0 to 7 and 12 to 15 take mode 5 as
+mode 0: the lane is off, emits no packet and counts nothing, and
+``LANE_CONFIG`` reads back the 5 as written.
+
 .. list-table::
    :header-rows: 1
 
@@ -430,8 +434,8 @@ packet in progress (spec, Configuration changes).
      - ``LANE_CONFIG``
      - RW
      - 0
-     - bits 2:0 mode (0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD, 5 LIN), bits 13:8 probe
-       of role 0, 19:14 role 1, 25:20 role 2, 31:26 role 3
+     - bits 2:0 mode (0 off, 1 SPI, 2 UART, 3 I2C, 4 CAN FD, 5 LIN on lanes 8 to
+       11), bits 13:8 probe of role 0, 19:14 role 1, 25:20 role 2, 31:26 role 3
    * - 1
      - ``LANE_TIMING0``
      - RW
@@ -522,7 +526,9 @@ LIN length tables
 A lane in LIN mode takes the response length of each frame from its length
 table, because the bus does not carry it. Lane n's entry for ID i (0 to 63) is
 at 0x2000 + 64n + i. The 16 tables are held in one block RAM in the probe
-domain, and the lanes read it through one shared port.
+domain, and the LIN lanes read it through one shared port. The tables of the
+lanes without LIN are kept and read back like the others, and no decoder reads
+them.
 
 .. list-table::
    :header-rows: 1

@@ -385,8 +385,10 @@ flag sent by another node appears as a stuff or form error.
 LIN
 ^^^
 
-Role 0 is the RXD output of the board's LIN transceiver, behind the level
-translator like every probe, so the lane never sees the bus voltage itself.
+LIN is built into lanes 8 to 11, and the other lanes take mode 5 as mode 0
+(doc/interface.rst, Source registers). Role 0 is the RXD output of the board's
+LIN transceiver, behind the level translator like every probe, so the lane
+never sees the bus voltage itself.
 Roles 1 to 3 are unused. The lane follows the LIN Specification Package,
 revision 2.2A: a frame is a break, the sync byte 0x55, a protected identifier
 (ID in bits 5:0, parity P0 in bit 6 and P1 in bit 7), 0 to 8 response bytes and

@@ -13,3 +13,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/saltation_top.sv" -match "*response_leve
 // behavioural models of the vendor cells are not part of the design
 lint_off -file "*tb/sim/ecp5_primitives.sv"
 lint_off -rule ZERODLY -file "*tb/sim/ecp5_primitives.sv"
+// a lane built without LIN leaves the sampler's LIN events and the table answer unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/serial_lane.sv" -match "*'lin_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/serial_lane.sv" -match "*'lookup_*"

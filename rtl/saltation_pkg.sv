@@ -13,6 +13,9 @@ package saltation_pkg;
   localparam int QUEUE_DEPTH  = 512;
   localparam int RECORD_FIFO_DEPTH = 512;
 
+  // lanes that decode LIN
+  localparam logic [LANES-1:0] LIN_LANES = 16'h0F00;
+
   // source numbers
   localparam logic [4:0] SRC_PARALLEL = 5'd16;
   localparam logic [4:0] SRC_TRIGGER  = 5'd17;

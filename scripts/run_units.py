@@ -25,6 +25,7 @@ SUITES = [
     ("lanes/tb_capture", "TESTS=tb_capture sh tb/unit/lanes/run.sh"),
     ("lanes/tb_latency", "TESTS=tb_latency sh tb/unit/lanes/run.sh"),
     ("lanes/tb_lin", "TESTS=tb_lin sh tb/unit/lanes/run.sh"),
+    ("lanes/tb_lin_image", "TESTS=tb_lin_image sh tb/unit/lanes/run.sh"),
     ("link", "sh tb/unit/link/run.sh"),
     ("bridge", "sh tb/unit/bridge/run.sh"),
 ]

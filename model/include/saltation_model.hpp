@@ -12,6 +12,8 @@ constexpr unsigned SOURCES = 18;
 constexpr unsigned SOURCE_PARALLEL = 16;
 constexpr unsigned SOURCE_TRIGGER = 17;
 constexpr unsigned SOURCE_SWAP = 18;
+// lanes built with LIN
+constexpr uint32_t LIN_LANES = 0x0F00;
 constexpr unsigned PATTERNS = 64;
 constexpr unsigned STEPS = 8;
 constexpr unsigned RING_BITS = 21;

@@ -507,7 +507,12 @@ struct Model::Impl {
         }
 
         if (addr >= REG_LANES && addr < REG_LANES + 8 * 16 && (addr & 7) < 4) {
-            configure(tick, (addr - REG_LANES) / 8, addr & 3, data & lane_masks[addr & 3]);
+            unsigned lane = (addr - REG_LANES) / 8;
+            uint32_t value = data & lane_masks[addr & 3];
+            // mode 5 on a lane without LIN is stored as mode 0
+            if ((addr & 3) == 0 && (value & 7) == MODE_LIN && !(LIN_LANES >> lane & 1))
+                value &= ~7u;
+            configure(tick, lane, addr & 3, value);
             return;
         }
         if (addr >= REG_PARALLEL && addr < REG_PARALLEL + 4) {
@@ -904,7 +909,7 @@ uint32_t Model::read_register(uint16_t addr) const
     case REG_ID:
         return 0x53415041;
     case REG_VERSION:
-        return 0x00010000;
+        return 0x00020000;
     case REG_CONTROL:
         return m.control;
     case REG_STATUS:

@@ -6,7 +6,7 @@ from expect import assert_counters, assert_merged, assert_only
 from waveform import Line, Packet, TICKS_PER_US, configure_lane, new_stimulus
 
 MODE_LIN = 5
-LANE = 6
+LANE = 9
 PIN = 27
 START = 4000
 
@@ -833,3 +833,16 @@ def test_lin_l1_rates(run, period, options):
     for sent, used, brk in zip((first, second), periods, breaks):
         expected += frame_packets(sent, 0x50, data, 0x55, used, break_period=brk)
     finish(run, stim, expected, bus.last(), period)
+
+
+# lanes without LIN
+
+def test_lin_mode_on_a_lane_without_lin(run):
+    stim, bus = prepare(table={0x10: 2})
+    for lane in (0, 6, 7, 12, 15):
+        stim.write(table_address(0x10, lane), 2)
+        configure_lane(stim, lane, MODE_LIN, [PIN], timing0=RATE_19200)
+    sent = bus.frame(START, 0x50, [0x81, 0x92], 0xEB)
+    expected = frame_packets(sent, 0x50, [0x81, 0x92], 0xEB, RATE_19200)
+    result = finish(run, stim, expected, bus.last(), RATE_19200)
+    assert_counters(result, {f"LANE_PACKETS[{lane}]": 0 for lane in (0, 6, 7, 12, 15)})

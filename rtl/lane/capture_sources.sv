@@ -1,6 +1,8 @@
 module capture_sources
   import saltation_pkg::*;
-(
+#(
+  parameter logic [LANES-1:0] LIN_MASK = LIN_LANES
+) (
   input  logic                           clk_probe,
   input  logic                           probe_device_reset,
   input  logic                           probe_domain_reset,
@@ -200,7 +202,7 @@ module capture_sources
 
   // serial lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_gen
-    serial_lane #(.LANE(lane), .TICK_BITS(TICK_BITS)) serial (
+    serial_lane #(.LANE(lane), .TICK_BITS(TICK_BITS), .LIN(LIN_MASK[lane])) serial (
       .clk                    (clk_probe),
       .reset                  (decoder_reset[lane]),
       .enable                 (enable_probe),

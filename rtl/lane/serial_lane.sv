@@ -2,7 +2,8 @@ module serial_lane
   import saltation_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int TICK_BITS = 7
+  parameter int TICK_BITS = 7,
+  parameter bit LIN = 1'b1
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -44,16 +45,21 @@ module serial_lane
   packet_t spi_packet, uart_packet, i2c_packet, can_packet, lin_packet;
   logic    spi_lost, i2c_lost;
 
+  logic    [2:0] lane_mode;
+
   assign lane_reset = reset || config_changed || !enable;
 
+  // a lane built without LIN takes mode 5 as mode 0
+  assign lane_mode = !LIN && mode == MODE_LIN ? 3'd0 : mode;
+
   always_ff @(posedge clk) begin
-    spi_reset   <= lane_reset || mode != MODE_SPI;
-    uart_reset  <= lane_reset || (mode != MODE_UART && mode != MODE_LIN);
-    i2c_reset   <= lane_reset || mode != MODE_I2C;
-    can_reset   <= lane_reset || mode != MODE_CANFD;
-    lin_reset   <= lane_reset || mode != MODE_LIN;
-    active_mode <= mode;
-    lin_mode    <= mode == MODE_LIN;
+    spi_reset   <= lane_reset || lane_mode != MODE_SPI;
+    uart_reset  <= lane_reset || (lane_mode != MODE_UART && lane_mode != MODE_LIN);
+    i2c_reset   <= lane_reset || lane_mode != MODE_I2C;
+    can_reset   <= lane_reset || lane_mode != MODE_CANFD;
+    lin_reset   <= lane_reset || lane_mode != MODE_LIN;
+    active_mode <= lane_mode;
+    lin_mode    <= lane_mode == MODE_LIN;
   end
 
   // shared counter
@@ -162,36 +168,51 @@ module serial_lane
   assign lin_packet.gap = 1'b0;
   assign lin_packet.timestamp[TS_BITS-1:7] = '0;
 
-  lin_frame lin (
-    .clk            (clk),
-    .reset          (lin_reset),
-    .options        (options[2:0]),
-    .sample         (lin_sample),
-    .sample_odd     (lin_sample_odd),
-    .char_done      (lin_char),
-    .break_done     (lin_break),
-    .stop_high      (lin_stop_high),
-    .start          (lin_start),
-    .edge_seen      (lin_edge),
-    .edge_odd       (lin_edge_odd),
-    .data           (lin_byte),
-    .index          (lin_index),
-    .cycle          (lin_cycle),
-    .hold           (lin_hold),
-    .force_start    (lin_force),
-    .measured       (lin_measured),
-    .period         (lin_period),
-    .lookup_request (lookup_request),
-    .lookup_id      (lookup_id),
-    .lookup_valid   (lookup_valid && lookup_lane == 4'(LANE)),
-    .lookup_entry   (lookup_entry),
-    .packet_valid   (lin_packet.valid),
-    .packet_type    (lin_packet.ptype),
-    .packet_error   (lin_packet.error),
-    .packet_field   (lin_packet.field),
-    .packet_aux     (lin_packet.aux),
-    .packet_tick    (lin_packet.timestamp[6:0])
-  );
+  if (LIN) begin : lin_gen
+    lin_frame lin (
+      .clk            (clk),
+      .reset          (lin_reset),
+      .options        (options[2:0]),
+      .sample         (lin_sample),
+      .sample_odd     (lin_sample_odd),
+      .char_done      (lin_char),
+      .break_done     (lin_break),
+      .stop_high      (lin_stop_high),
+      .start          (lin_start),
+      .edge_seen      (lin_edge),
+      .edge_odd       (lin_edge_odd),
+      .data           (lin_byte),
+      .index          (lin_index),
+      .cycle          (lin_cycle),
+      .hold           (lin_hold),
+      .force_start    (lin_force),
+      .measured       (lin_measured),
+      .period         (lin_period),
+      .lookup_request (lookup_request),
+      .lookup_id      (lookup_id),
+      .lookup_valid   (lookup_valid && lookup_lane == 4'(LANE)),
+      .lookup_entry   (lookup_entry),
+      .packet_valid   (lin_packet.valid),
+      .packet_type    (lin_packet.ptype),
+      .packet_error   (lin_packet.error),
+      .packet_field   (lin_packet.field),
+      .packet_aux     (lin_packet.aux),
+      .packet_tick    (lin_packet.timestamp[6:0])
+    );
+  end else begin : no_lin_gen
+    assign lin_packet.valid          = 1'b0;
+    assign lin_packet.ptype          = '0;
+    assign lin_packet.error          = 1'b0;
+    assign lin_packet.field          = '0;
+    assign lin_packet.aux            = '0;
+    assign lin_packet.timestamp[6:0] = '0;
+    assign lin_hold                  = 1'b0;
+    assign lin_force                 = 1'b0;
+    assign lin_measured              = 1'b0;
+    assign lin_period                = '0;
+    assign lookup_request            = 1'b0;
+    assign lookup_id                 = '0;
+  end
 
   i2c_decoder i2c (
     .clk              (clk),

@@ -91,7 +91,7 @@ module register_file
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h53415041;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -335,6 +335,8 @@ module register_file
     shadow_data = wdata & defined_bits;
     if (in_source_block && address[3] && offset == 3'd0 && wdata[11:4] > TRIGGER_FILTER_MAX)
       shadow_data[11:4] = TRIGGER_FILTER_MAX;
+    if (in_lane && offset == 3'd0 && !LIN_LANES[address[6:3]] && wdata[2:0] == MODE_LIN)
+      shadow_data[2:0] = 3'd0;
   end
 
   always_ff @(posedge clk or posedge device_reset)

@@ -99,7 +99,7 @@ GATE_SPLIT := --output-split 20000 --output-split-cfuncs 20000 -MAKEFLAGS VM_PAR
 
 gate: $(GATE)/saltation_top.v $(GATE)/cells_sim.v $(GATE)/public.vlt
 	$(MAKE) SUFFIX=_gate PUBLIC=$(GATE)/public.vlt \
-	  DUT_SOURCES="$(GATE)/cells_sim.v $(CURDIR)/gate_cells.sv $(GATE)/saltation_top.v" \
+	  DUT_SOURCES="$(ROOT)/rtl/saltation_pkg.sv $(GATE)/cells_sim.v $(CURDIR)/gate_cells.sv $(GATE)/saltation_top.v" \
 	  EXTRA_FLAGS="-I$(ECP5_SIM) -Wno-MULTIDRIVEN -CFLAGS -DTB_GATE $(GATE_SPLIT)" $(BUILD)/obj_gate/Vtb_top
 	python3 run.py --set top_basic --binary $(BUILD)/obj_gate/Vtb_top --out $(GATE)/runs
 

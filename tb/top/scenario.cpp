@@ -655,8 +655,11 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
                 packets += 1 + (1 + sent > 8);
                 errors += cut >= 0 || broken >= 0 || frame.bad_checksum;
             }
-            intended[source] += packets;
-            intended_errors[source] += errors;
+            // a lane without LIN must stay silent, which the stream comparison checks
+            if (saltation::LIN_LANES >> source & 1) {
+                intended[source] += packets;
+                intended_errors[source] += errors;
+            }
 
             time = lin_emit(*s.lines[0], time, frame, timing);
             uint64_t frame_end = time;

@@ -22,8 +22,12 @@ module tb_top (
   output logic        sdram_cs_n,
   output logic        sdram_ras_n,
   output logic        sdram_cas_n,
-  output logic        sdram_we_n
+  output logic        sdram_we_n,
+
+  output logic [15:0] lin_lanes
 );
+
+  assign lin_lanes = saltation_pkg::LIN_LANES;
 
   wire  [7:0]  usb_data;
   wire  [15:0] sdram_dq;

@@ -162,6 +162,9 @@ Testbench::Testbench(int argc, char** argv, uint64_t seed)
     taps.bind(missing);
     for (const std::string& name : missing)
         fail("signal not found in the DUT: " + name);
+    if (top->lin_lanes != saltation::LIN_LANES)
+        fail("the RTL builds LIN into lanes " + std::to_string(top->lin_lanes) + " (mask), the model into " +
+             std::to_string(saltation::LIN_LANES));
 
     model.set_queue_model(false);
     model.set_merge_horizon(1ull << 18);

@@ -33,10 +33,15 @@ run() {
   return $rc
 }
 
-for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture tb_lin}" | sed "s/tb_latency//; s/tb_four_state//; s/tb_i2c_model//"); do
+for t in $(echo "${TESTS:-tb_spi tb_i2c tb_parallel tb_trigger tb_queue tb_capture tb_lin}" | sed "s/tb_lin_image//; s/tb_latency//; s/tb_four_state//; s/tb_i2c_model//"); do
   suffix=""
   build $t ${TB_FLAGS:-} && { run $t || { echo "TEST FAIL $t"; status=1; }; }
 done
+
+# the LIN cases with LIN built into lanes 8 to 11 alone, as in the image: those lanes decode, the rest stay silent
+if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_lin_image; then
+  suffix="_image"; build tb_lin -GLIN_MASK=3840 && { run tb_lin || { echo "TEST FAIL tb_lin image"; status=1; }; }
+fi
 
 # the latency check must pass on the normal path and fire on a path slowed by 14 cycles
 if [ -z "${TESTS:-}" ] || echo "$TESTS" | grep -q tb_latency; then

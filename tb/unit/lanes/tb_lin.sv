@@ -1,5 +1,6 @@
 module tb_lin #(
-  parameter int LANE_LATENCY_LIMIT = 13
+  parameter int LANE_LATENCY_LIMIT = 13,
+  parameter logic [15:0] LIN_MASK = '1
 );
   import saltation_pkg::*;
 
@@ -44,7 +45,9 @@ module tb_lin #(
     clear_table_write();
   endtask
 
-  capture_sources dut (.*);
+  // By default every lane is built with LIN, so that each of the 16 runs a share of the cases.
+  // With the image's mask the cases of the other lanes must leave them silent.
+  capture_sources #(.LIN_MASK(LIN_MASK)) dut (.*);
 
   // bit periods in 1/256 ticks
   localparam longint P1K    = 40_960_000;
@@ -68,6 +71,7 @@ module tb_lin #(
     logic [31:0] aux;
     longint      tick;
     int          test;
+    bit          uart;
   } expect_t;
 
   // host-side events during the stimulus: configuration words and length-table entries
@@ -161,6 +165,7 @@ module tb_lin #(
     e.aux   = aux;
     e.tick  = tick;
     e.test  = current_test;
+    e.uart  = uart_mode[lane];
     if (tick < last_tick[lane]) begin
       $display("bench error: lane %0d expectation at %0d before %0d", lane, tick, last_tick[lane]);
       bench_errors++;
@@ -879,6 +884,7 @@ module tb_lin #(
 
   // match side: setup, host events, pops and checks
   int received[LANES];
+  bit checked_tests[int];
   int error_records[LANES];
   int expected_packets[LANES];
   int expected_errors[LANES];
@@ -927,6 +933,12 @@ module tb_lin #(
     #1 match_domain_reset = 0;
     capture_enable = 1;
     for (int l = 0; l < LANES; l++) begin
+      foreach (expected[l][i]) checked_tests[expected[l][i].test] |= LIN_MASK[l] || expected[l][i].uart;
+      if (!LIN_MASK[l]) begin
+        expect_t kept[$];
+        foreach (expected[l][i]) if (expected[l][i].uart) kept.push_back(expected[l][i]);
+        expected[l] = kept;
+      end
       expected_packets[l] = expected[l].size();
       expected_errors[l] = 0;
       foreach (expected[l][i]) expected_errors[l] += expected[l][i].error;
@@ -1016,7 +1028,9 @@ module tb_lin #(
         failures++;
       end
 
-    foreach (test_names[i]) $display("%s %s", test_failures[i] == 0 ? "pass" : "FAIL", test_names[i]);
+    foreach (test_names[i])
+      $display("%s %s", test_failures[i] != 0 ? "FAIL" : checked_tests.exists(i) && !checked_tests[i] ? "silent" : "pass",
+               test_names[i]);
     for (int l = 0; l < LANES; l++)
       $display("lane %0d: %0d records, %0d with decode_error", l, received[l], error_records[l]);
     $display("worst lane write %0d cycles after the completing sample's cycle", worst_latency);
