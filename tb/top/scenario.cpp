@@ -595,6 +595,8 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
         };
         static const unsigned response_limit[8] = {76, 90, 104, 118, 132, 146, 160, 174};
 
+        // a lane without LIN must stay silent, which the stream comparison checks
+        bool lin_built = saltation::LIN_LANES >> source & 1;
         uint64_t frames = line.integer("frames", 4);
         for (uint64_t f = 0; f < frames; f++) {
             // a wake-up pulse ahead of the frame, reported once the line stays recessive for 28 periods
@@ -609,7 +611,8 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
                 }
                 lin_pulse(*s.lines[0], time, length, timing.inverted);
                 bool breaks = low > edge;
-                intended[source] += breaks ? 2 : 1;
+                if (lin_built)
+                    intended[source] += breaks ? 2 : 1;
                 time = uint64_t(std::max(double(time) + length + 2 * lane_bit, double(time) + 32 * lane_bit));
             }
 
@@ -655,8 +658,7 @@ void Runner::generate(unsigned source, const Line& line, uint64_t origin)
                 packets += 1 + (1 + sent > 8);
                 errors += cut >= 0 || broken >= 0 || frame.bad_checksum;
             }
-            // a lane without LIN must stay silent, which the stream comparison checks
-            if (saltation::LIN_LANES >> source & 1) {
+            if (lin_built) {
                 intended[source] += packets;
                 intended_errors[source] += errors;
             }

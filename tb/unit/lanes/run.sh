@@ -29,7 +29,7 @@ run() {
   name=$1
   "$out/$name$suffix/V$name" > "$out/$name$suffix.log" 2>&1
   rc=$?
-  grep -E "^(pass|FAIL|RESULT)" "$out/$name$suffix.log"
+  grep -E "^(pass|silent|FAIL|RESULT)" "$out/$name$suffix.log"
   return $rc
 }
 

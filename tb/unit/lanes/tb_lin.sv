@@ -936,6 +936,7 @@ module tb_lin #(
       foreach (expected[l][i]) checked_tests[expected[l][i].test] |= LIN_MASK[l] || expected[l][i].uart;
       if (!LIN_MASK[l]) begin
         expect_t kept[$];
+        kept.delete();
         foreach (expected[l][i]) if (expected[l][i].uart) kept.push_back(expected[l][i]);
         expected[l] = kept;
       end
