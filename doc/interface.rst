@@ -418,9 +418,10 @@ kept, read back as written and ignored by the decoder. A write to a lane's
 configuration restarts the lane's decoder with the new word and discards a
 packet in progress (spec, Configuration changes).
 
-LIN is built into lanes 8 to 11 only. Lanes 0 to 7 and 12 to 15 take mode 5 as
-mode 0: the lane is off, emits no packet and counts nothing, and
-``LANE_CONFIG`` reads back the 5 as written.
+LIN is built into lanes 8 to 11 only. A write of mode 5 to any other lane is
+stored as mode 0, so the lane is off and ``LANE_CONFIG`` reads back 0 in bits
+2:0 with the probe fields as written. A host finds the LIN lanes by writing
+mode 5 and reading it back.
 
 .. list-table::
    :header-rows: 1

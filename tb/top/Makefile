@@ -50,9 +50,9 @@ trace:
 coverage:
 	$(MAKE) SUFFIX=_coverage EXTRA_FLAGS=--coverage-line $(BUILD)/obj_coverage/Vtb_top
 	rm -rf $(BUILD)/coverage && mkdir -p $(BUILD)/coverage/data
-	-TB_COVERAGE_DIR=$(BUILD)/coverage/data python3 run.py --set all --binary $(BUILD)/obj_coverage/Vtb_top \
-	  --out $(BUILD)/coverage/runs
-	python3 coverage.py --data $(BUILD)/coverage/data --out $(BUILD)/coverage
+	TB_COVERAGE_DIR=$(BUILD)/coverage/data python3 run.py --set all --binary $(BUILD)/obj_coverage/Vtb_top \
+	  --out $(BUILD)/coverage/runs; status=$$?; \
+	  python3 coverage.py --data $(BUILD)/coverage/data --out $(BUILD)/coverage && exit $$status
 
 # four-state run of the top level from the device reset through the SDRAM initialization, link
 # commands, a trigger and a ring readout, about 9 minutes; XCHECK_ARGS=+plant_unknown_us=5 must fail it

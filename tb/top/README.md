@@ -350,7 +350,8 @@ off the master's, `space_bits` the space between bytes and `gap_bits` (4) the id
 response limit), `break_in=K,B` (B bytes, then the next break after `break_delay_bits`, 1) and
 `wake_us=K,L` (a dominant pulse of L us ahead of frame K, then 32 periods of idle line). The generator
 counts the packets and errors that each frame must give, so that the generator check holds the model to
-them.
+them, and counts none on a lane without LIN. The testbench fails at time 0 when the RTL's LIN lanes
+(`saltation_pkg::LIN_LANES`) differ from the model's (`saltation::LIN_LANES`).
 
 A length-table write travels on the transfer of configuration words and is taken from the `table_write`
 strobe of the DUT, so the model gets it at the probe cycle in which the block RAM is written. A frame
@@ -360,7 +361,9 @@ header at LIN rates, and the check fails any write that lands in that window.
 
 | Scenario | Content |
 |---|---|
-| `top_lin_mixed` | six LIN lanes at 19.2 and 20 kb/s (auto-baud with the master 2% fast, inverted line, threshold 12) beside SPI, I2C and CAN FD traffic that keeps within full load, at up to 15 packet ends in 2 us with the LIN packets; length-table writes during capture, an entry of 9 taken as 8, ID 60 with the enhanced bit, wrong parity and checksum, a break in a response, a cut response, a header without response and two wake-up pulses |
+| `top_lin_mixed` | the four LIN lanes at 19.2 and 20 kb/s (auto-baud with the master 2% fast, inverted line) beside SPI, I2C and CAN FD traffic that keeps within full load, at up to 15 packet ends in 2 us with the LIN packets; length-table writes during capture, an entry of 9 taken as 8, ID 60 with the enhanced bit, wrong parity and checksum, a break in a response, a cut response and a header without response; LIN traffic on lanes 12 and 13 in mode 5, which have no LIN and must stay silent |
+| `top_lin_wake` | LIN lanes 8 and 9 with a 12-bit break threshold, a table write that sets a length of 0 in mid-frame, a slow slave with space between bytes, a short wake-up pulse and one long enough to be a break, beside the same traffic |
+| `top_lin_lanes` | `LANE_CONFIG` read back after mode 5 on LIN lanes (5) and on other lanes (0, probe fields kept), and other modes read back as written |
 | `top_lin_trigger` | a one-step trigger pattern on the ID and first two response bytes of `LIN_FRAME` on three lanes and a two-step trigger pattern from a LIN frame to the next CAN FD frame, beside the same kind of traffic, each trigger timed at the pin against 2 us |
 
 The other buses leave room for two LIN packet ends in any 2 us, because a frame and its `LIN_TAIL`, or a
