@@ -289,3 +289,89 @@ written. The results in the last column are on the RTL of commit 1d5951a.
      - low
      - Role 0 is the RXD output of the board's LIN transceiver.
      - none beyond doc/interface.rst and the specification's LIN section
+
+LIN on four lanes
+-----------------
+
+With LIN in all 16 lanes the design packs to 92% of the LUT cells and does not
+route, so LIN is built into lanes 8 to 11 only. That change was reviewed in
+the same way before its place and route. The results in the last column are on
+the RTL of commit eb347b5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Four LIN lanes at about 551 LUT cells each, table included, come to
+       2,206 against the budget of 2,795, but each LIN lane is still about
+       three times its share. Calling the budget met would ease the target.
+     - high
+     - The LIN budget stays listed as missed with the best figure of the
+       16-lane design, and four LIN lanes are listed as a limitation of the
+       release.
+     - README, Known issues
+   * - N2
+     - Counting the two LUT sites that each LUT RAM write port blocks, the
+       plan fills 88% of the LUT sites against 84% at release 1.0, and
+       routing time grew much faster than fill before. 85% after packing is
+       not shown to route.
+     - high
+     - Place and route of four seeds before the release is declared.
+     - release run of eb347b5 (runs/2026-12-23-release): all four seeds
+       route in 7,900 to 10,279 s, and the SDRAM clock misses on every seed
+       at the ring writer's LUT RAM, which the placer put in the middle of
+       the die; not met
+   * - N3
+     - The host writes mode 5 to lane 3. ``LANE_CONFIG`` reads back 5, the
+       counters stay 0 and patterns on lane 3 never hit, which looks like an
+       idle bus, and nothing tells the host which lanes decode LIN.
+     - high
+     - A write of mode 5 to a lane without LIN is stored as mode 0, so
+       ``LANE_CONFIG`` reads back 0 in bits 2:0 there. ``VERSION`` reads
+       2.0.
+     - top_lin_lanes (fails on the RTL before the change), pass
+   * - N4
+     - The lane mask is typed into the RTL package and the model. If the RTL
+       alone became 0x8F00, no scenario with LIN traffic on lane 15 would
+       notice.
+     - low
+     - The model keeps its one copy in saltation_model.hpp, and the top-level
+       testbench fails at time 0 when the RTL's mask differs from it.
+     - every top-level scenario; with the model's mask planted as 0x0F01
+       top_basic fails at 0 µs, pass
+   * - N5
+     - Lanes 12 and 13 of top_lin_mixed carried the only top-level cases of a
+       12-bit break threshold, wake-up pulses and a slow slave, and would
+       pass silent.
+     - medium
+     - Those cases move to lanes 8 and 9 in top_lin_wake. Lanes 12 and 13 keep
+       LIN traffic in mode 5 and must stay silent.
+     - top_lin_wake and top_lin_mixed (which fails on the RTL before the
+       change), pass
+   * - N6
+     - tb_lin builds every lane with LIN, which is not the image, and no bench
+       runs the lane built without LIN.
+     - medium
+     - tb_lin_image runs the same cases with the image's mask, the cases on
+       other lanes reduced to their UART records and silence.
+     - tb_lin_image, pass
+   * - N7
+     - The UART sampler's start decision, which LIN lengthened, was the worst
+       path of the lanes alone (97.30 MHz against 107 on seed 2), and lanes
+       8 to 11 keep it.
+     - low
+     - none before the routed figures
+     - lanes alone 108.94 and 106.77 MHz (runs/2026-12-23-lin-lanes); in the
+       release run the probe clock meets 80 MHz at 95.9 to 106.3 MHz
+   * - N8
+     - The estimate of 70,800 LUT cells assumes that a lane built without LIN
+       loses all 515 of its LIN cells.
+     - low
+     - Measured.
+     - make pack on eb347b5: 71,645 LUT cells (85.7%), 51,952 flip-flops

@@ -1,8 +1,9 @@
 # saltation-pa
 
 saltation-pa is the FPGA image of a 16-lane embedded-bus analyzer on an
-LFE5U-85F, speed grade 8, in the CABGA381 package. It decodes SPI, UART, I2C,
-CAN FD and LIN on 16 serial lanes and bus cycles on a 24-bit parallel port, merges the
+LFE5U-85F, speed grade 8, in the CABGA381 package. It decodes SPI, UART, I2C
+and CAN FD on 16 serial lanes, LIN on four of them, and bus cycles on a 24-bit
+parallel port, merges the
 packets into one stream ordered by end timestamp, searches it for 64 host-loaded
 patterns of up to eight steps, drives a trigger pin, and keeps a 32 MB ring of
 16-byte packet records in SDRAM, read out through a 60 MHz synchronous USB FIFO
@@ -82,29 +83,36 @@ present tree.
 ## Status
 
 Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
-The LIN mode and the mends since then are in the RTL of commit 822f8f6, from a
-clean clone of which `make release` was started: the register map keeps only
-defined bits, the PLL lock bits pass through synchronizers, the latency
-monitor covers the capture pipeline, a swap without a commit keeps the active
-table, a match reset beside a pending swap completes, the bridge writes a
-byte a cycle with TXE# pulses of any length, and a CAN FD frame sent again
-after an error frame is decoded. Release 2.0 is not declared. The design
-fills 92% of the LUT cells, and at that fill neither router1 nor router2
-routes it (runs/2026-12-22-release, runs/2026-12-22-router2), so no clock,
-hold, routed crossing, bitstream or pin-timing figure exists for it. LIN adds
-three times its size budget with each of three designs, and that is the area
-that stops routing. Figures below name their run. "Release run" means the
-stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
+Release 2.0 is not declared. Its RTL is that of commit eb347b5, which builds
+LIN into lanes 8 to 11 and holds the mends since release 1.0: the register map
+keeps only defined bits, the PLL lock bits pass through synchronizers, the
+latency monitor covers the capture pipeline, a swap without a commit keeps the
+active table, a match reset beside a pending swap completes, the bridge writes
+a byte a cycle with TXE# pulses of any length, and a CAN FD frame sent again
+after an error frame is decoded. With LIN in all 16 lanes the design filled
+92% of the LUT cells and did not route (runs/2026-12-22-release2). With four
+LIN lanes it fills 85.8%, and `make release` on a clean clone of eb347b5 routed
+all four seeds, met the probe, match and usb clocks with no hold violation and
+every crossing within its bound, and packed the bitstreams, but the SDRAM clock
+misses 125 MHz on every seed (106.7 to 122.1 MHz) at one path of the ring
+writer, and the pin timing misses two bridge checks (runs/2026-12-23-release).
+The simulation, model and netlist stages were run again on a clean clone of
+1ed99c0, whose RTL is that of eb347b5, because the testbench of eb347b5 still
+counted LIN packets on lanes without LIN. Figures below name their run.
+"Release run" means `make release` on eb347b5 for synthesis, packing, place and
+route and pin timing, and the stages run on 1ed99c0 for the rest. The
+documents and scripts of the present tree were last changed after those runs;
+its RTL is still that of eb347b5.
 
 ### Met
 
 | Item | Evidence |
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
-| Reference model against its 208 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, the I2C loss rule | `make model-test` |
+| Reference model against its 209 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, lanes without LIN silent in mode 5, the I2C loss rule | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches: 19 suites, among them the LIN lane bench (49 cases on all 16 lanes, every record and tick against its own reference), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit`, 18 passed and one listed miss |
-| Top-level CI set against the reference model: 39 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on six lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared | `make tb` in CI at 5f1f9b5, 42 passed and 5 listed misses |
+| Unit testbenches: 20 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit` in CI at 1ed99c0, 19 passed and one listed miss |
+| Top-level CI set against the reference model: 41 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at 1ed99c0, 44 passed and 5 listed misses |
 | Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. Each scenario failed on the RTL before its mend | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
 | Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`), 6 of 6 passed |
 | Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
@@ -112,40 +120,53 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
 | LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
 | Smoke test on the synthesized netlist: top_basic with all its checks | release run (`make -C tb/top gate` on the release netlist): 239 records and 53 of 53 hits compared, PASS |
-| RTL line coverage of the CI and long sets, 94.1% (1,846 of 1,961 lines) | release run (`make -C tb/top coverage`), 48 passed and 5 listed misses |
+| RTL line coverage of the CI and long sets, 94.1% (1,845 of 1,960 lines) | release run (`make -C tb/top coverage` on 1ed99c0), 50 passed and 5 listed misses; the target now fails when a scenario fails |
 | Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
 | No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), 7 passed |
-| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), 13 passed; the netlist of e570e96, before the synchronizers, fails it |
-| Whole-design synthesis and packing on the real pins: 77,016 of 83,640 LUT cells (92%), 55,312 flip-flops (66%), 185 of 208 EBRs, 2 of 4 PLLs | release run, packing stage of seed 1 |
+| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; the netlist of e570e96, before the synchronizers, fails it |
+| Whole-design synthesis and packing on the real pins: 71,780 of 83,640 LUT cells (85.8%), 51,952 flip-flops (62%), 185 of 208 EBRs, 2 of 4 PLLs | release run, packing stage of seed 1 |
+| Place and route on the real pins: all four seeds routed (router1, 7,900 to 10,279 s), probe clock 95.9 to 106.3 MHz (80), match 96.7 to 98.8 MHz (75), usb 122.0 to 128.5 MHz (60), no hold violation, 715 routed crossing paths within their bounds on every seed, four bitstreams packed | release run (`make release` on eb347b5); the SDRAM clock is open |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
-| CI from a fresh clone | `.ci/run` at commit 5f1f9b5 (the RTL of 822f8f6), every stage passing, in 28 min 43 s while the release run used the machine; at 822f8f6 in 32 min 29 s |
+| CI from a fresh clone | `.ci/run` at commit 1ed99c0, every stage passing, in about 33 minutes while the release run used the machine |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Release 2.0: place and route on the real pins, hold, crossings, bitstreams and pin timing on the release seeds | not routed at 92% of the LUT cells by router1 or router2 (runs/2026-12-22-release, runs/2026-12-22-router2, runs/2026-12-22-release2) |
-| LIN within a tenth of the lanes' LUT cells | missed by three designs; best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine) |
-| Hold of the bridge inputs RXF# and data behind the input delay | −0.07 ns at the assumed shortest delay step, +0.57 ns at the nominal one, on the bridge routed alone (runs/2026-12-22-bridge) |
-| The lanes alone at 107 MHz | 103.23 and 97.30 MHz on 1d5951a (runs/2026-12-22-lin); not measured again after the CAN FD idle change |
-| CI time | 28 min 43 s at 5f1f9b5 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
+| Release 2.0: every clock met on the committed seed and one other | the SDRAM clock misses 125 MHz on all four seeds, 122.1 MHz on seed 1 and 106.7 to 115.5 MHz on the others, at the ring writer's group-buffer read (runs/2026-12-23-release) |
+| Pin timing on the release seeds | RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step; TXE# setup −0.23 and −0.00 ns on seeds 2 and 4, met on seeds 1 and 3 (runs/2026-12-23-release) |
+| LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
+| The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
+| CI time | about 33 minutes at 1ed99c0 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- The design does not route. It fills 77,040 of 83,640 LUT cells (92%)
-  after packing, against 67,540 (81%) at release 1.0, and the difference is
-  the LIN logic. On 1d5951a router1 still had 238,784 to 270,460 of 358,000
-  arcs to route on four seeds after 4,350 to 4,920 s (runs/2026-12-22-release),
-  and router2 on two more seeds stalled at about 100,000 overused wires after
-  three iterations (runs/2026-12-22-router2). The mends of 822f8f6 change the
-  area by a few hundred LUT cells, so its release run is not expected to route
-  either; its state when these figures were written is in
-  runs/2026-12-22-release2. Routing needs the LIN area taken out first (next
-  item), or an equal saving elsewhere.
+- The SDRAM clock misses 125 MHz on every seed of the release run: 122.1,
+  111.3, 115.5 and 106.7 MHz on seeds 1 to 4, with 1 to 13 of 4,104 endpoints
+  failing. All of them are in the ring writer, the asynchronous read of its
+  group buffer (`group_words`, LUT RAM) into `write_data` and on seed 4 the
+  enables of `closed_count`. The placer put the buffer in the middle of the
+  die (x = 50 on seed 4, against x = 121 to 123 for the controller and
+  `write_data`), because LUT RAM needs a free slice pair with its write-port
+  slice and at 85.8% fill such sites were found only there. A placement region
+  for the ring writer beside the SDRAM pins, or a register on the buffer's read
+  address or data, is the next change; neither was built or run
+  (runs/2026-12-23-release).
+- Routing takes two to three times as long as at release 1.0: router1 needed
+  7,900 to 10,279 s a seed, and the HPWL after legalization is about 790,000
+  against 586,000, because legalization moves the cells of the denser
+  placement twice as far. With LIN in 16 lanes (92%) neither router1 nor
+  router2 converged (runs/2026-12-22-release2, runs/2026-12-22-router2).
 - LIN misses its size budget with three designs: 7,936 LUT cells added in
-  synthesis (second design, runs/2026-12-22-lin) against 2,616. The third
+  synthesis for 16 lanes (second design, runs/2026-12-22-lin) against 2,616.
+  The release therefore builds LIN into lanes 8 to 11 only, and the other 12
+  lanes have no LIN mode: a write of mode 5 there is stored as mode 0. In the
+  whole design the four LIN lanes add 1,609 LUT cells in synthesis and 1,669
+  after packing, within the budget's figure, but each LIN lane still costs
+  about three times its share, so the budget for LIN on every lane stays
+  missed (runs/2026-12-23-lin-lanes). The third
   design, one engine shared by the lanes beside the length-table RAM, took
   the checksum, parity, length and limit logic out of the lanes and saved
   nothing, because the sync-byte timing, frame state, byte position and tail
@@ -166,13 +187,13 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
   compensated by a PLL, is needed to close it.
 - TXE# goes from its pad through its own input delay (100 steps) into the
   write logic without a register, so that the bridge writes a byte a cycle
-  with TXE# pulses of any length. On the bridge routed alone its setup keeps
-  1.08 to 1.45 ns and its hold 0.61 to 0.82 ns on three seeds, with the same
-  assumed delay step and the route delay at its slow value
-  (runs/2026-12-22-bridge-txe). Routed inside the full design the path will
-  be longer; the budget allows about 5.0 ns from the delay to the registers
-  against 3.45 to 3.94 ns alone. It has not been through a full place and
-  route.
+  with TXE# pulses of any length. Routed alone its setup kept 1.08 to 1.45 ns
+  (runs/2026-12-22-bridge-txe). In the full design the path through four LUTs
+  takes up to 5.02 ns, and setup keeps +0.03 and +0.27 ns on seeds 1 and 3 and
+  misses by 0.23 and 0.00 ns on seeds 2 and 4, while hold keeps +0.87 to
+  +1.53 ns, with the assumed delay step of 20 to 30 ps
+  (runs/2026-12-23-release). Fewer delay steps would trade hold margin for
+  setup; that was not run.
 - After a restart (reset, configuration write or capture enable) a CAN FD
   lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
   ISO 11898-1 bus integration, because the same count serves the idle after
@@ -207,24 +228,22 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
 - The clock network delay, the trace lengths, the level translators' skew and
   the SDRAM figures (a -7 grade part) in doc/io_timing.rst are assumptions,
   marked there, and no board measurement backs them.
-- Release 1.0 met the probe clock with 1.69 to 2.30 ns of slack and the match
-  clock with 2.23 to 2.82 ns (runs/2026-12-21-release). The design with LIN has
-  not been routed, so its routed slack is not known.
 - The block RAMs are fixed to planned sites (doc/floorplan.rst); without that
   floorplan the design did not route in over an hour on any seed
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
   overused wires with the floorplan, so `make pnr` uses router1, which takes
-  35 to 70 minutes a seed.
+  2.2 to 2.9 hours a seed at the fill of eb347b5, inside the 4-hour limit of
+  the recipe.
 - nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack.
   The runs record "no hold violation" and, as a bound, the earliest arrival
-  at a register of each clock (0.41 ns on every seed of the release against hold requirements of at
-  most 0.32 ns); clock arrival times were not read.
-- capture_sources alone, out of context, reaches 103.23 and 97.30 MHz on the
-  probe clock on seeds 1 and 2 against the 107 MHz aimed at (97.6 and 98.6 MHz
-  at release 1.0). The CAN FD bit timing loop was pipelined for 56 LUT cells
-  a lane (runs/2026-12-22-can-timing); the UART sampler's start decision into
-  the lane's shared counter, which LIN lengthened, was not, and it is the
-  worst path of seed 2 (runs/2026-12-22-lin).
+  at a register of each clock (0.41 ns on every seed of the release runs of
+  1.0 and eb347b5 against hold requirements of at most 0.32 ns); clock
+  arrival times were not read.
+- capture_sources alone, out of context, reaches 108.94 and 106.77 MHz on the
+  probe clock of eb347b5 on seeds 1 and 2 against the 107 MHz aimed at (97.6 and 98.6 MHz at release
+  1.0, 103.23 and 97.30 MHz with LIN in 16 lanes). The UART sampler's start
+  decision into the lane's shared counter, which LIN lengthened, was not
+  pipelined and stays in the four LIN lanes (runs/2026-12-23-lin-lanes).
 - The merge's worst path alone is now its phase-1 compare stage (8.3 to 8.5
   ns out of context), and the queue heads still cross the die straight into
   the phase-0 comparators, the likely next limit of the match clock.
@@ -268,14 +287,24 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
   runs/2026-12-20-area. A serial lane's packet register and the queue's
   two-step counters added 1,520 flip-flops.
 - The LIN mode adds 487 LUT cells to a serial lane in synthesis (515 after
-  pack) and 7,936 to the 16 lanes with their length tables, three times its
+  pack) and 7,936 to 16 lanes with their length tables, three times its
   limit of a tenth of the lanes (2,616). The sync byte's timing with the
   interval tolerance, the sampler's period select and sampling between
   characters, and a fifth input of the lane's packet merge are the largest
   parts; a second design saved 20 cells a lane. A design that fits would move
   the frame logic, checksum, count limits and sync arithmetic into one engine
-  shared by the lanes, which was not built (runs/2026-12-22-lin). The whole
-  design went from 81% to 92% of the LUT cells.
+  shared by the lanes, which was not built (runs/2026-12-22-lin). With LIN in
+  16 lanes the whole design went from 81% to 92% of the LUT cells, and with
+  LIN in four lanes it fills 85.7%.
+- The LIN lanes are set by `LIN_LANES` in rtl/saltation_pkg.sv and by the
+  same constant in model/include/saltation_model.hpp. The top-level testbench
+  fails at time 0 when the two differ, and tb_lin_image copies the mask as
+  a number (3840) in tb/unit/lanes/run.sh.
+- Without LIN the design of eb347b5 packs to 69,976 LUT cells, 2,436 above
+  release 1.0, from the mends and lane changes since then
+  (runs/2026-12-23-lin-lanes). The engines' slot windows take 1,328 LUT RAM
+  blocks, each of which also blocks the two LUT sites of its write-port
+  slice, so the design fills about 89% of the LUT sites.
 - The trigger unit finds the completing packet by a 3-bit tag in a table of
   the last eight packets that the merge emitted. That holds while a trigger
   leaves the engines within 18 match cycles of the merge output and the merge
@@ -346,11 +375,11 @@ stages of `make release` on 822f8f6 that finished (runs/2026-12-22-release2).
   5 ms wake-up pulse are covered by the unit benches and model tests only.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took 28 min 43 s at 5f1f9b5 while the
-  release run shared the machine, against the twenty minutes aimed at; tb_i2c
-  and tb_lin are the longest unit benches and top_lin_mixed the longest
-  scenario (8f0f817: 499, 404 and 321 s). It was not timed on an idle
-  machine.
+- The CI run from a fresh clone took about 33 minutes at 1ed99c0 while the
+  release run shared the machine, against the twenty minutes aimed at; tb_i2c,
+  tb_lin and tb_lin_image are the longest unit benches (tb_lin 355 s and
+  tb_lin_image 300 s in that run) and top_lin_mixed the longest scenario. It
+  was not timed on an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at
