@@ -128,7 +128,7 @@ its RTL is still that of eb347b5.
 | Place and route on the real pins: all four seeds routed (router1, 7,900 to 10,279 s), probe clock 95.9 to 106.3 MHz (80), match 96.7 to 98.8 MHz (75), usb 122.0 to 128.5 MHz (60), no hold violation, 715 routed crossing paths within their bounds on every seed, four bitstreams packed | release run (`make release` on eb347b5); the SDRAM clock is open |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
-| CI from a fresh clone | `.ci/run` at commit 1ed99c0, every stage passing, in about 33 minutes while the release run used the machine |
+| CI from a fresh clone | `.ci/run` at commit d7775d3 (the RTL of eb347b5), every stage passing, in about 34 minutes beside two place-and-route runs; at 1ed99c0 in about 33 minutes beside the release run |
 
 ### Open
 
