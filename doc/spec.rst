@@ -1513,7 +1513,7 @@ so the copy is clear before the first register access.
      - merge decision, stream and engine pipelines, partial-match slots, hit
        FIFOs, hit chain, trigger pulse, pattern build
      - sequence number, register file, counters, hit-buffer indices, active
-       bank, link sequence state, queue contents
+       bank, host link, queue contents
      - see below
    * - sdram domain
      - controller command pipeline, ring writer and readout pipelines
@@ -1544,6 +1544,13 @@ while the reset waits. Both stay stopped for 40 match cycles after the wait
 ends, which covers the 16-cycle reset. No record and no hit is lost, and the
 model frees every partial-match slot between the last record before the reset
 and the first after it.
+
+The host link and the match sides of its command and response FIFOs are
+outside the match domain reset and take only the device reset and the cable
+loss. The link runs on through the wait and the reset. A partly received
+command frame is kept, a command that needs the register bus or the ring
+readout waits until that port takes it again, and a response in progress is
+written whole. A ``RESYNC`` is answered at once.
 
 The wait is bounded. At most one build runs and one commit and one swap wait
 when the reset is requested, so the table work takes at most two builds of

@@ -89,8 +89,7 @@ module saltation_top
   logic [31:0]              config_data;
 
   // match-domain reset, one registered copy per unit
-  logic merge_reset, loader_reset, collector_reset, trigger_reset, records_reset, ring_reset, link_reset;
-  logic command_fifo_reset, response_fifo_reset;
+  logic merge_reset, loader_reset, collector_reset, trigger_reset, records_reset, ring_reset;
   logic [ENGINES-1:0] engine_reset;
 
   reset_copy merge_reset_copy     (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(merge_reset));
@@ -99,9 +98,6 @@ module saltation_top
   reset_copy trigger_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(trigger_reset));
   reset_copy records_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(records_reset));
   reset_copy ring_reset_copy      (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(ring_reset));
-  reset_copy link_reset_copy      (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(link_reset));
-  reset_copy command_reset_copy   (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(command_fifo_reset));
-  reset_copy response_reset_copy  (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(response_fifo_reset));
 
   for (genvar e = 0; e < ENGINES; e++) begin : engine_resets
     reset_copy copy (.clk(clk_match), .reset_in(match_domain_reset), .reset_out(engine_reset[e]));
@@ -398,6 +394,8 @@ module saltation_top
   );
 
   // host link, match side
+  // The link and the match sides of its fifos take the device reset and the cable loss only, so a frame,
+  // a command waiting for the register bus and a response all carry on through a match domain reset.
   logic       command_empty, command_read, command_clear;
   logic [7:0] command_byte;
   logic       response_full, response_write, response_clear;
@@ -406,7 +404,7 @@ module saltation_top
   logic       usb_bulk_done_toggle;
 
   host_link link (
-    .clk(clk_match), .device_reset(match_device_reset), .domain_reset(link_reset),
+    .clk(clk_match), .device_reset(match_device_reset),
     .command_empty, .command_byte, .command_read, .command_clear,
     .response_full, .response_level, .response_write, .response_entry, .response_clear,
     .register_valid(register_request_valid), .register_ready(register_request_ready),
@@ -429,12 +427,12 @@ module saltation_top
   async_fifo #(.WIDTH(8), .ADDR_BITS(9)) command_fifo (
     .wr_clk(usb_clk), .wr_device_reset(usb_device_reset), .wr_reset(usb_domain_reset), .wr_clear(1'b0),
     .wr_en(usb_command_write), .wr_data(usb_command_byte), .wr_full(usb_command_full), .wr_level(usb_command_level),
-    .rd_clk(clk_match), .rd_device_reset(match_device_reset), .rd_reset(command_fifo_reset), .rd_clear(command_clear),
+    .rd_clk(clk_match), .rd_device_reset(match_device_reset), .rd_reset(1'b0), .rd_clear(command_clear),
     .rd_en(command_read), .rd_data(command_byte), .rd_empty(command_empty)
   );
 
   async_fifo #(.WIDTH(10), .ADDR_BITS(10)) response_fifo (
-    .wr_clk(clk_match), .wr_device_reset(match_device_reset), .wr_reset(response_fifo_reset), .wr_clear(response_clear),
+    .wr_clk(clk_match), .wr_device_reset(match_device_reset), .wr_reset(1'b0), .wr_clear(response_clear),
     .wr_en(response_write), .wr_data(response_entry), .wr_full(response_full), .wr_level(response_level),
     .rd_clk(usb_clk), .rd_device_reset(usb_device_reset), .rd_reset(usb_domain_reset), .rd_clear(1'b0),
     .rd_en(usb_response_read), .rd_data(usb_response_entry), .rd_empty(usb_response_empty)

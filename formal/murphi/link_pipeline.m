@@ -800,7 +800,7 @@ ruleset ready: boolean; answer: boolean; expire: boolean; toggles: boolean; rele
         state := FRAME;
       elsif hand_ready & !was_valid & !(RING_WAITS_FOR_BULK & ring_outstanding) then
         read_request_valid := true;
-      elsif was_valid then
+      elsif was_valid & hand_ready then
         read_request_valid := false;
         state := HEADER;
       end;

@@ -3,7 +3,6 @@ module host_link
 (
   input  logic        clk,
   input  logic        device_reset,
-  input  logic        domain_reset,
 
   // command bytes from the usb domain
   input  logic        command_empty,
@@ -322,7 +321,7 @@ module host_link
       unique case (state)
         // one byte every two cycles: shift, then check
         FRAME:
-          if (link_down || domain_reset) begin
+          if (link_down) begin
             window_count <= '0;
           end else if (frame_found) begin
             window_count    <= '0;
@@ -467,7 +466,7 @@ module host_link
           end
           else if (read_request_ready && !read_request_valid && !ring_outstanding)
             read_request_valid <= 1'b1;
-          else if (read_request_valid) begin
+          else if (ring_issued) begin
             read_request_valid <= 1'b0;
             state              <= HEADER;
           end

@@ -8,8 +8,8 @@ OBJ         ?= $(BUILD)/obj$(SUFFIX)
 PUBLIC      ?= $(BUILD)/public.vlt
 
 SDRAM_MODEL := $(ROOT)/tb/sim/sdram_model.sv
-TB_SOURCES  := main.cpp scenario.cpp host.cpp testbench.cpp buses.cpp signals.cpp link_case.cpp scenario_rate.cpp scenario_ring.cpp scenario_limits.cpp scenario_ready.cpp
-TB_HEADERS  := scenario.h host.h testbench.h buses.h signals.h link_case.h scenario_rate.h scenario_ring.h scenario_limits.h scenario_ready.h
+TB_SOURCES  := main.cpp scenario.cpp host.cpp testbench.cpp buses.cpp signals.cpp link_case.cpp scenario_rate.cpp scenario_ring.cpp scenario_limits.cpp scenario_ready.cpp scenario_link_reset.cpp
+TB_HEADERS  := scenario.h host.h testbench.h buses.h signals.h link_case.h scenario_rate.h scenario_ring.h scenario_limits.h scenario_ready.h scenario_link_reset.h
 
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --timing --vpi --assert --timescale 1ps/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_top \

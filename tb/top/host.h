@@ -37,6 +37,12 @@ public:
     void run(std::vector<Command>& commands, unsigned window = 8);
     void resync();
     void send_raw(const std::vector<uint8_t>& bytes);
+    // carries on after commands that were numbered outside the driver
+    void resume(uint8_t next_expected)
+    {
+        next_seq = expected = next_expected;
+        last_executed = uint8_t(next_expected - 1);
+    }
     // one READ that must be answered by the given time, without any recovery
     bool read_within(uint16_t addr, uint64_t limit_ps, uint32_t& value);
     // a RESYNC with a fresh nonce that must be echoed by the given time

@@ -16,6 +16,7 @@
 #include "scenario_ready.h"
 #include "scenario_ring.h"
 #include "scenario_limits.h"
+#include "scenario_link_reset.h"
 #include "testbench.h"
 
 using saltation::SOURCES;
@@ -187,6 +188,7 @@ private:
     void hits_on(const Line& line);
     void match_reset_after_swap(const Line& line);
     void link_clean(const Line& line);
+    bool bus_cycle(uint64_t at, uint32_t value);
     void check_retransmitted(const Line& line);
     void setup_lin_table(const Line& line);
     void send_table_writes();
@@ -197,6 +199,7 @@ private:
     Testbench& bench;
     Host host;
     RingChecks ring_checks;
+    LinkResetRounds link_rounds;
     std::mt19937_64 random;
     Source sources[SOURCES];
     Pattern patterns[64];
@@ -235,8 +238,10 @@ private:
 };
 
 Runner::Runner(const Scenario& scenario, Testbench& bench)
-    : scenario(scenario), bench(bench), host(bench), ring_checks(bench, host), random(1), limits(bench, host)
+    : scenario(scenario), bench(bench), host(bench), ring_checks(bench, host), link_rounds(bench, host), random(1),
+      limits(bench, host)
 {
+    link_rounds.bus_cycle = [this](uint64_t at, uint32_t value) { return bus_cycle(at, value); };
     for (const Line& line : scenario.lines)
         if (line.keyword == "seed")
             random.seed(std::stoull(line.words.at(0)));
@@ -1193,7 +1198,7 @@ void Runner::execute()
     uint64_t limit = UINT64_MAX;
     for (const Line& line : scenario.lines) {
         if (!bench.failures.empty() && line.keyword != "check" && line.keyword != "readback" &&
-            line.keyword != "hits_on")
+            line.keyword != "hits_on" && !LinkResetRounds::handles(line.keyword))
             break;
         const std::string& k = line.keyword;
         if (k != "seed" && k != "clocks" && k != "lane" && k != "source" && k != "traffic" && k != "step" &&
@@ -1344,6 +1349,11 @@ void Runner::execute()
             ready->run(line, traffic_end);
         } else if (RingChecks::handles(k)) {
             ring_checks.run(line, scenario.name);
+        } else if (LinkResetRounds::handles(k)) {
+            if (sources[16].mode == 5)
+                link_rounds.run(line, scenario.name);
+            else
+                error(line, k + " needs the parallel port");
         } else if (!limits.run(line, scenario.name))
             error(line, "unknown keyword " + k);
         if (bench.now() > limit) {
@@ -1978,13 +1988,7 @@ void Runner::latency_monitor(const Line& line)
         error(line, "latency_monitor needs the parallel port");
         return;
     }
-    unsigned strobe = s.words[0] & 31;
-    bool falling = s.words[0] & 32;
-    unsigned data_lsb = s.words[2] & 31, data_width = (s.words[2] >> 5) & 31;
     uint32_t value = uint32_t(line.integer("value", 0));
-    uint32_t word = 0;
-    for (unsigned b = 0; b < data_width && data_lsb + b < 24; b++)
-        word |= ((value >> b) & 1u) << (data_lsb + b);
     double low = line.number_of("min_ticks", 0.3), high = line.number_of("max_ticks", 4.5);
     uint64_t gap = uint64_t(line.number_of("gap_us", 10) * PS_PER_US);
     bool active_low = control & 32;
@@ -1997,14 +2001,7 @@ void Runner::latency_monitor(const Line& line)
     unsigned outside = 0;
     for (unsigned k = 0; k < cycles && bench.failures.size() == failures + outside; k++) {
         uint64_t at = bench.now() + gap + phase(random);
-        for (unsigned b = 0; b < 24; b++)
-            if (b != strobe)
-                s.lines[b]->set(at, (word >> b) & 1);
-        s.lines[strobe]->set(at + 50000, !falling);
-        s.lines[strobe]->set(at + 150000, falling);
-        flush_lines();
-        intended[16]++;
-        traffic_end = std::max(traffic_end, at + 200000);
+        bus_cycle(at, value);
 
         size_t seen = bench.trig_edges.size();
         auto rose = [&] {
@@ -2076,6 +2073,29 @@ void Runner::latency_monitor(const Line& line)
     }
     std::printf("latency monitor: reported minus real from %+.2f to %+.2f ticks over %u triggers\n", least, most,
                 cycles);
+}
+
+// one bus cycle of the parallel port with its data field set to value
+bool Runner::bus_cycle(uint64_t at, uint32_t value)
+{
+    Source& s = sources[16];
+    if (s.mode != 5)
+        return false;
+    unsigned strobe = s.words[0] & 31;
+    bool falling = s.words[0] & 32;
+    unsigned data_lsb = s.words[2] & 31, data_width = (s.words[2] >> 5) & 31;
+    uint32_t word = 0;
+    for (unsigned b = 0; b < data_width && data_lsb + b < 24; b++)
+        word |= ((value >> b) & 1u) << (data_lsb + b);
+    for (unsigned b = 0; b < 24; b++)
+        if (b != strobe)
+            s.lines[b]->set(at, (word >> b) & 1);
+    s.lines[strobe]->set(at + 50000, !falling);
+    s.lines[strobe]->set(at + 150000, falling);
+    flush_lines();
+    intended[16]++;
+    traffic_end = std::max(traffic_end, at + 200000);
+    return true;
 }
 
 // after check: every delivered hit completes on a record whose field matches, and as many as given

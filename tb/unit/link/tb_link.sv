@@ -40,7 +40,7 @@ module tb_link;
   logic [31:0] link_status;
 
   host_link dut (
-    .clk, .device_reset, .domain_reset(1'b0),
+    .clk, .device_reset,
     .command_empty, .command_byte, .command_read, .command_clear,
     .response_full(1'b0), .response_level(11'd0), .response_write, .response_entry, .response_clear,
     .register_valid, .register_ready, .register_write, .register_address, .register_wdata,

@@ -348,8 +348,6 @@ its RTL is still that of eb347b5.
   detected or counted. The Murphi model shows no stale answer from it.
 - A register access still waiting for the bus when the cable is lost can send
   its answer ahead of the RESYNC echo; the host discards it.
-- The link's framer clears a partly received command frame on a match reset,
-  so that command is lost and the host recovers by its time-out and RESYNC.
 - The Murphi models treat a frame as one token, so byte framing, the CRC and
   Gray-pointer settling after the asynchronous usb reset are left to
   simulation; the pipeline model has three commands and no sequence wrap.

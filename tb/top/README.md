@@ -146,6 +146,7 @@ run in order.
 | `hits_on value= [mask=] [count=] [min=]` | after `check`: every delivered hit completes on a record whose `field` equals `value` under `mask`, with exactly `count` or at least `min` hits; it runs after a failing `check` too |
 | `bridge_pulses rate= [strict=1]` | from now on the bridge raises TXE# for exactly one cycle with chance `rate` at each cycle in which it would be low; with `strict` the first CRC mismatch, byte outside a response frame or `RESYNC` fails the run at once |
 | `link_clean [min_pulses=]` | no CRC mismatch, byte outside a response frame or `RESYNC` in the whole run, and at least `min_pulses` one-cycle TXE# pulses |
+| `match_reset_read delay_us=A..B step_ns= [answer_us=20]`, `match_reset_cable down_us= stop_us=A..B step_ns= [echo_us=100] [need_intake=] [need_response=]` | rounds sent frame by frame without the driver's recovery (`scenario_link_reset.cpp`), each after three parallel-port cycles have merged: `WRITE COMMAND` = 0x200, then a `READ` of ID `delay` after its answer, or the bridge clock stopped `stop` after the answer for `down` and a `RESYNC` when it returns, then a `READ`. Every answer must come whole with a good CRC within `answer_us` (the echo within `echo_us`), the ID must read right and the `RESYNC` must show each command executed. A failure names the round and its delay or stop, and the line fails unless the end of the 255-cycle wait or the reset fell while the `RESYNC` bytes were taken in `need_intake` rounds and while its echo was written in `need_response`; `+tb_fault=link_reset_crc` and `link_reset_value` must fail `match_reset_read` |
 | `start [after_us=]`, `wait_us N [drain=0]`, `wait_traffic [quiet_us=]` | traffic and waiting, with the hit buffer drained as described above unless `drain=0` |
 | `reset probe\|match\|sdram [reads=] [ring_reads=]` | a domain reset with reads sent back to back across its end; it fails unless generators run or records still merge |
 | `cable_loss after_bytes= down_us=`, `ring_read`, `host_stall us=`, `host_rate bytes_per_cycle=` | link disturbances |
