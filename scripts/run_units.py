@@ -13,6 +13,7 @@ SUITES = [
     ("lin_diff", "make -C tb/unit/lin_diff run"),
     ("merge", "make -C tb/unit/merge lint merge collector trigger"),
     ("ring", "make -C tb/unit/ring tests"),
+    ("ring/writer_reset", "make -C tb/unit/ring writer_reset"),
     ("ring/sustained", "make -C tb/unit/ring test-sustained"),
     ("ring/capacity", "make -C tb/unit/ring test-capacity"),
     ("engine", "sh tb/unit/engine/run.sh"),

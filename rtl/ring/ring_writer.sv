@@ -60,12 +60,14 @@ module ring_writer
   logic [31:0] closed_first   [2];
   logic [31:0] taken_seq;
 
-  assign write_group_base    = closed_base[drain];
-  assign write_group_count   = closed_count[drain];
-  assign write_group_offsets = closed_offsets[drain];
+  // The read address is registered beside the buffer, so the route from the controller and the
+  // route to the DQ outputs each have a cycle of their own wherever the buffer is placed.
+  logic [5:0] read_address;
 
-  always_ff @(posedge clk)
-    write_data <= group_words[{drain, write_index}];
+  always_ff @(posedge clk) begin
+    read_address <= {drain, write_index};
+    write_data   <= group_words[read_address];
+  end
 
   // record handling
   typedef enum logic {LOOK, COPY} step_t;
@@ -83,6 +85,7 @@ module ring_writer
   logic        at_stop;
   logic        overwrite;
   logic        close_group;
+  logic        copying;
   logic        deciding;
   logic        copy_word;
   logic        copy_done;
@@ -107,12 +110,14 @@ module ring_writer
   assign hold_expired = hold_timer[6];
 
   // the first copy cycle also decides, and repeats until the record has a buffer
-  assign deciding    = step == COPY && word == 3'd0;
+  // nothing is copied or taken during the domain reset, because the fifo refuses the pop then
+  assign copying     = step == COPY && !domain_reset;
+  assign deciding    = copying && word == 3'd0;
   assign close_group = fill_count != 0 &&
                        ((step == LOOK && (fill_count[2] || hold_expired)) ||
                         (deciding && !discard && !same_group));
-  assign copy_word   = step == COPY && (!deciding || (!discard && !close_group && !pending[fill]));
-  assign copy_done   = step == COPY && word == 3'd7;
+  assign copy_word   = copying && (!deciding || (!discard && !close_group && !pending[fill]));
+  assign copy_done   = copying && word == 3'd7;
   assign record_read = (deciding && discard) || copy_done;
 
   // the head is copied while the writer looks at it, so the word select stays local
@@ -171,6 +176,25 @@ module ring_writer
     else
       write_group_valid <= pending[drain ^ write_group_done] && !domain_reset;
 
+  // group fields, registered like the valid
+  always_ff @(posedge clk) begin
+    write_group_base    <= closed_base[drain ^ write_group_done];
+    write_group_count   <= closed_count[drain ^ write_group_done];
+    write_group_offsets <= closed_offsets[drain ^ write_group_done];
+  end
+
+  // The closed fields of the buffer being filled copy the fill fields in every cycle until the
+  // close sets pending, which keeps the close decision out of their enable.
+  for (genvar i = 0; i < 2; i++) begin : g_closed
+    always_ff @(posedge clk)
+      if (fill == 1'(i) && !pending[i]) begin
+        closed_base[i]    <= fill_base;
+        closed_count[i]   <= fill_count;
+        closed_offsets[i] <= fill_offsets;
+        closed_first[i]   <= fill_first;
+      end
+  end
+
   // retained state: buffers, counters, trigger and stop
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -196,13 +220,9 @@ module ring_writer
       end
 
       if (close_group) begin
-        pending[fill]        <= 1'b1;
-        closed_base[fill]    <= fill_base;
-        closed_count[fill]   <= fill_count;
-        closed_offsets[fill] <= fill_offsets;
-        closed_first[fill]   <= fill_first;
-        fill                 <= ~fill;
-        fill_count           <= '0;
+        pending[fill] <= 1'b1;
+        fill          <= ~fill;
+        fill_count    <= '0;
       end else if (copy_done) begin
         if (fill_count == 0) begin
           fill_base  <= head_seq[20:2];

@@ -125,6 +125,11 @@ module sdram_controller #(
   assign at_burst         = wait_done && state == BURSTS;
   assign at_close         = wait_done && state == CLOSE;
 
+  // a burst is issued in the next cycle
+  logic burst_next;
+
+  assign burst_next = !wait_done && wait_count == 4'd1 && state == BURSTS;
+
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
       state             <= POWER_WAIT;
@@ -262,7 +267,11 @@ module sdram_controller #(
 
   // command fields and group, free of the reset because the steps above reload them before use
   always_ff @(posedge clk) begin
-    if (write_words_left != 0)
+    // The write index starts a cycle before its burst is issued, because the ring writer registers
+    // it beside the group buffer before the read. The word read then meets the write command.
+    if (burst_next && group_write)
+      write_index <= {burst_number, 3'd0};
+    else if (write_index[2:0] != 3'd7)
       write_index <= write_index + 1'b1;
 
     if (at_precharge_all)
@@ -287,8 +296,6 @@ module sdram_controller #(
     if (at_burst) begin
       command_bank    <= group_bank;
       command_address <= {4'b0000, group_column, burst_offset, 3'b000};
-      if (group_write)
-        write_index <= {burst_number, 3'd0};
     end
 
     if (at_close) begin

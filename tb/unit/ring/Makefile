@@ -13,7 +13,7 @@ VERILATOR := verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-DECLFILEN
 TESTS     := basic refresh_load readout_ceiling stop_mode streaming read_while_write flush domain_reset
 SIM_BIN   := $(BUILD)/ring_obj/Vring_tb
 
-.PHONY: all lint tests long phase fail_demo planted timing clean
+.PHONY: all lint tests writer_reset long phase fail_demo planted timing clean
 
 all: lint tests fail_demo
 
@@ -33,6 +33,19 @@ tests: $(SIM_BIN)
 	  grep -E "^(PASS|FAIL)" $(BUILD)/ring_$$t.log | tail -n 1 | tee -a $(BUILD)/ring_results.txt; \
 	  grep -q "^PASS" $(BUILD)/ring_$$t.log || { echo "FAIL $$t (no result line)" | tee -a $(BUILD)/ring_results.txt; status=1; }; \
 	done; exit $$status
+
+# the writer and its record fifo alone, an sdram domain reset in each cycle of a record copy
+WRITER_BIN := $(BUILD)/writer_reset_obj/Vwriter_reset_tb
+
+$(WRITER_BIN): writer_reset_tb.sv $(COMMON) $(RTL)/ring/ring_writer.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) --top-module writer_reset_tb -Mdir $(BUILD)/writer_reset_obj $(COMMON) $(RTL)/ring/ring_writer.sv \
+	  writer_reset_tb.sv > $(BUILD)/writer_reset_build.log 2>&1 || (tail -n 30 $(BUILD)/writer_reset_build.log; exit 1)
+
+writer_reset: $(WRITER_BIN)
+	@$(WRITER_BIN) > $(BUILD)/writer_reset.log 2>&1; \
+	  grep -E "^(PASS|FAIL)" $(BUILD)/writer_reset.log | tail -n 6; \
+	  grep -q "^PASS writer_reset" $(BUILD)/writer_reset.log
 
 # one test alone, for sustained and capacity, which fail and are listed misses
 test-%: $(SIM_BIN)
