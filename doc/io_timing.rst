@@ -61,7 +61,7 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
      - ``usb_clk``
    * - USB bridge
      - ``usb_txe_n``
-     - no input register, the input delay (``DELAYG``, 100 steps) feeds the
+     - no input register, the input delay (``DELAYG``, 78 steps) feeds the
        write logic ahead of the strobe and data registers
      - ``usb_clk``
    * - USB bridge
@@ -555,8 +555,9 @@ of the path.
        at most 8.02 ns (16.67 period, less 9.00 TXE# delay, 0.20 trace skew and
        0.05 pad buffer spread, plus the clock network's 0.60)
 
-100 steps give 2.00 to 3.00 ns, so the shortest routed path must be at least
-0.58 ns and the longest at most about 5.0 ns. The routed delays of the nets
+78 steps give 1.56 to 2.34 ns, so the shortest routed path must be at least
+1.02 ns and the longest at most 5.68 ns. The count sets the two margins
+about equal on the paths of the whole design. The routed delays of the nets
 behind the input delay are missing from the nextpnr report, because the delay
 has no timing arcs. ``scripts/txe_routes.py`` runs inside nextpnr after
 routing (``--post-route``) and writes the route delay of every net from the
@@ -566,34 +567,24 @@ least and most arrival at every register input. It fails when TXE# reaches
 anything but a LUT or a register, when its pad feeds anything besides its
 input delay, and when the file is missing.
 
-The bridge alone on its real pins (``runs/2026-12-22-bridge-txe``, flags of
-``make pnr``) gives these margins. The longest path ends at a data output
-register (seed 1) or a queue register (seeds 2 and 3), the shortest at a
-fabric register of the write logic fed by the first LUT.
+The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, flags of
+``make pnr``) gives these margins.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Longest path, ns
-     - Shortest path, ns
      - TXE# setup, ns
      - TXE# hold, ns
    * - 1
-     - 3.45 (3 LUTs)
-     - 1.24
-     - +1.45
-     - +0.66
+     - +2.11
+     - +0.22
    * - 2
-     - 3.94 (4 LUTs)
-     - 1.40
-     - +1.08
-     - +0.82
+     - +1.74
+     - +0.38
    * - 3
-     - 3.87 (4 LUTs)
-     - 1.19
-     - +1.14
-     - +0.61
+     - +1.80
+     - +0.17
 
 nextpnr gives one route delay for both corners, so the hold margin counts the
 routing at the same figure as setup and only the LUTs at their fastest. The

@@ -44,7 +44,7 @@ module usb_fifo_port
 
   // TXE# decides the write at the edge where it holds, so it enters the fabric unregistered through a
   // shorter delay that the hold of its fabric paths needs (doc/io_timing.rst)
-  localparam int TXE_DELAY_TAPS = 100;
+  localparam int TXE_DELAY_TAPS = 78;
 
   if (INPUT_DELAY_TAPS < 0 || INPUT_DELAY_TAPS > 127) begin : g_delay_range
     $error("INPUT_DELAY_TAPS %0d is outside the 7-bit delay range", INPUT_DELAY_TAPS);
