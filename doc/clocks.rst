@@ -64,9 +64,8 @@ follows ``clk_sdram`` by ``SDRAM_CLOCK_PHASE`` steps of one VCO period
 (1.33 ns), so the SDRAM clock rises 4 ns plus that delay after the edge of
 ``clk_sdram`` that launches a command. ``clk_sdram`` also captures the read
 data, four periods after the read command leaves. ``SDRAM_CLOCK_PHASE`` is 0,
-which the pin timing budget (doc/io_timing.rst) chooses because it leaves the
-largest least margin over the command and read capture windows. It tolerates
-0.9 ns of phase error late and 1.6 ns early.
+which the pin timing budget (doc/io_timing.rst, SDRAM) chooses because it
+leaves the largest least margin over the command and read capture windows.
 The usb clock enters on a primary clock pin (PCLKT1_0) and the oscillator on
 PCLKT0_0.
 
@@ -88,45 +87,37 @@ Domains and resets
      - Clock
      - Logic
      - Domain reset
-     - Domain reset clears
    * - probe
      - 80 MHz
      - capture, crossbar, decoders, queue write sides, timestamp
      - ``COMMAND`` bit 8
-     - capture pipeline, decoders, lane wrappers
    * - match
      - 75 MHz
      - queue read sides, merge, engines, pattern loader, hit collector,
        trigger, register file, link controller
      - ``COMMAND`` bit 9, started once the stream has drained
-     - merge decision, stream and engine pipelines, slots, hit FIFOs and
-       chain, trigger pulse, pattern build
    * - sdram
      - 125 MHz
      - SDRAM controller, ring writer, readout
      - ``COMMAND`` bit 10
-     - controller command pipeline, ring writer and readout pipelines
    * - usb
      - 60 MHz
      - bridge front end, response CRC
      - cable loss, asserted asynchronously
-     - the whole usb domain and the usb sides of its FIFOs
 
 Every domain has a device reset, asserted asynchronously and released on its
-own clock. It clears the FIFO pointers, the timestamp, sequence numbers, hit
-and ring indices, every counter, the register file and the link's sequence
-state. It is held until both PLLs lock and for 257 oscillator cycles after (two of
-them in the lock synchronizers),
-and is asserted again when either PLL loses lock. A domain reset is asserted
-and released on its own clock for exactly 16 cycles. A request from the match
-domain crosses as a toggle and is stretched to 16 cycles in the target domain.
-What each reset keeps is given in the specification, Resets.
+own clock. It is held until both PLLs lock and for 257 oscillator cycles after
+(two of them in the lock synchronizers), and is asserted again when either PLL
+loses lock. A domain reset is asserted and released on its own clock for
+exactly 16 cycles. A request from the match domain crosses as a toggle and is
+stretched to 16 cycles in the target domain. What each reset clears and keeps,
+and the host link's place outside the match domain reset, are given in the
+specification, Resets.
 
 The probe and match device resets leave their synchronizers through a DCCA
 buffer onto two of the global lines, which reach the reset inputs of every
-slice. They reach about 5,000 and 10,000 flip-flops, and the fabric routing
-is kept for data. The other clocks take six global lines, so eight are in
-use.
+slice. They each reach thousands of flip-flops, so the fabric routing is kept
+for data. The other clocks take six global lines, so eight are in use.
 
 Crossings
 ---------
@@ -150,9 +141,9 @@ bounds are:
 Place and route times every path inside a domain and none between domains
 (``--ignore-rel-clk``). Match and sdram share the VCO of PLL B, but no
 crossing relies on their phase, so their paths are bounded like the others.
-The routed figures are filled in from the routed crossing report of the
-release place and route (``scripts/crossing_report.py``), which fails on any
-bus above its bound.
+The routed crossing report of each place and route
+(``scripts/crossing_report.py``) gives the routed delay and skew of every
+crossing bus and fails on any bus above its bound.
 
 .. list-table::
    :header-rows: 1

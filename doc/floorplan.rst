@@ -40,14 +40,16 @@ Block RAM placement
 -------------------
 
 The 208 block RAM sites lie in four rows of 52, at tile rows 22, 46, 70 and
-82. Left to itself, the static placer scattered the block RAMs of one unit
-across the die: the four RAMs of a lane queue or the six of an engine spanned
-a median of about 70 tiles, and the 128-bit queue words and engine table
-buses crossed the die with them. Every block RAM is therefore fixed to a site
-before placement. constraints/block_ram_plan.tsv gives each unit a row and a
-first site, and scripts/place_block_rams.py sets the sites of the unit's RAMs
-in consecutive order (``make pack``, ``make place`` and ``make pnr`` read its
-output). The logic then gathers around its RAMs.
+82. Every block RAM is fixed to a site before placement, because the static
+placer, left to itself, spreads the RAMs of one unit across the die, and the
+128-bit queue words and engine table buses then cross the die with them. On
+seed 4 of 16ee97c the four RAMs of a lane queue or the six of an engine
+spanned a median of about 70 tiles (runs/2026-12-21-router).
+constraints/block_ram_plan.tsv gives each unit a row and a first site, and
+scripts/place_block_rams.py sets the sites of the unit's RAMs in consecutive
+order (``make pack``, ``make place`` and ``make pnr`` read its output). The
+logic then gathers around its RAMs, and no region constraints are applied to
+it.
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +79,6 @@ output). The logic then gathers around its RAMs.
      - free
      - engines 12 to 15
      - descriptor RAMs of the pattern loader
-
-On seed 4 of commit 16ee97c the wirelength after legalization fell from
-858,231 to 595,432 with the block RAMs fixed (runs/2026-12-21-router), and
-with the floorplan the whole design routes with router1 in 35 to 70 minutes a
-seed, where no seed had finished before (runs/2026-12-21-pnr). No region
-constraints are applied to the logic.
 
 The pipeline stages of the broadcast (three) and of the record path (four)
 are set from the out-of-context timing of the units. Each run of ``make place``

@@ -112,7 +112,8 @@ falling-edge samples reach the parallel-port decoder in the same cycle, order
 and latency as those of the other 23 pins. The cost is the routed delay from
 the pad to those flip-flops, which is longer than the pad-to-register delay of
 the other parallel-port pins (3.56 and 3.71 ns in the routed test design of
-runs/2026-12-21-pins). The parallel-port timing budget carries this skew.
+runs/2026-12-21-pins, built on ee49a02). The parallel-port timing budget
+(doc/io_timing.rst) carries this skew.
 
 Packet record
 -------------
@@ -735,9 +736,9 @@ correct.
        Configuration changes)
    * - host write to a LIN length-table entry while its lane decodes a frame
      - the decoder is not restarted; the frame keeps the entry it read at its
-       identifier, and a write within 24 probe cycles of the identifier's
-       stop-bit sample gives the frame either the old or the new entry (order
-       is free)
+       identifier, and a write inside the window in which the lane reads its
+       entry (LIN length tables) gives the frame either the old or the new
+       entry (order is free)
    * - ``LANE_CONFIG`` written from LIN to UART mode, or back, in mid-frame
      - the decoder restarts idle in the new mode, and the frame in progress is
        discarded without a count, like any configuration write

@@ -71,7 +71,7 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
    * - probes, parallel port, trigger input
      - 89 inputs
      - ``IDDRX1F`` in the i/o cell, both edges (``par[22]`` on T3 on two
-       fabric flip-flops, once it moves)
+       fabric flip-flops)
      - ``clk_probe``
    * - trigger output
      - ``trig_out``
@@ -96,9 +96,10 @@ replace.
 Neither the nextpnr report nor the Trellis database has a figure for the
 input delay of an i/o cell. nextpnr writes its step count (``DEL_VALUE``) into
 the routed netlist, which the script reads, and the delay of a step is a
-device assumption of 25 ps with 20 % either way. The ECP5 and ECP5-5G Family
-Data Sheet was not at hand to check that figure, and a bench measurement or the
-vendor's timing model should replace it, as for the clock network.
+device assumption of 25 ps with 20 % either way. The figure has not been
+checked against the ECP5 and ECP5-5G Family Data Sheet, and a bench
+measurement or the vendor's timing model should replace it, as for the clock
+network.
 
 Assumed figures
 ^^^^^^^^^^^^^^^
@@ -277,28 +278,26 @@ phase. Only phases 0 and 5 meet all four with the fourth capture edge.
      - +0.32
 
 Phase 0 gives the largest least margin, 0.94 ns, and is the value in
-``rtl/top/clock_reset.sv``. It replaces phase 5, whose least margin is the
+``rtl/top/clock_reset.sv``. Phase 5 also meets all four checks, but with
 0.32 ns of command setup. With phase 0 the clock may move 0.94 ns late (read
 setup) or 1.65 ns early (command setup) beyond the 0.15 ns of PLL phase error
 already counted. The testbench's SDRAM model, with 4.5 ns from the launching
 edge to its pins and 1.0 ns back, reads and writes correctly at phase 0.
 
-The data buffers need one more correction. The routed output enable reaches
-the pad buffers 3.3 to 5.2 ns after its edge and they turn on up to 2.54 ns
-later, while the SDRAM clock edge that takes the first write word follows the
-edge that launches it by 2.67 ns at phase 5 and 4 ns at phase 0. In run 3 seed 1 of runs/2026-12-21-pnr (ffe210e) the buffers turned on
-up to 5.20 ns after the first word of a write burst left its register, and in
-every case after the SDRAM had taken that word. No simulation showed it,
-because the testbench delays every SDRAM input alike.
-``rtl/ring/sdram_phy.sv`` now turns the buffers on from the controller's
-enable register, one period before the first word, and off with the last. A
-write group that opens at the earliest activate after a read group would then
-turn the buffers on while the SDRAM still drives its last read word (up to
-tHZ after the edge that ends it), so the controller issues the precharge after
-a read group one cycle later (``READ_TO_PRECHARGE``). A read group still takes
-37 cycles, the length that the specification's efficiency counts. A
-simulation assertion in ``sdram_phy`` checks that the enable never rises
-within 13 cycles of a read command.
+``rtl/ring/sdram_phy.sv`` turns the data buffers on from the controller's
+enable register, one period before the first word of a write, and off with
+the last. An enable launched with the first word would come too late, because
+its route to the pad buffers and their turn-on of up to 2.54 ns take longer
+than the 4 ns from the launching edge to the SDRAM clock edge that takes that
+word. Simulation cannot show such a fault, because the testbench delays every
+SDRAM input alike, so only the budget below checks it. A write group that
+opens at the earliest activate after a read group would turn the buffers on
+while the SDRAM still drives its last read word (up to tHZ after the edge that
+ends it), so the controller issues the precharge after a read group one cycle
+later (``READ_TO_PRECHARGE``). A read group takes 37 cycles, the length that
+the specification's efficiency counts. A simulation assertion in
+``sdram_phy`` checks that the enable never rises within 13 cycles of a read
+command.
 
 Budgets of run ``release seed 1 (b48a8ab)``:
 
@@ -481,15 +480,13 @@ Multipurpose UART/FIFO IC Datasheet, section 4.4, Table 4.1). The clock
 reaches the registers through its pad buffer and the primary clock network,
 which is the term that these budgets cannot take from a run.
 
-The strobes and the data now leave from output registers in their i/o cells.
-In run 3 seed 1 of runs/2026-12-21-pnr (ffe210e) they left from fabric registers
-and reached their pad buffers 1.8 to 2.7 ns after the clock edge, and the
-setup margin was 0.18 ns with the clock network at its assumed most. The i/o
-cell register takes 1.02 ns from its clock to the pad buffer
-(``IOLOGIC:MODE=OREG`` in the database). Fabric copies of the three strobes
-and the data feed the logic, because an i/o cell register drives only its pad.
-The strobes keep their asynchronous preset, so they go high when the cable is
-lost, as before.
+The strobes and the data leave from output registers in their i/o cells,
+which take 1.02 ns from the clock to the pad buffer (``IOLOGIC:MODE=OREG`` in
+the database), because the route from a fabric register to the pad would come
+out of the setup margin that the clock network leaves. Fabric copies of the
+three strobes and the data feed the logic, because an i/o cell register drives
+only its pad. The strobes have an asynchronous preset, so they go high when the
+cable is lost.
 
 The data output enable stays a fabric path, timed over two periods. It changes
 only at an edge that leaves WR# and OE# high, so the bridge neither samples
@@ -502,7 +499,7 @@ drivers, so that period is a board assumption.
 RXF# and the data are taken on the rising edge by the input register in
 each pin's own i/o cell, behind the cell's input delay set to its largest
 value, 127 steps. No routing or LUT lies between the pad and the register, so
-the margins no longer depend on the placement, and the pad buffers of the
+the margins do not depend on the placement, and the pad buffers of the
 input and of the clock cancel up to their spread in the database. The delay
 must cover the clock network and the register's hold, and it must leave the
 setup. With the network at 0.6 to 2.1 ns, the 0.26 ns hold and 0.32 ns setup
@@ -511,11 +508,11 @@ of ``IOLOGIC:MODE=IREG`` and 0.2 ns of trace skew, the delay must lie between
 delay to the register). 127 steps give 2.54 to 3.81 ns at the assumed step,
 so setup keeps 3.29 ns while hold misses by 0.07 ns at the shortest step and
 meets with 0.57 ns at the nominal 25 ps. No setting does better, because the
-delay has seven bits. The earlier captures were fabric flip-flops, which met
-hold only while the routing from pad to flip-flop stayed between 2.53 and
-8.07 ns and missed on three of the four release seeds, a register in the i/o
-cell without the delay, which misses hold by 2.56 ns, and a falling-edge
-register, which misses setup by 1.41 ns.
+delay has seven bits. The other captures do worse. A fabric flip-flop meets
+hold only while the routing from pad to flip-flop stays between 2.53 and
+8.07 ns, which the placement does not ensure. A register in the i/o cell
+without the delay misses hold by 2.56 ns, and a falling-edge register misses
+setup by 1.41 ns.
 
 nextpnr silently turns a ``DEL_VALUE`` of 128 or more into its low seven bits.
 It also ignores ``DEL_MODE`` whenever a numeric ``DEL_VALUE`` is present, and
@@ -533,7 +530,7 @@ consecutive cycles while TXE# stays low, so the device writes one byte a cycle
 a read if one comes first. TXE# has no input register. Its pad feeds the input
 delay of its i/o cell alone, and the delayed level goes through the write
 logic (three to four LUTs) to the strobe and data registers in the i/o cells
-and to the fabric registers of the queue and the CRC. nextpnr still packs the
+and to the fabric registers of the queue and the CRC. nextpnr packs the
 strobe and data registers into the i/o cells with the fabric LUT ahead of each.
 
 The path starts at the bridge's clock edge and ends at the next edge of the
@@ -567,8 +564,8 @@ least and most arrival at every register input. It fails when TXE# reaches
 anything but a LUT or a register, when its pad feeds anything besides its
 input delay, and when the file is missing.
 
-The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, flags of
-``make pnr``) gives these margins.
+The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, commit
+000cc40, flags of ``make pnr``) gives these margins.
 
 .. list-table::
    :header-rows: 1
@@ -806,9 +803,9 @@ by which an edge can be seen late.
   level and takes address and data from that sample. The strobe filter delays
   only the decision, so it adds no requirement.
 
-``par[22]`` is on T3, whose tile has no i/o logic, so its two samples are
-taken by fabric flip-flops on both edges, and its routed pad to flip-flop
-delay is part of the parallel spread. The script takes it from the report.
+``par[22]`` is captured by fabric flip-flops (doc/interface.rst, Top-level
+ports), so its routed pad to flip-flop delay is part of the parallel spread.
+The script takes it from the report.
 
 Budgets of run ``release seed 1 (b48a8ab)``:
 
@@ -961,24 +958,31 @@ Budgets of run ``release seed 1 (b48a8ab)``:
    * - Stage
      - Budget
    * - capture to the output register, the specification's total
-     - 1.500 µs
+     - 1.707 µs
    * - output register clock to the connector
      - 11.9 ns
    * - total
-     - 1.512 µs
+     - 1.719 µs
 
-The full-load case in simulation reached the output register within
-1.547 µs (top_r1_full_load_long, commit b48a8ab), so it reaches the connector within
-1.559 µs, against the limit of 2 µs.
+In simulation, where the pin follows the output register without delay, the
+full-load case ``top_r1_full_load_long`` reached ``trig_out`` within
+1.554 µs in the release run of eb347b5 (runs/2026-12-23-release, long
+scenarios on the equal RTL of 1ed99c0), so it reaches the connector within
+1.566 µs, against the limit of 2 µs.
 
 Runs
 ----
 
-The budgets above come from run ``release seed 1 (b48a8ab)``, seed 1 of ``make release`` in a
-clean clone of commit b48a8ab (runs/2026-12-21-release). The before column is
-run 3 seed 1 of runs/2026-12-21-pnr (ffe210e), before the pin changes. The
-script reads the SDRAM clock phase and the data enable logic from each run's
-routed netlist, so both runs are judged against their own design.
+The budgets headed ``release seed 1 (b48a8ab)`` come from seed 1 of ``make
+release`` in a clean clone of commit b48a8ab (runs/2026-12-21-release). At
+that commit RXF# and the bridge data were taken by fabric flip-flops, and
+TXE# went from its pad to the write logic without the input delay. The bridge
+input and TXE# rows of those budgets are therefore not those of the present
+bridge, whose bounds and margins are given under USB bridge, and their TXE#
+hold is a bound without routing. The script reads the SDRAM clock phase and the data enable logic from
+each run's routed netlist, so every run is judged against its own design. The
+table sets those margins beside run 3 seed 1 of runs/2026-12-21-pnr
+(ffe210e).
 
 .. list-table::
    :header-rows: 1
@@ -1038,36 +1042,21 @@ routed netlist, so both runs are judged against their own design.
      - +8.25
      - +5.63
 
-The other runs behind this document are these.
+The runs below were made for commit 0bf5228, which chose
+``SDRAM_CLOCK_PHASE`` 0 and added the early data enable and the two
+assertions. Each assertion was seen to fail on the fault named.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - bridge and SDRAM ports placed alone on their real pins, seed 1
-     - the strobes and data of the bridge pack into i/o cell registers
-       (``IOLOGIC component bridge.wr_register connected to PIO Bel
-       X85/Y0/PIOB``), and RXF# and data route 0.75 to 0.99 ns from pad to
-       flip-flop
-   * - ``usb_fifo_port`` out of context at 80 MHz, seeds 1 to 3, its i/o cell
-       registers as fabric registers
-     - 306.1, 317.1 and 290.4 MHz
    * - ring unit bench, ``phase`` target, board delays of 3.5 and 5.5 ns
      - phases 0 and 5 read correctly, phases 1 to 4 do not
    * - ring unit bench, ``read_while_write``, with ``READ_TO_PRECHARGE`` at 8
      - the assertion fails, "dq enable 12 cycles after a read"
    * - top-level ``top_basic`` with ``data_oe`` raised together with OE#
      - the assertion fails, "data_oe changed with wr_n 1 oe_n 0"
-   * - ``sdram_ring_core`` out of context (``tb/unit/ring/timing.sh``), seed 1
-     - sdram 176.0 MHz against 167, match 134.1 against 100, usb 213.4
-       against 80
-   * - ``make tb`` and ``make -C tb/unit/ring tests``
-     - 24 passed, 4 listed misses, and 9 of 9 passed
 
-Seeds 2 to 4 of the release give a bridge input hold of −0.23, +0.02 and
-−0.15 ns through the script, so the check passes or fails with the placement,
-as described under USB bridge. Not run: any bench measurement of the clock
-network delay, which would replace the largest assumption. The release run has
-no shortest path for TXE#, so its TXE# hold is a bound without routing.
-
+Not run: any bench measurement of the clock network delay, which would
+replace the largest assumption.

@@ -1484,17 +1484,16 @@ Resets
 ------
 
 Each domain has a device reset and a domain reset from the reset synchronizer
-of that domain (doc/clocks.rst). The device reset is asserted asynchronously
-and released synchronously. A domain reset is asserted and released
-synchronously, lasts 16 cycles of its own domain from the last request and is requested by
-``COMMAND`` bits 8 (probe), 9 (match) and 10 (sdram). The usb domain has no domain reset of its own. It is
-held in reset by the clock-loss detector (Register link).
+of that domain, generated as doc/clocks.rst (Domains and resets) gives. A
+domain reset is requested by ``COMMAND`` bits 8 (probe), 9 (match) and 10
+(sdram) and lasts 16 cycles of its own domain from the last request. The usb
+domain has no domain reset of its own. It is held in reset by the clock-loss
+detector (Register link).
 
 The register file reads its read-write words back from a copy in block RAM,
 which the device reset does not clear. The copy is therefore written with
 zeros, one of its 128 words per match cycle, while the device reset is
-asserted. The device reset lasts 257 oscillator cycles (about 770 match
-cycles) after both PLLs lock,
+asserted. The device reset lasts about 770 match cycles after both PLLs lock,
 so the copy is clear before the first register access.
 
 .. list-table::
@@ -1556,8 +1555,7 @@ The wait is bounded. At most one build runs and one commit and one swap wait
 when the reset is requested, so the table work takes at most two builds of
 about 12,800 match cycles (170 µs) each and the passage of one marker through
 the merge. The drain that follows is bounded as well, because while the hit
-buffer is full the chain keeps draining into counted drops. It took about
-35 µs in the worst case seen.
+buffer is full the chain keeps draining into counted drops.
 
 For a probe domain reset the testbench accepts either outcome for packets
 whose completing sample lies within D of the first reset cycle, in the reset
@@ -1832,17 +1830,15 @@ Device resources
 
 The descriptor RAM holds 161 bits per step (23 of ``STEP_MATCH``, four 32-bit
 words and 10 of ``PATTERN_CONTROL``) for 512 steps, packed 180 bits wide in 5
-EBRs. The LUT figures are estimates. The partial-match slots hold about
-26,000 flip-flops, so flip-flops are watched as closely as LUTs.
+EBRs. The LUT figures are estimates, and the sizes that synthesis and packing
+give are in the record of each release run under runs/.
 
-The synthesized design of commit 886ab7a uses 68,799 LUT cells (82%), 54,613
-flip-flops (65%), 1,391 of the LUT RAM write ports and 184 EBRs, one of them
-for the register file's read-back copy (runs/2026-12-21-timing). Because the
-two flip-flops of a slice share clock, reset and enable, the flip-flops need
-28,017 slices (67%). Every counter is held once, and the engines keep all four
-slot windows in LUT RAM rather than in flip-flops, because the placement did
-not legalize with the flip-flops needing 31,056 slices (runs/2026-12-20-pnr2)
-and again with about 30,500 (runs/2026-12-21-timing).
+The partial-match slot state comes to about 26,000 bits, and the two
+flip-flops of a slice share clock, reset and enable, so flip-flops fill more
+slices than their number suggests and are watched as closely as LUTs. Every
+counter is therefore held once, and the engines keep all four slot windows in
+LUT RAM rather than in flip-flops, because with the windows in flip-flops the
+placement did not legalize (runs/2026-12-20-pnr2, runs/2026-12-21-timing).
 
 Link protocol findings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1896,8 +1892,8 @@ reaches the host ahead of the ``RESYNC`` echo and is discarded. On a loss,
 ``READ_BLOCK`` withdraws a word request that the register file has not taken,
 waits for the answer to one that it has taken, and sends nothing more of the
 block. The pipeline model also passes when the release does not wait for that
-answer (5,446,907 states), because the rest of the block then reaches the host
-ahead of the echo and is discarded, but with the wait it is never sent. A
+answer, because the rest of the block then reaches the host ahead of the echo
+and is discarded, but with the wait it is never sent. A
 second loss within the 31 cycles is not detected, because the quiet count
 passes 32 while the link is still down. The usb domain is not reset again and
 the loss is not counted in ``LINK_STATUS``. The FIFOs have just been flushed,
@@ -1963,48 +1959,31 @@ The RTL follows every rule in the table, and ``link_pipeline.m`` models it
 with one constant per rule, all set. ``make model`` runs the pipeline model,
 which must pass. It must fail with each of the last three rules taken out in
 turn, with the readout flush left out and with ``RING_ISSUE`` not waiting for
-the records of the previous ``RING_READ``. The message model must pass, and must fail
-with the readout flush left out. The runs below used two threads, so the
-number of states searched before the first error varies from run to run.
+the records of the previous ``RING_READ``. The message model must pass, and
+must fail with the readout flush left out. In the release run of eb347b5
+(runs/2026-12-23-release) the message model searched 7,301,464 states and the
+pipeline model 5,435,811, both without error.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
-     - States
-     - Time
      - Result
    * - message model
-     - 7,301,464
-     - 96 s
      - no error
    * - message model without the readout flush
-     - 7,094
-     - 0 s
      - stale readout record, as required
    * - pipeline model of the RTL, every rule set
-     - 5,435,811
-     - 199 s
      - no error
    * - the same without the readout flush
-     - 89,588
-     - 1 s
      - stale readout record, as required
    * - the same without the wait for the previous records
-     - 480,261
-     - 4 s
      - stale readout record, as required
    * - the same without the dropped request
-     - 544,904
-     - 5 s
      - stale readout record, as required
    * - the same without the status stored at the access
-     - 16,707
-     - 0 s
      - refused write answered as done, as required
    * - the same without ``BAD_ARGUMENT`` on a repeat
-     - 11,209
-     - 0 s
      - repeated bad ``RING_READ`` answered ``OK``, as required
 
 Both models treat a frame as one token, so the framer's byte steps, its

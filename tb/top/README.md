@@ -28,7 +28,7 @@ While a scenario waits, the host reads `HIT_WRITE_INDEX` every 4 us and drains
 whatever is pending as pipelined `READ_BLOCK` commands of up to 256 words, each
 followed by the `HIT_READ_INDEX` write that frees its entries. `host_link`
 reads each word once and sends a hit-buffer word every five match cycles
-(60 MB/s), so a block of 16 hits takes about 17 us at the bridge.
+(specification, Throughput), so a block of 16 hits takes about 17 us at the bridge.
 Scenarios that are not about hit drops
 load sparse random patterns, so that nearly every hit is compared by content. `top_r5_match_reset_hits`, `top_r7_engine_full_rate`,
 `top_r8_error_storm` and `top_stalls` keep dense patterns, because their hits
@@ -94,13 +94,14 @@ undriven and read as zero. This is why the tick comes from the crossing's Gray
 count, which keeps its name on every bit. The build checks each tap against the
 netlist with `gate_taps.py` before Verilator runs. A required tap that is
 missing or has an undriven bit stops the build, and an optional tap with either
-fault is left out, so the testbench treats it as absent. With the current
-netlist that leaves out `records.hold_head` (bit 59 undriven) and the six
-optional taps whose names are gone, so the link cases and the record of ring
-drops cannot run at gate level.
+fault is left out, so the testbench treats it as absent. The link cases and
+the record of ring drops need optional taps that synthesis does not keep, so
+they are not run at gate level. On the netlist of f1e0d81
+(runs/2026-12-21-gate) `gate_taps.py` left out `records.hold_head` (bit 59
+undriven) and six taps whose names were gone.
 
-The model takes about 17 minutes to build with `JOBS=6`, and `top_basic` about
-3.5 minutes to run on it.
+In the release run of eb347b5 (runs/2026-12-23-release) the gate stage,
+building the model and running `top_basic` on it, took 1,877 s.
 
 ## Checks
 
@@ -177,9 +178,9 @@ cycle it waits for the active edge of `trig_out`, reads `TRIG_COUNT`,
 the merged stream by its sequence number. The real latency runs from the
 capture edge of that record's tick (the probe edge `capture_edges` before the
 role outputs show it, plus half a probe period for an odd tick) to the edge of
-`trig_out`, which has no output buffer delay in simulation. The specification
-requires the register to exceed it by 0.3 to 4.5 ticks, and every trigger
-outside `min_ticks` to `max_ticks` fails. `TRIG_COUNT` must step by one per
+`trig_out`, which has no output buffer delay in simulation. By the
+specification (Latency monitor) the register exceeds it by 2.47 to 4.47 ticks
+in simulation, and every trigger outside `min_ticks` to `max_ticks` fails. `TRIG_COUNT` must step by one per
 cycle, and the run fails when a cycle makes no trigger within 5 us.
 
 ## Ring readout under load
@@ -368,6 +369,6 @@ header at LIN rates, and the check fails any write that lands in that window.
 | `top_lin_trigger` | a one-step trigger pattern on the ID and first two response bytes of `LIN_FRAME` on three lanes and a two-step trigger pattern from a LIN frame to the next CAN FD frame, beside the same kind of traffic, each trigger timed at the pin against 2 us |
 
 The other buses leave room for two LIN packet ends in any 2 us, because a frame and its `LIN_TAIL`, or a
-cut frame and the break that cut it, end at one tick. At 19.2 and 20 kb/s a frame lasts 2 to 7 ms and
-the testbench simulates about 40 us a second, so each lane sends two to four frames.
+cut frame and the break that cut it, end at one tick. At 19.2 and 20 kb/s a frame lasts 2 to 7 ms, a
+long time to simulate, so each lane sends two to four frames.
 
