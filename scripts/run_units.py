@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Runs the unit testbenches; a suite listed in tests/known_misses.tsv is expected to fail and is reported as a miss."""
+import os
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -42,25 +44,51 @@ unknown = set(selected) - {name for name, _ in SUITES}
 if unknown:
     sys.exit(f"run_units: no such suite: {' '.join(sorted(unknown))}")
 
+# Suites that build into one folder run one after the other; the other groups run side by side.
+GROUPS = {"ring": "ring", "ring/writer_reset": "ring", "ring/sustained": "ring", "ring/capacity": "ring",
+          "can": "model", "uart": "model"}
+JOBS = int(os.environ.get("UNIT_JOBS", "4"))
+
 log_dir = ROOT / "build" / "units"
 log_dir.mkdir(parents=True, exist_ok=True)
-passed = failed = misses = 0
-for name, command in SUITES:
-    if name not in selected:
-        continue
+
+# the reference model is built once here, because several suites call its make
+for build in ("build/model", "build/can/model"):
+    result = subprocess.run(f"make -C model BUILD={ROOT / build}", shell=True, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"run_units: the reference model did not build into {build}\n{result.stdout}{result.stderr}")
+
+
+def run_suite(name, command):
     start = time.time()
     result = subprocess.run(command, shell=True, cwd=ROOT, capture_output=True, text=True)
     log = log_dir / (name.replace("/", "_") + ".log")
     log.write_text(result.stdout + result.stderr)
-    seconds = time.time() - start
+    return result.returncode, time.time() - start, log
+
+
+def run_group(suites):
+    return [(name, *run_suite(name, command)) for name, command in suites]
+
+
+groups = {}
+for name, command in SUITES:
+    if name in selected:
+        groups.setdefault(GROUPS.get(name, name), []).append((name, command))
+
+passed = failed = misses = 0
+with ThreadPoolExecutor(max_workers=max(1, JOBS)) as pool:
+    outcomes = list(pool.map(run_group, groups.values()))
+
+for name, returncode, seconds, log in [outcome for group in outcomes for outcome in group]:
     if name in known:
-        if result.returncode != 0:
+        if returncode != 0:
             misses += 1
             print(f"miss   {name} ({seconds:.0f} s): {known[name]}")
         else:
             failed += 1
             print(f"FAIL   {name} ({seconds:.0f} s): listed as a known miss but passed; update tests/known_misses.tsv")
-    elif result.returncode == 0:
+    elif returncode == 0:
         passed += 1
         print(f"pass   {name} ({seconds:.0f} s)")
     else:
