@@ -60,13 +60,16 @@ module ring_writer
   logic [31:0] closed_first   [2];
   logic [31:0] taken_seq;
 
-  // The read address is registered beside the buffer, so the route from the controller and the
-  // route to the DQ outputs each have a cycle of their own wherever the buffer is placed.
-  logic [5:0] read_address;
+  // The read address and the word read are registered beside the buffer, so the route from the
+  // controller, the read itself and the route to the DQ outputs each have a cycle of their own
+  // wherever the buffer is placed. The controller starts the index two cycles ahead for this.
+  logic [5:0]  read_address;
+  logic [15:0] read_word;
 
   always_ff @(posedge clk) begin
     read_address <= {drain, write_index};
-    write_data   <= group_words[read_address];
+    read_word    <= group_words[read_address];
+    write_data   <= read_word;
   end
 
   // record handling

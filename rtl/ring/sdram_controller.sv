@@ -125,10 +125,17 @@ module sdram_controller #(
   assign at_burst         = wait_done && state == BURSTS;
   assign at_close         = wait_done && state == CLOSE;
 
-  // a burst is issued in the next cycle
-  logic burst_next;
+  // The write index of a burst starts two cycles before the burst is issued: for the first burst
+  // in the cycle that issues the ACTIVE (tRCD is two cycles), for the others two cycles before the
+  // end of the wait between bursts.
+  logic index_first, index_next;
 
-  assign burst_next = !wait_done && wait_count == 4'd1 && state == BURSTS;
+  assign index_first = at_group && write_group_valid;
+  assign index_next  = !wait_done && wait_count == 4'd2 && state == BURSTS && group_write;
+
+  if (TRCD != 2) begin : g_trcd_check
+    $error("sdram_controller: the first write index assumes a tRCD of two cycles");
+  end
 
   always_ff @(posedge clk or posedge device_reset)
     if (device_reset) begin
@@ -267,9 +274,11 @@ module sdram_controller #(
 
   // command fields and group, free of the reset because the steps above reload them before use
   always_ff @(posedge clk) begin
-    // The write index starts a cycle before its burst is issued, because the ring writer registers
-    // it beside the group buffer before the read. The word read then meets the write command.
-    if (burst_next && group_write)
+    // The ring writer registers the index and then the word read beside its group buffer, so the
+    // word meets the write command two cycles after the index.
+    if (index_first)
+      write_index <= 5'd0;
+    else if (index_next)
       write_index <= {burst_number, 3'd0};
     else if (write_index[2:0] != 3'd7)
       write_index <= write_index + 1'b1;

@@ -50,7 +50,7 @@ which `.ci/run` calls, is
 | `make model-test` | the model's unit tests (pytest) |
 | `make script-test` | the checks written for this project (crossing bounds, release summary, resets, PLL lock synchronizers, pins, block RAM floorplan, failing endpoints, pin timing, lane size) against good and bad inputs |
 | `make pins` | checks every top-level port against the pin and bank plan and against the pin plan frozen at commit 33ded39 (constraints/frozen_pin_plan.tsv) |
-| `make unit` | the unit testbenches (scripts/run_units.py) |
+| `make unit` | the unit testbenches (scripts/run_units.py), four suites at a time (`UNIT_JOBS`) |
 | `make tb` | the CI set of top-level scenarios |
 | `make synth` | Yosys synthesis of the whole design for the LFE5U-85F |
 | `make pack` | nextpnr-ecp5 packing of the synthesized design on the real pins |
@@ -110,25 +110,26 @@ its RTL is still that of eb347b5.
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 209 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, lanes without LIN silent in mode 5, the I2C loss rule | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches: 20 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, and the ring at 36 MB/s of readout beside 8 and 11 million records per second | `make unit` in CI at 1ed99c0, 19 passed and one listed miss |
-| Top-level CI set against the reference model: 41 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at 1ed99c0, 44 passed and 5 listed misses |
-| Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. Each scenario failed on the RTL before its mend | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
-| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`), 6 of 6 passed |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run of 000cc40 (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
+| Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at e3b178c, 20 passed and one listed miss |
+| Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at e3b178c, 46 passed and 5 listed misses |
+| Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
+| Commands across a match domain reset: a `READ` sent 0 to 6 µs after `WRITE COMMAND` = 0x200 (61 rounds) is executed and answered, and a `RESYNC` after a cable loss during the reset's wait is answered whole when the reset starts while its bytes are taken or its echo is written (104 rounds) | `make tb` (top_link_match_reset_read, top_link_match_reset_cable) |
+| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run of 000cc40 (`make -C tb/top long`), 6 of 6 passed |
 | Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
 | Hits beside the ring readout: 36.97 MB/s of records and 244,971 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
 | LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
-| Smoke test on the synthesized netlist: top_basic with all its checks | release run (`make -C tb/top gate` on the release netlist): 239 records and 53 of 53 hits compared, PASS |
-| RTL line coverage of the CI and long sets, 94.1% (1,845 of 1,960 lines) | release run (`make -C tb/top coverage` on 1ed99c0), 50 passed and 5 listed misses; the target now fails when a scenario fails |
-| Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
-| No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), 7 passed |
-| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; the netlist of e570e96, before the synchronizers, fails it |
-| Whole-design synthesis and packing on the real pins: 71,780 of 83,640 LUT cells (85.8%), 51,952 flip-flops (62%), 185 of 208 EBRs, 2 of 4 PLLs | release run, packing stage of seed 1 |
+| Smoke test on the synthesized netlist: top_basic with all its checks | release run of 000cc40 (`make -C tb/top gate` on its netlist): 239 records and 53 of 53 hits compared, PASS |
+| RTL line coverage of the CI and long sets, 94.1% (1,841 of 1,956 lines) | release run of 000cc40 (`make -C tb/top coverage`), 52 passed and 5 listed misses; the target fails when a scenario fails |
+| Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run of 000cc40 (`make -C tb/top icarus`), 77,424 samples, PASS |
+| No single-domain reset reaches an asynchronous flip-flop reset | release run of 000cc40 (`make resets`), 7 passed |
+| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run of 000cc40 (`make lock-sync`), 13 passed; the netlist of e570e96, before the synchronizers, fails it |
+| Whole-design synthesis and packing on the real pins: 71,614 of 83,640 LUT cells (85.6%), 52,065 flip-flops (62%), 1,404 LUT RAM blocks, 185 of 208 EBRs, 2 of 4 PLLs | release run of 000cc40, packing stage of seed 1 |
 | Place and route on the real pins: all four seeds routed (router1, 7,900 to 10,279 s), probe clock 95.9 to 106.3 MHz (80), match 96.7 to 98.8 MHz (75), usb 122.0 to 128.5 MHz (60), no hold violation, 715 routed crossing paths within their bounds on every seed, four bitstreams packed | release run (`make release` on eb347b5); the SDRAM clock is open |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
-| CI from a fresh clone | `.ci/run` at commit d7775d3 (the RTL of eb347b5), every stage passing, in about 34 minutes beside two place-and-route runs; at 1ed99c0 in about 33 minutes beside the release run |
+| CI from a fresh clone | `.ci/run` at commit e3b178c, every stage passing, in 1,081 s beside four place-and-route seeds of the release run |
 
 ### Open
 
@@ -138,22 +139,19 @@ its RTL is still that of eb347b5.
 | Pin timing on the release seeds | RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step; TXE# setup −0.23 and −0.00 ns on seeds 2 and 4, met on seeds 1 and 3 (runs/2026-12-23-release) |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
-| CI time | about 33 minutes at 1ed99c0 beside the release run, against the twenty minutes aimed at; not timed on an idle machine |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- The SDRAM clock misses 125 MHz on every seed of the release run: 122.1,
-  111.3, 115.5 and 106.7 MHz on seeds 1 to 4, with 1 to 13 of 4,104 endpoints
-  failing. All of them are in the ring writer, the asynchronous read of its
-  group buffer (`group_words`, LUT RAM) into `write_data` and on seed 4 the
-  enables of `closed_count`. The placer put the buffer in the middle of the
-  die (x = 50 on seed 4, against x = 121 to 123 for the controller and
-  `write_data`), because LUT RAM needs a free slice pair with its write-port
-  slice and at 85.8% fill such sites were found only there. A placement region
-  for the ring writer beside the SDRAM pins, or a register on the buffer's read
-  address or data, is the next change; neither was built or run
-  (runs/2026-12-23-release).
+- The SDRAM clock missed 125 MHz on every seed of the release run of eb347b5
+  (122.1, 111.3, 115.5 and 106.7 MHz), in the asynchronous read of the ring
+  writer's group buffer (LUT RAM, placed in the middle of the die) into
+  `write_data` beside the DQ pins (runs/2026-12-23-release). The writer now
+  registers the read address and the word read beside the buffer, and the
+  controller starts `write_index` two cycles ahead of its burst; the ring
+  alone, out of context, reaches 171.6 and 201.1 MHz on seeds 1 and 2, where
+  its worst path is the writer's record decision. The whole design has not
+  been routed with this writer yet.
 - Routing takes two to three times as long as at release 1.0: router1 needed
   7,900 to 10,279 s a seed, and the HPWL after legalization is about 790,000
   against 586,000, because legalization moves the cells of the denser
@@ -185,15 +183,13 @@ its RTL is still that of eb347b5.
   the nominal 25 ps (runs/2026-12-22-bridge, the bridge placed and routed
   alone). A measured delay step or clock network delay, or a clock
   compensated by a PLL, is needed to close it.
-- TXE# goes from its pad through its own input delay (100 steps) into the
+- TXE# goes from its pad through its own input delay (78 steps) into the
   write logic without a register, so that the bridge writes a byte a cycle
-  with TXE# pulses of any length. Routed alone its setup kept 1.08 to 1.45 ns
-  (runs/2026-12-22-bridge-txe). In the full design the path through four LUTs
-  takes up to 5.02 ns, and setup keeps +0.03 and +0.27 ns on seeds 1 and 3 and
-  misses by 0.23 and 0.00 ns on seeds 2 and 4, while hold keeps +0.87 to
-  +1.53 ns, with the assumed delay step of 20 to 30 ps
-  (runs/2026-12-23-release). Fewer delay steps would trade hold margin for
-  setup; that was not run.
+  with TXE# pulses of any length. Its margins rest on the assumed delay step
+  of 20 to 30 ps; routed alone the bridge keeps +1.74 to +2.11 ns of setup and
+  +0.17 to +0.38 ns of hold (runs/2026-12-23-txe-steps). The same fabric
+  capture behind the input delay, timed by scripts/txe_routes.py, could take
+  RXF# and the data and close their hold; it was not built.
 - After a restart (reset, configuration write or capture enable) a CAN FD
   lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
   ISO 11898-1 bus integration, because the same count serves the idle after
@@ -217,9 +213,9 @@ its RTL is still that of eb347b5.
   swap marker, up to two builds of about 170 µs each plus the drain
   (specification, Resets). The top-level scenarios of this wait send no
   traffic during it.
-- `top_first_cycle` is a listed miss since the link answers a byte per match
-  cycle: its match reset now starts between two records of one tick, which
-  the model cannot separate (runs/2026-12-22-readout).
+- `top_first_cycle` is a listed miss: its match reset starts between two
+  records of one tick, which the model cannot separate
+  (runs/2026-12-22-readout).
   `top_first_cycle_shifted` runs the same accesses a microsecond later.
 - The `RING_NEXT_SEQ` rule and the `READ_BLOCK` pipeline of
   runs/2026-12-22-readout were verified in simulation and in the Murphi model,
@@ -244,7 +240,7 @@ its RTL is still that of eb347b5.
   1.0, 103.23 and 97.30 MHz with LIN in 16 lanes). The UART sampler's start
   decision into the lane's shared counter, which LIN lengthened, was not
   pipelined and stays in the four LIN lanes (runs/2026-12-23-lin-lanes).
-- The merge's worst path alone is now its phase-1 compare stage (8.3 to 8.5
+- The merge's worst path alone is its phase-1 compare stage (8.3 to 8.5
   ns out of context), and the queue heads still cross the die straight into
   the phase-0 comparators, the likely next limit of the match clock.
 - nextpnr's estimates after placement differ from the routed figures (run 3
@@ -260,9 +256,9 @@ its RTL is still that of eb347b5.
   back to back are answered 7 match cycles apart (unit bench figure). No
   top-level scenario writes configuration back to back, so that stall is
   covered by tb_capture only.
-- A register write takes two match cycles more than the first register file
-  did, and a read one more. COMMAND writes keep their old timing, because two
-  reset scenarios moved when they were delayed: the top-level testbench
+- COMMAND writes are answered two match cycles sooner than other register
+  writes, because two reset scenarios change their outcome when the reset
+  request moves later: the top-level testbench
   excuses packets near a probe reset only in the stream comparison, not in
   the ring, hits and sequence numbers, so a change of register-bus timing can
   expose that gap again.
@@ -294,8 +290,9 @@ its RTL is still that of eb347b5.
   parts; a second design saved 20 cells a lane. A design that fits would move
   the frame logic, checksum, count limits and sync arithmetic into one engine
   shared by the lanes, which was not built (runs/2026-12-22-lin). With LIN in
-  16 lanes the whole design went from 81% to 92% of the LUT cells, and with
-  LIN in four lanes it fills 85.7%.
+  16 lanes the whole design fills 92% of the LUT cells, without LIN 83.7%
+  (69,976, runs/2026-12-23-lin-lanes), and
+  with LIN in four lanes 85.6% (the release run below).
 - The LIN lanes are set by `LIN_LANES` in rtl/saltation_pkg.sv and by the
   same constant in model/include/saltation_model.hpp. The top-level testbench
   fails at time 0 when the two differ, and tb_lin_image copies the mask as
@@ -348,6 +345,17 @@ its RTL is still that of eb347b5.
   detected or counted. The Murphi model shows no stale answer from it.
 - A register access still waiting for the bus when the cable is lost can send
   its answer ahead of the RESYNC echo; the host discards it.
+- The host link runs on through a match domain reset. top_link_match_reset_cable
+  waits 50 µs for each RESYNC echo, and it times the windows in which the reset
+  falls (bytes taken, echo written) at the bridge pins, so the match-domain
+  transfers lie slightly earlier than the windows it counts.
+- The closed group fields of ring_writer copy the fill fields until the close
+  sets pending, and rely on being frozen while pending. The ring bench never
+  closes both buffers before the older one's group starts, so that case rests
+  on the reasoning in the writer and on a bounded equivalence check of 26
+  cycles against the earlier writer, which is not kept in the tree.
+  tb/unit/ring/writer_reset_tb.sv drives the writer with a stand-in
+  controller.
 - The Murphi models treat a frame as one token, so byte framing, the CRC and
   Gray-pointer settling after the asynchronous usb reset are left to
   simulation; the pipeline model has three commands and no sequence wrap.
@@ -373,11 +381,10 @@ its RTL is still that of eb347b5.
   5 ms wake-up pulse are covered by the unit benches and model tests only.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took about 33 minutes at 1ed99c0 while the
-  release run shared the machine, against the twenty minutes aimed at; tb_i2c,
-  tb_lin and tb_lin_image are the longest unit benches (tb_lin 355 s and
-  tb_lin_image 300 s in that run) and top_lin_mixed the longest scenario. It
-  was not timed on an idle machine.
+- The CI run from a fresh clone took 1,081 s at e3b178c while four
+  place-and-route seeds shared the machine. The unit stage runs four suites at
+  a time, and tb_lin, tb_lin_image and tb_i2c (534, 497 and 406 s in that run)
+  set its length. It was not timed on an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at
@@ -403,8 +410,8 @@ its RTL is still that of eb347b5.
   never wraps at the top level: the lower end of a stop-mode ring (T − P) is
   seen only where it falls after the stop (P = 2^21 − 65), and overwrites are
   reached through `RING_HOST_READ` rather than a real lap.
-- Coverage is lowest in trigger_input.sv (74%), parallel_decoder.sv (71%),
-  trigger_unit.sv (83%) and i2c_decoder.sv (84%), because no top-level
+- Coverage is lowest in parallel_decoder.sv (0 of 2 lines), trigger_input.sv
+  (62%), i2c_decoder.sv (73%) and trigger_unit.sv (83%), because no top-level
   scenario uses double trigger-input edges, I2C bus errors, Hs codes and
   10-bit addresses; the unit benches cover those.
 - The register file's read-back copy in block RAM is cleared while the device
