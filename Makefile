@@ -2,7 +2,8 @@ BUILD ?= build
 SEED ?= 1
 NEXTPNR_FLAGS = --85k --package CABGA381 --speed 8 --placer static
 ROUTE_FLAGS = --router router1
-PNR_TIMEOUT ?= 4h
+# nextpnr stops after this long; router1 needed more than 12,000 s a seed at c2ce756
+PNR_TIMEOUT ?= 5h
 SOURCES = $(shell grep -v '^\#' rtl/sources.f)
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 

@@ -326,7 +326,8 @@ the RTL of commit eb347b5.
      - release run of eb347b5 (runs/2026-12-23-release): all four seeds
        route in 7,900 to 10,279 s, and the SDRAM clock misses on every seed
        at the ring writer's LUT RAM, which the placer put in the middle of
-       the die; not met
+       the die; release run of c2ce756 (runs/2026-12-23-release3): no seed
+       finished routing within 4 h; not met
    * - N3
      - The host writes mode 5 to lane 3. ``LANE_CONFIG`` reads back 5, the
        counters stay 0 and patterns on lane 3 never hit, which looks like an

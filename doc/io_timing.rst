@@ -966,8 +966,8 @@ Budgets of run ``release seed 1 (b48a8ab)``:
 
 In simulation, where the pin follows the output register without delay, the
 full-load case ``top_r1_full_load_long`` reached ``trig_out`` within
-1.554 µs in the release run of eb347b5 (runs/2026-12-23-release, long
-scenarios on the equal RTL of 1ed99c0), so it reaches the connector within
+1.554 µs in the release run of c2ce756 (runs/2026-12-23-release3, long
+scenarios), so it reaches the connector within
 1.566 µs, against the limit of 2 µs.
 
 Runs

@@ -1960,8 +1960,8 @@ with one constant per rule, all set. ``make model`` runs the pipeline model,
 which must pass. It must fail with each of the last three rules taken out in
 turn, with the readout flush left out and with ``RING_ISSUE`` not waiting for
 the records of the previous ``RING_READ``. The message model must pass, and
-must fail with the readout flush left out. In the release run of eb347b5
-(runs/2026-12-23-release) the message model searched 7,301,464 states and the
+must fail with the readout flush left out. In the release run of c2ce756
+(runs/2026-12-23-release3) the message model searched 7,301,464 states and the
 pipeline model 5,435,811, both without error.
 
 .. list-table::

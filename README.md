@@ -60,7 +60,7 @@ which `.ci/run` calls, is
 | `make place SEED=n` | placement alone with nextpnr's estimates, a placement picture and the rough path listing of scripts/placed_paths.py, outside CI |
 | `make pnr SEED=n` | full place and route with seed n, the bitstream, the crossing report, the failing endpoints (scripts/failing_endpoints.py) and a placement picture, outside CI |
 | `make io-timing SEED=n` | the pin timing budgets of routed seed n (scripts/io_timing.py) into build/pnr/seedn/io_timing.rst; fails on a missed check or a report that lacks a figure; outside CI |
-| `make release` | every release check from one command, outside CI. Synthesis comes first. Place and route of seeds 1 to 4 then runs side by side with the long top-level scenarios, line coverage against 90%, the gate-level smoke test on the release netlist, the four-state run, the Murphi models, and the netlist checks of the PLL lock bits (`make lock-sync`, scripts/check_lock_sync.py) and of the resets. scripts/pnr_summary.py judges the seeds, and passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound. The pin timing (`make io-timing`) runs on every seed routed in the run. Every stage runs even when another fails, and its log and result go to build/release/. scripts/release_summary.py closes with a table of all stages (build/release/summary.txt), and the target fails when any stage fails. `RELEASE_JOBS` (12) limits the stages that run at once |
+| `make release` | every release check from one command, outside CI. Synthesis comes first. Place and route of seeds 1 to 4 then runs side by side with the long top-level scenarios, line coverage against 90%, the gate-level smoke test on the release netlist, the four-state run, the Murphi models, and the netlist checks of the PLL lock bits (`make lock-sync`, scripts/check_lock_sync.py) and of the resets. scripts/pnr_summary.py judges the seeds, and passes when seed 1 and one other seed meet every clock with no hold violation and every crossing within its bound. nextpnr is stopped after `PNR_TIMEOUT` (5 h), and a seed stopped so is not met. The pin timing (`make io-timing`) runs on every seed routed in the run. Every stage runs even when another fails, and its log and result go to build/release/. scripts/release_summary.py closes with a table of all stages (build/release/summary.txt), and the target fails when any stage fails. `RELEASE_JOBS` (12) limits the stages that run at once |
 | `sh scripts/lane_size.sh [TREE] [OUT]` | LUT cells, flip-flops and EBRs of the serial lanes, their queues and the LIN length tables, each synthesized and packed alone and in context |
 | `make -C tb/top long` | the long top-level scenarios, outside CI |
 | `make -C tb/top icarus` | the four-state Icarus run of the top level, outside CI, in about 9 minutes. After the device reset it waits out the SDRAM initialization and sends through the bridge pins a `RESYNC`, register reads and writes and a commit and swap of a one-step trigger pattern. A trigger-input edge must then drive `trig_out`, and a `RING_READ` must return the two records written. It fails when a watched control output (the SDRAM command pins and byte masks, the bridge strobes and `trig_out`) is ever unknown after the device reset or never changes. `sdram_cs_n` and `usb_siwu_n` stay at one level after the reset and are checked for it. The merge heads start at zero, as after configuration. `XCHECK_ARGS=+plant_unknown_us=5` plants an unknown in the SDRAM controller and must fail the run |
@@ -79,30 +79,33 @@ present tree.
 | runs/2026-12-22-bridge/run.sh, delay_probe.sh and their sources (registered TXE#) | 696c5f6 |
 | runs/2026-12-22-bridge-txe/run.sh (TXE# into the fabric) | 6a15f0b and later |
 | runs/2026-12-22-lin-engine/lin_engine.patch (`git apply` on that commit) | e570e96 |
+| runs/2026-12-23-release3/region.py (nextpnr-ecp5 `--pre-place`, placement region for the ring writer) | c2ce756 |
 
 ## Status
 
 Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
-Release 2.0 is not declared. Its RTL is that of commit eb347b5, which builds
+Release 2.0 is not declared. Its RTL is that of commit c2ce756, which builds
 LIN into lanes 8 to 11 and holds the mends since release 1.0: the register map
 keeps only defined bits, the PLL lock bits pass through synchronizers, the
 latency monitor covers the capture pipeline, a swap without a commit keeps the
 active table, a match reset beside a pending swap completes, the bridge writes
-a byte a cycle with TXE# pulses of any length, and a CAN FD frame sent again
-after an error frame is decoded. With LIN in all 16 lanes the design filled
-92% of the LUT cells and did not route (runs/2026-12-22-release2). With four
-LIN lanes it fills 85.8%, and `make release` on a clean clone of eb347b5 routed
-all four seeds, met the probe, match and usb clocks with no hold violation and
-every crossing within its bound, and packed the bitstreams, but the SDRAM clock
-misses 125 MHz on every seed (106.7 to 122.1 MHz) at one path of the ring
-writer, and the pin timing misses two bridge checks (runs/2026-12-23-release).
-The simulation, model and netlist stages were run again on a clean clone of
-1ed99c0, whose RTL is that of eb347b5, because the testbench of eb347b5 still
-counted LIN packets on lanes without LIN. Figures below name their run.
-"Release run" means `make release` on eb347b5 for synthesis, packing, place and
-route and pin timing, and the stages run on 1ed99c0 for the rest. The
-documents and scripts of the present tree were last changed after those runs;
-its RTL is still that of eb347b5.
+a byte a cycle with TXE# pulses of any length, a CAN FD frame sent again after
+an error frame is decoded, the host link runs on through a match domain reset
+without losing a command or a response byte, and the ring writer registers
+its group-buffer read beside the buffer. With LIN in all 16 lanes the design
+filled 92% of the LUT cells and did not route (runs/2026-12-22-release2). With
+four LIN lanes it fills 85.6%. `make release` on a clean clone of c2ce756
+passed every stage but place and route: no seed finished routing within the
+target's limit of 4 h, seed 1 with 969 arcs left, so there is no routed
+timing, crossing report, pin timing or bitstream of this RTL
+(runs/2026-12-23-release3). The limit is now 5 h. The last design routed in
+full is eb347b5 (runs/2026-12-23-release): it met the probe, match and usb
+clocks on all four seeds with no hold violation and every crossing within its
+bound, and missed the SDRAM clock at the ring writer's buffer read and two
+bridge pin checks. Figures below name their run. "Release run" means `make
+release` on c2ce756. af22fec, the commit of the CI run below, changes only the
+planted-fault table, and the commits after it only documents, run records and
+the place-and-route time limit.
 
 ### Met
 
@@ -110,33 +113,32 @@ its RTL is still that of eb347b5.
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 209 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, lanes without LIN silent in mode 5, the I2C loss rule | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run of 000cc40 (`make model`), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at e3b178c, 20 passed and one listed miss |
-| Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at e3b178c, 46 passed and 5 listed misses |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`, runs/2026-12-23-release3), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
+| Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at af22fec, 20 passed and one listed miss |
+| Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at af22fec, 46 passed and 5 listed misses |
 | Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
 | Commands across a match domain reset: a `READ` sent 0 to 6 µs after `WRITE COMMAND` = 0x200 (61 rounds) is executed and answered, and a `RESYNC` after a cable loss during the reset's wait is answered whole when the reset starts while its bytes are taken or its echo is written (104 rounds) | `make tb` (top_link_match_reset_read, top_link_match_reset_cable) |
-| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run of 000cc40 (`make -C tb/top long`), 6 of 6 passed |
+| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`, runs/2026-12-23-release3), 6 of 6 passed |
 | Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
 | Hits beside the ring readout: 36.97 MB/s of records and 244,971 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
 | LIN trigger: patterns on the ID and first response bytes of LIN_FRAME, and LIN then CAN, with hits equal to the model and the pin within 0.752 µs of the checksum's stop-bit sample | `make tb` (top_lin_trigger) |
-| Smoke test on the synthesized netlist: top_basic with all its checks | release run of 000cc40 (`make -C tb/top gate` on its netlist): 239 records and 53 of 53 hits compared, PASS |
-| RTL line coverage of the CI and long sets, 94.1% (1,841 of 1,956 lines) | release run of 000cc40 (`make -C tb/top coverage`), 52 passed and 5 listed misses; the target fails when a scenario fails |
-| Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run of 000cc40 (`make -C tb/top icarus`), 77,424 samples, PASS |
-| No single-domain reset reaches an asynchronous flip-flop reset | release run of 000cc40 (`make resets`), 7 passed |
-| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run of 000cc40 (`make lock-sync`), 13 passed; the netlist of e570e96, before the synchronizers, fails it |
-| Whole-design synthesis and packing on the real pins: 71,614 of 83,640 LUT cells (85.6%), 52,065 flip-flops (62%), 1,404 LUT RAM blocks, 185 of 208 EBRs, 2 of 4 PLLs | release run of 000cc40, packing stage of seed 1 |
-| Place and route on the real pins: all four seeds routed (router1, 7,900 to 10,279 s), probe clock 95.9 to 106.3 MHz (80), match 96.7 to 98.8 MHz (75), usb 122.0 to 128.5 MHz (60), no hold violation, 715 routed crossing paths within their bounds on every seed, four bitstreams packed | release run (`make release` on eb347b5); the SDRAM clock is open |
+| Smoke test on the synthesized netlist: top_basic with all its checks | release run (`make -C tb/top gate` on its netlist): 239 records and 53 of 53 hits compared, PASS |
+| RTL line coverage of the CI and long sets, 94.1% (1,843 of 1,958 lines) | release run (`make -C tb/top coverage`), 52 passed and 5 listed misses; the target fails when a scenario fails |
+| Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
+| No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), passed; 7 passed in CI at af22fec |
+| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; 13 passed in CI at af22fec; the netlist of e570e96, before the synchronizers, fails it |
+| Whole-design synthesis and packing on the real pins: 71,613 of 83,640 LUT cells (85.6%), 52,081 flip-flops (62%), 1,404 LUT RAM blocks, 185 of 208 EBRs, 2 of 4 PLLs | release run (synthesis) and `make place SEED=1` on its netlist (runs/2026-12-23-release3) |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 79 cases |
-| CI from a fresh clone | `.ci/run` at commit e3b178c, every stage passing, in 1,081 s beside four place-and-route seeds of the release run |
+| CI from a fresh clone | `.ci/run` at commit af22fec, every stage passing, in 954 s beside the place and route of the release run |
 
 ### Open
 
 | Item | State |
 |---|---|
-| Release 2.0: every clock met on the committed seed and one other | the SDRAM clock misses 125 MHz on all four seeds, 122.1 MHz on seed 1 and 106.7 to 115.5 MHz on the others, at the ring writer's group-buffer read (runs/2026-12-23-release) |
-| Pin timing on the release seeds | RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step; TXE# setup −0.23 and −0.00 ns on seeds 2 and 4, met on seeds 1 and 3 (runs/2026-12-23-release) |
+| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | no seed of c2ce756 finished routing within the 4 h limit (seed 1: 969 arcs left after 12,062 s of router1; runs/2026-12-23-release3). The last full route, of eb347b5, met the probe, match and usb clocks on all four seeds (95.9 to 106.3, 96.7 to 98.8 and 122.0 to 128.5 MHz) with no hold violation and 715 crossing paths within their bounds, and missed the SDRAM clock on all four (106.7 to 122.1 MHz) at the ring writer's buffer read (runs/2026-12-23-release) |
+| Pin timing on the release seeds | not run on c2ce756, since no seed routed. At eb347b5: RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step, TXE# setup −0.23 and −0.00 ns on seeds 2 and 4 with 100 delay steps (runs/2026-12-23-release); TXE# now has 78 steps, +1.74 to +2.11 ns setup and +0.17 to +0.38 ns hold with the bridge routed alone (runs/2026-12-23-txe-steps) |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
@@ -147,16 +149,27 @@ its RTL is still that of eb347b5.
   (122.1, 111.3, 115.5 and 106.7 MHz), in the asynchronous read of the ring
   writer's group buffer (LUT RAM, placed in the middle of the die) into
   `write_data` beside the DQ pins (runs/2026-12-23-release). The writer now
-  registers the read address and the word read beside the buffer, and the
-  controller starts `write_index` two cycles ahead of its burst; the ring
-  alone, out of context, reaches 171.6 and 201.1 MHz on seeds 1 and 2, where
-  its worst path is the writer's record decision. The whole design has not
-  been routed with this writer yet.
-- Routing takes two to three times as long as at release 1.0: router1 needed
-  7,900 to 10,279 s a seed, and the HPWL after legalization is about 790,000
-  against 586,000, because legalization moves the cells of the denser
-  placement twice as far. With LIN in 16 lanes (92%) neither router1 nor
-  router2 converged (runs/2026-12-22-release2, runs/2026-12-22-router2).
+  registers the read address and the word read, and the controller starts
+  `write_index` two cycles ahead of its burst. The ring alone, out of context,
+  reaches 171.6 and 201.1 MHz on seeds 1 and 2. In the whole design, though,
+  the placer puts both registers beside the pins and the 16 LUT RAM blocks of
+  the buffer at x = 64 to 113, so after placement the read path is estimated
+  at up to 10.70 ns against 8 ns, and nextpnr estimated 81.8 to 89.1 MHz for
+  the SDRAM clock on the four seeds (runs/2026-12-23-release3). Whether routing
+  meets 125 MHz is not known, because no seed finished. A region constraint
+  that kept the writer's cells beside the pins left the static placer's
+  legalization running for over 90 minutes, and was stopped. Keeping the
+  buffer and its two registers together (a block RAM site beside the pins in
+  the floorplan, or a relative placement of the LUT RAM and its read
+  registers) was not built.
+- Routing takes three to four times as long as at release 1.0: router1 needed
+  7,900 to 10,279 s a seed at eb347b5 and more than 11,900 s on every seed at
+  c2ce756, where the 4 h limit of the release target stopped all four
+  (runs/2026-12-23-release3); the limit is now 5 h, which has not been run.
+  The HPWL after legalization is about 740,000 to 760,000 against 586,000 at
+  release 1.0, because legalization moves the cells of the denser placement
+  about twice as far. With LIN in 16 lanes (92%) neither router1 nor router2
+  converged (runs/2026-12-22-release2, runs/2026-12-22-router2).
 - LIN misses its size budget with three designs: 7,936 LUT cells added in
   synthesis for 16 lanes (second design, runs/2026-12-22-lin) against 2,616.
   The release therefore builds LIN into lanes 8 to 11 only, and the other 12
@@ -227,9 +240,9 @@ its RTL is still that of eb347b5.
 - The block RAMs are fixed to planned sites (doc/floorplan.rst); without that
   floorplan the design did not route in over an hour on any seed
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
-  overused wires with the floorplan, so `make pnr` uses router1, which takes
-  2.2 to 2.9 hours a seed at the fill of eb347b5, inside the 4-hour limit of
-  the recipe.
+  overused wires with the floorplan, so `make pnr` uses router1, which took
+  2.2 to 2.9 hours a seed at eb347b5 and more than 3.3 hours a seed at
+  c2ce756 (see the routing-time item above).
 - nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack.
   The runs record "no hold violation" and, as a bound, the earliest arrival
   at a register of each clock (0.41 ns on every seed of the release runs of
@@ -292,7 +305,7 @@ its RTL is still that of eb347b5.
   shared by the lanes, which was not built (runs/2026-12-22-lin). With LIN in
   16 lanes the whole design fills 92% of the LUT cells, without LIN 83.7%
   (69,976, runs/2026-12-23-lin-lanes), and
-  with LIN in four lanes 85.6% (the release run below).
+  with LIN in four lanes 85.6% (runs/2026-12-23-release3).
 - The LIN lanes are set by `LIN_LANES` in rtl/saltation_pkg.sv and by the
   same constant in model/include/saltation_model.hpp. The top-level testbench
   fails at time 0 when the two differ, and tb_lin_image copies the mask as
@@ -381,10 +394,10 @@ its RTL is still that of eb347b5.
   5 ms wake-up pulse are covered by the unit benches and model tests only.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took 1,081 s at e3b178c while four
-  place-and-route seeds shared the machine. The unit stage runs four suites at
-  a time, and tb_lin, tb_lin_image and tb_i2c (534, 497 and 406 s in that run)
-  set its length. It was not timed on an idle machine.
+- The CI run from a fresh clone took 954 s at af22fec while the release run's
+  place and route shared the machine. The unit stage runs four suites at a
+  time, and tb_lin, tb_lin_image and tb_i2c set its length. It was not timed
+  on an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at
