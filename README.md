@@ -392,6 +392,10 @@ the place-and-route time limit.
   a write there is untested. The top-level LIN scenarios run at 19.2 and 20
   kb/s with 15 packet ends in the densest 2 µs; 1 kb/s, 2,400 b/s and the
   5 ms wake-up pulse are covered by the unit benches and model tests only.
+- tb/unit/ring/timing.sh synthesizes into one folder for every seed, so two
+  seeds started together share (and both write) core.json. The out-of-context
+  ring figures of c2ce756 (171.64 and 201.05 MHz) came from two seeds started
+  together this way.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
 - The CI run from a fresh clone took 954 s at af22fec while the release run's
