@@ -68,7 +68,8 @@ it.
      - queues of lanes 4 to 7
      - parallel-port and trigger-input queues
      - engines 4 to 7
-     - record FIFO
+     - record FIFO (site 46), the ring writer's group buffer (site 51, x = 120,
+       beside the DQ pins in rows 50 to 83)
    * - 70
      - queues of lanes 8 to 11
      - LIN length tables (site 16)

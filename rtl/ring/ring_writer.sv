@@ -44,7 +44,10 @@ module ring_writer
     stop_distance <= 21'h1FFFFF - ((pretrigger > PRETRIGGER_LIMIT) ? PRETRIGGER_LIMIT : pretrigger);
 
   // group buffers, two of four records each, kept through a domain reset
-  logic [15:0] group_words [64];
+  // The buffer is a block RAM on a site beside the DQ pins (constraints/block_ram_plan.tsv): its
+  // own address register takes the controller's index, so the read, the word register and the
+  // DQ output register all sit at the pins. A buffer and its read are never at one address.
+  (* ram_style = "block", no_rw_check *) logic [15:0] group_words [64];
   logic        fill;
   logic        drain;
   logic [1:0]  pending;
@@ -60,16 +63,16 @@ module ring_writer
   logic [31:0] closed_first   [2];
   logic [31:0] taken_seq;
 
-  // The read address and the word read are registered beside the buffer, so the route from the
-  // controller, the read itself and the route to the DQ outputs each have a cycle of their own
-  // wherever the buffer is placed. The controller starts the index two cycles ahead for this.
-  logic [5:0]  read_address;
+  // The block RAM registers the index, its word is registered once more and then goes to the DQ
+  // output registers, two cycles in all, for which the controller starts the index two cycles
+  // ahead.
+  logic [15:0] ram_word;
   logic [15:0] read_word;
 
   always_ff @(posedge clk) begin
-    read_address <= {drain, write_index};
-    read_word    <= group_words[read_address];
-    write_data   <= read_word;
+    ram_word   <= group_words[{drain, write_index}];
+    read_word  <= ram_word;
+    write_data <= read_word;
   end
 
   // record handling
