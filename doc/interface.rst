@@ -759,6 +759,16 @@ correct.
    * - domain reset requested while one of the same domain runs or waits
      - merged with it: the reset lasts until 16 cycles of its domain after
        the later request; requests for different domains are independent
+   * - match domain reset requested while a commit waits or builds or a swap
+       is pending
+     - the reset waits until the build has finished and the swap marker has
+       passed the merge, which goes on emitting records until then; the
+       register bus takes no new request during the wait (spec, Resets)
+   * - link command or response in progress when a match domain reset starts
+     - the link runs on: a partly received frame is kept, a command that needs
+       the register bus or the ring readout waits until that port takes it
+       again, a response in progress is written whole, and a ``RESYNC`` is
+       answered at once (spec, Resets)
    * - readout of a ring slot that is being written
      - the old or the new record, whole; a record that the ring writes
        below a ``RING_NEXT_SEQ`` value that the host has read is returned

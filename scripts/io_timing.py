@@ -209,6 +209,12 @@ class Netlist:
         self.pad_to_iologic_only(pin, "ahead of its i/o cell register")
         return True
 
+    def delayed_into_fabric(self, pin):
+        """True when the pin's input delay drives logic outside its i/o cell."""
+        cell = self.cells.get(f"{pin}$tr_io$IOL")
+        bits = cell["connections"].get("INDD", []) if cell else []
+        return any(bit in self.users for bit in bits)
+
     def pad_to_iologic_only(self, pin, where="besides its input delay"):
         pad = self.cells.get(f"{pin}$tr_io")
         if pad is None:
@@ -392,7 +398,11 @@ def delayed_input_budgets(db, pins, netlist, routes, run):
 
     def pin_budgets(pin, label):
         if not netlist.io_register(pin):
-            raise Failure(f"{pin} is not registered in its i/o cell, unlike the other bridge inputs")
+            if netlist.delayed_into_fabric(pin):
+                return fabric_delay_budgets(db, netlist, routes, run, pad_spread, pin, label,
+                                            "fabric flip-flops behind the input delay")
+            raise Failure(f"{pin} is neither registered in its i/o cell nor delayed there, unlike the other "
+                          f"bridge inputs")
         _, line = pins.delayed(pin)
         steps = netlist.delay_steps(pin)
         source = f"routed netlist {run}, DEL_VALUE {steps} of {pin}, and the assumed step"
@@ -430,12 +440,15 @@ def delayed_input_budgets(db, pins, netlist, routes, run):
     if netlist.io_register(USB_TXE):
         txe, txe_rows = worst([USB_TXE], "TXE#")
     else:
-        txe, txe_rows = txe_fabric_budgets(db, netlist, routes, run, pad_spread)
+        steps, setup, hold = fabric_delay_budgets(db, netlist, routes, run, pad_spread, USB_TXE, "TXE#",
+                                                  "through the write logic, no input register")
+        txe, txe_rows = [setup, hold], [(USB_TXE, steps, setup.margin, hold.margin)]
     return data + txe, data_rows + txe_rows
 
 
 def load_routes(path):
-    """Routed delays of the TXE# nets, as scripts/txe_routes.py writes them from nextpnr."""
+    """Routed delays of the nets behind the bridge input delays, as scripts/txe_routes.py writes them from
+    nextpnr."""
     try:
         data = json.loads(Path(path).read_text())
         routes = {}
@@ -443,11 +456,11 @@ def load_routes(path):
             routes[(net["driver"], net["port"])] = [(user["cell"], user["port"], user["type"], float(user["delay"]))
                                                    for user in net["users"]]
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise Failure(f"cannot read the TXE# routes {path}: {error}")
+        raise Failure(f"cannot read the bridge input routes {path}: {error}")
     return routes
 
 
-# register inputs on the TXE# paths and the timing database checks that apply to them
+# register inputs on the paths behind the bridge input delays and the timing database checks that apply to them
 REGISTER_CHECKS = {
     ("TRELLIS_FF", "DI"): ("SLOGICB", "DI0"),
     ("TRELLIS_FF", "M"): ("SLOGICB", "M0"),
@@ -459,25 +472,25 @@ REGISTER_CHECKS = {
 }
 
 
-def txe_arrivals(db, netlist, routes):
-    """Least and most arrival from the TXE# input delay at every register input behind it, and the
-    LUT levels of the longest path."""
-    if (f"{USB_TXE}$tr_io$IOL", "INDD") not in routes:
-        raise Failure(f"the TXE# routes start nowhere at the input delay of {USB_TXE}")
+def delay_arrivals(db, netlist, routes, pin, label):
+    """Least and most arrival from a bridge pin's input delay at every register input behind it, and
+    the LUT levels of the longest path."""
+    if (f"{pin}$tr_io$IOL", "INDD") not in routes:
+        raise Failure(f"the {label} routes start nowhere at the input delay of {pin}")
     outputs = {}
     ends = {}
-    pending = [(f"{USB_TXE}$tr_io$IOL", "INDD", 0.0, 0.0, 0)]
+    pending = [(f"{pin}$tr_io$IOL", "INDD", 0.0, 0.0, 0)]
     while pending:
         driver, port, least, most, levels = pending.pop()
         users = routes.get((driver, port))
         if users is None:
-            raise Failure(f"no routed delays of the net from {driver} {port} among the TXE# routes")
+            raise Failure(f"no routed delays of the net from {driver} {port} among the {label} routes")
         for cell, user_port, kind, delay in users:
             early, late = least + delay, most + delay
             if kind == "TRELLIS_COMB":
                 mode = netlist.cells.get(cell, {}).get("parameters", {}).get("MODE", "LOGIC")
                 if mode != "LOGIC" or user_port not in "ABCD":
-                    raise Failure(f"TXE# reaches {cell} {user_port} in {mode} mode, the budget covers LUT inputs")
+                    raise Failure(f"{label} reaches {cell} {user_port} in {mode} mode, the budget covers LUT inputs")
                 arc = (f"{user_port}0", "F0")
                 early += db.arc("SLOGICB", *arc, 0)
                 late += db.arc("SLOGICB", *arc, 2)
@@ -492,23 +505,24 @@ def txe_arrivals(db, netlist, routes):
                 known = ends.get((cell, user_port, kind), (early, late, levels))
                 ends[(cell, user_port, kind)] = (min(early, known[0]), max(late, known[1]), max(levels, known[2]))
             else:
-                raise Failure(f"TXE# reaches {kind} {cell} {user_port}, which the budget does not cover")
+                raise Failure(f"{label} reaches {kind} {cell} {user_port}, which the budget does not cover")
     if not ends:
-        raise Failure("TXE# reaches no register")
+        raise Failure(f"{label} reaches no register from {pin}")
     return ends
 
 
-def txe_fabric_budgets(db, netlist, routes, run, pad_spread):
-    """Setup and hold of TXE# from its pad through the input delay and the write logic into the
-    registers that load at the same edge."""
+def fabric_delay_budgets(db, netlist, routes, run, pad_spread, pin, label, capture):
+    """Setup and hold of a bridge input from its pad through the input delay of its i/o cell and any
+    LUTs into the fabric registers that load at the next edge: TXE# through the write logic, RXF#
+    and the data straight into their flip-flops."""
     if routes is None:
-        raise Failure(f"{USB_TXE} drives the fabric unregistered, and its routed delays need --txe-routes")
-    netlist.pad_to_iologic_only(USB_TXE)
-    steps = netlist.delay_steps(USB_TXE)
+        raise Failure(f"{pin} drives the fabric unregistered, and its routed delays need --txe-routes")
+    netlist.pad_to_iologic_only(pin)
+    steps = netlist.delay_steps(pin)
     step_min, step_max = ASSUMED["delay_step_min"][0], ASSUMED["delay_step_max"][0]
-    step_source = f"routed netlist {run}, DEL_VALUE {steps} of {USB_TXE}, and the assumed step"
+    step_source = f"routed netlist {run}, DEL_VALUE {steps} of {pin}, and the assumed step"
     path_source = f"routed {run}, nextpnr route delays, database SLOGICB LUT arcs"
-    ends = txe_arrivals(db, netlist, routes)
+    ends = delay_arrivals(db, netlist, routes, pin, label)
 
     def setup_margin(item):
         (cell, port, kind), (early, late, levels) = item
@@ -520,9 +534,9 @@ def txe_fabric_budgets(db, netlist, routes, run, pad_spread):
 
     (cell, port, kind), (_, late, levels) = min(ends.items(), key=setup_margin)
     check = REGISTER_CHECKS[(kind, port)]
-    setup = Budget("Bridge TXE# setup (through the write logic, no input register)")
+    setup = Budget(f"Bridge {label} setup ({capture})")
     assumed(setup, "usb_period", +1, "clock period")
-    assumed(setup, "usb_out_max", -1, "bridge clock to TXE#, most")
+    assumed(setup, "usb_out_max", -1, f"bridge clock to {label}, most")
     setup.add("pad buffer of the input, most, less that of the clock, least", -pad_spread,
               "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
     setup.add(f"input delay of {steps} steps, most", -steps * step_max, step_source)
@@ -533,8 +547,8 @@ def txe_fabric_budgets(db, netlist, routes, run, pad_spread):
 
     (cell, port, kind), (early, _, levels) = min(ends.items(), key=hold_margin)
     check = REGISTER_CHECKS[(kind, port)]
-    hold = Budget("Bridge TXE# hold (through the write logic, no input register)")
-    assumed(hold, "usb_out_min", +1, "bridge clock to TXE#, least")
+    hold = Budget(f"Bridge {label} hold ({capture})")
+    assumed(hold, "usb_out_min", +1, f"bridge clock to {label}, least")
     hold.add("pad buffer of the input, least, less that of the clock, most", -pad_spread,
              "database, PIO:IOTYPE=LVCMOS33 PAD to PADDI")
     hold.add(f"input delay of {steps} steps, least", steps * step_min, step_source)
@@ -542,7 +556,7 @@ def txe_fabric_budgets(db, netlist, routes, run, pad_spread):
     hold.add("register hold", -db.check(*check, "hold"), f"database, {check[0]} {check[1]} hold")
     assumed(hold, "network_max", -1, "clock network, most")
     assumed(hold, "trace_skew", -1, "clock trace longer than data trace")
-    return [setup, hold], [(USB_TXE, steps, setup.margin, hold.margin)]
+    return steps, setup, hold
 
 
 def pin_table(rows):
@@ -560,11 +574,11 @@ def usb_budgets(db, pins, paths, netlist, routes, run):
     fabric_setup = db.check("SLOGICB", "M0", "setup")
     fabric_hold = max(db.check("SLOGICB", "M0", "hold"), db.check("SLOGICB", "DI0", "hold"))
     rows = []
-    registered = {netlist.io_register(pin) for pin in USB_INPUTS}
-    if registered == {True}:
+    delayed = {netlist.io_register(pin) or netlist.delayed_into_fabric(pin) for pin in USB_INPUTS}
+    if delayed == {True}:
         budgets, rows = delayed_input_budgets(db, pins, netlist, routes, run)
-    elif registered != {False}:
-        raise Failure("some bridge inputs are registered in their i/o cells and some are not")
+    elif delayed != {False}:
+        raise Failure("some bridge inputs pass the input delay of their i/o cells and some do not")
     else:
         captures = {pin: pins.capture(pin) for pin in USB_INPUTS}
         kinds = {kind for kind, _, _ in captures.values()}
@@ -852,8 +866,8 @@ def main(argv=None):
     parser.add_argument("--database", default=str(DATABASE))
     parser.add_argument("--output")
     parser.add_argument("--only", choices=["usb"], help="the bridge budgets alone, for a design of the bridge pins")
-    parser.add_argument("--txe-routes", help="routed TXE# delays from scripts/txe_routes.py, for TXE# without an "
-                        "input register")
+    parser.add_argument("--txe-routes", help="routed delays behind the bridge input delays from scripts/txe_routes.py, "
+                        "for TXE#, RXF# and data without an input register")
     args = parser.parse_args(argv)
 
     sdram, probes, trigger, edge = [], [], None, None

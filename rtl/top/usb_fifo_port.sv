@@ -36,10 +36,10 @@ module usb_fifo_port
   localparam logic [1:0] ENTRY_BULK  = 2'd2;
 
   // bridge inputs
-  // RXF# and the data inputs are taken by the register in their own i/o cell behind the cell's input
-  // delay, so that no routing or LUT lies before the register and the delay covers the clock
-  // network's insertion (doc/io_timing.rst). nextpnr writes DEL_VALUE as seven bits and drops higher
-  // bits silently.
+  // RXF# and the data inputs pass the input delay of their i/o cell at its largest value and are taken
+  // by fabric flip-flops. The delay and the route from it to the flip-flop together cover the clock
+  // network's insertion, which the delay alone cannot (doc/io_timing.rst). nextpnr writes DEL_VALUE
+  // as seven bits and drops higher bits silently.
   localparam int INPUT_DELAY_TAPS = 127;
 
   // TXE# decides the write at the edge where it holds, so it enters the fabric unregistered through a
@@ -57,30 +57,30 @@ module usb_fifo_port
   logic [7:0] data_sampled;
   logic       rxf_sampled, txe_level;
 
-`ifdef SYNTHESIS
   logic [7:0] data_delayed;
   logic       rxf_delayed;
 
+`ifdef SYNTHESIS
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) rxf_delay (.A(rxf_n), .Z(rxf_delayed));
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TXE_DELAY_TAPS)) txe_delay (.A(txe_n), .Z(txe_level));
-  IFS1P3BX rxf_register (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(reset), .Q(rxf_sampled));
 
   for (genvar i = 0; i < 8; i++) begin : g_data_in
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) data_delay (.A(data_in[i]), .Z(data_delayed[i]));
-    IFS1P3DX data_register (.D(data_delayed[i]), .SP(1'b1), .SCLK(clk), .CD(reset), .Q(data_sampled[i]));
   end
 `else
-  assign txe_level = txe_n;
+  assign rxf_delayed  = rxf_n;
+  assign data_delayed = data_in;
+  assign txe_level    = txe_n;
+`endif
 
   always_ff @(posedge clk or posedge reset)
     if (reset) begin
       rxf_sampled  <= 1'b1;
       data_sampled <= '0;
     end else begin
-      rxf_sampled  <= rxf_n;
-      data_sampled <= data_in;
+      rxf_sampled  <= rxf_delayed;
+      data_sampled <= data_delayed;
     end
-`endif
 
   // transmit queue
   // Two entries sit between the fifos and the pins, so that the fifo pops depend on registers

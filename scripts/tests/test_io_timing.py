@@ -62,7 +62,8 @@ def report(pad_to_flop=3.0, skip=(), delayed=False):
             "detailed_net_timings": nets}
 
 
-def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=(), txe_unregistered=False):
+def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=(), txe_unregistered=False,
+            inputs_unregistered=False):
     cells = {}
     bit = iter(range(100, 10000))
 
@@ -100,6 +101,11 @@ def netlist(forward_phase=5, copy=True, delay_steps=None, through_fabric=(), txe
             cell("bridge.txe_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]}, {"A": [], "B": [], "C": [delayed], "D": []})
             if pin in through_fabric:
                 cell("bridge.txe_bypass_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]}, {"A": [pad], "B": [], "C": [], "D": []})
+            continue
+        if pin != "usb_txe_n" and inputs_unregistered:
+            delayed = next(bit)
+            cell(f"{pin}$tr_io$IOL", "SIOLOGIC", {"INFF": [], "INDD": [delayed]}, {"PADDI": [pad]}, parameters)
+            cell(f"bridge.{pin}_sampled_TRELLIS_FF_Q", "TRELLIS_FF", {"Q": [next(bit)]}, {"M": [delayed]})
             continue
         cell(f"{pin}$tr_io$IOL", "SIOLOGIC", {"INFF": [sample], "INDD": [next(bit)]}, {"PADDI": [pad]}, parameters)
         cell(f"bridge.{pin}_user_LUT4_Z", "TRELLIS_COMB", {"F": [next(bit)]},
@@ -290,3 +296,62 @@ def test_txe_around_its_delay_fails(tmp_path):
                  extra=txe_routes(tmp_path))
     assert result.returncode == 1
     assert "the pad of usb_txe_n reaches bridge.txe_bypass_LUT4_Z A besides its input delay" in result.stderr
+
+
+DATA_FABRIC_SETUP = "Bridge RXF# and data setup (fabric flip-flops behind the input delay)"
+DATA_FABRIC_HOLD = "Bridge RXF# and data hold (fabric flip-flops behind the input delay)"
+
+
+def input_routes(tmp_path, to_flop=0.5, each=None, skip=()):
+    """Routes of TXE# as in txe_routes() and of RXF# and the data straight into their flip-flops."""
+    txe_routes(tmp_path)
+    routes = json.loads((tmp_path / "txe_routes.json").read_text())
+    for pin in USB_INPUTS:
+        if pin in skip:
+            continue
+        delay = (each or {}).get(pin, to_flop)
+        routes["nets"].append({"net": f"bridge.{pin}_delayed", "driver": f"{pin}$tr_io$IOL", "port": "INDD",
+                               "users": [{"cell": f"bridge.{pin}_sampled_TRELLIS_FF_Q", "port": "M",
+                                          "type": "TRELLIS_FF", "delay": delay}]})
+    (tmp_path / "txe_routes.json").write_text(json.dumps(routes))
+    return ["--txe-routes", str(tmp_path / "txe_routes.json")]
+
+
+def fabric_inputs(delay_steps=127):
+    return netlist(delay_steps=delay_steps, txe_unregistered=True, inputs_unregistered=True)
+
+
+def test_delayed_inputs_into_fabric_flip_flops_are_timed_with_their_routes(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=DELAYED_INPUTS), fabric_inputs(), extra=input_routes(tmp_path))
+    out = result.stdout
+    # 127 steps of 20 to 30 ps and a 0.5 ns route against a clock network of 0.6 to 2.1 ns:
+    # setup 16.67 - 9.00 - 0.05 - 3.81 - 0.50 - 0.00 + 0.60 - 0.20, hold 0.00 - 0.05 + 2.54 + 0.50 - 0.23 - 2.10 - 0.20
+    assert margin(out, DATA_FABRIC_SETUP) == (3.71, "met")
+    assert margin(out, DATA_FABRIC_HOLD) == (0.46, "met")
+    assert "delay to bridge.usb_rxf_n_sampled_TRELLIS_FF_Q M, least" in out
+    assert "   * - ``usb_data[7]``\n     - 127\n" in out
+    assert "i/o cell registers behind the input delay" not in out
+    assert result.returncode == 0 and result.stderr == ""
+
+
+def test_shortest_input_route_sets_the_hold(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=DELAYED_INPUTS), fabric_inputs(),
+                 extra=input_routes(tmp_path, each={"usb_data[2]": 0.01}))
+    hold, hold_result = margin(result.stdout, DATA_FABRIC_HOLD)
+    assert hold_result == "missed" and hold < 0
+    assert "delay to bridge.usb_data[2]_sampled_TRELLIS_FF_Q M, least" in result.stdout
+    assert "1 of 17 checks missed" in result.stderr
+
+
+def test_delayed_input_without_its_route_fails(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=DELAYED_INPUTS), fabric_inputs(),
+                 extra=input_routes(tmp_path, skip=("usb_data[3]",)))
+    assert result.returncode == 1
+    assert "the RXF# and data routes start nowhere at the input delay of usb_data[3]" in result.stderr
+    assert result.stdout == ""
+
+
+def test_delayed_inputs_without_routes_fail(tmp_path):
+    result = run(tmp_path, report(delayed=True, skip=DELAYED_INPUTS), fabric_inputs())
+    assert result.returncode == 1
+    assert "usb_rxf_n drives the fabric unregistered, and its routed delays need --txe-routes" in result.stderr
