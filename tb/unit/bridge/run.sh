@@ -61,5 +61,5 @@ variant no_retry "without the retry" 's/assign owed         = [^;]*;/assign owed
 
 # the write is decided on TXE# of the cycle before, as from a register ahead of the logic
 variant late_txe "with TXE# a cycle late" \
-  's/assign txe_level = txe_n;/logic txe_last = 1\x27b1;\n  always_ff \@(posedge clk) txe_last <= txe_n;\n  assign txe_level = txe_last;/'
+  's/assign txe_level *= txe_n;/logic txe_last = 1\x27b1;\n  always_ff \@(posedge clk) txe_last <= txe_n;\n  assign txe_level = txe_last;/'
 exit $status
