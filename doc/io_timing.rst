@@ -496,23 +496,50 @@ to a write leaves the bridge one period from OE# going high to the FPGA's
 drivers turning on. The datasheet gives no turn-off time for the bridge's
 drivers, so that period is a board assumption.
 
-RXF# and the data are taken on the rising edge by the input register in
-each pin's own i/o cell, behind the cell's input delay set to its largest
-value, 127 steps. No routing or LUT lies between the pad and the register, so
-the margins do not depend on the placement, and the pad buffers of the
-input and of the clock cancel up to their spread in the database. The delay
-must cover the clock network and the register's hold, and it must leave the
-setup. With the network at 0.6 to 2.1 ns, the 0.26 ns hold and 0.32 ns setup
-of ``IOLOGIC:MODE=IREG`` and 0.2 ns of trace skew, the delay must lie between
-2.61 and 7.10 ns (the setup bound also counts nextpnr's 0.6 ns wire from the
-delay to the register). 127 steps give 2.54 to 3.81 ns at the assumed step,
-so setup keeps 3.29 ns while hold misses by 0.07 ns at the shortest step and
-meets with 0.57 ns at the nominal 25 ps. No setting does better, because the
-delay has seven bits. The other captures do worse. A fabric flip-flop meets
-hold only while the routing from pad to flip-flop stays between 2.53 and
-8.07 ns, which the placement does not ensure. A register in the i/o cell
-without the delay misses hold by 2.56 ns, and a falling-edge register misses
-setup by 1.41 ns.
+RXF# and the data pass the input delay of their own i/o cell, set to its
+largest value, 127 steps, and are taken on the rising edge by fabric
+flip-flops, with no LUT between the delay and the flip-flop. The delay and the
+route from it together must cover the clock network and the flip-flop's hold,
+and leave the setup. These are the bounds of TXE# below, with the ``SLOGICB``
+M0 and DI0 checks of the flip-flop: the delay at its least plus the shortest
+route must reach 2.58 ns, and the delay at its most plus the longest route and
+the setup must stay within 8.02 ns. 127 steps give 2.54 to 3.81 ns at the
+assumed step, so the route must lie between 0.04 and 4.21 ns. The route delays
+come from ``scripts/txe_routes.py`` and are timed by ``scripts/io_timing.py``
+as for TXE#.
+
+Two captures were used before and missed hold. The register in the i/o cell
+behind the 127-step delay, with no routing between them, needs 2.61 ns of
+delay and gets 2.54 ns at the shortest step, a miss of 0.07 ns; no setting does
+better, because the delay has seven bits (release run of eb347b5,
+runs/2026-12-23-release). A fabric flip-flop without the delay meets hold only
+while its route from the pad stays above 2.53 ns, which the placement does not
+ensure (−0.03 ns on seed 1 of b48a8ab). A register in the i/o cell without the
+delay misses hold by 2.56 ns, and a falling-edge register misses setup by
+1.41 ns.
+
+The bridge alone on its real pins (``runs/2026-12-23-bridge-rxf``, commit
+372c27e, flags of ``make pnr``) gives these margins for RXF# and the data, the
+worst pin of each seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Setup, ns
+     - Hold, ns
+   * - 1
+     - +3.28
+     - +0.74
+   * - 2
+     - +3.16
+     - +0.71
+   * - 3
+     - +3.24
+     - +0.71
+
+nextpnr gives one route delay for both corners, so the hold margin counts the
+route at the same figure as setup, as for TXE#.
 
 nextpnr silently turns a ``DEL_VALUE`` of 128 or more into its low seven bits.
 It also ignores ``DEL_MODE`` whenever a numeric ``DEL_VALUE`` is present, and
@@ -558,11 +585,12 @@ about equal on the paths of the whole design. The routed delays of the nets
 behind the input delay are missing from the nextpnr report, because the delay
 has no timing arcs. ``scripts/txe_routes.py`` runs inside nextpnr after
 routing (``--post-route``) and writes the route delay of every net from the
-delay through the LUTs to the registers. ``scripts/io_timing.py`` takes that
-file with ``--txe-routes``, adds the database arcs of the LUTs, and times the
-least and most arrival at every register input. It fails when TXE# reaches
-anything but a LUT or a register, when its pad feeds anything besides its
-input delay, and when the file is missing.
+delay of TXE#, RXF# and each data pin through the LUTs to the registers.
+``scripts/io_timing.py`` takes that file with ``--txe-routes``, adds the
+database arcs of the LUTs, and times the least and most arrival at every
+register input. It fails when an input reaches anything but a LUT or a
+register, when its pad feeds anything besides its input delay, when the
+routes of a delayed pin are missing, and when the file is missing.
 
 The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, commit
 000cc40, flags of ``make pnr``) gives these margins.

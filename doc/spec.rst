@@ -1818,14 +1818,15 @@ Device resources
    * - hit collector, trigger, 128-hit buffer
      - 4
      - 2,400
-   * - SDRAM controller, record FIFO 512 × 160, readout FIFO
-     - 6
+   * - SDRAM controller, record FIFO 512 × 160, readout FIFO, writer group
+       buffer 64 × 16
+     - 7
      - 1,800
    * - USB bridge and register bus
      - 4
      - 1,600
    * - total
-     - 187 of 208 (90%)
+     - 188 of 208 (90%)
      - 50,400 of 83,640 (60%)
 
 The descriptor RAM holds 161 bits per step (23 of ``STEP_MATCH``, four 32-bit

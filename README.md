@@ -80,21 +80,24 @@ present tree.
 | runs/2026-12-22-bridge-txe/run.sh (TXE# into the fabric) | 6a15f0b and later |
 | runs/2026-12-22-lin-engine/lin_engine.patch (`git apply` on that commit) | e570e96 |
 | runs/2026-12-23-release3/region.py (nextpnr-ecp5 `--pre-place`, placement region for the ring writer) | c2ce756 |
+| runs/2026-12-22-bridge-txe/run.sh for runs/2026-12-23-bridge-rxf | 372c27e |
 
 ## Status
 
 Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
-Release 2.0 is not declared. Its RTL is that of commit c2ce756, which builds
+Release 2.0 is not declared. Its RTL is that of commit 372c27e, which builds
 LIN into lanes 8 to 11 and holds the mends since release 1.0: the register map
 keeps only defined bits, the PLL lock bits pass through synchronizers, the
 latency monitor covers the capture pipeline, a swap without a commit keeps the
 active table, a match reset beside a pending swap completes, the bridge writes
 a byte a cycle with TXE# pulses of any length, a CAN FD frame sent again after
 an error frame is decoded, the host link runs on through a match domain reset
-without losing a command or a response byte, and the ring writer registers
-its group-buffer read beside the buffer. With LIN in all 16 lanes the design
+without losing a command or a response byte, the ring writer's group buffer
+is a block RAM beside the DQ pins with its read registered there (534bd5f),
+and RXF# and the bridge data pass their input delay into fabric flip-flops
+(372c27e). With LIN in all 16 lanes the design
 filled 92% of the LUT cells and did not route (runs/2026-12-22-release2). With
-four LIN lanes it fills 85.6%. `make release` on a clean clone of c2ce756
+four LIN lanes it fills 85.6% (c2ce756). `make release` on a clean clone of c2ce756
 passed every stage but place and route: no seed finished routing within the
 target's limit of 4 h, seed 1 with 969 arcs left, so there is no routed
 timing, crossing report, pin timing or bitstream of this RTL
@@ -103,9 +106,10 @@ full is eb347b5 (runs/2026-12-23-release): it met the probe, match and usb
 clocks on all four seeds with no hold violation and every crossing within its
 bound, and missed the SDRAM clock at the ring writer's buffer read and two
 bridge pin checks. Figures below name their run. "Release run" means `make
-release` on c2ce756. af22fec, the commit of the CI run below, changes only the
-planted-fault table, and the commits after it only documents, run records and
-the place-and-route time limit.
+release` on c2ce756. Neither 534bd5f nor 372c27e has a full release run
+recorded; their changes are measured by the ring alone out of context and by
+the bridge alone on its pins (runs/2026-12-23-bridge-rxf). af22fec, the commit
+of the CI run below, changes only the planted-fault table from c2ce756.
 
 ### Met
 
@@ -138,7 +142,7 @@ the place-and-route time limit.
 | Item | State |
 |---|---|
 | Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | no seed of c2ce756 finished routing within the 4 h limit (seed 1: 969 arcs left after 12,062 s of router1; runs/2026-12-23-release3). The last full route, of eb347b5, met the probe, match and usb clocks on all four seeds (95.9 to 106.3, 96.7 to 98.8 and 122.0 to 128.5 MHz) with no hold violation and 715 crossing paths within their bounds, and missed the SDRAM clock on all four (106.7 to 122.1 MHz) at the ring writer's buffer read (runs/2026-12-23-release) |
-| Pin timing on the release seeds | not run on c2ce756, since no seed routed. At eb347b5: RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step, TXE# setup −0.23 and −0.00 ns on seeds 2 and 4 with 100 delay steps (runs/2026-12-23-release); TXE# now has 78 steps, +1.74 to +2.11 ns setup and +0.17 to +0.38 ns hold with the bridge routed alone (runs/2026-12-23-txe-steps) |
+| Pin timing on the release seeds | not run on c2ce756, since no seed routed. With RXF# and the data through the input delay into fabric flip-flops (372c27e), the bridge alone on its pins meets every bridge check on seeds 1 to 3: RXF# and data hold +0.71 to +0.74 ns, setup +3.16 to +3.28 ns (runs/2026-12-23-bridge-rxf); the whole design was not routed with it. At eb347b5: RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step, TXE# setup −0.23 and −0.00 ns on seeds 2 and 4 with 100 delay steps (runs/2026-12-23-release); TXE# now has 78 steps, +1.74 to +2.11 ns setup and +0.17 to +0.38 ns hold with the bridge routed alone (runs/2026-12-23-txe-steps) |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
@@ -148,20 +152,18 @@ the place-and-route time limit.
 - The SDRAM clock missed 125 MHz on every seed of the release run of eb347b5
   (122.1, 111.3, 115.5 and 106.7 MHz), in the asynchronous read of the ring
   writer's group buffer (LUT RAM, placed in the middle of the die) into
-  `write_data` beside the DQ pins (runs/2026-12-23-release). The writer now
-  registers the read address and the word read, and the controller starts
-  `write_index` two cycles ahead of its burst. The ring alone, out of context,
-  reaches 171.6 and 201.1 MHz on seeds 1 and 2. In the whole design, though,
-  the placer puts both registers beside the pins and the 16 LUT RAM blocks of
-  the buffer at x = 64 to 113, so after placement the read path is estimated
-  at up to 10.70 ns against 8 ns, and nextpnr estimated 81.8 to 89.1 MHz for
-  the SDRAM clock on the four seeds (runs/2026-12-23-release3). Whether routing
-  meets 125 MHz is not known, because no seed finished. A region constraint
-  that kept the writer's cells beside the pins left the static placer's
-  legalization running for over 90 minutes, and was stopped. Keeping the
-  buffer and its two registers together (a block RAM site beside the pins in
-  the floorplan, or a relative placement of the LUT RAM and its read
-  registers) was not built.
+  `write_data` beside the DQ pins (runs/2026-12-23-release). c2ce756
+  registered the read address and the word read, but the placer put both
+  registers beside the pins and the 16 LUT RAM blocks at x = 64 to 113, so the
+  read path was estimated at up to 10.70 ns against 8 ns after placement, and
+  nextpnr estimated 81.8 to 89.1 MHz for the SDRAM clock on the four seeds
+  (runs/2026-12-23-release3). A region constraint for the writer's cells left
+  the static placer's legalization running for over 90 minutes, and was
+  stopped. Since 534bd5f the buffer is one block RAM fixed to row 46, site 51
+  (x = 120), beside the DQ pins, whose own address register takes the
+  controller's index. The ring alone, out of context, reaches 182.08 MHz on
+  the SDRAM clock, seed 1 (`tb/unit/ring/timing.sh`); whether the whole design
+  meets 125 MHz with it is not known, because no full run of it is recorded.
 - Routing takes three to four times as long as at release 1.0: router1 needed
   7,900 to 10,279 s a seed at eb347b5 and more than 11,900 s on every seed at
   c2ce756, where the 4 h limit of the release target stopped all four
@@ -186,23 +188,21 @@ the place-and-route time limit.
   patch). A design that fits must prepare each lane's outcome for both values
   of its next sample and time the sync intervals against windows computed
   ahead by the shared engine; it was not built.
-- The bridge inputs RXF# and data miss hold in their budget by 0.07 ns
-  (doc/io_timing.rst, USB bridge). The FT232H may change them right after its
-  clock edge, and the device takes them a clock network later, which the
-  budget assumes to be 0.6 to 2.1 ns. They are taken by the registers in
-  their i/o cells behind the input delay at its largest setting, 127 steps.
-  Neither nextpnr nor the Trellis database gives the delay of a step, and the
-  budget assumes 20 to 30 ps: hold misses at 20 ps and meets with 0.57 ns at
-  the nominal 25 ps (runs/2026-12-22-bridge, the bridge placed and routed
-  alone). A measured delay step or clock network delay, or a clock
-  compensated by a PLL, is needed to close it.
+- RXF# and the bridge data missed hold in their budget by 0.07 ns while the
+  registers in their i/o cells took them behind the 127-step input delay
+  (release run of eb347b5, runs/2026-12-23-release). They now pass the delay
+  into fabric flip-flops, and the route from the delay adds 0.75 to 1.05 ns:
+  hold +0.71 to +0.74 ns and setup +3.16 to +3.28 ns with the bridge routed
+  alone (runs/2026-12-23-bridge-rxf). These margins rest on the assumed delay
+  step (20 to 30 ps) and clock network (0.6 to 2.1 ns), since neither nextpnr
+  nor the Trellis database gives them, and on nextpnr's one route figure for
+  both corners. A measured step or network delay, or a clock compensated by a
+  PLL, is still needed to close them on a board.
 - TXE# goes from its pad through its own input delay (78 steps) into the
   write logic without a register, so that the bridge writes a byte a cycle
-  with TXE# pulses of any length. Its margins rest on the assumed delay step
-  of 20 to 30 ps; routed alone the bridge keeps +1.74 to +2.11 ns of setup and
-  +0.17 to +0.38 ns of hold (runs/2026-12-23-txe-steps). The same fabric
-  capture behind the input delay, timed by scripts/txe_routes.py, could take
-  RXF# and the data and close their hold; it was not built.
+  with TXE# pulses of any length. Its margins rest on the same assumptions;
+  routed alone the bridge keeps +1.53 to +2.03 ns of setup and +0.57 to
+  +0.79 ns of hold at 372c27e (runs/2026-12-23-bridge-rxf).
 - After a restart (reset, configuration write or capture enable) a CAN FD
   lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
   ISO 11898-1 bus integration, because the same count serves the idle after
