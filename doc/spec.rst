@@ -1803,6 +1803,9 @@ Device resources
    * - 16 serial lanes with 512 × 144 queues
      - 64
      - 17,600
+   * - LIN length tables of lanes 8 to 11
+     - 1
+     - in the lanes' figure
    * - parallel port and trigger input with their queues
      - 8
      - 1,200
@@ -1826,7 +1829,7 @@ Device resources
      - 4
      - 1,600
    * - total
-     - 188 of 208 (90%)
+     - 189 of 208 (91%)
      - 50,400 of 83,640 (60%)
 
 The descriptor RAM holds 161 bits per step (23 of ``STEP_MATCH``, four 32-bit
