@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Copies the lines that a run record under runs/ quotes from a release build folder: for each seed the
-packing figures, the placement estimates, the HPWL after legalisation, the first and last router1 lines,
-the routed clock figures, the exit status of nextpnr, the failing endpoints and the pin-timing margins.
-Usage: release_excerpts.py BUILD LABEL [SEED ...] > excerpts.txt
-
-A seed folder or log that is missing is written as missing, and the script then exits 1."""
+"""Usage: release_excerpts.py BUILD LABEL [SEED ...] > excerpts.txt"""
 import re
 import sys
 from pathlib import Path

@@ -399,9 +399,9 @@ of the CI run below, holds the RTL of 372c27e.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
 - The CI run from a fresh clone took 797 s at e7a0b9f while the place and
-  route of two release runs shared the machine (954 s at af22fec). The unit stage runs four suites at a
-  time, and tb_lin, tb_lin_image and tb_i2c set its length. It was not timed
-  on an idle machine.
+  route of two release runs shared the machine (954 s at af22fec). The unit
+  stage runs four suites at a time, and tb_lin, tb_lin_image and tb_i2c set
+  its length. It was not timed on an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
   ends, but not every port takes it then. The ring writer takes the record
   FIFO head in the ninth sdram cycle, the bridge port drives usb_oe_n low at
