@@ -56,8 +56,7 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
      - ``usb_clk``
    * - USB bridge
      - ``usb_rxf_n``, data in
-     - input registers in the i/o cells (``IFS1P3BX``, ``IFS1P3DX``) behind
-       the input delay (``DELAYG``, 127 steps)
+     - fabric flip-flops behind the input delay (``DELAYG``, 127 steps)
      - ``usb_clk``
    * - USB bridge
      - ``usb_txe_n``
@@ -146,6 +145,12 @@ Assumed figures
    * - clock network, most
      - 2.10
      - device assumption, no figure in the nextpnr report or the Trellis database
+   * - input delay step, least
+     - 0.020
+     - device assumption, 25 ps a step with 20 % either way, no figure in the nextpnr report or the Trellis database
+   * - input delay step, most
+     - 0.030
+     - device assumption, 25 ps a step with 20 % either way, no figure in the nextpnr report or the Trellis database
    * - two PLL outputs into one bank
      - 0.30
      - device assumption, no figure in the nextpnr report or the Trellis database
@@ -506,7 +511,8 @@ route must reach 2.58 ns, and the delay at its most plus the longest route and
 the setup must stay within 8.02 ns. 127 steps give 2.54 to 3.81 ns at the
 assumed step, so the route must lie between 0.04 and 4.21 ns. The route delays
 come from ``scripts/txe_routes.py`` and are timed by ``scripts/io_timing.py``
-as for TXE#.
+as for TXE#, so a LUT on one of these paths would be timed with its database
+delay.
 
 Two captures were used before and missed hold. The register in the i/o cell
 behind the 127-step delay, with no routing between them, needs 2.61 ns of
@@ -573,7 +579,7 @@ of the path.
    * - hold
      - input delay, least, plus the shortest path to a register of at least
        2.58 ns (clock network 2.10, trace skew 0.20, ``SLOGICB`` DI hold 0.23,
-       pad buffer spread 0.05)
+       pad buffer spread 0.05 from ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI)
    * - setup
      - input delay, most, plus the longest path and the register's setup of
        at most 8.02 ns (16.67 period, less 9.00 TXE# delay, 0.20 trace skew and
