@@ -44,7 +44,7 @@ module usb_fifo_port
 
   // TXE# decides the write at the edge where it holds, so it enters the fabric unregistered through a
   // shorter delay that the hold of its fabric paths needs (doc/io_timing.rst)
-  localparam int TXE_DELAY_TAPS = 78;
+  localparam int TXE_DELAY_TAPS = 63;
 
   if (INPUT_DELAY_TAPS < 0 || INPUT_DELAY_TAPS > 127) begin : g_delay_range
     $error("INPUT_DELAY_TAPS %0d is outside the 7-bit delay range", INPUT_DELAY_TAPS);
@@ -94,7 +94,8 @@ module usb_fifo_port
   entry_t     queue_head, queue_next, produced;
   logic [1:0] queue_count;
   logic       queue_space;
-  logic       push, pop;
+  logic       push;
+  (* keep *) logic pop;
   logic       crc_low;
   logic [15:0] crc;
 
@@ -179,12 +180,11 @@ module usb_fifo_port
 
   // queue entries, the head is sent first
   logic       byte_ready;
-  logic [7:0] next_byte;
-  logic       take_byte;
+  (* keep *) logic [7:0] next_byte;
+  (* keep *) logic take_byte;
 
   assign byte_ready = queue_count != 2'd0;
   assign next_byte  = !queue_head.crc_mark ? queue_head.data : crc_low ? crc[7:0] : crc[15:8];
-  assign pop        = take_byte && (!queue_head.crc_mark || crc_low);
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
@@ -192,15 +192,16 @@ module usb_fifo_port
     else
       queue_count <= queue_count + 2'(push) - 2'(pop);
 
+  // the head is prepared with and without a pop, so that the pop, which TXE# decides, selects last
+  (* keep *) entry_t head_if_pop, head_if_hold;
+
+  assign head_if_pop  = (push && queue_count == 2'd1) ? produced : queue_next;
+  assign head_if_hold = (push && queue_count == 2'd0) ? produced : queue_head;
+
   always_ff @(posedge clk) begin
-    if (pop)
-      queue_head <= queue_next;
-    if (push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop))
-        queue_head <= produced;
-      else
-        queue_next <= produced;
-    end
+    queue_head <= pop ? head_if_pop : head_if_hold;
+    if (push && !(queue_count == 2'd0 || (queue_count == 2'd1 && pop)))
+      queue_next <= produced;
   end
 
   // bus phases
@@ -233,13 +234,28 @@ module usb_fifo_port
   // The byte in data_held is on the bus while wr_held is low, and moves at the edge where TXE# is low.
   // TXE# at that edge selects what the output registers load: the next byte if it moved, the same
   // byte again if it was refused. A byte still owed waits in data_held while the bus turns round.
-  logic loaded, moved, owed, send_allowed, send_byte;
+  logic loaded, send_allowed, pop_allowed;
 
-  assign moved        = !wr_held && !txe_level;
-  assign owed         = loaded && !moved;
   assign send_allowed = (phase == PHASE_WRITE) && !read_wanted;
-  assign take_byte    = send_allowed && !owed && byte_ready;
-  assign send_byte    = take_byte || (send_allowed && owed);
+  assign pop_allowed  = !queue_head.crc_mark || crc_low;
+
+  // Each decision is prepared for both levels of TXE#, which then picks one in the last LUT before
+  // the logic behind it. The keep stops synthesis from folding TXE# deeper into the cones, because
+  // the delayed TXE# arrives late in the cycle.
+  (* keep *) logic take_if_low, take_if_high, send_if_low, send_if_high, pop_if_low, pop_if_high;
+  (* keep *) logic owed, send_byte;
+
+  assign take_if_low  = send_allowed && byte_ready && (!loaded || !wr_held);
+  assign take_if_high = send_allowed && byte_ready && !loaded;
+  assign send_if_low  = send_allowed && (byte_ready || (loaded && wr_held));
+  assign send_if_high = send_allowed && (byte_ready || loaded);
+  assign pop_if_low   = take_if_low && pop_allowed;
+  assign pop_if_high  = take_if_high && pop_allowed;
+
+  assign take_byte    = txe_level ? take_if_high : take_if_low;
+  assign send_byte    = txe_level ? send_if_high : send_if_low;
+  assign pop          = txe_level ? pop_if_high : pop_if_low;
+  assign owed         = loaded && (wr_held || txe_level);
 
   always_ff @(posedge clk or posedge reset)
     if (reset)
