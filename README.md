@@ -85,7 +85,7 @@ present tree.
 ## Status
 
 Release 1.0 is the RTL and build files of commit b48a8ab (runs/2026-12-21-release).
-Release 2.0 is not declared. Its RTL is that of commit 372c27e, which builds
+Release 2.0 is not declared. Its RTL is that of commit 9e68276, which builds
 LIN into lanes 8 to 11 and holds the mends since release 1.0: the register map
 keeps only defined bits, the PLL lock bits pass through synchronizers, the
 latency monitor covers the capture pipeline, a swap without a commit keeps the
@@ -93,23 +93,22 @@ active table, a match reset beside a pending swap completes, the bridge writes
 a byte a cycle with TXE# pulses of any length, a CAN FD frame sent again after
 an error frame is decoded, the host link runs on through a match domain reset
 without losing a command or a response byte, the ring writer's group buffer
-is a block RAM beside the DQ pins with its read registered there (534bd5f),
-and RXF# and the bridge data pass their input delay into fabric flip-flops
-(372c27e). With LIN in all 16 lanes the design
-filled 92% of the LUT cells and did not route (runs/2026-12-22-release2). With
-four LIN lanes it fills 85.6% (c2ce756). `make release` on a clean clone of c2ce756
-passed every stage but place and route: no seed finished routing within the
-target's limit of 4 h, seed 1 with 969 arcs left, so there is no routed
-timing, crossing report, pin timing or bitstream of this RTL
-(runs/2026-12-23-release3). The limit is now 5 h. The last design routed in
-full is eb347b5 (runs/2026-12-23-release): it met the probe, match and usb
-clocks on all four seeds with no hold violation and every crossing within its
-bound, and missed the SDRAM clock at the ring writer's buffer read and two
-bridge pin checks. Figures below name their run. "Release run" means `make
-release` on c2ce756. Neither 534bd5f nor 372c27e has a full release run
-recorded; their changes are measured by the ring alone out of context and by
-the bridge alone on its pins (runs/2026-12-23-bridge-rxf). e7a0b9f, the commit
-of the CI run below, holds the RTL of 372c27e.
+is a block RAM beside the DQ pins (534bd5f), RXF# and the bridge data pass
+their input delay into fabric flip-flops (372c27e), and TXE# selects between
+decisions prepared for both of its levels behind 63 delay steps (9e68276).
+
+`make release` on clean clones of 534bd5f and 372c27e routed every seed that
+finished (four and three) with every clock met, no hold violation and every
+crossing within its bound, and passed every other stage except the pin timing
+(runs/2026-12-23-release4). The pin timing failed on every seed: TXE# setup on
+five of the seven seeds, RXF# and data hold on every seed of 534bd5f, and the
+SDRAM data buffer enable on seed 4 of 372c27e. 9e68276 addresses TXE# and has
+no full run recorded. With LIN in all 16 lanes the design filled 92% of the
+LUT cells and did not route (runs/2026-12-22-release2); with four LIN lanes
+it fills 85% (71,537 LUT cells at 372c27e). Figures below name their run.
+"Release run" means `make release` on 372c27e (runs/2026-12-23-release4),
+whose non-pin figures equal those of c2ce756 (runs/2026-12-23-release3).
+e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
 
 ### Met
 
@@ -117,12 +116,12 @@ of the CI run below, holds the RTL of 372c27e.
 |---|---|
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 209 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, lanes without LIN silent in mode 5, the I2C loss rule | `make model-test` |
-| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`, runs/2026-12-23-release3), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
+| Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`, runs/2026-12-23-release4), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
 | Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at e7a0b9f, 20 passed and one listed miss |
 | Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at e7a0b9f, 46 passed and 5 listed misses |
 | Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
 | Commands across a match domain reset: a `READ` sent 0 to 6 µs after `WRITE COMMAND` = 0x200 (61 rounds) is executed and answered, and a `RESYNC` after a cable loss during the reset's wait is answered whole when the reset starts while its bytes are taken or its echo is written (104 rounds) | `make tb` (top_link_match_reset_read, top_link_match_reset_cable) |
-| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`, runs/2026-12-23-release3), 6 of 6 passed |
+| Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`, runs/2026-12-23-release4), 6 of 6 passed |
 | Full load with ring readout through the bridge, stop and streaming mode: 8.0 million records per second written (128.1 and 128.0 MB/s), 35.71 and 35.83 MB/s of records read at the bridge pins, SDRAM efficiency 83.2% in both, record FIFO peak 13, no drop or overflow | the same long run (top_rate_stop_long, top_rate_streaming_long) |
 | Hits beside the ring readout: 36.97 MB/s of records and 244,971 hits per second, none dropped, all 315 equal to the model; READ_BLOCK payload at 60.0 MB/s at the pins. The specification rates 250,000 hits per second beside 35 MB/s | the same long run (top_rate_hits_long) |
 | `RING_NEXT_SEQ` counts records whose SDRAM write has completed: at full load the 16 newest records below each of 71 fresh values read equal to the model | `make tb` (top_ring_ready) |
@@ -132,7 +131,7 @@ of the CI run below, holds the RTL of 372c27e.
 | Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
 | No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), passed; 7 passed in CI at e7a0b9f |
 | Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; 13 passed in CI at e7a0b9f; the netlist of e570e96, before the synchronizers, fails it |
-| Whole-design synthesis and packing on the real pins: 71,613 of 83,640 LUT cells (85.6%), 52,081 flip-flops (62%), 1,404 LUT RAM blocks, 185 of 208 EBRs, 2 of 4 PLLs | release run (synthesis) and `make place SEED=1` on its netlist (runs/2026-12-23-release3) |
+| Whole-design synthesis and packing on the real pins: 71,537 of 83,640 LUT cells (85%), 52,084 flip-flops (62%), 186 of 208 EBRs, 2 of 4 PLLs | release run, nextpnr packing (runs/2026-12-23-release4) |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
 | The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 83 cases at e7a0b9f |
 | CI from a fresh clone | `.ci/run` at commit e7a0b9f, every stage passing, in 797 s beside the place and route of two release runs |
@@ -141,37 +140,35 @@ of the CI run below, holds the RTL of 372c27e.
 
 | Item | State |
 |---|---|
-| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | no seed of c2ce756 finished routing within the 4 h limit (seed 1: 969 arcs left after 12,062 s of router1; runs/2026-12-23-release3). The last full route, of eb347b5, met the probe, match and usb clocks on all four seeds (95.9 to 106.3, 96.7 to 98.8 and 122.0 to 128.5 MHz) with no hold violation and 715 crossing paths within their bounds, and missed the SDRAM clock on all four (106.7 to 122.1 MHz) at the ring writer's buffer read (runs/2026-12-23-release) |
-| Pin timing on the release seeds | not run on c2ce756, since no seed routed. With RXF# and the data through the input delay into fabric flip-flops (372c27e), the bridge alone on its pins meets every bridge check on seeds 1 to 3: RXF# and data hold +0.71 to +0.74 ns, setup +3.16 to +3.28 ns (runs/2026-12-23-bridge-rxf); the whole design was not routed with it. At eb347b5: RXF# and data hold −0.07 ns on every seed at the assumed shortest delay step, TXE# setup −0.23 and −0.00 ns on seeds 2 and 4 with 100 delay steps (runs/2026-12-23-release); TXE# now has 78 steps, +1.74 to +2.11 ns setup and +0.17 to +0.38 ns hold with the bridge routed alone (runs/2026-12-23-txe-steps) |
+| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | met by the place and route of 534bd5f (four of four seeds) and 372c27e (seeds 1, 2 and 4; seed 3 not finished when recorded): probe 83.1 to 101.6 MHz against 80, match 83.1 to 96.1 against 75, SDRAM 164.4 to 176.3 against 125, usb 121.3 to 127.0 against 60, no hold violation, 722 and 733 crossing paths within their bounds, bitstreams packed (runs/2026-12-23-release4). Not declared, because the pin timing below fails and the present RTL (9e68276) has no full run |
+| Pin timing on the release seeds | missed on every routed seed of the release runs (runs/2026-12-23-release4). 372c27e: RXF# and data hold +1.07 to +1.81 ns (met), TXE# setup −0.62 and −0.86 ns on seeds 1 and 2 (+0.04 on seed 4) through 5 LUTs into the transmit queue head, SDRAM data buffers on −0.15 ns on seed 4. 534bd5f: RXF# and data hold −0.07 ns and TXE# setup −0.05 to −0.92 ns on every seed. 9e68276 cuts TXE# to 3 LUTs and 63 delay steps, +2.25 to +2.84 ns setup and +0.28 to +0.53 ns hold with the bridge routed alone (runs/2026-12-23-bridge-txe63); the whole design was not routed with it |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
 
 ### Known issues
 
-- The SDRAM clock missed 125 MHz on every seed of the release run of eb347b5
-  (122.1, 111.3, 115.5 and 106.7 MHz), in the asynchronous read of the ring
-  writer's group buffer (LUT RAM, placed in the middle of the die) into
-  `write_data` beside the DQ pins (runs/2026-12-23-release). c2ce756
-  registered the read address and the word read, but the placer put both
-  registers beside the pins and the 16 LUT RAM blocks at x = 64 to 113, so the
-  read path was estimated at up to 10.70 ns against 8 ns after placement, and
-  nextpnr estimated 81.8 to 89.1 MHz for the SDRAM clock on the four seeds
-  (runs/2026-12-23-release3). A region constraint for the writer's cells left
-  the static placer's legalization running for over 90 minutes, and was
-  stopped. Since 534bd5f the buffer is one block RAM fixed to row 46, site 51
-  (x = 120), beside the DQ pins, whose own address register takes the
-  controller's index. The ring alone, out of context, reaches 182.08 MHz on
-  the SDRAM clock, seed 1 (`tb/unit/ring/timing.sh`); whether the whole design
-  meets 125 MHz with it is not known, because no full run of it is recorded.
-- Routing takes three to four times as long as at release 1.0: router1 needed
-  7,900 to 10,279 s a seed at eb347b5 and more than 11,900 s on every seed at
-  c2ce756, where the 4 h limit of the release target stopped all four
-  (runs/2026-12-23-release3); the limit is now 5 h, which has not been run.
-  The HPWL after legalization is about 740,000 to 760,000 against 586,000 at
-  release 1.0, because legalization moves the cells of the denser placement
-  about twice as far. With LIN in 16 lanes (92%) neither router1 nor router2
+- The SDRAM clock missed 125 MHz at eb347b5 (106.7 to 122.1 MHz), in the
+  read of the ring writer's group buffer, which was LUT RAM that the placer
+  put in the middle of the die (runs/2026-12-23-release), and registering
+  the read at c2ce756 did not help, because the placer moved both registers
+  to the pins (estimated 81.8 to 89.1 MHz, runs/2026-12-23-release3). Since
+  534bd5f the buffer is one block RAM fixed to row 46, site 51 (x = 120),
+  beside the DQ pins, and the SDRAM clock routes at 164.4 to 176.3 MHz on
+  every finished seed (runs/2026-12-23-release4). The fix rests on the block
+  RAM plan; a change that moves the controller or the DQ pins must move that
+  site with them.
+- Routing time depends on the placement around the SDRAM pins. router1
+  took 7,900 to 10,279 s a seed at eb347b5, did not finish in 11,900 s at
+  c2ce756, and took 5,203 to 8,180 s at 534bd5f and 372c27e, whose group
+  buffer sits in a block RAM beside the pins (runs/2026-12-23-release4). The
+  HPWL after legalization is still about 730,000 to 790,000 against 586,000
+  at release 1.0. With LIN in 16 lanes (92%) neither router1 nor router2
   converged (runs/2026-12-22-release2, runs/2026-12-22-router2).
+- The SDRAM data buffer enable leaves a fabric register and reaches the 16 DQ
+  buffers through an OR with its one-period-late copy. Its margin varied from
+  −0.15 to +1.48 ns over the seeds of 372c27e (register to buffers 6.54 to
+  8.16 ns), so it depends on where the placer puts that register.
 - LIN misses its size budget with three designs: 7,936 LUT cells added in
   synthesis for 16 lanes (second design, runs/2026-12-22-lin) against 2,616.
   The release therefore builds LIN into lanes 8 to 11 only, and the other 12
@@ -193,16 +190,24 @@ of the CI run below, holds the RTL of 372c27e.
   (release run of eb347b5, runs/2026-12-23-release). They now pass the delay
   into fabric flip-flops, and the route from the delay adds 0.75 to 1.05 ns:
   hold +0.71 to +0.74 ns and setup +3.16 to +3.28 ns with the bridge routed
-  alone (runs/2026-12-23-bridge-rxf). These margins rest on the assumed delay
+  alone (runs/2026-12-23-bridge-rxf), and hold +1.07 to +1.81 ns and setup
+  +1.48 to +1.98 ns in the whole design at 372c27e
+  (runs/2026-12-23-release4). These margins rest on the assumed delay
   step (20 to 30 ps) and clock network (0.6 to 2.1 ns), since neither nextpnr
   nor the Trellis database gives them, and on nextpnr's one route figure for
   both corners. A measured step or network delay, or a clock compensated by a
   PLL, is still needed to close them on a board.
-- TXE# goes from its pad through its own input delay (78 steps) into the
-  write logic without a register, so that the bridge writes a byte a cycle
-  with TXE# pulses of any length. Its margins rest on the same assumptions;
-  routed alone the bridge keeps +1.53 to +2.03 ns of setup and +0.57 to
-  +0.79 ns of hold at 372c27e (runs/2026-12-23-bridge-rxf).
+- TXE# goes from its pad through its own input delay into the write logic
+  without a register, so that the bridge writes a byte a cycle with TXE#
+  pulses of any length. Its margin depends on the routing of that logic: in
+  the whole design at 372c27e, with 78 steps and 5 LUT levels, setup missed
+  by up to 0.86 ns while hold kept +1.07 to +2.02 ns, against +0.57 to
+  +0.79 ns with the bridge routed alone (runs/2026-12-23-release4). 9e68276
+  prepares the decisions for both TXE# levels and selects in the last LUT
+  (3 levels), with 63 steps; the bridge alone keeps +2.25 to +2.84 ns setup
+  and +0.28 to +0.53 ns hold (runs/2026-12-23-bridge-txe63). It has not been
+  routed in the whole design. Its margins rest on the same assumptions as
+  RXF#.
 - After a restart (reset, configuration write or capture enable) a CAN FD
   lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
   ISO 11898-1 bus integration, because the same count serves the idle after
@@ -241,8 +246,8 @@ of the CI run below, holds the RTL of 372c27e.
   floorplan the design did not route in over an hour on any seed
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
   overused wires with the floorplan, so `make pnr` uses router1, which took
-  2.2 to 2.9 hours a seed at eb347b5 and more than 3.3 hours a seed at
-  c2ce756 (see the routing-time item above).
+  1.4 to 2.3 hours a seed at 534bd5f and 372c27e (see the routing-time item
+  above).
 - nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack.
   The runs record "no hold violation" and, as a bound, the earliest arrival
   at a register of each clock (0.41 ns on every seed of the release runs of
