@@ -60,7 +60,7 @@ cannot be parsed, when a pin is not found, and when a margin is negative.
      - ``usb_clk``
    * - USB bridge
      - ``usb_txe_n``
-     - no input register, the input delay (``DELAYG``, 78 steps) feeds the
+     - no input register, the input delay (``DELAYG``, 63 steps) feeds the
        write logic ahead of the strobe and data registers
      - ``usb_clk``
    * - USB bridge
@@ -562,9 +562,13 @@ consecutive cycles while TXE# stays low, so the device writes one byte a cycle
 (60 MB/s). A refused byte stays in the data register and is sent again, after
 a read if one comes first. TXE# has no input register. Its pad feeds the input
 delay of its i/o cell alone, and the delayed level goes through the write
-logic (three to four LUTs) to the strobe and data registers in the i/o cells
-and to the fabric registers of the queue and the CRC. nextpnr packs the
-strobe and data registers into the i/o cells with the fabric LUT ahead of each.
+logic to the strobe and data registers in the i/o cells and to the fabric
+registers of the queue and the CRC. nextpnr packs the strobe and data
+registers into the i/o cells with the fabric LUT ahead of each. The write
+logic prepares each decision (take a byte, send a byte, pop the queue, the
+next queue head) for both levels of TXE# from registers only, and TXE#
+selects between them in the last LUT, which leaves three LUTs on its longest
+path. Kept nets stop synthesis from folding TXE# back into the cones.
 
 The path starts at the bridge's clock edge and ends at the next edge of the
 same clock, so the TXE# delay must satisfy both bounds below, with the terms
@@ -585,9 +589,10 @@ of the path.
        at most 8.02 ns (16.67 period, less 9.00 TXE# delay, 0.20 trace skew and
        0.05 pad buffer spread, plus the clock network's 0.60)
 
-78 steps give 1.56 to 2.34 ns, so the shortest routed path must be at least
-1.02 ns and the longest at most 5.68 ns. The count sets the two margins
-about equal on the paths of the whole design. The routed delays of the nets
+63 steps give 1.26 to 1.89 ns, so the shortest routed path must be at least
+1.32 ns and the longest at most 6.13 ns. The count comes from the whole
+design at 372c27e, where 78 steps left hold +1.07 to +2.02 ns and setup down
+to −0.86 ns (runs/2026-12-23-release4); it moves 0.45 ns from hold to setup. The routed delays of the nets
 behind the input delay are missing from the nextpnr report, because the delay
 has no timing arcs. ``scripts/txe_routes.py`` runs inside nextpnr after
 routing (``--post-route``) and writes the route delay of every net from the
@@ -598,8 +603,8 @@ register input. It fails when an input reaches anything but a LUT or a
 register, when its pad feeds anything besides its input delay, when the
 routes of a delayed pin are missing, and when the file is missing.
 
-The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, commit
-000cc40, flags of ``make pnr``) gives these margins.
+The bridge alone on its real pins (``runs/2026-12-23-bridge-txe63``, commit
+9e68276, flags of ``make pnr``) gives these margins.
 
 .. list-table::
    :header-rows: 1
@@ -608,14 +613,14 @@ The bridge alone on its real pins (``runs/2026-12-23-txe-steps``, commit
      - TXE# setup, ns
      - TXE# hold, ns
    * - 1
-     - +2.11
-     - +0.22
+     - +2.25
+     - +0.41
    * - 2
-     - +1.74
-     - +0.38
+     - +2.84
+     - +0.53
    * - 3
-     - +1.80
-     - +0.17
+     - +2.39
+     - +0.28
 
 nextpnr gives one route delay for both corners, so the hold margin counts the
 routing at the same figure as setup and only the LUTs at their fastest. The
