@@ -329,7 +329,7 @@ the RTL of commit eb347b5.
        the die; release run of c2ce756 (runs/2026-12-23-release3): no seed
        finished routing within 4 h; release runs of 534bd5f and 372c27e
        (runs/2026-12-23-release4), with the group buffer in a block RAM
-       beside the pins: seven seeds route in 5,203 to 8,180 s with every
+       beside the pins: all eight seeds route in 5,203 to 10,432 s with every
        clock met; met for routing, pin timing open
    * - N3
      - The host writes mode 5 to lane 3. ``LANE_CONFIG`` reads back 5, the

@@ -591,7 +591,7 @@ of the path.
 
 63 steps give 1.26 to 1.89 ns, so the shortest routed path must be at least
 1.32 ns and the longest at most 6.13 ns. The count comes from the whole
-design at 372c27e, where 78 steps left hold +1.07 to +2.02 ns and setup down
+design at 372c27e, where 78 steps left hold +1.53 to +2.02 ns and setup down
 to −0.86 ns (runs/2026-12-23-release4); it moves 0.45 ns from hold to setup. The routed delays of the nets
 behind the input delay are missing from the nextpnr report, because the delay
 has no timing arcs. ``scripts/txe_routes.py`` runs inside nextpnr after

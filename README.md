@@ -97,11 +97,11 @@ is a block RAM beside the DQ pins (534bd5f), RXF# and the bridge data pass
 their input delay into fabric flip-flops (372c27e), and TXE# selects between
 decisions prepared for both of its levels behind 63 delay steps (9e68276).
 
-`make release` on clean clones of 534bd5f and 372c27e routed every seed that
-finished (four and three) with every clock met, no hold violation and every
+`make release` on clean clones of 534bd5f and 372c27e routed all four seeds
+of each with every clock met, no hold violation and every
 crossing within its bound, and passed every other stage except the pin timing
 (runs/2026-12-23-release4). The pin timing failed on every seed: TXE# setup on
-five of the seven seeds, RXF# and data hold on every seed of 534bd5f, and the
+six of the eight seeds, RXF# and data hold on every seed of 534bd5f, and the
 SDRAM data buffer enable on seed 4 of 372c27e. 9e68276 addresses TXE# and has
 no full run recorded. With LIN in all 16 lanes the design filled 92% of the
 LUT cells and did not route (runs/2026-12-22-release2); with four LIN lanes
@@ -140,8 +140,8 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
 
 | Item | State |
 |---|---|
-| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | met by the place and route of 534bd5f (four of four seeds) and 372c27e (seeds 1, 2 and 4; seed 3 not finished when recorded): probe 83.1 to 101.6 MHz against 80, match 83.1 to 96.1 against 75, SDRAM 164.4 to 176.3 against 125, usb 121.3 to 127.0 against 60, no hold violation, 722 and 733 crossing paths within their bounds, bitstreams packed (runs/2026-12-23-release4). Not declared, because the pin timing below fails and the present RTL (9e68276) has no full run |
-| Pin timing on the release seeds | missed on every routed seed of the release runs (runs/2026-12-23-release4). 372c27e: RXF# and data hold +1.07 to +1.81 ns (met), TXE# setup −0.62 and −0.86 ns on seeds 1 and 2 (+0.04 on seed 4) through 5 LUTs into the transmit queue head, SDRAM data buffers on −0.15 ns on seed 4. 534bd5f: RXF# and data hold −0.07 ns and TXE# setup −0.05 to −0.92 ns on every seed. 9e68276 cuts TXE# to 3 LUTs and 63 delay steps, +2.25 to +2.84 ns setup and +0.28 to +0.53 ns hold with the bridge routed alone (runs/2026-12-23-bridge-txe63); the whole design was not routed with it |
+| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | met by the place and route of 534bd5f and 372c27e, four of four seeds each: probe 92.6 to 101.6 MHz against 80, match 83.1 to 96.1 against 75, SDRAM 164.4 to 176.3 against 125, usb 121.3 to 127.0 against 60, no hold violation, 722 and 733 crossing paths within their bounds, bitstreams packed (runs/2026-12-23-release4). Not declared, because the pin timing below fails and the present RTL (9e68276) has no full run |
+| Pin timing on the release seeds | missed on every routed seed of the release runs (runs/2026-12-23-release4). 372c27e: RXF# and data hold +1.07 to +2.01 ns (met), TXE# setup −0.62, −0.86 and −0.79 ns on seeds 1 to 3 (+0.04 on seed 4) through 5 LUTs into the transmit queue head, SDRAM data buffers on −0.15 ns on seed 4. 534bd5f: RXF# and data hold −0.07 ns and TXE# setup −0.05 to −0.92 ns on every seed. 9e68276 cuts TXE# to 3 LUTs and 63 delay steps, +2.25 to +2.84 ns setup and +0.28 to +0.53 ns hold with the bridge routed alone (runs/2026-12-23-bridge-txe63); the whole design was not routed with it |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
@@ -160,7 +160,7 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   site with them.
 - Routing time depends on the placement around the SDRAM pins. router1
   took 7,900 to 10,279 s a seed at eb347b5, did not finish in 11,900 s at
-  c2ce756, and took 5,203 to 8,180 s at 534bd5f and 372c27e, whose group
+  c2ce756, and took 5,203 to 10,432 s at 534bd5f and 372c27e, whose group
   buffer sits in a block RAM beside the pins (runs/2026-12-23-release4). The
   HPWL after legalization is still about 730,000 to 790,000 against 586,000
   at release 1.0. With LIN in 16 lanes (92%) neither router1 nor router2
@@ -190,7 +190,7 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   (release run of eb347b5, runs/2026-12-23-release). They now pass the delay
   into fabric flip-flops, and the route from the delay adds 0.75 to 1.05 ns:
   hold +0.71 to +0.74 ns and setup +3.16 to +3.28 ns with the bridge routed
-  alone (runs/2026-12-23-bridge-rxf), and hold +1.07 to +1.81 ns and setup
+  alone (runs/2026-12-23-bridge-rxf), and hold +1.07 to +2.01 ns and setup
   +1.48 to +1.98 ns in the whole design at 372c27e
   (runs/2026-12-23-release4). These margins rest on the assumed delay
   step (20 to 30 ps) and clock network (0.6 to 2.1 ns), since neither nextpnr
@@ -201,7 +201,7 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   without a register, so that the bridge writes a byte a cycle with TXE#
   pulses of any length. Its margin depends on the routing of that logic: in
   the whole design at 372c27e, with 78 steps and 5 LUT levels, setup missed
-  by up to 0.86 ns while hold kept +1.07 to +2.02 ns, against +0.57 to
+  by up to 0.86 ns while hold kept +1.53 to +2.02 ns, against +0.57 to
   +0.79 ns with the bridge routed alone (runs/2026-12-23-release4). 9e68276
   prepares the decisions for both TXE# levels and selects in the last LUT
   (3 levels), with 63 steps; the bridge alone keeps +2.25 to +2.84 ns setup
@@ -246,7 +246,7 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   floorplan the design did not route in over an hour on any seed
   (runs/2026-12-21-router). router2 still turns back up at about 6,000
   overused wires with the floorplan, so `make pnr` uses router1, which took
-  1.4 to 2.3 hours a seed at 534bd5f and 372c27e (see the routing-time item
+  1.4 to 2.9 hours a seed at 534bd5f and 372c27e (see the routing-time item
   above).
 - nextpnr 0.11 reports hold (min-delay) violations but no worst hold slack.
   The runs record "no hold violation" and, as a bound, the earliest arrival
