@@ -102,8 +102,9 @@ of each with every clock met, no hold violation and every
 crossing within its bound, and passed every other stage except the pin timing
 (runs/2026-12-23-release4). The pin timing failed on every seed: TXE# setup on
 six of the eight seeds, RXF# and data hold on every seed of 534bd5f, and the
-SDRAM data buffer enable on seed 4 of 372c27e. 9e68276 addresses TXE# and has
-no full run recorded. With LIN in all 16 lanes the design filled 92% of the
+SDRAM data buffer enable on seed 4 of 372c27e. On 9e68276 only seed 1 was
+recorded (runs/2026-12-23-release5): every clock met, and TXE# setup missed
+by 0.22 ns at the clock enable of `queue_next`, the one check missed. With LIN in all 16 lanes the design filled 92% of the
 LUT cells and did not route (runs/2026-12-22-release2); with four LIN lanes
 it fills 85% (71,537 LUT cells at 372c27e). Figures below name their run.
 "Release run" means `make release` on 372c27e (runs/2026-12-23-release4),
@@ -140,8 +141,8 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
 
 | Item | State |
 |---|---|
-| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | met by the place and route of 534bd5f and 372c27e, four of four seeds each: probe 92.6 to 101.6 MHz against 80, match 83.1 to 96.1 against 75, SDRAM 164.4 to 176.3 against 125, usb 121.3 to 127.0 against 60, no hold violation, 722 and 733 crossing paths within their bounds, bitstreams packed (runs/2026-12-23-release4). Not declared, because the pin timing below fails and the present RTL (9e68276) has no full run |
-| Pin timing on the release seeds | missed on every routed seed of the release runs (runs/2026-12-23-release4). 372c27e: RXF# and data hold +1.07 to +2.01 ns (met), TXE# setup −0.62, −0.86 and −0.79 ns on seeds 1 to 3 (+0.04 on seed 4) through 5 LUTs into the transmit queue head, SDRAM data buffers on −0.15 ns on seed 4. 534bd5f: RXF# and data hold −0.07 ns and TXE# setup −0.05 to −0.92 ns on every seed. 9e68276 cuts TXE# to 3 LUTs and 63 delay steps, +2.25 to +2.84 ns setup and +0.28 to +0.53 ns hold with the bridge routed alone (runs/2026-12-23-bridge-txe63); the whole design was not routed with it |
+| Release 2.0: every clock met on the committed seed and one other, hold, crossings, bitstream | met by the place and route of 534bd5f and 372c27e, four of four seeds each: probe 92.6 to 101.6 MHz against 80, match 83.1 to 96.1 against 75, SDRAM 164.4 to 176.3 against 125, usb 121.3 to 127.0 against 60, no hold violation, 722 and 733 crossing paths within their bounds, bitstreams packed (runs/2026-12-23-release4). Seed 1 of 9e68276 meets every clock too (probe 89.7, match 95.7, SDRAM 160.7, usb 116.8 MHz, 719 crossings; runs/2026-12-23-release5), its other seeds were not recorded. Not declared, because the pin timing below fails |
+| Pin timing on the release seeds | missed on every routed seed of the release runs (runs/2026-12-23-release4). 372c27e: RXF# and data hold +1.07 to +2.01 ns (met), TXE# setup −0.62, −0.86 and −0.79 ns on seeds 1 to 3 (+0.04 on seed 4) through 5 LUTs into the transmit queue head, SDRAM data buffers on −0.15 ns on seed 4. 534bd5f: RXF# and data hold −0.07 ns and TXE# setup −0.05 to −0.92 ns on every seed. 9e68276 cuts TXE# to 3 LUTs and 63 delay steps, +2.25 to +2.84 ns setup and +0.28 to +0.53 ns hold with the bridge routed alone (runs/2026-12-23-bridge-txe63); in the whole design seed 1 misses TXE# setup by 0.22 ns (4 LUTs to the `queue_next` enable) and meets every other check (runs/2026-12-23-release5) |
 | LIN within a tenth of the lanes' LUT cells | missed by three designs for 16 lanes, best 7,936 LUT cells added against 2,616 (runs/2026-12-22-lin, runs/2026-12-22-lin-engine); the release builds LIN into four lanes only |
 | The lanes alone at 107 MHz | 108.94 and 106.77 MHz on seeds 1 and 2 of eb347b5 (runs/2026-12-23-lin-lanes) |
 | Five listed misses of the top-level set and one of the unit benches | see Known issues |
@@ -205,8 +206,11 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   +0.79 ns with the bridge routed alone (runs/2026-12-23-release4). 9e68276
   prepares the decisions for both TXE# levels and selects in the last LUT
   (3 levels), with 63 steps; the bridge alone keeps +2.25 to +2.84 ns setup
-  and +0.28 to +0.53 ns hold (runs/2026-12-23-bridge-txe63). It has not been
-  routed in the whole design. Its margins rest on the same assumptions as
+  and +0.28 to +0.53 ns hold (runs/2026-12-23-bridge-txe63). In the whole
+  design, seed 1 of 9e68276 misses setup by 0.22 ns through 4 LUTs into the
+  clock enable of `queue_next`, which still depends on the pop, and keeps
+  +1.62 ns of hold (runs/2026-12-23-release5). Preparing that enable for
+  both levels was not done. The margins rest on the same assumptions as
   RXF#.
 - After a restart (reset, configuration write or capture enable) a CAN FD
   lane takes an SOF after 10 nominal bit times of recessive, not the 11 of
