@@ -109,7 +109,7 @@ LUT cells and did not route (runs/2026-12-22-release2); with four LIN lanes
 it fills 85% (71,537 LUT cells at 372c27e). Figures below name their run.
 "Release run" means `make release` on 372c27e (runs/2026-12-23-release4),
 whose non-pin figures equal those of c2ce756 (runs/2026-12-23-release3).
-e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
+be35409, the commit of the CI run below, holds the RTL of 9e68276.
 
 ### Met
 
@@ -118,8 +118,8 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
 | Pin and bank plan, every port on the site and with the I/O standard of the plan frozen at commit 33ded39, in its planned bank, on a tile whose I/O logic ecppack can configure or captured in fabric | `make pins`; a pin moved within its bank or to another bank fails it, and so does an I/O register on T3 (script tests) |
 | Reference model against its 209 unit tests: CAN FD CRCs and stuff counts, the frame sent again after an error frame and the idle tick, LIN protected identifiers and classic and enhanced checksums (IDs 60 and 61) worked by hand, every LIN outcome and its tick, lanes without LIN silent in mode 5, the I2C loss rule | `make model-test` |
 | Murphi models of the link messages and of the command pipeline of rtl/top/host_link.sv, with the single-read READ_BLOCK | release run (`make model`, runs/2026-12-23-release4), 7,301,464 and 5,435,811 states, no error; the planted variants fail |
-| Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at e7a0b9f, 20 passed and one listed miss |
-| Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at e7a0b9f, 46 passed and 5 listed misses |
+| Unit testbenches: 21 suites, among them the LIN lane bench (49 cases on 16 lanes built with LIN, every record and tick against its own reference, and again with LIN in lanes 8 to 11 only, as in the image), the LIN differential bench (serial_lane against the model on 27 directed cases and random LIN traffic), the bridge bench with TXE# pulses of one cycle at random, in bursts and alternating, at a byte a cycle, the CAN FD bench with frames sent again after error frames, the I2C decoder against the model on 180 random waveforms, the ring at 36 MB/s of readout beside 8 and 11 million records per second, and the ring writer with an SDRAM domain reset in each cycle of a record copy | `make unit` in CI at be35409, 20 passed and one listed miss |
+| Top-level CI set against the reference model: 43 scenarios and 8 link protocol cases, including R2 to R10, S1, S2, F1, the readable ring count at full load, LIN frames on the four LIN lanes beside SPI, I2C and CAN FD with length-table writes in mid-frame, LIN traffic on two lanes without LIN that stay silent, the read-back of mode 5 on every kind of lane, and patterns completing on LIN frames; every source and pattern counter and every LIN table entry is read over the link and compared; the testbench fails when the RTL's LIN lanes differ from the model's | `make tb` in CI at be35409, 46 passed and 5 listed misses |
 | Register map reserved bits read 0; TRIG_LATENCY_LAST exceeds the pin latency (+2.52 to +3.90 ticks over 8 triggers, no routing delay); a swap without a commit keeps the active table; a match reset beside a pending swap completes in four command orders; every response whole with one-cycle TXE# pulses; a CAN FD frame sent again after an error frame is recorded for six gaps. | `make tb` (top_reserved_bits, top_trigger_latency_monitor, top_swap_without_commit, top_match_reset_*, top_bridge_txe_pulse, top_can_after_error) |
 | Commands across a match domain reset: a `READ` sent 0 to 6 µs after `WRITE COMMAND` = 0x200 (61 rounds) is executed and answered, and a `RESYNC` after a cable loss during the reset's wait is answered whole when the reset starts while its bytes are taken or its echo is written (104 rounds) | `make tb` (top_link_match_reset_read, top_link_match_reset_cable) |
 | Full load: 8.01 million packets per second for 1 ms with at most 16 packet ends in any 2 µs, trigger at the pin within 1.554 µs, TRIG_LATENCY_MAX 252 ticks (1.575 µs); above full load (stacked bursts) 2.215 µs, shown by the monitor as 357 ticks (2.231 µs) | release run (`make -C tb/top long`, runs/2026-12-23-release4), 6 of 6 passed |
@@ -130,12 +130,12 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
 | Smoke test on the synthesized netlist: top_basic with all its checks | release run (`make -C tb/top gate` on its netlist): 239 records and 53 of 53 hits compared, PASS |
 | RTL line coverage of the CI and long sets, 94.1% (1,843 of 1,958 lines) | release run (`make -C tb/top coverage`), 52 passed and 5 listed misses; the target fails when a scenario fails |
 | Four-state Icarus run of the top level: no unknown control output in 415.5 µs after the device reset, through the SDRAM initialization, a `RESYNC`, register writes, a commit and swap, a trigger (trig_out 0.671 µs after its input) and a `RING_READ`, with every watched output changing | release run (`make -C tb/top icarus`), 77,424 samples, PASS |
-| No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), passed; 7 passed in CI at e7a0b9f |
-| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; 13 passed in CI at e7a0b9f; the netlist of e570e96, before the synchronizers, fails it |
+| No single-domain reset reaches an asynchronous flip-flop reset | release run (`make resets`), passed; 7 passed in CI at be35409 |
+| Each PLL lock output reaches flip-flops only as a synchronizer's first stage or an asynchronous reset | release run (`make lock-sync`), passed; 13 passed in CI at be35409; the netlist of e570e96, before the synchronizers, fails it |
 | Whole-design synthesis and packing on the real pins: 71,537 of 83,640 LUT cells (85%), 52,084 flip-flops (62%), 186 of 208 EBRs, 2 of 4 PLLs | release run, nextpnr packing (runs/2026-12-23-release4) |
 | Planted faults, two in the constraints and four in the RTL (one in lin_frame), each caught | `make faults`, 6 passed |
-| The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 83 cases at e7a0b9f |
-| CI from a fresh clone | `.ci/run` at commit e7a0b9f, every stage passing, in 797 s beside the place and route of two release runs |
+| The crossing, release-summary, reset, lock, pin, floorplan, failing-endpoint, pin-timing and lane-size scripts fail on bad inputs | `make script-test`, 93 cases at be35409 |
+| CI from a fresh clone | `.ci/run` at commit be35409, every stage passing, in 668 s beside the place and route of a release run (797 s at e7a0b9f) |
 
 ### Open
 
@@ -407,8 +407,8 @@ e7a0b9f, the commit of the CI run below, holds the RTL of 372c27e.
   together this way.
 - Planted fault 5 (ring controller) is caught because its bench hangs and
   the fault run's 300-second limit stops it, not by a failing check.
-- The CI run from a fresh clone took 797 s at e7a0b9f while the place and
-  route of two release runs shared the machine (954 s at af22fec). The unit
+- The CI run from a fresh clone took 668 s at be35409 and 797 s at e7a0b9f
+  while release place and route shared the machine. The unit
   stage runs four suites at a time, and tb_lin, tb_lin_image and tb_i2c set
   its length. It was not timed on an idle machine.
 - top_first_cycle makes an access in the first cycle after each domain reset
